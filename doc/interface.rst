@@ -1,0 +1,338 @@
+Interface
+=========
+
+The block has two clock domains. The core domain (``core_clk``) generates the chips and correlates the samples. The fabric domain (``hclk``) holds the AHB-Lite slave and the configuration that software writes. This page gives every port and register, the timing that you see at them, and the outcome wherever two requests meet.
+
+Ports
+-----
+
+All core-domain inputs are sampled on the rising edge of ``core_clk`` and all core-domain outputs change after it. The same holds for the fabric domain and ``hclk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     - 
+     - Core clock, 1.0 GHz (ASAP7) or 166 MHz (IHP)
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low, may be asserted and released at any time
+   * - ``rx_valid``
+     - in
+     - 1
+     - core
+     - ``rx_data`` holds two valid samples per receiver
+   * - ``rx_data``
+     - in
+     - 96
+     - core
+     - Two complex samples for each of four receivers
+   * - ``frame_start``
+     - in
+     - 1
+     - core
+     - Each cycle in which it is high starts a frame
+   * - ``chip_data``
+     - out
+     - 4
+     - core
+     - Two outer-coded chips for each transmitter
+   * - ``res_valid``
+     - out
+     - 1
+     - core
+     - ``res_data``, ``res_pair`` and ``res_bin`` hold a result
+   * - ``res_data``
+     - out
+     - 38
+     - core
+     - Correlation result, Q in [37:19], I in [18:0]
+   * - ``res_pair``
+     - out
+     - 3
+     - core
+     - Transmitter in [2], receiver in [1:0]
+   * - ``res_bin``
+     - out
+     - 3
+     - core
+     - Range bin, 0 to NUM_BINS - 1
+   * - ``hclk``
+     - in
+     - 1
+     - 
+     - Fabric clock, 250 MHz (ASAP7) or 50 MHz (IHP)
+   * - ``hresetn``
+     - in
+     - 1
+     - fabric
+     - Fabric reset, active low, asserted and released synchronously to ``hclk``
+   * - ``hsel``, ``htrans``, ``haddr``, ``hwrite``, ``hsize``, ``hwdata``, ``hready``
+     - in
+     - 1, 2, 8, 1, 3, 32, 1
+     - fabric
+     - AHB-Lite slave inputs
+   * - ``hreadyout``, ``hresp``, ``hrdata``
+     - out
+     - 1, 1, 32
+     - fabric
+     - AHB-Lite slave outputs
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - Scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     - 
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - 
+     - Scan chain outputs, tied low in the RTL and connected by scan insertion
+
+Sample and chip formats
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every sample is two's complement, 6 bits for I and 6 for Q. Sample 0 is the earlier of the two in a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``rx_data``
+     - Content
+   * - ``24*r + 12*s + 5 : 24*r + 12*s``
+     - I of sample ``s`` of receiver ``r``
+   * - ``24*r + 12*s + 11 : 24*r + 12*s + 6``
+     - Q of sample ``s`` of receiver ``r``
+
+``chip_data[2*t + s]`` is chip ``s`` of transmitter ``t``, where chip 0 is the earlier one. A chip of 0 is transmitted with phase 0 and a chip of 1 with phase 180 degrees.
+
+Results are two's complement, 19 bits for I and 19 for Q, and never wrap or saturate.
+
+Chip stream
+-----------
+
+Each transmitter has a code generator, a 16-bit Galois LFSR that is advanced two steps per cycle. With state ``x`` and polynomial register ``p``, a step is ``x' = (x >> 1) ^ (x[0] ? p : 0)`` and the chip is ``x[0]`` before the step. Chip ``i`` of every code period is therefore bit 0 of the seed advanced ``i`` times. A code period holds ``L`` chips (``CODE_LENGTH``), and the chip after chip ``L - 1`` is the seed's chip again. Because two chips leave every cycle, a period of odd length ends in the middle of a cycle, and the next period starts with the second chip of that cycle.
+
+The outer code is a 64-bit word per transmitter. The chips of period ``k`` of a frame (counted from 0 at the frame start) are XORed with bit ``k mod 64`` of the transmitter's outer code before they reach ``chip_data``. The correlators use the chips without the outer code.
+
+A frame starts in every cycle in which ``frame_start`` is high. The frame's first chip is chip 0 of period 0. If ``frame_start`` is high in cycle ``c``, the first two chips of the frame reach ``chip_data`` in cycle ``c + 5`` when the transmitter's delay is 0. This is the frame-start latency, and it never changes.
+
+Each transmitter has a delay ``d`` of 0 to 63 chips. ``chip_data`` for the transmitter in cycle ``n`` holds the chips that it would hold with delay 0 in chip time ``2n - d`` and ``2n + 1 - d``. The delay in force is that of the frame that owns the undelayed chips of cycle ``n``, so a new delay applies from the frame's first cycle at ``chip_data``. A shorter delay then repeats chips and a longer one skips chips of the old frame, which you avoid by not changing the delay within a transmission.
+
+While the block is disabled, the generators emit chips of 0. After a core reset every earlier chip is 0, so ``chip_data`` is 0 until the first chips of an enabled frame arrive.
+
+Correlation
+-----------
+
+A sample pair that reaches ``rx_data`` in cycle ``n`` holds the samples of chip times ``2n`` and ``2n + 1``. The correlator of transmitter ``t``, receiver ``r`` and bin ``b`` multiplies the sample of chip time ``m`` by the code chip (without outer code) of chip time ``m - g - d_t - b``, where ``g`` is the range gate (``RANGE_GATE``). A chip of 0 adds the sample and a chip of 1 subtracts it, in I and Q alike. A sample word with ``rx_valid`` low adds nothing. An echo that returns ``R`` chips after its chip left ``chip_data`` is seen in bin ``R - g``.
+
+The delay and gate in force for a sample word are those in force at ``chip_data`` in the same cycle.
+
+Code periods and dumps
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sums of one transmitter run over exactly one code period of its bin-0 replica, the code chip of chip time ``m - g - d_t``. For bin ``b`` the replica runs ``b`` chips behind, so its window holds the last ``b`` chips of the previous period and misses the last ``b`` chips of its own.
+
+Every code chip carries two flags:
+
+* period start, on chip 0 of every period except the first chip of a frame, which gets it only when the rule below says so;
+* restart, on the first chip of a frame that does not carry period start.
+
+The first chip of a frame carries period start when the previous frame was enabled, its last chip was chip ``L - 1`` of its period, and the transmitter's delay and the gate are unchanged. Otherwise it carries restart. The first chip of a frame that disables the block carries the flag too (its chips are 0), so that the last period before it is dumped.
+
+The correlators of a transmitter handle the samples of a cycle in chip-time order. For each sample, the flags of its bin-0 replica chip act before the sample is added:
+
+* Period start dumps the sums of all four receivers and all bins of the transmitter, if any sums are open, and opens new sums.
+* Restart discards the open sums without a dump and opens new sums.
+
+After a core reset no sums are open. A result is therefore always the sum over exactly ``L`` consecutive chip times.
+
+When the delay or the gate of a transmitter changes at a frame start, the period-start flags of all chips generated before that frame are cleared for that transmitter. A dump that was already due is not lost, but no old flag can dump sums that mix the two settings.
+
+Result stream
+~~~~~~~~~~~~~
+
+A dump of transmitter ``t`` produces ``4 * NUM_BINS`` results, in receiver order 0 to 3 and within a receiver in bin order 0 to ``NUM_BINS - 1``. They leave on consecutive cycles with ``res_valid`` high. ``res_pair`` is ``{t, r}``.
+
+The dump time of a transmitter is the cycle of the sample word whose sample 0 carries the period start, or the next cycle when sample 1 carries it. The readout serves dumps in order of dump time, and transmitter 0 first when both dump in the same cycle. The first result of a dump leaves no later than 8 cycles after its dump time, or directly after the last result of the other transmitter's readout when that one is still running. A readout always ends before the same transmitter dumps again, because that takes at least 64 cycles and two readouts take at most ``8 * NUM_BINS`` cycles.
+
+``res_valid`` is low in every other cycle, and ``res_data``, ``res_pair`` and ``res_bin`` then hold their last values. The stream has no backpressure.
+
+A frame start does not disturb a readout in progress.
+
+Disabling and enabling
+~~~~~~~~~~~~~~~~~~~~~~
+
+A frame start that makes a disabled configuration active stops the generators. The delay and gate of the previous frame stay in force, the history drains to ``chip_data``, and the last complete period of each transmitter is dumped and read out. The clocks of the correlator bank then stop. An enabling frame start restarts them, and its first chip carries restart.
+
+Registers
+---------
+
+Software writes the staged registers and then writes ``COMMIT``. A legal commit copies every staged register at once into the core, where it waits until the next frame start and then takes effect. Every register is 32 bits wide and word-addressed, at the byte address ``haddr``. Bits that a table does not name read as 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``ENABLE``
+   * - 0x04
+     - ``CODE_LENGTH``
+     - RW
+     - 128
+     - [12:0] code length ``L``, legal from 128 to 4096
+   * - 0x08
+     - ``RANGE_GATE``
+     - RW
+     - 0
+     - [5:0] range gate ``g``
+   * - 0x0C
+     - ``COMMIT``
+     - W
+     - 
+     - Any write commits, whatever its data. Reads return 0.
+   * - 0x10
+     - ``STATUS``
+     - R
+     - see below
+     - [0] ``BUSY``, [1] ``REFUSED``, [2] ``CUT``
+   * - 0x14
+     - ``INFO``
+     - R
+     - 
+     - [3:0] ``NUM_BINS``
+   * - 0x20, 0x40
+     - ``TXn_POLY``
+     - RW
+     - 0xB400
+     - [15:0] LFSR polynomial of transmitter n (0x20 for 0, 0x40 for 1)
+   * - 0x24, 0x44
+     - ``TXn_SEED``
+     - RW
+     - 0x0001, 0x8000
+     - [15:0] LFSR seed
+   * - 0x28, 0x48
+     - ``TXn_DELAY``
+     - RW
+     - 0
+     - [5:0] delay ``d`` in chips
+   * - 0x30, 0x50
+     - ``TXn_OUTER_LO``
+     - RW
+     - 0
+     - Outer code bits 31 to 0
+   * - 0x34, 0x54
+     - ``TXn_OUTER_HI``
+     - RW
+     - 0
+     - Outer code bits 63 to 32
+
+``STATUS`` bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - ``BUSY``
+     - A commit is in flight: from the cycle after an accepted ``COMMIT`` until the core has taken it and the handshake has returned. After an ``hclk`` reset it stays set until the core has lowered an acknowledge that was still high.
+   * - 1
+     - ``REFUSED``
+     - The last write to ``COMMIT`` got ERROR. Cleared by an accepted commit and by ``hresetn``.
+   * - 2
+     - ``CUT``
+     - ``hresetn`` was asserted while ``BUSY`` was set, so the last commit may or may not have taken effect. Cleared by an accepted commit. It is not cleared by ``hresetn`` and is undefined after power-up until the first accepted commit.
+
+Bus responses
+~~~~~~~~~~~~~
+
+Every transfer completes with no wait state. The slave answers with the two-cycle ERROR response, and changes nothing, to:
+
+* a transfer whose ``hsize`` is not a word (``3'b010``), or whose address is not a multiple of 4;
+* a read or write of an address that the table does not list;
+* a write to ``STATUS`` or ``INFO``;
+* a write to ``COMMIT`` while ``BUSY`` is set;
+* a write to ``COMMIT`` when the staged registers hold an illegal set: ``L`` below 128 or above 4096, or ``TXn_DELAY + RANGE_GATE`` above 63 for either transmitter.
+
+The legality of a commit is judged in its data phase, from the staged registers, which by then hold every earlier write, including one in the data phase just before. IDLE and BUSY transfers, and cycles with ``hsel`` or ``hready`` low, get OKAY with no effect. A read returns the register's value including any earlier write.
+
+Configuration crossing
+----------------------
+
+An accepted commit copies the staged registers into a snapshot register and raises a request towards the core. The core copies the snapshot into its pending set when the synchronized request arrives, and acknowledges. The fabric side lowers the request when the synchronized acknowledge arrives, and ``BUSY`` clears when the acknowledge has fallen again. With the clocks of either kit, the pending set is written at most 4 ``hclk`` cycles after the commit's data phase, and ``BUSY`` clears at most 8 ``hclk`` cycles after it.
+
+The pending set becomes active at the next frame start. Staged writes during a commit are allowed, and apply at the next commit.
+
+Races
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - A commit whose copy into the pending set falls on the same ``core_clk`` edge as a frame start
+     - The frame takes the old pending set, and the new set takes effect at the next frame start. To have a set take effect at a given frame, wait until ``BUSY`` is clear before that frame starts.
+   * - Two commits before one frame start
+     - The frame takes the later one.
+   * - ``COMMIT`` while ``BUSY``
+     - ERROR, nothing changes, ``REFUSED`` is set.
+   * - A staged write followed at once by ``COMMIT``
+     - The commit is judged on, and copies, the value just written.
+   * - A frame start during a readout
+     - The readout continues unchanged.
+   * - A frame start on a period boundary with unchanged delay and gate
+     - The completed period is dumped.
+   * - A frame start on a period boundary with a new delay or gate
+     - The completed period is discarded, and no old period-start flag dumps later.
+   * - A frame start in the cycle after a word whose second chip started a period
+     - The period that ended with the first chip of that word is dumped. The chip after it starts a period that the frame start discards.
+   * - ``frame_start`` high in consecutive cycles
+     - Each cycle starts a frame of one word.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Takes effect
+     - Ends
+   * - ``core_rst_n``
+     - 8 ``core_clk`` cycles
+     - The core logic is reset at the third ``core_clk`` edge at which it is sampled low, and at every later one
+     - The third ``core_clk`` edge at which it is sampled high is the first at which ``frame_start`` and ``rx_valid`` are accepted
+   * - ``hresetn``
+     - 4 ``hclk`` cycles
+     - At the first ``hclk`` edge at which it is sampled low
+     - The first transfer whose address phase is sampled with ``hresetn`` high is served
+
+A core reset alone clears the pending and active configuration (disabled), the chip history, every flag, the frame control and the readout. ``chip_data`` is 0 and ``res_valid`` is low from the third edge of the reset until an enabled frame produces chips or results. Sums that were open are discarded. The staged registers, the snapshot and the fabric side keep running. A commit in flight when the core reset arrives may or may not take effect, so software commits again after every core reset.
+
+An hclk reset alone returns the staged registers to their reset values, clears ``REFUSED`` and lowers the request. The core keeps running on its active and pending configuration. A commit that the reset cuts off takes effect whole or not at all, because the snapshot is not written while ``hresetn`` is low, and ``CUT`` is set. ``hreadyout`` is high and ``hresp`` is OKAY during the reset.
+
+Both resets may be asserted in any order and at any time, including every cycle of a commit. The block needs both at power-up.

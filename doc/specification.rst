@@ -1,0 +1,236 @@
+Specification
+=============
+
+The PMCW block generates the phase codes of two transmitters of a 77 GHz radar and correlates the samples of four receivers against them in range bins. It is one flat block of logic with no macros, built from one RTL for two kits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Kit
+     - Core clock
+     - Fabric clock
+     - Scan shift
+     - Outline
+   * - ``pmcw_asap7``
+     - ASAP7
+     - 1.0 GHz
+     - 250 MHz
+     - 100 MHz
+     - 1.6:1
+   * - ``pmcw_ihp``
+     - IHP SG13G2
+     - 166 MHz (6.024 ns)
+     - 50 MHz
+     - 25 MHz
+     - 1.2:1
+
+The top module is ``pmcw_top``. Its ports, registers and the behaviour that you see at them are given in the interface guide (Interface). This page gives the structure behind them, the pipeline, the sizes and the floorplan.
+
+Parameters
+----------
+
+``NUM_BINS`` is the number of range bins per transmit-receive pair, 4 to 8. It sets the correlator count (``8 * NUM_BINS``), the replica window (``NUM_BINS + 1`` chips) and the readout length (``4 * NUM_BINS`` results per dump). Every other size is fixed.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Contents
+   * - ``pmcw_ahb_regs``
+     - hclk
+     - AHB-Lite slave, staged registers, legality check, commit snapshot, status
+   * - ``pmcw_cfg_cdc``
+     - both
+     - Four-phase request and acknowledge, pending and active configuration
+   * - ``pmcw_frame_ctrl``
+     - core
+     - Frame start register, chip index, period index, period-start and restart flags, tap change, bank run and drain
+   * - ``pmcw_codegen`` (2)
+     - core
+     - LFSR state, two chips per cycle, rollover to the seed
+   * - ``pmcw_chip_history``
+     - core
+     - 72-chip history per transmitter with flags, chip bus select and output register, replica window select and its copies
+   * - ``pmcw_sample_pipe``
+     - core
+     - Receive input register, valid masking, a copy of each receiver's samples for each half of its band
+   * - ``pmcw_corr_band`` (4)
+     - core
+     - One receiver: ``2 * NUM_BINS`` correlators and one shadow chain per transmitter
+   * - ``pmcw_correlator``
+     - core
+     - Addend stage, 19-bit I and Q accumulators, I and Q shadows
+   * - ``pmcw_readout``
+     - core
+     - Dump order, band and bin sequence, result register
+   * - ``pmcw_clock_gate``
+     - 
+     - The kit's integrated clock-gate cell, one file per kit
+   * - ``pmcw_sync``
+     - 
+     - Two-flop synchronizer
+
+Instance names follow the hierarchy: ``u_ahb_regs``, ``u_cfg_cdc``, ``u_frame_ctrl``, ``g_tx[t].u_codegen``, ``u_chip_history``, ``u_sample_pipe``, ``g_band[r].u_band``, and inside each band ``g_bin[b].g_tx[t].u_corr``, then ``u_readout``.
+
+Core pipeline
+-------------
+
+Cycles are counted at the pins. A sample word that is at ``rx_data`` in cycle ``n`` belongs with the chip word that is at ``chip_data`` in cycle ``n`` (delay 0). Edge ``k`` is the rising edge of ``core_clk`` that starts cycle ``k``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Chip path
+     - Replica path
+     - Sample path
+   * - ``n - 3``
+     - The word enters the history (positions 1 and 0)
+     - 
+     - 
+   * - ``n - 2``
+     - Delay select, first 8-way stage
+     - Window select, first 8-way stage
+     - 
+   * - ``n - 1``
+     - Delay select, second 8-way stage
+     - Window select, second 8-way stage
+     - 
+   * - ``n``
+     - ``chip_data`` output register
+     - South strip register
+     - 
+   * - ``n + 1``
+     - 
+     - Band feed register
+     - ``rx_data`` input register
+   * - ``n + 2``
+     - 
+     - Band copy (west and middle of each band)
+     - Band copy (west and middle of each band), masked by ``rx_valid``
+   * - ``n + 3``
+     - 
+     - Addend stage in each correlator
+     - 
+   * - ``n + 4``
+     - 
+     - Accumulate, dump into the shadows
+     - 
+
+The frame start register samples ``frame_start`` at edge ``c + 1``, and the frame's first word enters the history at edge ``c + 2``. It reaches ``chip_data`` at edge ``c + 5``, which gives the frame-start latency of 5 cycles against a bound of 8. The pending configuration becomes active at edge ``c + 2``, together with the first word.
+
+The alignment rule follows from the table. The replica path from the history to the addend stage has exactly as many registers as the chip path from the history to the pins plus the sample path from the pins to the addend stage (3 + 3 = 6), in every band. The replica taps therefore need no offset, and the history needs no depth beyond the window.
+
+Code generators
+---------------
+
+The frame control keeps the chip index ``i``, modulo ``L``, of the first chip of the next word, and the period index ``k``. Each generator keeps its LFSR state ``x`` for that chip and the seed advanced once, ``x1 = step(seed)``, which is registered when the configuration becomes active. The next word is one of three cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Chip 0
+     - Chip 1
+     - Next state
+     - Next index
+   * - ``i < L - 2``
+     - ``x[0]``
+     - ``step(x)[0]``
+     - ``step(step(x))``
+     - ``i + 2``
+   * - ``i = L - 2`` (the word ends the period)
+     - ``x[0]``
+     - ``step(x)[0]``
+     - ``seed``
+     - 0
+   * - ``i = L - 1`` (the word is split)
+     - ``x[0]``
+     - ``seed[0]``
+     - ``step(x1)``
+     - 1
+
+Chip 1 of a split word carries the period-start flag and the next outer-code bit. With an odd ``L`` the last two cases alternate from period to period. The select on the state has three inputs and never a longer path. At a frame start the first word is formed from the pending seed and polynomial, which become active on the same edge.
+
+Chip history
+------------
+
+For each transmitter one shift register, advanced by two chips per cycle, holds 72 code chips with a period-start and a restart flag each (position 0 is the newest chip). A second plane holds the outer-coded chips at positions 0 to 64. The chip bus reads positions ``d + 1`` (chip 0) and ``d`` (chip 1) of the outer-coded plane. The replica window reads positions ``off`` to ``off + NUM_BINS`` of the code plane, where ``off = d + g``, and the flags at positions ``off + 1`` (sample 0) and ``off`` (sample 1). Bin ``b`` uses position ``off + b + 1`` for sample 0 and ``off + b`` for sample 1.
+
+With ``off`` at most 63 and ``NUM_BINS`` at most 8, the deepest position read is 71, so 72 chips suffice. The outer-coded plane needs positions up to ``d + 1 = 64``.
+
+Both selects are 64-way and change only at a frame start. Each is built as two registered 8-way stages: the first stage picks the slice that starts at position ``8 * off[5:3]``, and the second picks the window inside it with ``off[2:0]``.
+
+The history is cleared by the core reset only. It is a delay line, so the chips of one frame drain out of it while those of the next enter. When the taps of a transmitter change at a frame start, its period-start flags at positions 2 to 71 are cleared on the edge at which the frame's first word enters, so that no old flag can dump sums that mix two settings. Flags that have already left the history through the window select go on and act normally.
+
+Correlators
+-----------
+
+A correlator receives, in cycle ``n + 2``, the two samples of its receiver, its two replica chips and its transmitter's flags for the two samples. It forms its terms (the sample or its negation, 7 bits) and registers one addend of at most three terms (8 bits) with two control bits, ``start`` and ``dump``. Then it accumulates:
+
+.. code-block:: none
+
+   shadow <= dump  ? acc : shadow
+   acc    <= (start ? 0 : acc) + addend
+
+This loop is one 19-bit parallel-prefix adder and the clear, in one cycle, and it cannot be pipelined. The addend stage and ``start`` are registered in every correlator, so that no shared signal enters the loop.
+
+With ``F0`` and ``F1`` the flags for samples 0 and 1 of the current word, ``P1`` the flag for sample 1 of the previous word, and ``h`` the held term (sample 1 of the previous word), the addend stage forms:
+
+.. code-block:: none
+
+   start  = P1 != none  or  F0 != none
+   dump   = P1 == period start  or  F0 == period start
+   addend = (P1 != none and F0 == none ? h : 0) + term0 + (F1 == none ? term1 : 0)
+   h      = term1
+
+A flag on sample 1 splits the word: its first term ends the old period, its second is held and joins the first addend of the new period, and the old period is dumped on the next edge. A restart there discards the held term but keeps a dump that is already due, so the period that ended just before a frame start is never lost.
+
+The accumulator needs 19 bits because a period of 4,096 chips of magnitude 32 sums to 131,072, which is the largest magnitude that 19 bits hold in two's complement. No sum can wrap.
+
+Readout
+-------
+
+Each band holds, for each transmitter, a chain of ``NUM_BINS`` shadows (38 bits each) that shifts towards the east edge, with bin 0 at its east end. After a dump of transmitter ``t`` the readout shifts the four band chains of ``t`` out in turn, band 0 first, through the result select into the result register, one result per cycle. The shift starts on the first edge after the dump and has no idle cycle between bands, so ``4 * NUM_BINS`` results take exactly that many cycles.
+
+Each transmitter dumps at most once every 64 cycles (the shortest period is 128 chips), and a readout of one transmitter takes at most 32 cycles. In the worst case the other transmitter dumped one cycle earlier, so its readout comes first, and the readout of ``t`` ends 64 cycles after its dump. At ``NUM_BINS = 8`` and ``L = 128`` the slack is therefore zero: the last result leaves on the edge at which the next dump reloads the shadows. The readout computes the dump times from its own copy of the flags, with the same rule as the correlators.
+
+Frames, enable and drain
+------------------------
+
+The frame control decides the flag of each frame's first chip, per transmitter, from the registered state: whether the previous frame was enabled, whether its next chip index is 0, and whether the pending delay and gate differ from the active ones. A frame start that disables the block keeps the active taps, stops the generators and starts a drain counter. The correlator bank's clock gate stays open until the drain has covered the longest path from the history to the end of a readout (``off`` of 63 chips, the pipeline and two readouts), 128 cycles in all, and then closes. An enabling frame start opens it again before its first chip reaches the window.
+
+Clocks and resets
+-----------------
+
+``core_clk`` and ``hclk`` are asynchronous. The only crossings are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+   * - ``core_rst_n`` into the core
+     - Two-flop synchronizer, driving a synchronous reset
+   * - Commit request into the core
+     - Two-flop synchronizer
+   * - Acknowledge into the fabric domain
+     - Two-flop synchronizer
+   * - Snapshot into the pending set
+     - Held data, loaded only while the synchronized request is high, and stable from before the request rises until the acknowledge has fallen
+   * - ``INFO``
+     - Static
+
+No flop has an asynchronous reset, because ASAP7's scan flops have none. Each domain's reset is ORed into every clock-gate enable of the domain, so that gated flops see the reset. The snapshot's gate is the exception: its enable is the accepted commit qualified by ``hresetn``, because the snapshot has no reset and must never load while the fabric side is in reset. Control state, valids, counters, configuration, the chip history and its flags are reset. The sample and addend data, accumulators and shadows are not, because every value that they pass on is qualified by a reset flag or valid.
+
+Clock gates serve the shadows of each band and transmitter (enable: dump or shift), the configuration registers, and the correlator bank (enable: running or draining). ``scan_en`` drives every gate's test enable.
+
+Scan
+----
+
+Every flop is a scan flop. There are eight chains, stitched by location after the first global placement. The fabric-clock flops form one chain and the core flops the other seven, so no chain mixes clocks and no lockup latch is needed. The shift mode holds ``scan_en`` at 1 and the functional mode holds it at 0.
