@@ -132,7 +132,7 @@ A frame starts in every cycle in which ``frame_start`` is high. The frame's firs
 
 Each transmitter has a delay ``d`` of 0 to 63 chips. ``chip_data`` for the transmitter in cycle ``n`` holds the chips that it would hold with delay 0 in chip time ``2n - d`` and ``2n + 1 - d``. The delay in force is that of the frame that owns the undelayed chips of cycle ``n``, so a new delay applies from the frame's first cycle at ``chip_data``. A shorter delay then repeats chips and a longer one skips chips of the old frame, which you avoid by not changing the delay within a transmission.
 
-While the block is disabled, the generators emit chips of 0. After a core reset every earlier chip is 0, so ``chip_data`` is 0 until the first chips of an enabled frame arrive.
+While the block is disabled, the generators emit chips of 0, and no outer-code bit is applied to them. After a core reset every earlier chip is 0, so ``chip_data`` is 0 until the first chips of an enabled frame arrive.
 
 Correlation
 -----------
@@ -167,7 +167,7 @@ Result stream
 
 A dump of transmitter ``t`` produces ``4 * NUM_BINS`` results, in receiver order 0 to 3 and within a receiver in bin order 0 to ``NUM_BINS - 1``. They leave on consecutive cycles with ``res_valid`` high. ``res_pair`` is ``{t, r}``.
 
-The dump time of a transmitter is the cycle of the sample word whose sample 0 carries the period start, or the next cycle when sample 1 carries it. The readout serves dumps in order of dump time, and transmitter 0 first when both dump in the same cycle. The first result of a dump leaves no later than 8 cycles after its dump time, or directly after the last result of the other transmitter's readout when that one is still running. A readout always ends before the same transmitter dumps again, because that takes at least 64 cycles and two readouts take at most ``8 * NUM_BINS`` cycles.
+The dump time of a transmitter is the cycle of the sample word whose sample 0 carries the period start, or the next cycle when sample 1 carries it. The readout serves dumps in order of dump time, and transmitter 0 first when both dump in the same cycle. The first result of a dump leaves no later than 8 cycles after its dump time, or directly after the last result of the other transmitter's readout when that one is still running. A readout always takes its last result from the shadows no later than the edge at which the same transmitter's next dump reloads them, because dumps of one transmitter are at least 64 cycles apart and two readouts take at most ``8 * NUM_BINS`` cycles.
 
 ``res_valid`` is low in every other cycle, and ``res_data``, ``res_pair`` and ``res_bin`` then hold their last values. The stream has no backpressure.
 

@@ -152,7 +152,7 @@ The frame control keeps the chip index ``i``, modulo ``L``, of the first chip of
    * - ``i = L - 1`` (the word is split)
      - ``x[0]``
      - ``seed[0]``
-     - ``step(x1)``
+     - ``x1``
      - 1
 
 Chip 1 of a split word carries the period-start flag and the next outer-code bit. With an odd ``L`` the last two cases alternate from period to period. The select on the state has three inputs and never a longer path. At a frame start the first word is formed from the pending seed and polynomial, which become active on the same edge.
@@ -191,19 +191,19 @@ With ``F0`` and ``F1`` the flags for samples 0 and 1 of the current word, ``P1``
 
 A flag on sample 1 splits the word: its first term ends the old period, its second is held and joins the first addend of the new period, and the old period is dumped on the next edge. A restart there discards the held term but keeps a dump that is already due, so the period that ended just before a frame start is never lost.
 
-The accumulator needs 19 bits because a period of 4,096 chips of magnitude 32 sums to 131,072, which is the largest magnitude that 19 bits hold in two's complement. No sum can wrap.
+The accumulator needs 19 bits because a period of 4,096 samples of -32, all subtracted, sums to +131,072, one more than 18 bits hold in two's complement. No sum can wrap.
 
 Readout
 -------
 
 Each band holds, for each transmitter, a chain of ``NUM_BINS`` shadows (38 bits each) that shifts towards the east edge, with bin 0 at its east end. After a dump of transmitter ``t`` the readout shifts the four band chains of ``t`` out in turn, band 0 first, through the result select into the result register, one result per cycle. The shift starts on the first edge after the dump and has no idle cycle between bands, so ``4 * NUM_BINS`` results take exactly that many cycles.
 
-Each transmitter dumps at most once every 64 cycles (the shortest period is 128 chips), and a readout of one transmitter takes at most 32 cycles. In the worst case the other transmitter dumped one cycle earlier, so its readout comes first, and the readout of ``t`` ends 64 cycles after its dump. At ``NUM_BINS = 8`` and ``L = 128`` the slack is therefore zero: the last result leaves on the edge at which the next dump reloads the shadows. The readout computes the dump times from its own copy of the flags, with the same rule as the correlators.
+Each transmitter dumps at most once every 64 cycles (the shortest period is 128 chips), and a readout of one transmitter takes at most 32 cycles. The worst case for transmitter 1 is a dump in the same cycle as transmitter 0, which is served first. Its last shift then falls 64 cycles after its shadows were loaded, on the edge at which its next dump reloads them. At ``NUM_BINS = 8`` and ``L = 128`` the slack is therefore zero, and the last result must be taken from the chain on that edge, before the reload. The readout computes the dump times from its own copy of the flags, with the same rule as the correlators.
 
 Frames, enable and drain
 ------------------------
 
-The frame control decides the flag of each frame's first chip, per transmitter, from the registered state: whether the previous frame was enabled, whether its next chip index is 0, and whether the pending delay and gate differ from the active ones. A frame start that disables the block keeps the active taps, stops the generators and starts a drain counter. The correlator bank's clock gate stays open until the drain has covered the longest path from the history to the end of a readout (``off`` of 63 chips, the pipeline and two readouts), 128 cycles in all, and then closes. An enabling frame start opens it again before its first chip reaches the window.
+The frame control decides the flag of each frame's first chip, per transmitter, from the registered state: whether the previous frame was enabled, whether its next chip index is 0, and, when the pending set is enabled, whether its delay and gate differ from the active ones. A frame start that disables the block keeps the active taps, so it never counts as a tap change, stops the generators and starts a drain counter. The correlator bank's clock gate stays open until the drain has covered the longest path from the history to the end of a readout (``off`` of 63 chips, the pipeline and two readouts), 128 cycles in all, and then closes. An enabling frame start opens it again before its first chip reaches the window.
 
 Clocks and resets
 -----------------

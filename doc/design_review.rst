@@ -1,0 +1,104 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and who had only the requirements and the plan. Each finding below comes with the case that fails, and the plan was changed where a fix is given. No requirement was eased. A second reading of the plan added the cases S1 to S4. The last column names the testbench run (``test=NAME``), the regression or the layout run that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - All correlators dump at the undelayed code boundary. With L = 128, delay 63, gate 0 and an alternating outer code, 63 samples of each window carry one outer bit and 65 the other, so bin 0 reads 2A instead of 128A.
+     - serious
+     - Each transmitter dumps on the period-start flag of its own bin-0 replica, carried beside the chips in the history. Readouts are served in dump order.
+     - ``test=echo``
+   * - R2
+     - At L = 129 period 0 ends on the first chip of word 64 and period 1 on the second chip of word 128. A rule taken from the parity of L gives periods of 128 and 130 chips.
+     - serious
+     - The frame control tracks the chip index of each word's first chip and picks the case from the chip that holds index L - 1.
+     - ``test=lengths``
+   * - R3
+     - A frame start during a readout loaded every shadow with a cut-short period.
+     - minor
+     - Only a period-start flag loads the shadows. A restart clears the sums without a dump.
+     - ``test=frames``
+   * - R4
+     - Clearing the history at a frame start dropped the last word of the previous frame.
+     - minor
+     - The history is a delay line, cleared only by the core reset.
+     - ``test=frames``
+   * - R5
+     - An hclk reset during a commit let the core copy staged registers while they returned to their reset values.
+     - serious
+     - A legal commit copies the staged registers into a snapshot that no reset clears, and the core copies the snapshot. ``STATUS.CUT`` shows a commit cut off by the reset.
+     - ``test=commit_reset``
+   * - R6
+     - A synchronizer on ``hresetn`` dropped the first transfers after its release.
+     - serious
+     - ``hresetn`` is used directly as the synchronous reset of the fabric domain.
+     - ``test=ahb``
+   * - R7
+     - A synchronous reset does not reach flops behind a closed clock gate, so ``chip_data`` was unknown after reset from a random start.
+     - serious
+     - Each domain's reset is ORed into every clock-gate enable of the domain, and the minimum reset length counts the gated edge.
+     - ``test=resets``, gate-level runs from random starts
+   * - R8
+     - A disabling frame start stopped the bank's clock before the last dump, and left results in the chains.
+     - serious
+     - Disabling stops only the generators. The history, the correlators and the readout drain for 128 cycles before the bank's clock stops.
+     - ``test=disable``
+   * - R9
+     - A held term of a split word could join the first addend of a new frame.
+     - minor
+     - A restart discards the held term.
+     - ``test=frames``
+   * - R10
+     - At NUM_BINS = 8 and L = 128 the readout has zero slack.
+     - minor
+     - The shift starts on the first edge after the dump, with no idle cycle between bands.
+     - ``tests/run_params.sh`` at NUM_BINS 4, 6 and 8
+   * - R11
+     - A commit refused on its write data misses the AHB output budget, and a check in the address phase reads stale staged values.
+     - serious
+     - Any write to ``COMMIT`` commits, and legality is judged in the data phase from the staged registers.
+     - ``test=ahb``, ``test=commit``
+   * - R12
+     - The reason given for synchronous resets did not hold on IHP, whose scan flops have a reset pin.
+     - minor
+     - The reason names ASAP7. IHP ties the reset pins with shared tie cells, counted in its cell estimate.
+     - IHP synthesis run
+   * - R13
+     - Separate chains per clock lengthen the scan load by about 10%.
+     - minor
+     - None. The cost is accepted to avoid lockup latches.
+     - Scan shift simulation
+   * - R14
+     - A shared ``start`` for all correlators would cost the accumulate loop about 250 ps.
+     - minor
+     - ``start`` is registered in every correlator.
+     - Placed timing at the slow corner
+   * - S1
+     - L = 129, one period per frame, frames of 65 cycles. The period-start flag on the second chip of word 64 makes the dump due on the next edge, where the restart of the new frame cleared the sums without a dump, so every result was lost.
+     - serious
+     - A restart discards only the unfinished period and the held term. A dump that is already due still loads the shadows.
+     - ``test=frames``
+   * - S2
+     - A change of the gate at a frame start moved the window onto an old period-start flag, which dumped again 30 cycles after the last dump and overwrote shadows in mid-readout.
+     - serious
+     - When a transmitter's taps change, its period-start flags in the history are cleared on the edge at which the new frame's first word enters.
+     - ``test=frames``
+   * - S3
+     - A core reset after the fabric side has seen the acknowledge clears the pending set, and the commit is lost while ``STATUS`` shows nothing.
+     - minor
+     - A commit in flight at a core reset may or may not take effect, and software commits again after every core reset. The interface guide says so.
+     - ``test=resets``
+   * - S4
+     - The reset term in the snapshot's clock-gate enable let an hclk reset load the staged registers into the snapshot while the core copied it.
+     - serious
+     - The snapshot's gate enable is the accepted commit qualified by ``hresetn``, with no reset term.
+     - ``test=commit_reset``
