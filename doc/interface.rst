@@ -293,8 +293,8 @@ Races
 
    * - Requests
      - Outcome
-   * - A commit whose copy into the pending set falls on the same ``core_clk`` edge as a frame start
-     - The frame takes the old pending set, and the new set takes effect at the next frame start. To have a set take effect at a given frame, wait until ``BUSY`` is clear before that frame starts.
+   * - A commit whose copy into the pending set falls on the edge at which a frame's set becomes active (the second ``core_clk`` edge after ``frame_start`` is sampled high)
+     - The frame takes the old pending set, and the new set takes effect at the next frame start. A copy one edge earlier is taken by the frame. To have a set take effect at a given frame, wait until ``BUSY`` is clear before that frame starts.
    * - Two commits before one frame start
      - The frame takes the later one.
    * - ``COMMIT`` while ``BUSY``
