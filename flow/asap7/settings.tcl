@@ -1,0 +1,66 @@
+# ASAP7 settings
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+
+# Libraries
+set threshold_flavors {R L}
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+set slow_libraries {}
+foreach flavor $threshold_flavors {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend slow_libraries {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}VT_SS_nldm_*.lib.gz]
+  }
+  lappend slow_libraries $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavor}VT_SS_nldm_220123.lib
+}
+set rc_script $platform_dir/setRC.tcl
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Floorplan
+set site_name asap7sc7p5t
+set target_utilization 0.62
+set outline_ratio 1.6
+set core_margin {1.08 1.08}
+set tracks_script $platform_dir/openRoad/make_tracks.tcl
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_corner_keepout 2.0
+
+# Power grid
+set rail_layer M1
+set rail_width 0.018
+set grid_pin_layers {M9}
+set grid_straps {
+  {M9 1.6 10.8 2.7}
+}
+set grid_connects {
+  {M1 M9 {-max_columns 2 -cut_pitch {0.114 0.114}}}
+}
+set grid_rail_straps {
+  {M8 0.36 21}
+}
+# The platform gives M8 and M9 no resistance, which stops the drop analysis.
+set grid_layer_resistance {{M8 8.4e-3} {M9 8.9e-3}}
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+set routing_adjustment 0.25
+
+# Scan
+set scan_flop_pattern {^DFFHQN(x[0-9]+)_ASAP7_75t_(R|L|SL)$}
+set scan_twin_format {SDFH%s_ASAP7_75t_%s}
+set scan_data_pin SI
+set scan_enable_pin SE
+set scan_reset_pin {}
+set scan_tie_cell {}
+set scan_pins_per_tie 8
+
+# Placement
+set place_density 0.70

@@ -1,0 +1,108 @@
+# Scan flop swap
+
+set db [ord::get_db]
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+set swap_counts [dict create]
+set reset_pins {}
+
+# Check every register for a scan twin
+set registers {}
+foreach cell [all_registers -cells -edge_triggered] {
+  lappend registers [[sta::sta_to_db_inst $cell] getName]
+}
+set registers [lsort -dictionary $registers]
+foreach name $registers {
+  set inst [$block findInst $name]
+  set master_name [[$inst getMaster] getName]
+  if {![regexp $scan_flop_pattern $master_name -> first second]} {
+    error "scan swap: $name is a $master_name, which has no scan twin"
+  }
+  set twin_name [format $scan_twin_format $first $second]
+  if {[$db findMaster $twin_name] eq "NULL"} {
+    error "scan swap: the scan twin $twin_name of $name is not in the libraries"
+  }
+}
+
+# Replace each register by its twin
+foreach name $registers {
+  set inst [$block findInst $name]
+  set master_name [[$inst getMaster] getName]
+  regexp $scan_flop_pattern $master_name -> first second
+  set twin [$db findMaster [format $scan_twin_format $first $second]]
+
+  set connections {}
+  set output_net NULL
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    lappend connections $pin $net
+    if {[$iterm isOutputSignal] && $output_net eq "NULL"} {
+      set output_net $net
+    }
+  }
+  if {$output_net eq "NULL"} {
+    error "scan swap: $name drives no net"
+  }
+
+  odb::dbInst_destroy $inst
+  set scan_inst [odb::dbInst_create $block $twin $name]
+  foreach {pin net} $connections {
+    [$scan_inst findITerm $pin] connect $net
+  }
+
+  # Loop the scan input back from the flop's own output until the chains are stitched
+  [$scan_inst findITerm $scan_data_pin] connect $output_net
+  [$scan_inst findITerm $scan_enable_pin] connect $scan_enable_net
+  if {$scan_reset_pin ne ""} {
+    lappend reset_pins [$scan_inst findITerm $scan_reset_pin]
+  }
+  dict incr swap_counts "$master_name -> [$twin getName]"
+}
+
+# Tie the reset pins in groups
+if {$scan_reset_pin ne ""} {
+  lassign $scan_tie_cell tie_master_name tie_pin
+  set tie_master [$db findMaster $tie_master_name]
+  set old_ties {}
+  foreach iterm $reset_pins {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "scan swap: [[$iterm getInst] getName] has an open reset pin"
+    }
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        if {[[$driver getInst] getMaster] ne $tie_master} {
+          error "scan swap: the reset pin of [[$iterm getInst] getName] is driven by logic"
+        }
+        dict set old_ties [[$driver getInst] getName] $net
+      }
+    }
+    $iterm disconnect
+  }
+  dict for {tie_name net} $old_ties {
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy [$block findInst $tie_name]
+      odb::dbNet_destroy $net
+    }
+  }
+  set tie_count 0
+  for {set index 0} {$index < [llength $reset_pins]} {incr index $scan_pins_per_tie} {
+    set tie_inst [odb::dbInst_create $block $tie_master scan_tie_$tie_count]
+    set tie_net [odb::dbNet_create $block scan_tie_$tie_count]
+    [$tie_inst findITerm $tie_pin] connect $tie_net
+    foreach iterm [lrange $reset_pins $index [expr {$index + $scan_pins_per_tie - 1}]] {
+      $iterm connect $tie_net
+    }
+    incr tie_count
+  }
+  puts "scan swap: $tie_count [$tie_master getName] cells tie [llength $reset_pins] reset pins"
+}
+
+# Report the swap
+dict for {swap count} $swap_counts {
+  puts "scan swap: $count $swap"
+}
+puts "scan swap: [llength $registers] registers are scan flops"

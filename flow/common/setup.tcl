@@ -1,0 +1,34 @@
+# Flow setup
+
+set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+set kit $::env(FLOW_KIT)
+source $flow_dir/$kit/settings.tcl
+set_thread_count $::env(FLOW_THREADS)
+
+# Read the slow corner
+foreach library $slow_libraries {
+  read_liberty $library
+}
+
+# Read the netlist or the last stage
+if {[info exists ::env(FLOW_INPUT_DB)]} {
+  read_db $::env(FLOW_INPUT_DB)
+} else {
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  read_verilog $::env(FLOW_NETLIST)
+  link_design pmcw_top
+}
+
+# Set the wire values
+source $rc_script
+foreach layer_resistance $grid_layer_resistance {
+  lassign $layer_resistance layer resistance
+  set_layer_rc -layer $layer -resistance $resistance
+}
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]

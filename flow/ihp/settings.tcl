@@ -1,0 +1,55 @@
+# IHP SG13G2 settings
+
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+# Libraries
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lefs [list $platform_dir/lef/sg13g2_stdcell.lef]
+set slow_libraries [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set rc_script $platform_dir/setRC.tcl
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Floorplan
+set site_name CoreSite
+set target_utilization 0.62
+set outline_ratio 1.2
+set core_margin {10.08 11.34}
+set tracks_script $platform_dir/make_tracks.tcl
+set tap_cell {}
+set tap_distance 0
+
+# Pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set pin_corner_keepout 20.0
+
+# Power grid
+set rail_layer Metal1
+set rail_width 0.44
+set grid_pin_layers {TopMetal1}
+set grid_straps {
+  {TopMetal1 2.2 50.4 12.6}
+}
+set grid_connects {
+  {Metal1 TopMetal1 {}}
+}
+set grid_rail_straps {}
+set grid_layer_resistance {}
+
+# Routing
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set top_signal_layer Metal5
+set routing_adjustment 0.3
+
+# Scan
+set scan_flop_pattern {^sg13g2_dfrbp(q?)_([12])$}
+set scan_twin_format {sg13g2_sdfrbp%s_%s}
+set scan_data_pin SCD
+set scan_enable_pin SCE
+set scan_reset_pin RESET_B
+set scan_tie_cell {sg13g2_tiehi L_HI}
+set scan_pins_per_tie 8
+
+# Placement
+set place_density 0.70
