@@ -1,0 +1,111 @@
+# Floorplan and placement rules
+
+PNR_EXE ?= laypnr
+PNR_THREADS ?= 4
+IMAGE_EXE ?= openroad
+IMAGE_WIDTH ?= 800
+
+pmcw_asap7_KIT := asap7
+pmcw_ihp_KIT := ihp
+
+# A stamp holds the checksums of its inputs and is rewritten only when they change, so a stage reruns on new content, not on new dates.
+define content_stamp
+@mkdir -p $(@D)
+@md5sum $(filter-out FORCE,$^) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Stage scripts run with the level's settings in the environment
+pnr_env = FLOW_HOME=$(FLOW_HOME) FLOW_KIT=$($(1)_KIT) FLOW_THREADS=$(PNR_THREADS) FLOW_SDC=constraints/$(1)_func.sdc
+
+define place_level
+# Stage folder
+$(1)_PLACE := build/$(1)/place
+$(1)_SETUP := flow/common/setup.tcl flow/$($(1)_KIT)/settings.tcl
+
+# Slot script
+$$($(1)_PLACE)/slots.md5: scripts/gen_slots.py $(wildcard rtl/*.sv) FORCE
+	$$(content_stamp)
+$$($(1)_PLACE)/slots.tcl: $$($(1)_PLACE)/slots.md5
+	python3 scripts/gen_slots.py --rtl rtl --output $$@
+
+# Floorplan: outline, pins, taps, grid, scan swap and slots
+$$($(1)_PLACE)/1_floorplan.md5: build/$(1)/synth/pmcw_top.v constraints/$(1)_func.sdc constraints/pmcw_block.sdc \
+  $$($(1)_PLACE)/slots.tcl $$($(1)_SETUP) flow/common/floorplan.tcl flow/common/scan_swap.tcl flow/common/pins.tcl \
+  flow/common/grid.tcl flow/$($(1)_KIT)/floorplan.tcl FORCE
+	$$(content_stamp)
+$$($(1)_PLACE)/1_floorplan.odb: $$($(1)_PLACE)/1_floorplan.md5
+	@echo "place: $(1) floorplan"
+	$(call pnr_env,$(1)) FLOW_NETLIST=build/$(1)/synth/pmcw_top.v FLOW_SLOTS=$$($(1)_PLACE)/slots.tcl \
+	  FLOW_OUTPUT=$$($(1)_PLACE)/1_floorplan $(PNR_EXE) -exit flow/common/floorplan.tcl 2>&1 | tee $$($(1)_PLACE)/1_floorplan.log
+	@if grep -E '^\[WARNING STA-(036[0-9]|0473)\]' $$($(1)_PLACE)/1_floorplan.log; then \
+	  echo "place: $(1) has constraints that match nothing"; rm -f $$@; exit 1; fi
+
+# Global placement, repair and detailed placement, each from the stage before
+$$($(1)_PLACE)/2_global_place.md5: $$($(1)_PLACE)/1_floorplan.odb $$($(1)_SETUP) flow/common/global_place.tcl FORCE
+	$$(content_stamp)
+$$($(1)_PLACE)/2_global_place.odb: $$($(1)_PLACE)/2_global_place.md5
+	@echo "place: $(1) global placement"
+	$(call pnr_env,$(1)) FLOW_INPUT_DB=$$($(1)_PLACE)/1_floorplan.odb FLOW_OUTPUT=$$($(1)_PLACE)/2_global_place \
+	  $(PNR_EXE) -exit flow/common/global_place.tcl 2>&1 | tee $$($(1)_PLACE)/2_global_place.log
+
+$$($(1)_PLACE)/3_repair_design.md5: $$($(1)_PLACE)/2_global_place.odb $$($(1)_SETUP) flow/common/repair_design.tcl FORCE
+	$$(content_stamp)
+$$($(1)_PLACE)/3_repair_design.odb: $$($(1)_PLACE)/3_repair_design.md5
+	@echo "place: $(1) design repair"
+	$(call pnr_env,$(1)) FLOW_INPUT_DB=$$($(1)_PLACE)/2_global_place.odb FLOW_OUTPUT=$$($(1)_PLACE)/3_repair_design \
+	  $(PNR_EXE) -exit flow/common/repair_design.tcl 2>&1 | tee $$($(1)_PLACE)/3_repair_design.log
+
+$$($(1)_PLACE)/4_detail_place.md5: $$($(1)_PLACE)/3_repair_design.odb $$($(1)_SETUP) flow/common/detail_place.tcl FORCE
+	$$(content_stamp)
+$$($(1)_PLACE)/4_detail_place.odb: $$($(1)_PLACE)/4_detail_place.md5
+	@echo "place: $(1) detailed placement"
+	$(call pnr_env,$(1)) FLOW_INPUT_DB=$$($(1)_PLACE)/3_repair_design.odb FLOW_OUTPUT=$$($(1)_PLACE)/4_detail_place \
+	  $(PNR_EXE) -exit flow/common/detail_place.tcl 2>&1 | tee $$($(1)_PLACE)/4_detail_place.log
+
+# Placed layout for the checks and the equivalence proof
+$$($(1)_PLACE)/pmcw_top.def $$($(1)_PLACE)/pmcw_top.v &: $$($(1)_PLACE)/4_detail_place.odb
+	cp $$($(1)_PLACE)/4_detail_place.def $$($(1)_PLACE)/pmcw_top.def
+	cp $$($(1)_PLACE)/4_detail_place.v $$($(1)_PLACE)/pmcw_top.v
+
+# Slice report, which fails on any flop more than two rows from its slot
+$$($(1)_PLACE)/reports/slice.md5: $$($(1)_PLACE)/4_detail_place.odb scripts/slice_report.tcl FORCE
+	$$(content_stamp)
+$$($(1)_PLACE)/reports/slice.rpt: $$($(1)_PLACE)/reports/slice.md5
+	FLOW_INPUT_DB=$$($(1)_PLACE)/4_detail_place.odb $(PNR_EXE) -exit scripts/slice_report.tcl 2>&1 | tee $$@.new
+	mv $$@.new $$@
+
+# Timing at the slow corner, cell counts and congestion
+$$($(1)_PLACE)/reports/timing.md5: $$($(1)_PLACE)/4_detail_place.odb $$($(1)_SETUP) flow/common/reports.tcl FORCE
+	$$(content_stamp)
+$$($(1)_PLACE)/reports/timing.rpt: $$($(1)_PLACE)/reports/timing.md5
+	$(call pnr_env,$(1)) FLOW_INPUT_DB=$$($(1)_PLACE)/4_detail_place.odb FLOW_REPORTS=$$($(1)_PLACE)/reports \
+	  $(PNR_EXE) -exit flow/common/reports.tcl 2>&1 | tee $$@.new
+	mv $$@.new $$@
+
+# Layout picture
+runs/$(1)_placed.png: $$($(1)_PLACE)/pmcw_top.def scripts/layout_image.tcl
+	@mkdir -p runs
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) FLOW_KIT=$($(1)_KIT) FLOW_DEF=$$($(1)_PLACE)/pmcw_top.def \
+	  FLOW_IMAGE=$$(abspath $$@) FLOW_IMAGE_WIDTH=$(IMAGE_WIDTH) $(IMAGE_EXE) -no_init -exit scripts/layout_image.tcl
+
+# Floorplan and scan targets on the placed layout
+.PHONY: check-floorplan-$($(1)_KIT)
+check-floorplan-$($(1)_KIT): $$($(1)_PLACE)/4_detail_place.odb
+	$(call pnr_env,$(1)) FLOW_INPUT_DB=$$($(1)_PLACE)/4_detail_place.odb FLOW_LIMITS=signoff/$(1).limits.toml \
+	  $(PNR_EXE) -exit scripts/check_floorplan.tcl 2>&1 | tee $$($(1)_PLACE)/reports/check_floorplan.rpt
+
+# Stage targets
+.PHONY: floorplan-$($(1)_KIT) global-place-$($(1)_KIT) repair-design-$($(1)_KIT) detail-place-$($(1)_KIT) place-$($(1)_KIT)
+floorplan-$($(1)_KIT): $$($(1)_PLACE)/1_floorplan.odb
+global-place-$($(1)_KIT): $$($(1)_PLACE)/2_global_place.odb
+repair-design-$($(1)_KIT): $$($(1)_PLACE)/3_repair_design.odb
+detail-place-$($(1)_KIT): $$($(1)_PLACE)/4_detail_place.odb
+place-$($(1)_KIT): $$($(1)_PLACE)/pmcw_top.def $$($(1)_PLACE)/pmcw_top.v $$($(1)_PLACE)/reports/slice.rpt \
+  $$($(1)_PLACE)/reports/timing.rpt runs/$(1)_placed.png
+endef
+
+$(foreach level,pmcw_asap7 pmcw_ihp,$(eval $(call place_level,$(level))))

@@ -1,0 +1,69 @@
+# Synthesis and equivalence rules
+
+SYNTH_THREADS ?= $(THREADS)
+EQCHECK_THREADS ?= $(THREADS)
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# RTL files of a level, as its design JSON lists them
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+# ASAP7 slow corner, LVT and RVT
+ASAP7_PLATFORM = $(FLOW_HOME)/platforms/asap7
+pmcw_asap7_LIBERTY = $(foreach flavor,RVT LVT,$(sort $(wildcard $(ASAP7_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(flavor)_SS_nldm_2*.lib*)))
+pmcw_asap7_LEF = $(ASAP7_PLATFORM)/lef/asap7_tech_1x_201209.lef $(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+pmcw_asap7_CLOCK_GATE = ICG*
+
+# Bar DFFHQx4, which has no scan twin, and the scan flops, which replace the plain ones after the floorplan
+pmcw_asap7_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# IHP SG13G2 slow corner
+IHP_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+pmcw_ihp_LIBERTY = $(IHP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+pmcw_ihp_LEF = $(IHP_PLATFORM)/lef/sg13g2_tech.lef $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef
+pmcw_ihp_CLOCK_GATE = sg13g2_*gcp_*
+pmcw_ihp_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*
+
+# Synthesis
+.PHONY: synth-asap7 synth-ihp
+synth-asap7: build/pmcw_asap7/synth/pmcw_top.v
+synth-ihp: build/pmcw_ihp/synth/pmcw_top.v
+
+build/%/synth/pmcw_top.v: designs/%.json constraints/%_func.sdc constraints/pmcw_block.sdc tools/synth.tcl $(wildcard rtl/*.sv rtl/*/*.sv)
+	@echo "synthesis: $* from $(words $(call design_files,$*)) RTL files"
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	SYNTH_LIBERTY='$($*_LIBERTY)' SYNTH_LEF='$($*_LEF)' SYNTH_DONT_USE='$($*_DONT_USE)' SYNTH_CLOCK_GATE='$($*_CLOCK_GATE)' \
+	  gatesyn --run-record $(@D)/run.json tools/synth.tcl $(@D) constraints/$*_func.sdc $(SYNTH_THREADS) $(call design_files,$*) \
+	  2>&1 | tee $(@D)/synth.log
+	@grep -h -E '^(cells|registers|area|worst slack|total negative slack)' $(@D)/results.txt
+	@grep -h '\[FLOW-040\]' $(@D)/synth.log
+
+# Netlist that the equivalence check proves against the RTL
+EQCHECK_STAGE ?= synth
+PLACED_NETLIST_pmcw_asap7 ?= build/pmcw_asap7/place/pmcw_top.v
+PLACED_NETLIST_pmcw_ihp ?= build/pmcw_ihp/place/pmcw_top.v
+eqcheck_netlist = $(if $(filter place,$(EQCHECK_STAGE)),$(PLACED_NETLIST_$(1)),build/$(1)/synth/pmcw_top.v)
+yaml_list = $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(1)))
+
+# Prove a netlist equal to the RTL, with scan_en held low and scan_out left out, since the chains exist only in the layout.
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real level folder.
+define eqcheck_recipe
+@echo "equivalence: $(1) $(EQCHECK_STAGE) netlist against the RTL"
+rm -rf build/$(1)/eqcheck/$(EQCHECK_STAGE)
+mkdir -p build/$(1)/eqcheck/$(EQCHECK_STAGE)
+gatesyn ref --top pmcw_top $(addprefix --lib ,$($(1)_LIBERTY)) --remove-port scan_out \
+  --findings build/$(1)/eqcheck/$(EQCHECK_STAGE)/ref.findings -o build/$(1)/eqcheck/$(EQCHECK_STAGE)/ref.v $(call design_files,$(1))
+tclsh tools/eqcheck/drop_ports.tcl $(call eqcheck_netlist,$(1)) build/$(1)/eqcheck/$(EQCHECK_STAGE)/net.v scan_out
+sed -e 's#@STAGE@#$(EQCHECK_STAGE)#g' -e "s#@LIBERTY@#$(call yaml_list,$($(1)_LIBERTY))#" -e 's#@THREADS@#$(EQCHECK_THREADS)#' \
+  tools/eqcheck/job.yaml > build/$(1)/eqcheck/$(EQCHECK_STAGE)/job.yaml
+cd "$$(realpath build/$(1))" && eqcheck --config eqcheck/$(EQCHECK_STAGE)/job.yaml
+endef
+
+.PHONY: eqcheck-asap7 eqcheck-ihp
+.SECONDEXPANSION:
+eqcheck-asap7: $$(call eqcheck_netlist,pmcw_asap7)
+	$(call eqcheck_recipe,pmcw_asap7)
+eqcheck-ihp: $$(call eqcheck_netlist,pmcw_ihp)
+	$(call eqcheck_recipe,pmcw_ihp)
