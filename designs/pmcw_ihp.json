@@ -42,7 +42,6 @@
   "bench": {
     "top": "pmcw_tb",
     "files": [
-      "tb/kit_cells.sv",
       "tb/pmcw_tb.sv"
     ],
     "inc": [],
@@ -60,7 +59,8 @@
       "+test=ahb +hclk_ns=20",
       "+test=resets +hclk_ns=20",
       "+test=commit_reset +hclk_ns=20"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/pmcw_model.py",

@@ -169,7 +169,7 @@ A dump of transmitter ``t`` produces ``4 * NUM_BINS`` results, in receiver order
 
 The dump time of a transmitter is the cycle of the sample word whose sample 0 carries the period start, or the next cycle when sample 1 carries it. The readout serves dumps in order of dump time, and transmitter 0 first when both dump in the same cycle. The first result of a dump leaves no later than 8 cycles after its dump time, or directly after the last result of the other transmitter's readout when that one is still running. A readout always takes its last result from the shadows no later than the edge at which the same transmitter's next dump reloads them, because dumps of one transmitter are at least 64 cycles apart and two readouts take at most ``8 * NUM_BINS`` cycles.
 
-``res_valid`` is low in every other cycle, and ``res_data``, ``res_pair`` and ``res_bin`` then hold their last values. The stream has no backpressure.
+``res_valid`` is low in every other cycle, and ``res_data``, ``res_pair`` and ``res_bin`` then hold their last values. They are not reset, so they hold across a core reset too, and they are unknown after power-up until the first result. The stream has no backpressure.
 
 A frame start does not disturb a readout in progress.
 
@@ -260,10 +260,10 @@ Software writes the staged registers and then writes ``COMMIT``. A legal commit 
      - A commit is in flight: from the cycle after an accepted ``COMMIT`` until the core has taken it and the handshake has returned. After an ``hclk`` reset it stays set until the core has lowered an acknowledge that was still high.
    * - 1
      - ``REFUSED``
-     - The last write to ``COMMIT`` got ERROR. Cleared by an accepted commit and by ``hresetn``.
+     - The last write within the ``COMMIT`` word (byte addresses 0x0C to 0x0F) got ERROR. Cleared by an accepted commit and by ``hresetn``.
    * - 2
      - ``CUT``
-     - ``hresetn`` was asserted while ``BUSY`` was set, so the last commit may or may not have taken effect. Cleared by an accepted commit. It is not cleared by ``hresetn`` and is undefined after power-up until the first accepted commit.
+     - ``hresetn`` was asserted during a commit, from the data phase of its ``COMMIT`` write until ``BUSY`` cleared, so the commit may or may not have taken effect. Cleared by an accepted commit. It is not cleared by ``hresetn`` and is undefined after power-up until the first accepted commit.
 
 Bus responses
 ~~~~~~~~~~~~~

@@ -114,8 +114,9 @@ module pmcw_readout #(
     end
   end
 
+  // Hold the result through a reset, which would otherwise load one last result without res_valid
   always_ff @(posedge clk) begin
-    if (busy) begin
+    if (busy && !reset) begin
       res_data <= chain_out[38*{band, serving} +: 38];
       res_pair <= {serving, band};
       res_bin <= bin;
