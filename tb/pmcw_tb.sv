@@ -1920,6 +1920,40 @@ module pmcw_tb;
       frame_checked(SLOT_B, 1'b0, cycle);
       run_traffic(slot_length[SLOT_B] / 2 + 20);
     end
+
+    // Fabric reset while the core copies a commit that waited through a core reset
+    // The staged length is made illegal after the commit, so a snapshot reloaded by the reset would show.
+    // The core reset grows by one core cycle per trial, so its release and the copy walk across a fixed fabric reset.
+    for (int k = 0; k < 12; k++) begin
+      longint start_edge;
+      stage_slot(SLOT_B);
+      start_edge = core_edges;
+      fork
+        core_reset(34 + k);
+        begin
+          fabric_drive_point();
+          ahb_write(ADDR_COMMIT, next_random(), EXPECT_OKAY);
+          ahb_write(ADDR_CODE_LENGTH, 32'd5, EXPECT_OKAY);
+          while (core_edges < start_edge + 40) begin
+            core_drive_point();
+          end
+          fabric_reset(4);
+        end
+      join
+      wait_not_busy(40);
+      frame_classified(SLOT_OFF, SLOT_B, 1'b1, cycle);
+      quiet_on = 0;
+      run_traffic(slot_length[SLOT_B] + 30);
+      chip_classify_on = 0;
+      outcome = (classify_miss[0] == 0) ? 0 : (classify_miss[1] == 0) ? 1 : -1;
+      outcome_text = (outcome == 0) ? "cleared set" : (outcome == 1) ? "new set" : "torn set";
+      note($sformatf("commit_reset: core reset of %0d cycles with a commit waiting, then a fabric reset: %s", 34 + k,
+                     outcome_text));
+      if (outcome < 0) begin
+        fail($sformatf("trial %0d: chips match neither set (%0d and %0d of %0d chips differ)", k, classify_miss[0],
+                       classify_miss[1], classify_count));
+      end
+    end
   endtask
 
   // Run selection
