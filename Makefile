@@ -9,6 +9,7 @@ THREADS ?= 4
 
 include tools/synth.mk
 include tools/pnr.mk
+include tools/checks.mk
 
 # Placed layouts for the early sign-off runs
 PLACED_DEF_pmcw_asap7 ?= build/pmcw_asap7/place/pmcw_top.def
@@ -52,4 +53,39 @@ ci:
 	  fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Sign-off: both levels rebuilt to GDS, the sign-off command on each level in turn, then the project's own checks.
+# Every step runs to the end. A sign-off run counts as passed only with the verdict SIGNOFF PASS, since an open or partial
+# verdict does not sign the level off.
+SIGNOFF_KITS = asap7 ihp
+.PHONY: signoff
+signoff:
+	@passed=0; failed=0; summary=(); \
+	record() { \
+	  if [ "$$2" = 0 ]; then passed=$$((passed + 1)); summary+=("PASS  $$1"); \
+	  else failed=$$((failed + 1)); summary+=("FAIL  $$1"); fi; \
+	}; \
+	for kit in $(SIGNOFF_KITS); do \
+	  echo "signoff: build pmcw_$$kit to GDS"; \
+	  status=0; $(MAKE) --no-print-directory final-$$kit || status=1; \
+	  record "build pmcw_$$kit to GDS" $$status; \
+	done; \
+	for kit in $(SIGNOFF_KITS); do \
+	  echo "signoff: sign-off run of pmcw_$$kit"; \
+	  status=0; mkdir -p build/pmcw_$$kit; \
+	  signoff run signoff/pmcw_$$kit.toml -j $(THREADS) --out build/pmcw_$$kit/signoff 2>&1 | tee build/pmcw_$$kit/signoff.log || status=1; \
+	  verdict=$$(grep -E '^SIGNOFF ' build/pmcw_$$kit/signoff.log | tail -1 || true); \
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1;; esac; \
+	  record "sign-off run of pmcw_$$kit: $${verdict:-no verdict}" $$status; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  echo "signoff: $$check"; \
+	  status=0; $(MAKE) --no-print-directory $$check || status=1; \
+	  record "$$check" $$status; \
+	done; \
+	echo "signoff: summary"; \
+	printf '  %s\n' "$${summary[@]}"; \
+	echo "  N/A   flat timing across a hierarchy: both levels are flat blocks with no partitions"; \
+	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0

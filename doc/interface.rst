@@ -100,7 +100,7 @@ All core-domain inputs are sampled on the rising edge of ``core_clk`` and all co
      - out
      - 8
      - 
-     - Scan chain outputs, tied low in the RTL and connected by scan insertion
+     - Scan chain outputs, tied low in the RTL and connected by scan insertion. In functional mode they show the last flop of each chain and have no defined value.
 
 Sample and chip formats
 ~~~~~~~~~~~~~~~~~~~~~~~

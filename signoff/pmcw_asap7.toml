@@ -21,17 +21,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan, and the chains are stitched by location after the first global placement"
 
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "htrans[1] alone tells a transfer from IDLE or BUSY, and the slave serves NONSEQ and SEQ alike"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
 reason = "the core reset is asserted asynchronously and reaches the core only through the two-flop synchronizer u_core_reset_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-modes = ["shift"]
-reason = "in shift the flops of the reset synchronizer take their scan inputs, so core_rst_n reaches no flop"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -49,4 +48,7 @@ from = ["u_ahb_regs.snapshot_*"]
 reason = "the snapshot stays stable from before the request rises until the acknowledge falls, and the pending set loads it only while the synchronized request is high"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,hclk_ns=4"
+# Feed points where the chip grid continues the top straps, at both ends of each strap
+sources.VDD = [["M9", 9.180, 1.871], ["M9", 9.180, 68.630], ["M9", 19.980, 1.871], ["M9", 19.980, 68.630], ["M9", 30.780, 1.871], ["M9", 30.780, 68.630], ["M9", 41.580, 1.871], ["M9", 41.580, 68.630], ["M9", 52.380, 1.871], ["M9", 52.380, 68.630], ["M9", 63.180, 1.871], ["M9", 63.180, 68.630], ["M9", 73.980, 1.871], ["M9", 73.980, 68.630], ["M9", 84.780, 1.871], ["M9", 84.780, 68.630], ["M9", 95.580, 1.871], ["M9", 95.580, 68.630], ["M9", 106.380, 1.871], ["M9", 106.380, 68.630]]
+sources.VSS = [["M9", 3.780, 1.840], ["M9", 3.780, 68.599], ["M9", 14.580, 1.840], ["M9", 14.580, 68.599], ["M9", 25.380, 1.840], ["M9", 25.380, 68.599], ["M9", 36.180, 1.840], ["M9", 36.180, 68.599], ["M9", 46.980, 1.840], ["M9", 46.980, 68.599], ["M9", 57.780, 1.840], ["M9", 57.780, 68.599], ["M9", 68.580, 1.840], ["M9", 68.580, 68.599], ["M9", 79.380, 1.840], ["M9", 79.380, 68.599], ["M9", 90.180, 1.840], ["M9", 90.180, 68.599], ["M9", 100.980, 1.840], ["M9", 100.980, 68.599]]
