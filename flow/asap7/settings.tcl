@@ -7,12 +7,15 @@ set threshold_flavors {R L}
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs {}
 set slow_libraries {}
+set fast_libraries {}
 foreach flavor $threshold_flavors {
   lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
   foreach group {AO INVBUF OA SIMPLE} {
     lappend slow_libraries {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}VT_SS_nldm_*.lib.gz]
+    lappend fast_libraries {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}VT_FF_nldm_*.lib.gz]
   }
   lappend slow_libraries $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavor}VT_SS_nldm_220123.lib
+  lappend fast_libraries $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavor}VT_FF_nldm_220123.lib
 }
 set rc_script $platform_dir/setRC.tcl
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
@@ -47,11 +50,27 @@ set grid_rail_straps {
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.
 set grid_layer_resistance {{M8 8.4e-3} {M9 8.9e-3}}
 
+# Static drop at the slow corner
+set supply_voltage 0.63
+set ir_limit_pct 3.0
+
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_signal_layer M7
+set bottom_route_layer M1
 set routing_adjustment 0.25
+set antenna_cell {}
+# Least distance between grid cuts and other cuts that meet them at a corner, by the kit's deck
+set grid_cut_corner_spacing {V1 0.030}
+
+# Fill
+set fill_cells {}
+foreach flavor $threshold_flavors {
+  foreach size {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${size}_ASAP7_75t_$flavor
+  }
+}
 
 # Scan
 set scan_flop_pattern {^DFFHQN(x[0-9]+)_ASAP7_75t_(R|L|SL)$}
@@ -61,6 +80,10 @@ set scan_enable_pin SE
 set scan_reset_pin {}
 set scan_tie_cell {}
 set scan_pins_per_tie 8
+set scan_band_rows 4
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_fanout 16
+set scan_enable_span 8
 
 # Placement
 set place_density 0.70

@@ -91,7 +91,7 @@ if {$scan_reset_pin ne ""} {
   set tie_count 0
   for {set index 0} {$index < [llength $reset_pins]} {incr index $scan_pins_per_tie} {
     set tie_inst [odb::dbInst_create $block $tie_master scan_tie_$tie_count]
-    set tie_net [odb::dbNet_create $block scan_tie_$tie_count]
+    set tie_net [odb::dbNet_create $block scan_tie_high_$tie_count]
     [$tie_inst findITerm $tie_pin] connect $tie_net
     foreach iterm [lrange $reset_pins $index [expr {$index + $scan_pins_per_tie - 1}]] {
       $iterm connect $tie_net

@@ -5,9 +5,19 @@ set kit $::env(FLOW_KIT)
 source $flow_dir/$kit/settings.tcl
 set_thread_count $::env(FLOW_THREADS)
 
-# Read the slow corner
-foreach library $slow_libraries {
-  read_liberty $library
+# Read the slow corner, and the fast one for the stages that repair hold
+if {[info exists ::env(FLOW_CORNERS)]} {
+  define_corners slow fast
+  foreach library $slow_libraries {
+    read_liberty -corner slow $library
+  }
+  foreach library $fast_libraries {
+    read_liberty -corner fast $library
+  }
+} else {
+  foreach library $slow_libraries {
+    read_liberty $library
+  }
 }
 
 # Read the netlist or the last stage

@@ -6,6 +6,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lefs [list $platform_dir/lef/sg13g2_stdcell.lef]
 set slow_libraries [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set fast_libraries [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 set rc_script $platform_dir/setRC.tcl
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
@@ -36,11 +37,22 @@ set grid_connects {
 set grid_rail_straps {}
 set grid_layer_resistance {}
 
+# Static drop at the slow corner
+set supply_voltage 1.08
+set ir_limit_pct 2.0
+
 # Routing
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set top_signal_layer Metal5
+set bottom_route_layer Metal1
 set routing_adjustment 0.3
+set antenna_cell sg13g2_antennanp
+set grid_cut_corner_spacing {}
+
+# Fill
+# Decap cells break the Metal1 spacing rule of the kit, so the rows get plain fill only.
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # Scan
 set scan_flop_pattern {^sg13g2_dfrbp(q?)_([12])$}
@@ -50,6 +62,10 @@ set scan_enable_pin SCE
 set scan_reset_pin RESET_B
 set scan_tie_cell {sg13g2_tiehi L_HI}
 set scan_pins_per_tie 8
+set scan_band_rows 4
+set scan_enable_buffer sg13g2_buf_4
+set scan_enable_fanout 8
+set scan_enable_span 80
 
 # Placement
 set place_density 0.70

@@ -1,0 +1,114 @@
+# Final stage
+
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set reports $::env(FLOW_REPORTS)
+set final $::env(FLOW_FINAL)
+
+# Write the layout before extraction, which drops the router's patches
+write_db $final.odb
+write_def $final.def
+write_verilog -remove_cells [concat $tap_cell $fill_cells] $final.v
+
+# Check the routing and the placement
+check_placement -verbose
+detailed_route -check_only -output_drc $reports/final_drc.rpt
+puts "final: [check_antennas -report_file $reports/antenna.rpt] antenna violations"
+
+# Extract the wires
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+
+# Report one mode at both corners
+proc report_mode {mode reports} {
+  puts "final: $mode mode"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  foreach corner {slow fast} {
+    report_checks -path_delay max -scenes $corner -group_path_count 10 -format full_clock -digits 3 > $reports/${mode}_${corner}_setup.rpt
+    report_checks -path_delay min -scenes $corner -group_path_count 10 -format full_clock -digits 3 > $reports/${mode}_${corner}_hold.rpt
+  }
+}
+
+# Time the functional mode
+report_mode func $reports
+report_clock_skew -digits 3
+
+# Check slew, load and fanout with the scan enable tree in view, which the case analysis of scan_en hides
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.rpt
+read_sdc $::env(FLOW_SDC)
+report_design_area
+report_cell_usage > $reports/cells.rpt
+
+# Time the shift mode
+read_sdc $::env(FLOW_SHIFT_SDC)
+report_mode shift $reports
+
+# Estimate the static drop from the feed points at the ends of the top straps
+# The chip's grid continues the block's top straps, so each strap is fed where it meets the die edge.
+set die [$block getDieArea]
+set pin_layer [[ord::get_db_tech] findLayer [lindex $grid_pin_layers 0]]
+set signoff_text [read [open $::env(FLOW_SIGNOFF)]]
+foreach net_name {VDD VSS} {
+  set sources $reports/${net_name}_sources.csv
+  set channel [open $sources w]
+  set count 0
+  set feed_points {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $pin_layer} {
+        continue
+      }
+      set width [expr {min([$box getDX], [$box getDY]) / double($dbu)}]
+      if {[$box getDX] > [$box getDY]} {
+        set ends [list [list [$box xMin] [expr {([$box yMin] + [$box yMax]) / 2}]] [list [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]]]
+      } else {
+        set ends [list [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]] [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMax]]]
+      }
+      foreach end $ends {
+        lassign $end x y
+        set x [expr {min(max($x, [$box xMin] + $width * $dbu / 2), [$box xMax] - $width * $dbu / 2) / double($dbu)}]
+        set y [expr {min(max($y, [$box yMin] + $width * $dbu / 2), [$box yMax] - $width * $dbu / 2) / double($dbu)}]
+        puts $channel [format "%.3f,%.3f,%.3f,%.3f" $x $y $width [expr {$net_name eq "VDD" ? $supply_voltage : 0.0}]]
+        lappend feed_points [format "%.3f %.3f" $x $y]
+        incr count
+      }
+    }
+  }
+  close $channel
+  puts "final: $count feed points on [$pin_layer getName] for $net_name"
+
+  # Compare the feed points with the sources that sign-off is given
+  # The points follow the outline, so they must be written anew into the sign-off configuration when the outline changes.
+  set given {}
+  if {[regexp "sources\\.$net_name = \\\[(\[^\n\]*)\\\]\n" $signoff_text -> list_text]} {
+    foreach {-> x y} [regexp -all -inline {"[^"]+", ([-0-9.]+), ([-0-9.]+)} $list_text] {
+      lappend given [format "%.3f %.3f" $x $y]
+    }
+  }
+  if {[lsort $given] eq [lsort $feed_points]} {
+    puts "final: PASS the $net_name sources of $::env(FLOW_SIGNOFF) are the strap ends"
+  } else {
+    puts "final: FAIL the $net_name sources of $::env(FLOW_SIGNOFF) differ from the strap ends in $sources"
+  }
+  analyze_power_grid -net $net_name -corner slow -vsrc $sources -voltage_file $reports/${net_name}_voltage.csv
+
+  # Judge the worst drop against the limit of the kit
+  set worst 0.0
+  set channel [open $reports/${net_name}_voltage.csv]
+  foreach line [split [read $channel] \n] {
+    set fields [split $line ,]
+    if {[llength $fields] >= 3 && [string is double -strict [lindex $fields end]]} {
+      set level [lindex $fields end]
+      set drop [expr {$net_name eq "VDD" ? $supply_voltage - $level : $level}]
+      set worst [expr {max($worst, $drop)}]
+    }
+  }
+  close $channel
+  set share [expr {100 * $worst / $supply_voltage}]
+  puts [format "final: %s drop %.2f mV, %.2f %% of %.2f V, limit %.1f %% %s" $net_name [expr {1000 * $worst}] $share \
+    $supply_voltage $ir_limit_pct [expr {$share <= $ir_limit_pct ? "PASS" : "FAIL"}]]
+}
