@@ -1,9 +1,11 @@
-# Floorplan and placement rules
+# Floorplan, placement, clock tree and routing rules
 
 PNR_EXE ?= laypnr
 PNR_THREADS ?= 4
 IMAGE_EXE ?= openroad
 IMAGE_WIDTH ?= 800
+ROUTED_IMAGE_WIDTH ?= 640
+GDS_EXE ?= klayout
 
 pmcw_asap7_KIT := asap7
 pmcw_ihp_KIT := ihp
@@ -19,12 +21,16 @@ endef
 FORCE:
 
 # Stage scripts run with the level's settings in the environment
-pnr_env = FLOW_HOME=$(FLOW_HOME) FLOW_KIT=$($(1)_KIT) FLOW_THREADS=$(PNR_THREADS) FLOW_SDC=constraints/$(1)_func.sdc
+pnr_env = FLOW_HOME=$(FLOW_HOME) FLOW_KIT=$($(1)_KIT) FLOW_THREADS=$(PNR_THREADS) FLOW_SDC=constraints/$(1)_func.sdc \
+  FLOW_SHIFT_SDC=constraints/$(1)_shift.sdc
 
-define place_level
-# Stage folder
+define layout_level
+# Stage folders
 $(1)_PLACE := build/$(1)/place
+$(1)_ROUTE := build/$(1)/route
+$(1)_FINAL := build/$(1)/final
 $(1)_SETUP := flow/common/setup.tcl flow/$($(1)_KIT)/settings.tcl
+$(1)_MODES := constraints/$(1)_func.sdc constraints/$(1)_shift.sdc constraints/pmcw_block.sdc
 
 # Slot script
 $$($(1)_PLACE)/slots.md5: scripts/gen_slots.py $(wildcard rtl/*.sv) FORCE
@@ -52,37 +58,45 @@ $$($(1)_PLACE)/2_global_place.odb: $$($(1)_PLACE)/2_global_place.md5
 	$(call pnr_env,$(1)) FLOW_INPUT_DB=$$($(1)_PLACE)/1_floorplan.odb FLOW_OUTPUT=$$($(1)_PLACE)/2_global_place \
 	  $(PNR_EXE) -exit flow/common/global_place.tcl 2>&1 | tee $$($(1)_PLACE)/2_global_place.log
 
-$$($(1)_PLACE)/3_repair_design.md5: $$($(1)_PLACE)/2_global_place.odb $$($(1)_SETUP) flow/common/repair_design.tcl FORCE
+# Scan chains, stitched by location and placed again
+$$($(1)_PLACE)/3_scan_stitch.md5: $$($(1)_PLACE)/2_global_place.odb $$($(1)_SETUP) flow/common/scan_stitch.tcl FORCE
 	$$(content_stamp)
-$$($(1)_PLACE)/3_repair_design.odb: $$($(1)_PLACE)/3_repair_design.md5
-	@echo "place: $(1) design repair"
-	$(call pnr_env,$(1)) FLOW_INPUT_DB=$$($(1)_PLACE)/2_global_place.odb FLOW_OUTPUT=$$($(1)_PLACE)/3_repair_design \
-	  $(PNR_EXE) -exit flow/common/repair_design.tcl 2>&1 | tee $$($(1)_PLACE)/3_repair_design.log
+$$($(1)_PLACE)/3_scan_stitch.odb: $$($(1)_PLACE)/3_scan_stitch.md5
+	@echo "place: $(1) scan stitch"
+	$(call pnr_env,$(1)) FLOW_INPUT_DB=$$($(1)_PLACE)/2_global_place.odb FLOW_OUTPUT=$$($(1)_PLACE)/3_scan_stitch \
+	  $(PNR_EXE) -exit flow/common/scan_stitch.tcl 2>&1 | tee $$($(1)_PLACE)/3_scan_stitch.log
 
-$$($(1)_PLACE)/4_detail_place.md5: $$($(1)_PLACE)/3_repair_design.odb $$($(1)_SETUP) flow/common/detail_place.tcl FORCE
+$$($(1)_PLACE)/4_repair_design.md5: $$($(1)_PLACE)/3_scan_stitch.odb $$($(1)_SETUP) flow/common/repair_design.tcl FORCE
 	$$(content_stamp)
-$$($(1)_PLACE)/4_detail_place.odb: $$($(1)_PLACE)/4_detail_place.md5
+$$($(1)_PLACE)/4_repair_design.odb: $$($(1)_PLACE)/4_repair_design.md5
+	@echo "place: $(1) design repair"
+	$(call pnr_env,$(1)) FLOW_INPUT_DB=$$($(1)_PLACE)/3_scan_stitch.odb FLOW_OUTPUT=$$($(1)_PLACE)/4_repair_design \
+	  $(PNR_EXE) -exit flow/common/repair_design.tcl 2>&1 | tee $$($(1)_PLACE)/4_repair_design.log
+
+$$($(1)_PLACE)/5_detail_place.md5: $$($(1)_PLACE)/4_repair_design.odb $$($(1)_SETUP) flow/common/detail_place.tcl FORCE
+	$$(content_stamp)
+$$($(1)_PLACE)/5_detail_place.odb: $$($(1)_PLACE)/5_detail_place.md5
 	@echo "place: $(1) detailed placement"
-	$(call pnr_env,$(1)) FLOW_INPUT_DB=$$($(1)_PLACE)/3_repair_design.odb FLOW_OUTPUT=$$($(1)_PLACE)/4_detail_place \
-	  $(PNR_EXE) -exit flow/common/detail_place.tcl 2>&1 | tee $$($(1)_PLACE)/4_detail_place.log
+	$(call pnr_env,$(1)) FLOW_INPUT_DB=$$($(1)_PLACE)/4_repair_design.odb FLOW_OUTPUT=$$($(1)_PLACE)/5_detail_place \
+	  $(PNR_EXE) -exit flow/common/detail_place.tcl 2>&1 | tee $$($(1)_PLACE)/5_detail_place.log
 
 # Placed layout for the checks and the equivalence proof
-$$($(1)_PLACE)/pmcw_top.def $$($(1)_PLACE)/pmcw_top.v &: $$($(1)_PLACE)/4_detail_place.odb
-	cp $$($(1)_PLACE)/4_detail_place.def $$($(1)_PLACE)/pmcw_top.def
-	cp $$($(1)_PLACE)/4_detail_place.v $$($(1)_PLACE)/pmcw_top.v
+$$($(1)_PLACE)/pmcw_top.def $$($(1)_PLACE)/pmcw_top.v &: $$($(1)_PLACE)/5_detail_place.odb
+	cp $$($(1)_PLACE)/5_detail_place.def $$($(1)_PLACE)/pmcw_top.def
+	cp $$($(1)_PLACE)/5_detail_place.v $$($(1)_PLACE)/pmcw_top.v
 
 # Slice report, which fails on any flop more than two rows from its slot
-$$($(1)_PLACE)/reports/slice.md5: $$($(1)_PLACE)/4_detail_place.odb scripts/slice_report.tcl FORCE
+$$($(1)_PLACE)/reports/slice.md5: $$($(1)_PLACE)/5_detail_place.odb scripts/slice_report.tcl FORCE
 	$$(content_stamp)
 $$($(1)_PLACE)/reports/slice.rpt: $$($(1)_PLACE)/reports/slice.md5
-	FLOW_INPUT_DB=$$($(1)_PLACE)/4_detail_place.odb $(PNR_EXE) -exit scripts/slice_report.tcl 2>&1 | tee $$@.new
+	FLOW_INPUT_DB=$$($(1)_PLACE)/5_detail_place.odb $(PNR_EXE) -exit scripts/slice_report.tcl 2>&1 | tee $$@.new
 	mv $$@.new $$@
 
 # Timing at the slow corner, cell counts and congestion
-$$($(1)_PLACE)/reports/timing.md5: $$($(1)_PLACE)/4_detail_place.odb $$($(1)_SETUP) flow/common/reports.tcl FORCE
+$$($(1)_PLACE)/reports/timing.md5: $$($(1)_PLACE)/5_detail_place.odb $$($(1)_SETUP) flow/common/reports.tcl FORCE
 	$$(content_stamp)
 $$($(1)_PLACE)/reports/timing.rpt: $$($(1)_PLACE)/reports/timing.md5
-	$(call pnr_env,$(1)) FLOW_INPUT_DB=$$($(1)_PLACE)/4_detail_place.odb FLOW_REPORTS=$$($(1)_PLACE)/reports \
+	$(call pnr_env,$(1)) FLOW_INPUT_DB=$$($(1)_PLACE)/5_detail_place.odb FLOW_REPORTS=$$($(1)_PLACE)/reports \
 	  $(PNR_EXE) -exit flow/common/reports.tcl 2>&1 | tee $$@.new
 	mv $$@.new $$@
 
@@ -94,18 +108,75 @@ runs/$(1)_placed.png: $$($(1)_PLACE)/pmcw_top.def scripts/layout_image.tcl
 
 # Floorplan and scan targets on the placed layout
 .PHONY: check-floorplan-$($(1)_KIT)
-check-floorplan-$($(1)_KIT): $$($(1)_PLACE)/4_detail_place.odb
-	$(call pnr_env,$(1)) FLOW_INPUT_DB=$$($(1)_PLACE)/4_detail_place.odb FLOW_LIMITS=signoff/$(1).limits.toml \
+check-floorplan-$($(1)_KIT): $$($(1)_PLACE)/5_detail_place.odb
+	$(call pnr_env,$(1)) FLOW_INPUT_DB=$$($(1)_PLACE)/5_detail_place.odb FLOW_LIMITS=signoff/$(1).limits.toml \
 	  $(PNR_EXE) -exit scripts/check_floorplan.tcl 2>&1 | tee $$($(1)_PLACE)/reports/check_floorplan.rpt
 
+# Clock trees, then setup and hold repair at both corners
+$$($(1)_ROUTE)/6_clock_tree.md5: $$($(1)_PLACE)/5_detail_place.odb $$($(1)_SETUP) $$($(1)_MODES) \
+  flow/common/clock_tree.tcl flow/$($(1)_KIT)/clock.tcl flow/$($(1)_KIT)/eco.tcl FORCE
+	$$(content_stamp)
+$$($(1)_ROUTE)/6_clock_tree.odb: $$($(1)_ROUTE)/6_clock_tree.md5
+	@echo "route: $(1) clock tree"
+	$(call pnr_env,$(1)) FLOW_CORNERS=slow,fast FLOW_INPUT_DB=$$($(1)_PLACE)/5_detail_place.odb FLOW_OUTPUT=$$($(1)_ROUTE)/6_clock_tree \
+	  $(PNR_EXE) -exit flow/common/clock_tree.tcl 2>&1 | tee $$($(1)_ROUTE)/6_clock_tree.log
+
+# Global route, with repair on the routed wires
+$$($(1)_ROUTE)/7_global_route.md5: $$($(1)_ROUTE)/6_clock_tree.odb $$($(1)_SETUP) $$($(1)_MODES) flow/common/global_route.tcl \
+  flow/$($(1)_KIT)/eco.tcl FORCE
+	$$(content_stamp)
+$$($(1)_ROUTE)/7_global_route.odb: $$($(1)_ROUTE)/7_global_route.md5
+	@echo "route: $(1) global route"
+	@mkdir -p $$($(1)_ROUTE)/reports
+	$(call pnr_env,$(1)) FLOW_CORNERS=slow,fast FLOW_INPUT_DB=$$($(1)_ROUTE)/6_clock_tree.odb FLOW_OUTPUT=$$($(1)_ROUTE)/7_global_route \
+	  FLOW_REPORTS=$$($(1)_ROUTE)/reports $(PNR_EXE) -exit flow/common/global_route.tcl 2>&1 | tee $$($(1)_ROUTE)/7_global_route.log
+
+# Fill, detailed route and antenna repair
+$$($(1)_ROUTE)/8_detail_route.md5: $$($(1)_ROUTE)/7_global_route.odb $$($(1)_SETUP) flow/common/detail_route.tcl FORCE
+	$$(content_stamp)
+$$($(1)_ROUTE)/8_detail_route.odb: $$($(1)_ROUTE)/8_detail_route.md5
+	@echo "route: $(1) detailed route"
+	$(call pnr_env,$(1)) FLOW_INPUT_DB=$$($(1)_ROUTE)/7_global_route.odb \
+	  FLOW_OUTPUT=$$($(1)_ROUTE)/8_detail_route FLOW_REPORTS=$$($(1)_ROUTE)/reports \
+	  $(PNR_EXE) -exit flow/common/detail_route.tcl 2>&1 | tee $$($(1)_ROUTE)/8_detail_route.log
+
+# Final database, DEF and netlist, with timing after extraction and the static drop
+$$($(1)_FINAL)/final.md5: $$($(1)_ROUTE)/8_detail_route.odb $$($(1)_SETUP) $$($(1)_MODES) signoff/$(1).toml flow/common/final.tcl FORCE
+	$$(content_stamp)
+$$($(1)_FINAL)/pmcw_top.def $$($(1)_FINAL)/pmcw_top.v &: $$($(1)_FINAL)/final.md5
+	@echo "route: $(1) final reports"
+	@mkdir -p $$($(1)_FINAL)/reports
+	$(call pnr_env,$(1)) FLOW_CORNERS=slow,fast FLOW_INPUT_DB=$$($(1)_ROUTE)/8_detail_route.odb FLOW_FINAL=$$($(1)_FINAL)/pmcw_top \
+	  FLOW_REPORTS=$$($(1)_FINAL)/reports FLOW_SIGNOFF=signoff/$(1).toml $(PNR_EXE) -exit flow/common/final.tcl 2>&1 | tee $$($(1)_FINAL)/final.log
+
+# GDS, merged from the DEF and the kit's cell layouts
+$$($(1)_FINAL)/pmcw_top.gds: $$($(1)_FINAL)/pmcw_top.def scripts/merge_gds.py
+	FLOW_HOME=$(FLOW_HOME) FLOW_KIT=$($(1)_KIT) $(GDS_EXE) -zz -r scripts/merge_gds.py \
+	  -rd in_def=$$($(1)_FINAL)/pmcw_top.def -rd out_gds=$$@ 2>&1 | tee $$($(1)_FINAL)/gds.log
+
+# Routed layout picture, reduced to a palette
+runs/$(1)_routed.png: $$($(1)_FINAL)/pmcw_top.def scripts/layout_image.tcl
+	@mkdir -p runs
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) FLOW_KIT=$($(1)_KIT) FLOW_DEF=$$($(1)_FINAL)/pmcw_top.def \
+	  FLOW_IMAGE=$$(abspath $$@) FLOW_IMAGE_WIDTH=$(ROUTED_IMAGE_WIDTH) $(IMAGE_EXE) -no_init -exit scripts/layout_image.tcl
+	$(GDS_EXE) -zz -r scripts/index_image.py -rd picture=$$@
+
 # Stage targets
-.PHONY: floorplan-$($(1)_KIT) global-place-$($(1)_KIT) repair-design-$($(1)_KIT) detail-place-$($(1)_KIT) place-$($(1)_KIT)
+.PHONY: floorplan-$($(1)_KIT) global-place-$($(1)_KIT) scan-stitch-$($(1)_KIT) repair-design-$($(1)_KIT) detail-place-$($(1)_KIT) \
+  place-$($(1)_KIT)
 floorplan-$($(1)_KIT): $$($(1)_PLACE)/1_floorplan.odb
 global-place-$($(1)_KIT): $$($(1)_PLACE)/2_global_place.odb
-repair-design-$($(1)_KIT): $$($(1)_PLACE)/3_repair_design.odb
-detail-place-$($(1)_KIT): $$($(1)_PLACE)/4_detail_place.odb
+scan-stitch-$($(1)_KIT): $$($(1)_PLACE)/3_scan_stitch.odb
+repair-design-$($(1)_KIT): $$($(1)_PLACE)/4_repair_design.odb
+detail-place-$($(1)_KIT): $$($(1)_PLACE)/5_detail_place.odb
 place-$($(1)_KIT): $$($(1)_PLACE)/pmcw_top.def $$($(1)_PLACE)/pmcw_top.v $$($(1)_PLACE)/reports/slice.rpt \
   $$($(1)_PLACE)/reports/timing.rpt runs/$(1)_placed.png
+
+.PHONY: clock-tree-$($(1)_KIT) global-route-$($(1)_KIT) detail-route-$($(1)_KIT) final-$($(1)_KIT)
+clock-tree-$($(1)_KIT): $$($(1)_ROUTE)/6_clock_tree.odb
+global-route-$($(1)_KIT): $$($(1)_ROUTE)/7_global_route.odb
+detail-route-$($(1)_KIT): $$($(1)_ROUTE)/8_detail_route.odb
+final-$($(1)_KIT): $$($(1)_FINAL)/pmcw_top.def $$($(1)_FINAL)/pmcw_top.gds runs/$(1)_routed.png
 endef
 
-$(foreach level,pmcw_asap7 pmcw_ihp,$(eval $(call place_level,$(level))))
+$(foreach level,pmcw_asap7 pmcw_ihp,$(eval $(call layout_level,$(level))))

@@ -44,7 +44,7 @@ build/%/synth/pmcw_top.v: designs/%.json constraints/%_func.sdc constraints/pmcw
 EQCHECK_STAGE ?= synth
 PLACED_NETLIST_pmcw_asap7 ?= build/pmcw_asap7/place/pmcw_top.v
 PLACED_NETLIST_pmcw_ihp ?= build/pmcw_ihp/place/pmcw_top.v
-eqcheck_netlist = $(if $(filter place,$(EQCHECK_STAGE)),$(PLACED_NETLIST_$(1)),build/$(1)/synth/pmcw_top.v)
+eqcheck_netlist = $(if $(filter place,$(EQCHECK_STAGE)),$(PLACED_NETLIST_$(1)),build/$(1)/$(if $(filter final,$(EQCHECK_STAGE)),final,synth)/pmcw_top.v)
 yaml_list = $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(1)))
 
 # Prove a netlist equal to the RTL, with scan_en held low and scan_out left out, since the chains exist only in the layout.
