@@ -15,9 +15,9 @@ include tools/checks.mk
 PLACED_DEF_pmcw_asap7 ?= build/pmcw_asap7/place/pmcw_top.def
 PLACED_DEF_pmcw_ihp ?= build/pmcw_ihp/place/pmcw_top.def
 
-# Run the mutants with the bench, unless MUTANTS is set to no
+# Run coverage and the mutants with the bench, the mutants unless MUTANTS is set to no
 MUTANTS ?= yes
-bench_checks = lock,design,bench$(if $(filter yes,$(MUTANTS)),$(comma)mutants)
+bench_checks = lock,design,bench,coverage$(if $(filter yes,$(MUTANTS)),$(comma)mutants)
 
 .PHONY: bench params early-asap7 early-ihp ci
 
@@ -89,3 +89,10 @@ signoff:
 	echo "  N/A   flat timing across a hierarchy: both levels are flat blocks with no partitions"; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# TopMetal2 spacing of the IHP layout, the kit's TM2.bR
+PYTHON_EXE ?= /opt/eda/bin/python3
+OWN_CHECKS += check-topmetal2-ihp
+.PHONY: check-topmetal2-ihp
+check-topmetal2-ihp:
+	$(PYTHON_EXE) scripts/check_topmetal2.py build/pmcw_ihp/final/pmcw_top.gds
