@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it and who had only the requirements and the plan. Each finding below comes with the case that fails, and the plan was changed where a fix is given. No requirement was eased. A second reading of the plan added the cases S1 to S4. The last column names the testbench run (``test=NAME``), the regression or the layout run that covers the finding.
+The plan was reviewed before design work by readers who had no part in it and who had only the requirements and the plan. Each finding below comes with the case that fails, and the plan was changed where a fix is given. No requirement was eased. A second reading of the plan added the cases S1 to S4. The last column names the testbench run (``test=NAME``), the regression or the layout run that covers the finding. Every named run passes on the design, and the runs for S1, S2 and S4 were seen to fail on a copy of the RTL with the faulty rule put back.
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +46,7 @@ The plan was reviewed before design work by readers who had no part in it and wh
      - A synchronous reset does not reach flops behind a closed clock gate, so ``chip_data`` was unknown after reset from a random start.
      - serious
      - Each domain's reset is ORed into every clock-gate enable of the domain, and the minimum reset length counts the gated edge.
-     - ``test=resets``, gate-level runs from random starts
+     - ``test=resets``, the sign-off gate-level runs from random starts (run W1), and the four-state reset check
    * - R8
      - A disabling frame start stopped the bank's clock before the last dump, and left results in the chains.
      - serious
@@ -96,7 +96,7 @@ The plan was reviewed before design work by readers who had no part in it and wh
      - A core reset after the fabric side has seen the acknowledge clears the pending set, and the commit is lost while ``STATUS`` shows nothing.
      - minor
      - A commit in flight at a core reset may or may not take effect, and software commits again after every core reset. The interface guide says so.
-     - ``test=resets``
+     - ``test=commit_reset`` (a core reset in each cycle of a commit)
    * - S4
      - The reset term in the snapshot's clock-gate enable let an hclk reset load the staged registers into the snapshot while the core copied it.
      - serious

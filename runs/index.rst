@@ -1,0 +1,107 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Setup is the worst slack at the slow corner in functional mode, hold the worst at any corner in either mode. Area is the cell area, and cells are the placed cells without fill and taps, except in the synthesis rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Kit
+     - Stage reached
+     - Setup (WNS)
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+     - Record
+   * - T1
+     - both
+     - synthesis, NUM_BINS 4 to 8
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 18,743 to 43,765
+     - ``nb_trial.rst``
+   * - P1
+     - ASAP7
+     - detailed placement
+     - +66 ps (ideal clock)
+     - 0
+     - 
+     - 1 edge, free tracks
+     - 
+     - 4,814
+     - 27,019
+     - ``placement_trial.rst``
+   * - P1
+     - IHP
+     - detailed placement
+     - +0.74 ns (ideal clock)
+     - 0
+     - 
+     - 0
+     - 
+     - 747,050
+     - 36,985
+     - ``placement_trial.rst``
+   * - B1
+     - ASAP7
+     - GDS
+     - +48.2 ps
+     - 0
+     - +6.0 ps
+     - 0
+     - router 0
+     - 4,999
+     - 28,226
+     - ``backend_first_pass.rst``
+   * - B1
+     - IHP
+     - GDS
+     - +1.016 ns
+     - 0
+     - +61 ps
+     - 0
+     - router 0
+     - 768,467
+     - 38,133
+     - ``backend_first_pass.rst``
+   * - W1
+     - ASAP7
+     - whole sign-off
+     - +69.7 ps
+     - 0
+     - +9.7 ps
+     - 0
+     - 4 (V1.S.3)
+     - 4,996
+     - 
+     - ``backend_first_pass.rst``
+   * - B4
+     - ASAP7
+     - GDS, sign-off checks
+     - +67.7 ps
+     - 0
+     - +8.7 ps
+     - 0
+     - 0
+     - 4,992
+     - 28,013
+     - ``backend_first_pass.rst``
+   * - B3
+     - IHP
+     - GDS, sign-off checks
+     - +1.263 ns
+     - 0
+     - +71 ps
+     - 0
+     - 0
+     - 774,566
+     - 38,402
+     - ``backend_first_pass.rst``
