@@ -68,7 +68,7 @@ signoff:
 	}; \
 	for kit in $(SIGNOFF_KITS); do \
 	  echo "signoff: build pmcw_$$kit to GDS"; \
-	  status=0; $(MAKE) --no-print-directory final-$$kit || status=1; \
+	  status=0; $(MAKE) --no-print-directory final-$$kit handoff-$$kit || status=1; \
 	  record "build pmcw_$$kit to GDS" $$status; \
 	done; \
 	for kit in $(SIGNOFF_KITS); do \

@@ -160,9 +160,9 @@ Chip 1 of a split word carries the period-start flag and the next outer-code bit
 Chip history
 ------------
 
-For each transmitter one shift register, advanced by two chips per cycle, holds 72 code chips with a period-start and a restart flag each (position 0 is the newest chip). A second plane holds the outer-coded chips at positions 0 to 64. The chip bus reads positions ``d + 1`` (chip 0) and ``d`` (chip 1) of the outer-coded plane. The replica window reads positions ``off`` to ``off + NUM_BINS`` of the code plane, where ``off = d + g``, and the flags at positions ``off + 1`` (sample 0) and ``off`` (sample 1). Bin ``b`` uses position ``off + b + 1`` for sample 0 and ``off + b`` for sample 1.
+For each transmitter one shift register, advanced by two chips per cycle, holds the last code chips with their period-start and restart flags (position 0 is the newest chip). A second plane holds the outer-coded chips at positions 0 to 64. The chip bus reads positions ``d + 1`` (chip 0) and ``d`` (chip 1) of the outer-coded plane. The replica window reads positions ``off`` to ``off + NUM_BINS`` of the code plane, where ``off = d + g``, and the flags at positions ``off + 1`` (sample 0) and ``off`` (sample 1). Bin ``b`` uses position ``off + b + 1`` for sample 0 and ``off + b`` for sample 1.
 
-With ``off`` at most 63 and ``NUM_BINS`` at most 8, the deepest position read is 71, so 72 chips suffice. The outer-coded plane needs positions up to ``d + 1 = 64``.
+With ``off`` at most 63 and ``NUM_BINS`` at most 8, the deepest position read is 71, so 72 chips suffice. The code plane is therefore ``64 + NUM_BINS`` chips deep, 72 at the largest bin count and 70 at the planned six. The flags are read only at positions ``off`` and ``off + 1``, so the period-start plane holds positions 0 to 64. A restart can only stand on the first chip of a word, which always sits at an odd position, so the restart plane keeps the odd positions alone. The outer-coded plane needs positions up to ``d + 1 = 64``.
 
 Both selects are 64-way and change only at a frame start. Each is built as two registered 8-way stages: the first stage picks the slice that starts at position ``8 * off[5:3]``, and the second picks the window inside it with ``off[2:0]``.
 
@@ -229,6 +229,63 @@ Clocks and resets
 No flop has an asynchronous reset, because ASAP7's scan flops have none. Each domain's reset is ORed into every clock-gate enable of the domain, so that gated flops see the reset. The snapshot's gate is the exception: its enable is the accepted commit qualified by ``hresetn``, because the snapshot has no reset and must never load while the fabric side is in reset. Control state, valids, counters, configuration, the chip history and its flags are reset. The sample and addend data, accumulators and shadows are not, because every value that they pass on is qualified by a reset flag or valid.
 
 Clock gates serve the shadows of each band and transmitter (enable: dump or shift), the configuration registers, and the correlator bank (enable: running or draining). ``scan_en`` drives every gate's test enable.
+
+Floorplan
+---------
+
+The array follows the data flow. Samples enter at the west, results leave at the east, chips leave at the south and the configuration arrives from the north.
+
+* Four horizontal bands, one per receiver, fill the middle, band 0 at the bottom. In each band the correlators stand in bin order from east to west, with the transmitters interleaved, one bit-sliced column each. Bit ``k`` of ``acc_i``, ``acc_q``, ``shadow_i`` and ``shadow_q`` of a correlator lies in a fixed row of its column, and the adders are placed around them. Both shadow chains run east towards the readout.
+* A west column holds the receive input registers beside their pins, sliced by bit, and each band's sample copies at its west end and at its middle.
+* A south strip (18% of the core height) holds the frame control, both code generators, the history and its selects, the core-side configuration and the chip output registers beside their pins.
+* A north strip (8%) holds the AHB slave, the staged registers and the synchronizers, beside the AHB pins.
+* An east column (6% of the core width) holds the readout and the result registers beside their pins.
+
+``scripts/gen_slots.py`` reads ``NUM_BINS``, the generate loops and the register widths from the RTL and writes the slot script, which locks the 3,937 accumulator, shadow and sample-pipeline flops at their slots before global placement. The same script places both kits from the core box and the row height that it reads from the database. After detailed placement ``scripts/slice_report.tcl`` reports every sliced flop more than two rows from its slot.
+
+The pins stand on their edges: ``rx_*`` west, ``res_*`` east, ``chip_data``, ``frame_start``, ``core_clk`` (at the middle) and ``core_rst_n`` south, and the AHB-Lite ports, ``hclk``, ``hresetn`` and the scan ports north. Signals route on M2 to M7 (ASAP7) and Metal2 to Metal5 (IHP), with M1 and Metal1 left to the rails and the cells' pins.
+
+Outline
+~~~~~~~
+
+The outline is frozen with the RTL. The core is sized so that the final layout, after the scan swap, the clock trees, repair and hold buffers, holds 62% of its area in cells and taps. The first pass to GDS gave the final cell areas, and the ratio sets the rows and sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - ASAP7
+     - IHP
+   * - Final cells and taps of the first pass
+     - 4,991.6 and 29.6 um2
+     - 774,566 um2
+   * - Core for 62%
+     - 8,102 um2
+     - 1,249,469 um2
+   * - Rows and sites
+     - 262 rows of 0.27 um, 2,121 sites of 0.054 um
+     - 269 rows of 3.78 um, 2,560 sites of 0.48 um
+   * - Core
+     - 114.534 x 70.740 um
+     - 1,228.80 x 1,016.82 um
+   * - Margins
+     - 1.08 um
+     - 10.08 and 11.34 um
+   * - Die
+     - 116.694 x 72.900 um (8,507 um2), 1.60:1
+     - 1,248.96 x 1,039.50 um (1,298,291 um2), 1.20:1
+
+The floorplan stage stops a netlist whose scan-swapped cells take more than 59.0% (ASAP7) or 59.8% (IHP) of the core, because the layout added 6.7% and 5.3% to the cells of the first pass and would then end above the target.
+
+Power grid
+~~~~~~~~~~
+
+On ASAP7 the cells' M1 rails are joined by via stacks to straps on M9, 1.6 um wide at a pitch of 10.8 um, and by straps of 0.36 um on M8 over every 21st rail. The straps of one net stand 10.8 um apart, so no cell is more than 5.4 um of rail from a via stack. On IHP the Metal1 rails are joined to straps on TopMetal1, 2.2 um wide at a pitch of 50.4 um, and TopMetal2 is left to the chip. The grid is fed at both ends of every top strap, where the chip's grid continues it. At the workload's power (14.9 mW on ASAP7) the static drop is 2.2% of the supply against 3%, and on IHP 0.3% against 2%. The block's figure is its whole share, since it is flat.
+
+Clocks
+~~~~~~
+
+``core_clk`` enters at the middle of the south edge and ``hclk`` at the north edge. Each tree is built for the clock-slew limit at the slow corner (45 ps at SS on ASAP7 for the limit of 60 ps at the typical corner, 0.12 ns on IHP, whose Liberty limits every net to a fanout of 8). The port budgets are counted from the mean arrival at the registers, so the constraints are read again once the trees stand.
 
 Scan
 ----

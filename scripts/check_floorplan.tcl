@@ -47,8 +47,10 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100 * $cell_area / $core_area}]
 set target [expr {100 * $target_utilization}]
-judge utilization [expr {$target == $required_utilization && $utilization >= $target - 2 && $utilization <= $target + 6}] \
-  [format "%.1f %% of the core, sized for %.0f %% before taps and repair" $utilization $target]
+# The outline is frozen for the final layout, so the placed cells stay a few points below the target that the tree,
+# repair and hold buffers then reach. scripts/check_utilization.tcl holds the final layout to the target itself.
+judge utilization [expr {$target == $required_utilization && $utilization >= $target - 5 && $utilization <= $target}] \
+  [format "%.1f %% of the core at placement, for %.0f %% in the final layout" $utilization $target]
 
 # Check the outline ratio
 set die [$block getDieArea]

@@ -24,7 +24,22 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set site_name asap7sc7p5t
 set target_utilization 0.62
 set outline_ratio 1.6
+
+# Freeze the outline
+# The routed layout held 4,991.6 um2 of cells and 29.6 um2 of taps on a core of 7,543.5 um2. Taps grow with the core,
+# so 4,991.6 / (0.62 - 29.6 / 7,543.5) = 8,102 um2 of core gives 62 %. That is 262 rows of 0.27 um and 2,121 sites of
+# 0.054 um (114.534 x 70.740 um), and with margins of 1.08 um a die of 116.694 x 72.900 um (1.6007:1).
+set core_rows 262
+set core_sites 2121
 set core_margin {1.08 1.08}
+set die_size {116.694 72.900}
+
+# Stop a netlist that no longer fits
+# The layout added 6.7 % to the cells and taps of the scan-swapped netlist (4,704.6 to 5,021.2 um2), so a netlist
+# above 0.63 / 1.067 = 59.0 % of the core at the floorplan would end above the target.
+set floorplan_utilization_limit 0.590
+
+# Tracks and taps
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25

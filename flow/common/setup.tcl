@@ -5,8 +5,12 @@ set kit $::env(FLOW_KIT)
 source $flow_dir/$kit/settings.tcl
 set_thread_count $::env(FLOW_THREADS)
 
-# Read the slow corner, and the fast one for the stages that repair hold
-if {[info exists ::env(FLOW_CORNERS)]} {
+# Read the slow corner, the fast one as well for the stages that repair hold, or one named corner alone
+if {[info exists ::env(FLOW_CORNER)]} {
+  foreach library [set $::env(FLOW_CORNER)_libraries] {
+    read_liberty $library
+  }
+} elseif {[info exists ::env(FLOW_CORNERS)]} {
   define_corners slow fast
   foreach library $slow_libraries {
     read_liberty -corner slow $library

@@ -14,7 +14,22 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set site_name CoreSite
 set target_utilization 0.62
 set outline_ratio 1.2
+
+# Freeze the outline
+# The routed layout held 774,565.5 um2 of cells, so 774,565.5 / 0.62 = 1,249,299 um2 of core gives 62 %. That is
+# 269 rows of 3.78 um and 2,560 sites of 0.48 um (1228.80 x 1016.82 um), and with margins of 10.08 and 11.34 um a die
+# of 1248.96 x 1039.50 um (1.2015:1).
+set core_rows 269
+set core_sites 2560
 set core_margin {10.08 11.34}
+set die_size {1248.96 1039.50}
+
+# Stop a netlist that no longer fits
+# The layout added 5.3 % to the cells of the scan-swapped netlist (735,670 to 774,566 um2), so a netlist above
+# 0.63 / 1.053 = 59.8 % of the core at the floorplan would end above the target.
+set floorplan_utilization_limit 0.598
+
+# Tracks and taps
 set tracks_script $platform_dir/make_tracks.tcl
 set tap_cell {}
 set tap_distance 0
