@@ -100,11 +100,12 @@ $$($(1)_PLACE)/reports/timing.rpt: $$($(1)_PLACE)/reports/timing.md5
 	  $(PNR_EXE) -exit flow/common/reports.tcl 2>&1 | tee $$@.new
 	mv $$@.new $$@
 
-# Layout picture
+# Placed layout picture, reduced to a palette
 runs/$(1)_placed.png: $$($(1)_PLACE)/pmcw_top.def scripts/layout_image.tcl
 	@mkdir -p runs
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) FLOW_KIT=$($(1)_KIT) FLOW_DEF=$$($(1)_PLACE)/pmcw_top.def \
 	  FLOW_IMAGE=$$(abspath $$@) FLOW_IMAGE_WIDTH=$(IMAGE_WIDTH) $(IMAGE_EXE) -no_init -exit scripts/layout_image.tcl
+	$(GDS_EXE) -zz -r scripts/index_image.py -rd picture=$$@
 
 # Floorplan and scan targets on the placed layout
 .PHONY: check-floorplan-$($(1)_KIT)
@@ -154,6 +155,22 @@ $$($(1)_FINAL)/pmcw_top.gds: $$($(1)_FINAL)/pmcw_top.def scripts/merge_gds.py
 	FLOW_HOME=$(FLOW_HOME) FLOW_KIT=$($(1)_KIT) $(GDS_EXE) -zz -r scripts/merge_gds.py \
 	  -rd in_def=$$($(1)_FINAL)/pmcw_top.def -rd out_gds=$$@ 2>&1 | tee $$($(1)_FINAL)/gds.log
 
+# Hand-off views: the abstract and the parasitics, then a timing model of each corner in a session of its own
+$$($(1)_FINAL)/handoff.md5: $$($(1)_FINAL)/pmcw_top.def $$($(1)_SETUP) $$($(1)_MODES) flow/common/handoff.tcl \
+  flow/common/timing_model.tcl FORCE
+	$$(content_stamp)
+$$($(1)_FINAL)/pmcw_top.lef $$($(1)_FINAL)/pmcw_top.spef $$($(1)_FINAL)/pmcw_top_slow.lib $$($(1)_FINAL)/pmcw_top_fast.lib &: \
+  $$($(1)_FINAL)/handoff.md5
+	@echo "handoff: $(1) abstract and parasitics"
+	$(call pnr_env,$(1)) FLOW_INPUT_DB=$$($(1)_FINAL)/pmcw_top.odb FLOW_HANDOFF=$$($(1)_FINAL)/pmcw_top \
+	  $(PNR_EXE) -exit flow/common/handoff.tcl 2>&1 | tee $$($(1)_FINAL)/handoff.log
+	@echo "handoff: $(1) slow timing model"
+	$(call pnr_env,$(1)) FLOW_CORNER=slow FLOW_INPUT_DB=$$($(1)_FINAL)/pmcw_top.odb FLOW_HANDOFF=$$($(1)_FINAL)/pmcw_top \
+	  $(PNR_EXE) -exit flow/common/timing_model.tcl 2>&1 | tee $$($(1)_FINAL)/timing_model_slow.log
+	@echo "handoff: $(1) fast timing model"
+	$(call pnr_env,$(1)) FLOW_CORNER=fast FLOW_INPUT_DB=$$($(1)_FINAL)/pmcw_top.odb FLOW_HANDOFF=$$($(1)_FINAL)/pmcw_top \
+	  $(PNR_EXE) -exit flow/common/timing_model.tcl 2>&1 | tee $$($(1)_FINAL)/timing_model_fast.log
+
 # Routed layout picture, reduced to a palette
 runs/$(1)_routed.png: $$($(1)_FINAL)/pmcw_top.def scripts/layout_image.tcl
 	@mkdir -p runs
@@ -177,6 +194,10 @@ clock-tree-$($(1)_KIT): $$($(1)_ROUTE)/6_clock_tree.odb
 global-route-$($(1)_KIT): $$($(1)_ROUTE)/7_global_route.odb
 detail-route-$($(1)_KIT): $$($(1)_ROUTE)/8_detail_route.odb
 final-$($(1)_KIT): $$($(1)_FINAL)/pmcw_top.def $$($(1)_FINAL)/pmcw_top.gds runs/$(1)_routed.png
+
+.PHONY: handoff-$($(1)_KIT)
+handoff-$($(1)_KIT): $$($(1)_FINAL)/pmcw_top.gds $$($(1)_FINAL)/pmcw_top.v $$($(1)_FINAL)/pmcw_top.lef $$($(1)_FINAL)/pmcw_top.spef \
+  $$($(1)_FINAL)/pmcw_top_slow.lib $$($(1)_FINAL)/pmcw_top_fast.lib
 endef
 
 $(foreach level,pmcw_asap7 pmcw_ihp,$(eval $(call layout_level,$(level))))
