@@ -248,7 +248,7 @@ The pins stand on their edges: ``rx_*`` west, ``res_*`` east, ``chip_data``, ``f
 Outline
 ~~~~~~~
 
-The outline is frozen with the RTL. The core is sized so that the final layout, after the scan swap, the clock trees, repair and hold buffers, holds 62% of its area in cells and taps. The first pass to GDS gave the final cell areas, and the ratio sets the rows and sites.
+The RTL and the outline are frozen from commit 18cfb8f on, and the outline never grows. A later change to the design is made as an ECO on the routed database. The core is sized so that the final layout, after the scan swap, the clock trees, repair and hold buffers, holds 62% of its area in cells and taps. The first pass to GDS gave the final cell areas, and the ratio sets the rows and sites.
 
 .. list-table::
    :header-rows: 1
