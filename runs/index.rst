@@ -105,3 +105,47 @@ Each run that decided something has a record beside this table. Setup is the wor
      - 774,566
      - 38,402
      - ``backend_first_pass.rst``
+   * - S1
+     - ASAP7
+     - whole sign-off
+     - +60.9 ps
+     - 0
+     - +1.9 ps
+     - 0
+     - 2 (V0.M1.AUX.3)
+     - 4,970
+     - 27,882
+     - ``signoff_s1.rst``
+   * - S1
+     - IHP
+     - whole sign-off, SIGNOFF PASS
+     - +1.067 ns
+     - 0
+     - +54.8 ps
+     - 0
+     - 0
+     - 772,931
+     - 38,417
+     - ``signoff_s1.rst``
+   * - S2
+     - ASAP7
+     - detailed route, stopped
+     - 
+     - 
+     - 
+     - 0
+     - router 27,239
+     - 
+     - 
+     - ``signoff_s1.rst``
+   * - S3
+     - ASAP7
+     - detailed route, stopped
+     - 
+     - 
+     - 
+     - 0
+     - router 2,045
+     - 
+     - 
+     - ``signoff_s1.rst``
