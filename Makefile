@@ -59,6 +59,11 @@ ci:
 # Every step runs to the end. A sign-off run counts as passed only with the verdict SIGNOFF PASS, since an open or partial
 # verdict does not sign the level off.
 SIGNOFF_KITS = asap7 ihp
+
+# Layout of each level, with the DRC ECO on the routed ASAP7 database
+.PHONY: layout-asap7 layout-ihp
+layout-asap7: final-asap7 eco-asap7 handoff-asap7
+layout-ihp: final-ihp handoff-ihp
 .PHONY: signoff
 signoff:
 	@passed=0; failed=0; summary=(); \
@@ -68,7 +73,7 @@ signoff:
 	}; \
 	for kit in $(SIGNOFF_KITS); do \
 	  echo "signoff: build pmcw_$$kit to GDS"; \
-	  status=0; $(MAKE) --no-print-directory final-$$kit handoff-$$kit || status=1; \
+	  status=0; $(MAKE) --no-print-directory layout-$$kit || status=1; \
 	  record "build pmcw_$$kit to GDS" $$status; \
 	done; \
 	for kit in $(SIGNOFF_KITS); do \

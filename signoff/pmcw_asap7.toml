@@ -4,8 +4,8 @@ design = "designs/pmcw_asap7.json"
 
 [files]
 synth = "build/pmcw_asap7/synth/pmcw_top.v"
-def = "build/pmcw_asap7/final/pmcw_top.def"
-gds = "build/pmcw_asap7/final/pmcw_top.gds"
+def = "build/pmcw_asap7/eco/pmcw_top.def"
+gds = "build/pmcw_asap7/eco/pmcw_top.gds"
 
 [[mode]]
 name = "func"
