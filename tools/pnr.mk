@@ -201,3 +201,19 @@ handoff-$($(1)_KIT): $$($(1)_FINAL)/pmcw_top.gds $$($(1)_FINAL)/pmcw_top.v $$($(
 endef
 
 $(foreach level,pmcw_asap7 pmcw_ihp,$(eval $(call layout_level,$(level))))
+
+# Routing ECO on the final ASAP7 layout: the nets whose M1 patches cross a pin stub are routed again
+pmcw_asap7_ECO := build/pmcw_asap7/eco
+$(pmcw_asap7_ECO)/eco.md5: $(pmcw_asap7_FINAL)/pmcw_top.def $(pmcw_asap7_SETUP) flow/common/eco_route.tcl flow/asap7/eco.tcl FORCE
+	$(content_stamp)
+$(pmcw_asap7_ECO)/pmcw_top.def $(pmcw_asap7_ECO)/pmcw_top.v &: $(pmcw_asap7_ECO)/eco.md5
+	@echo "eco: pmcw_asap7 routing"
+	@mkdir -p $(pmcw_asap7_ECO)/reports
+	$(call pnr_env,pmcw_asap7) FLOW_INPUT_DB=$(pmcw_asap7_FINAL)/pmcw_top.odb FLOW_OUTPUT=$(pmcw_asap7_ECO)/pmcw_top \
+	  FLOW_REPORTS=$(pmcw_asap7_ECO)/reports $(PNR_EXE) -exit flow/common/eco_route.tcl 2>&1 | tee $(pmcw_asap7_ECO)/eco.log
+$(pmcw_asap7_ECO)/pmcw_top.gds: $(pmcw_asap7_ECO)/pmcw_top.def scripts/merge_gds.py
+	FLOW_HOME=$(FLOW_HOME) FLOW_KIT=asap7 $(GDS_EXE) -zz -r scripts/merge_gds.py \
+	  -rd in_def=$(pmcw_asap7_ECO)/pmcw_top.def -rd out_gds=$@ 2>&1 | tee $(pmcw_asap7_ECO)/gds.log
+
+.PHONY: eco-asap7
+eco-asap7: $(pmcw_asap7_ECO)/pmcw_top.def $(pmcw_asap7_ECO)/pmcw_top.v $(pmcw_asap7_ECO)/pmcw_top.gds
