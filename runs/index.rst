@@ -149,3 +149,14 @@ Each run that decided something has a record beside this table. Setup is the wor
      - 
      - 
      - ``signoff_s1.rst``
+   * - E1
+     - ASAP7
+     - routing ECO, whole sign-off, SIGNOFF PASS
+     - +61.0 ps
+     - 0
+     - +1.8 ps
+     - 0
+     - 0
+     - 4,970
+     - 27,882
+     - ``eco_drc.rst``

@@ -8,14 +8,14 @@ pmcw_asap7,core_area_um2,8102.14
 pmcw_asap7,die_area_um2,8506.99
 pmcw_asap7,excepted_endpoints,904
 pmcw_asap7,exceptions,7
-pmcw_asap7,hold_slack_ns,0.001933
+pmcw_asap7,hold_slack_ns,0.001793
 pmcw_asap7,max_delays_ns,11
 pmcw_asap7,period_ns,1
-pmcw_asap7,power_mw,14.8507
-pmcw_asap7,setup_slack_ns,0.060909
+pmcw_asap7,power_mw,14.8497
+pmcw_asap7,setup_slack_ns,0.061041
 pmcw_asap7,synth_cells,24878
 pmcw_asap7,timed_endpoints,30222
-pmcw_asap7,wire_length_um,133796
+pmcw_asap7,wire_length_um,133749
 pmcw_ihp,bench_cycles,6267
 pmcw_ihp,bench_frame_to_chip_cycles,5
 pmcw_ihp,bench_results_per_period,1

@@ -56,3 +56,22 @@ S2 and S3: V0.M1.AUX.3 on ASAP7
 -------------------------------
 
 Both markers lie in OR2x2 cells, at the V0 cut on the short M1 stub of pin B. The router set V1 cuts just above and below the stub and joined each with an upright M1 patch that crosses the V0. S2 blocked V1 over every short M1 pin stub (143,840 blockages), and the router was left with 27,239 violations after 29 minutes. S3 blocked only the stubs of OR2x2 cells (6,356 blockages), and the router stalled near 2,000 violations, where a normal run reaches none in seven passes. Both runs were stopped and their changes taken out. A rebuild with the scripts as committed gave the same DEF, netlist and GDS as S1, so the markers stand in ``signoff/pending``. An ECO that reroutes only the two nets with the stub blocked has not been tried.
+
+make signoff from a clean checkout
+----------------------------------
+
+``make signoff`` ran end to end on a fresh clone of commit f17c308, before the ECO. It rebuilt both levels from the RTL, gave the same DEF on both kits as the runs above, and ran the sign-off command and the own checks:
+
+.. code-block:: none
+
+   PASS  build pmcw_asap7 to GDS
+   PASS  build pmcw_ihp to GDS
+   FAIL  sign-off run of pmcw_asap7: SIGNOFF OPEN pmcw_asap7 (not signed off): 26 passed; open: drc
+   PASS  sign-off run of pmcw_ihp: SIGNOFF PASS pmcw_ihp: 28 passed
+   PASS  check-scan-asap7, check-scan-ihp, check-reset-asap7, check-reset-ihp
+   PASS  check-utilization-asap7, check-utilization-ihp, check-vt-share-asap7
+   PASS  check-slice-asap7, check-slice-ihp, check-topmetal2-ihp
+   N/A   flat timing across a hierarchy: both levels are flat blocks with no partitions
+   signoff: 13 passed, 1 failed
+
+The lock check was not applicable there, because the clone had no copy of the locked files beside it. The record check compared the figures with ``runs/signoff.csv`` and passed.
