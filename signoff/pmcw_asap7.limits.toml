@@ -88,3 +88,8 @@ min = 1.0
 [[goal]]
 figure = "bench_frame_to_chip_cycles"
 max = 8
+
+# Outline fixed at RTL freeze for 62% utilization (116.694 x 72.900 um); it never grows
+[[goal]]
+figure = "die_area_um2"
+max = 8507.0
