@@ -14,9 +14,9 @@ endef
 
 define own_checks
 $(1)_CHECKS := $(CHECKS_ROOT)/$(1)/checks
-$(1)_FINAL_DIR := build/$(1)/final
+$(1)_FINAL_DIR := $($(1)_SIGNED)
 
-# Shift every chain of the final netlist
+# Shift every chain of the signed-off netlist
 .PHONY: check-scan-$($(1)_KIT)
 check-scan-$($(1)_KIT):
 	$$(call need_file,$$($(1)_FINAL_DIR)/pmcw_top.v,scan shift)
@@ -26,7 +26,7 @@ check-scan-$($(1)_KIT):
 	  $$($(1)_CHECKS)/scan_shift 2>&1 | tee $$($(1)_CHECKS)/scan_shift.log
 	grep -q '^SCAN SHIFT PASS' $$($(1)_CHECKS)/scan_shift.log
 
-# Reset the RTL and the final netlist from all X, with both resets at their minimum length
+# Reset the RTL and the signed-off netlist from all X, with both resets at their minimum length
 .PHONY: check-reset-$($(1)_KIT)
 check-reset-$($(1)_KIT):
 	$$(call need_file,$$($(1)_FINAL_DIR)/pmcw_top.v,reset xcheck)
@@ -46,7 +46,7 @@ check-reset-$($(1)_KIT):
 	  2>&1 | tee $$($(1)_CHECKS)/reset_xcheck/netlist/run.log
 	grep -q '^RESET XCHECK PASS' $$($(1)_CHECKS)/reset_xcheck/netlist/run.log
 
-# Utilization of the final layout
+# Utilization of the signed-off layout
 .PHONY: check-utilization-$($(1)_KIT)
 check-utilization-$($(1)_KIT):
 	$$(call need_file,$$($(1)_FINAL_DIR)/pmcw_top.def,check_utilization)
@@ -55,7 +55,7 @@ check-utilization-$($(1)_KIT):
 	  $(PNR_EXE) -exit scripts/check_utilization.tcl 2>&1 | tee $$($(1)_CHECKS)/utilization.rpt
 	grep -q '^check_utilization: PASS' $$($(1)_CHECKS)/utilization.rpt
 
-# Slice report on the final placement
+# Slice report on the signed-off placement
 .PHONY: check-slice-$($(1)_KIT)
 check-slice-$($(1)_KIT):
 	$$(call need_file,$$($(1)_FINAL_DIR)/pmcw_top.odb,slice report)
@@ -66,12 +66,12 @@ endef
 
 $(foreach level,pmcw_asap7 pmcw_ihp,$(eval $(call own_checks,$(level))))
 
-# SLVT share of the final ASAP7 layout
+# SLVT share of the signed-off ASAP7 layout
 .PHONY: check-vt-share-asap7
 check-vt-share-asap7:
-	$(call need_file,build/pmcw_asap7/final/pmcw_top.def,check_vt_share)
+	$(call need_file,$(pmcw_asap7_SIGNED)/pmcw_top.def,check_vt_share)
 	@mkdir -p $(pmcw_asap7_CHECKS)
-	FLOW_HOME=$(FLOW_HOME) FLOW_KIT=asap7 FLOW_INPUT_DEF=build/pmcw_asap7/final/pmcw_top.def \
+	FLOW_HOME=$(FLOW_HOME) FLOW_KIT=asap7 FLOW_INPUT_DEF=$(pmcw_asap7_SIGNED)/pmcw_top.def \
 	  $(PNR_EXE) -exit scripts/check_vt_share.tcl 2>&1 | tee $(pmcw_asap7_CHECKS)/vt_share.rpt
 	grep -q '^check_vt_share: PASS' $(pmcw_asap7_CHECKS)/vt_share.rpt
 
@@ -87,7 +87,7 @@ check-faults: fault-scan fault-reset fault-utilization fault-vt-share
 fault-scan:
 	rm -rf $(FAULTS_DIR)/scan
 	mkdir -p $(FAULTS_DIR)/scan
-	tclsh tests/faults/scan_cut_chain.tcl asap7 build/pmcw_asap7/final/pmcw_top.v build/pmcw_asap7/place $(FAULTS_DIR)/scan/pmcw_top.v
+	tclsh tests/faults/scan_cut_chain.tcl asap7 $(pmcw_asap7_SIGNED)/pmcw_top.v build/pmcw_asap7/place $(FAULTS_DIR)/scan/pmcw_top.v
 	if tclsh scripts/scan_shift/scan_shift.tcl asap7 $(FAULTS_DIR)/scan/pmcw_top.v build/pmcw_asap7/place \
 	  $(FAULTS_DIR)/scan/run 2>&1 | tee $(FAULTS_DIR)/scan/check.log; then echo "fault scan_cut_chain: missed"; exit 1; fi
 	grep -q '^scan shift: chain 5 .*FAIL$$' $(FAULTS_DIR)/scan/check.log
@@ -110,7 +110,7 @@ fault-reset:
 fault-utilization:
 	rm -rf $(FAULTS_DIR)/utilization
 	mkdir -p $(FAULTS_DIR)/utilization
-	FLOW_HOME=$(FLOW_HOME) FLOW_KIT=ihp FLOW_INPUT_DEF=build/pmcw_ihp/final/pmcw_top.def FLOW_OUTPUT_DEF=$(FAULTS_DIR)/utilization/pmcw_top.def \
+	FLOW_HOME=$(FLOW_HOME) FLOW_KIT=ihp FLOW_INPUT_DEF=$(pmcw_ihp_SIGNED)/pmcw_top.def FLOW_OUTPUT_DEF=$(FAULTS_DIR)/utilization/pmcw_top.def \
 	  $(PNR_EXE) -exit tests/faults/utilization_half_core.tcl
 	if FLOW_HOME=$(FLOW_HOME) FLOW_KIT=ihp FLOW_INPUT_DEF=$(FAULTS_DIR)/utilization/pmcw_top.def \
 	  $(PNR_EXE) -exit scripts/check_utilization.tcl 2>&1 | tee $(FAULTS_DIR)/utilization/check.log; then \
@@ -122,7 +122,7 @@ fault-utilization:
 fault-vt-share:
 	rm -rf $(FAULTS_DIR)/vt_share
 	mkdir -p $(FAULTS_DIR)/vt_share
-	FLOW_HOME=$(FLOW_HOME) FLOW_INPUT_DEF=build/pmcw_asap7/final/pmcw_top.def FLOW_OUTPUT_DEF=$(FAULTS_DIR)/vt_share/pmcw_top.def \
+	FLOW_HOME=$(FLOW_HOME) FLOW_INPUT_DEF=$(pmcw_asap7_SIGNED)/pmcw_top.def FLOW_OUTPUT_DEF=$(FAULTS_DIR)/vt_share/pmcw_top.def \
 	  $(PNR_EXE) -exit tests/faults/vt_share_slvt.tcl
 	if FLOW_HOME=$(FLOW_HOME) FLOW_KIT=asap7 FLOW_INPUT_DEF=$(FAULTS_DIR)/vt_share/pmcw_top.def \
 	  $(PNR_EXE) -exit scripts/check_vt_share.tcl 2>&1 | tee $(FAULTS_DIR)/vt_share/check.log; then \

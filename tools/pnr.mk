@@ -155,22 +155,6 @@ $$($(1)_FINAL)/pmcw_top.gds: $$($(1)_FINAL)/pmcw_top.def scripts/merge_gds.py
 	FLOW_HOME=$(FLOW_HOME) FLOW_KIT=$($(1)_KIT) $(GDS_EXE) -zz -r scripts/merge_gds.py \
 	  -rd in_def=$$($(1)_FINAL)/pmcw_top.def -rd out_gds=$$@ 2>&1 | tee $$($(1)_FINAL)/gds.log
 
-# Hand-off views: the abstract and the parasitics, then a timing model of each corner in a session of its own
-$$($(1)_FINAL)/handoff.md5: $$($(1)_FINAL)/pmcw_top.def $$($(1)_SETUP) $$($(1)_MODES) flow/common/handoff.tcl \
-  flow/common/timing_model.tcl FORCE
-	$$(content_stamp)
-$$($(1)_FINAL)/pmcw_top.lef $$($(1)_FINAL)/pmcw_top.spef $$($(1)_FINAL)/pmcw_top_slow.lib $$($(1)_FINAL)/pmcw_top_fast.lib &: \
-  $$($(1)_FINAL)/handoff.md5
-	@echo "handoff: $(1) abstract and parasitics"
-	$(call pnr_env,$(1)) FLOW_INPUT_DB=$$($(1)_FINAL)/pmcw_top.odb FLOW_HANDOFF=$$($(1)_FINAL)/pmcw_top \
-	  $(PNR_EXE) -exit flow/common/handoff.tcl 2>&1 | tee $$($(1)_FINAL)/handoff.log
-	@echo "handoff: $(1) slow timing model"
-	$(call pnr_env,$(1)) FLOW_CORNER=slow FLOW_INPUT_DB=$$($(1)_FINAL)/pmcw_top.odb FLOW_HANDOFF=$$($(1)_FINAL)/pmcw_top \
-	  $(PNR_EXE) -exit flow/common/timing_model.tcl 2>&1 | tee $$($(1)_FINAL)/timing_model_slow.log
-	@echo "handoff: $(1) fast timing model"
-	$(call pnr_env,$(1)) FLOW_CORNER=fast FLOW_INPUT_DB=$$($(1)_FINAL)/pmcw_top.odb FLOW_HANDOFF=$$($(1)_FINAL)/pmcw_top \
-	  $(PNR_EXE) -exit flow/common/timing_model.tcl 2>&1 | tee $$($(1)_FINAL)/timing_model_fast.log
-
 # Routed layout picture, reduced to a palette
 runs/$(1)_routed.png: $$($(1)_FINAL)/pmcw_top.def scripts/layout_image.tcl
 	@mkdir -p runs
@@ -195,12 +179,13 @@ global-route-$($(1)_KIT): $$($(1)_ROUTE)/7_global_route.odb
 detail-route-$($(1)_KIT): $$($(1)_ROUTE)/8_detail_route.odb
 final-$($(1)_KIT): $$($(1)_FINAL)/pmcw_top.def $$($(1)_FINAL)/pmcw_top.gds runs/$(1)_routed.png
 
-.PHONY: handoff-$($(1)_KIT)
-handoff-$($(1)_KIT): $$($(1)_FINAL)/pmcw_top.gds $$($(1)_FINAL)/pmcw_top.v $$($(1)_FINAL)/pmcw_top.lef $$($(1)_FINAL)/pmcw_top.spef \
-  $$($(1)_FINAL)/pmcw_top_slow.lib $$($(1)_FINAL)/pmcw_top_fast.lib
 endef
 
 $(foreach level,pmcw_asap7 pmcw_ihp,$(eval $(call layout_level,$(level))))
+
+# Database that each level is signed off on: ASAP7 after its routing ECO, IHP as routed
+pmcw_asap7_SIGNED := build/pmcw_asap7/eco
+pmcw_ihp_SIGNED := build/pmcw_ihp/final
 
 # Routing ECO on the final ASAP7 layout: the nets whose M1 patches cross a pin stub are routed again
 pmcw_asap7_ECO := build/pmcw_asap7/eco

@@ -41,29 +41,29 @@ build/%/synth/pmcw_top.v: designs/%.json constraints/%_func.sdc constraints/pmcw
 	@grep -h '\[FLOW-040\]' $(@D)/synth.log
 
 # Netlist that the equivalence check proves against the RTL
-EQCHECK_STAGE ?= synth
+EQUIVALENCE_STAGE ?= synth
 PLACED_NETLIST_pmcw_asap7 ?= build/pmcw_asap7/place/pmcw_top.v
 PLACED_NETLIST_pmcw_ihp ?= build/pmcw_ihp/place/pmcw_top.v
-eqcheck_netlist = $(if $(filter place,$(EQCHECK_STAGE)),$(PLACED_NETLIST_$(1)),build/$(1)/$(if $(filter final,$(EQCHECK_STAGE)),final,synth)/pmcw_top.v)
+equivalence_netlist = $(if $(filter place,$(EQUIVALENCE_STAGE)),$(PLACED_NETLIST_$(1)),$(if $(filter final,$(EQUIVALENCE_STAGE)),$($(1)_SIGNED),build/$(1)/synth)/pmcw_top.v)
 yaml_list = $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(1)))
 
 # Prove a netlist equal to the RTL, with scan_en held low and scan_out left out, since the chains exist only in the layout.
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real level folder.
-define eqcheck_recipe
-@echo "equivalence: $(1) $(EQCHECK_STAGE) netlist against the RTL"
-rm -rf build/$(1)/eqcheck/$(EQCHECK_STAGE)
-mkdir -p build/$(1)/eqcheck/$(EQCHECK_STAGE)
+define equivalence_recipe
+@echo "equivalence: $(1) $(EQUIVALENCE_STAGE) netlist against the RTL"
+rm -rf build/$(1)/eqcheck/$(EQUIVALENCE_STAGE)
+mkdir -p build/$(1)/eqcheck/$(EQUIVALENCE_STAGE)
 gatesyn ref --top pmcw_top $(addprefix --lib ,$($(1)_LIBERTY)) --remove-port scan_out \
-  --findings build/$(1)/eqcheck/$(EQCHECK_STAGE)/ref.findings -o build/$(1)/eqcheck/$(EQCHECK_STAGE)/ref.v $(call design_files,$(1))
-tclsh tools/eqcheck/drop_ports.tcl $(call eqcheck_netlist,$(1)) build/$(1)/eqcheck/$(EQCHECK_STAGE)/net.v scan_out
-sed -e 's#@STAGE@#$(EQCHECK_STAGE)#g' -e "s#@LIBERTY@#$(call yaml_list,$($(1)_LIBERTY))#" -e 's#@THREADS@#$(EQCHECK_THREADS)#' \
-  tools/eqcheck/job.yaml > build/$(1)/eqcheck/$(EQCHECK_STAGE)/job.yaml
-cd "$$(realpath build/$(1))" && eqcheck --config eqcheck/$(EQCHECK_STAGE)/job.yaml
+  --findings build/$(1)/eqcheck/$(EQUIVALENCE_STAGE)/ref.findings -o build/$(1)/eqcheck/$(EQUIVALENCE_STAGE)/ref.v $(call design_files,$(1))
+tclsh tools/eqcheck/drop_ports.tcl $(call equivalence_netlist,$(1)) build/$(1)/eqcheck/$(EQUIVALENCE_STAGE)/net.v scan_out
+sed -e 's#@STAGE@#$(EQUIVALENCE_STAGE)#g' -e "s#@LIBERTY@#$(call yaml_list,$($(1)_LIBERTY))#" -e 's#@THREADS@#$(EQCHECK_THREADS)#' \
+  tools/eqcheck/job.yaml > build/$(1)/eqcheck/$(EQUIVALENCE_STAGE)/job.yaml
+cd "$$(realpath build/$(1))" && eqcheck --config eqcheck/$(EQUIVALENCE_STAGE)/job.yaml
 endef
 
-.PHONY: eqcheck-asap7 eqcheck-ihp
+.PHONY: equivalence-asap7 equivalence-ihp
 .SECONDEXPANSION:
-eqcheck-asap7: $$(call eqcheck_netlist,pmcw_asap7)
-	$(call eqcheck_recipe,pmcw_asap7)
-eqcheck-ihp: $$(call eqcheck_netlist,pmcw_ihp)
-	$(call eqcheck_recipe,pmcw_ihp)
+equivalence-asap7: $$(call equivalence_netlist,pmcw_asap7)
+	$(call equivalence_recipe,pmcw_asap7)
+equivalence-ihp: $$(call equivalence_netlist,pmcw_ihp)
+	$(call equivalence_recipe,pmcw_ihp)
