@@ -9,6 +9,7 @@ THREADS ?= 4
 
 include tools/synth.mk
 include tools/pnr.mk
+include tools/handoff.mk
 include tools/checks.mk
 
 # Placed layouts for the early sign-off runs
@@ -40,12 +41,12 @@ early-ihp:
 
 # Every step of CI, run to the end, with a count of passes and failures
 CI_STEPS = bench synth-asap7 synth-ihp place-asap7 place-ihp check-floorplan-asap7 check-floorplan-ihp \
-  eqcheck-asap7 eqcheck-ihp early-asap7 early-ihp params
+  equivalence-asap7 equivalence-ihp early-asap7 early-ihp params
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "ci: $$step"; \
-	  if $(MAKE) --no-print-directory $$step EQCHECK_STAGE=place; then \
+	  if $(MAKE) --no-print-directory $$step EQUIVALENCE_STAGE=place; then \
 	    passed=$$((passed + 1)); \
 	  else \
 	    failed=$$((failed + 1)); \
@@ -59,6 +60,7 @@ ci:
 # Every step runs to the end. A sign-off run counts as passed only with the verdict SIGNOFF PASS, since an open or partial
 # verdict does not sign the level off.
 SIGNOFF_KITS = asap7 ihp
+SIGNOFF_ARGS ?=
 
 # Layout of each level, with the DRC ECO on the routed ASAP7 database
 .PHONY: layout-asap7 layout-ihp
@@ -79,7 +81,7 @@ signoff:
 	for kit in $(SIGNOFF_KITS); do \
 	  echo "signoff: sign-off run of pmcw_$$kit"; \
 	  status=0; mkdir -p build/pmcw_$$kit; \
-	  signoff run signoff/pmcw_$$kit.toml -j $(THREADS) --out build/pmcw_$$kit/signoff 2>&1 | tee build/pmcw_$$kit/signoff.log || status=1; \
+	  signoff run signoff/pmcw_$$kit.toml $(SIGNOFF_ARGS) -j $(THREADS) --out build/pmcw_$$kit/signoff 2>&1 | tee build/pmcw_$$kit/signoff.log || status=1; \
 	  verdict=$$(grep -E '^SIGNOFF ' build/pmcw_$$kit/signoff.log | tail -1 || true); \
 	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1;; esac; \
 	  record "sign-off run of pmcw_$$kit: $${verdict:-no verdict}" $$status; \
