@@ -10,6 +10,11 @@ set eco_dont_use $dont_use_cells
 set eco_setup_margin 10
 set eco_hold_margin 8
 
+# Hold margin of the repair on the routed wires in ps
+# The new buffers' wires are only estimated until they are routed, so the repair aims 2 ps above the margin that the
+# routed layout must keep.
+set eco_routed_hold_margin 10
+
 # Slew kept in hand on routed wires, in percent of each limit
 set eco_slew_margin 10
 

@@ -8,16 +8,22 @@ set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs {}
 set slow_libraries {}
 set fast_libraries {}
+# Name each library's release, because the kit ships a second release of the RVT SIMPLE library at FF whose
+# delays would replace those of the first when both are read.
+set library_releases {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120}
 foreach flavor $threshold_flavors {
   lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
-  foreach group {AO INVBUF OA SIMPLE} {
-    lappend slow_libraries {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}VT_SS_nldm_*.lib.gz]
-    lappend fast_libraries {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}VT_FF_nldm_*.lib.gz]
+  dict for {group release} $library_releases {
+    lappend slow_libraries $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}VT_SS_nldm_$release.lib.gz
+    lappend fast_libraries $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}VT_FF_nldm_$release.lib.gz
   }
   lappend slow_libraries $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavor}VT_SS_nldm_220123.lib
   lappend fast_libraries $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavor}VT_FF_nldm_220123.lib
 }
 set rc_script $platform_dir/setRC.tcl
+# Give the cuts the resistance of the kit's RC script, in ohm, because the technology LEF has none and extraction
+# takes it from there.
+set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # Floorplan

@@ -8,112 +8,98 @@ set tech [ord::get_db_tech]
 set stub_layer [$tech findLayer $eco_stub_layer]
 set cut_layer [$tech findLayer $eco_stub_cut_layer]
 set grow [expr {round($eco_stub_grow * $dbu)}]
+set ::clock_tree_built 1
 
-# Find the pin stubs that routed patches cross
-# A stub is a horizontal pin shape on the stub layer. It counts as crossed where wire shapes of the pin's own net on
-# that layer, away from the pin's upright bar, reach both above and below it.
-set stubs {}
-set eco_nets {}
+# Read the parasitics of the routed wires
+# They come from an OpenROAD extraction of the DEF, as in sign-off, because the router's own extraction gave the hold
+# paths at the fast corner about 4 ps more slack than sign-off found. The session holds the fast corner alone, where
+# hold is decided, and sign-off too times each corner on its own.
+read_spef $::env(FLOW_SPEF)
+
+# Read a mode's constraints after the wires
+# The constraints take the port delays from the mean clock arrival at the registers, so the parasitics must be read first.
+proc read_mode {sdc} {
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+}
+
+# Report hold and setup of both modes
+proc report_modes {label} {
+  foreach mode {func shift} sdc [list $::env(FLOW_SDC) $::env(FLOW_SHIFT_SDC)] {
+    read_mode $sdc
+    puts "eco: $label, $mode mode"
+    report_worst_slack -min -digits 4
+    report_worst_slack -max -digits 4
+    report_checks -path_delay min -group_path_count 5 -format end -digits 4
+  }
+}
+
+report_modes "before repair"
+
+# Find the nets of the ECO by their pins
+# The nets are found anew on whatever database the stage is given, so the stage needs no list of names.
+proc signal_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Repair hold on the routed wires in both modes
+# The fill leaves no room for hold buffers, so it is taken out first and placed again after routing. Cells that
+# were there before are locked while the new ones are legalized, so that only the new buffers move.
+remove_fillers
+set before {}
 foreach inst [$block getInsts] {
-  if {![string match $eco_stub_cells [[$inst getMaster] getName]]} {
-    continue
-  }
-  set iterm [$inst findITerm $eco_stub_pin]
-  set net [$iterm getNet]
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-    continue
-  }
-
-  # Place the pin shapes
-  set transform [$inst getTransform]
-  set pin_stubs {}
-  set pin_bars {}
-  foreach mpin [[$iterm getMTerm] getMPins] {
-    foreach box [$mpin getGeometry] {
-      if {[$box getTechLayer] ne $stub_layer} {
-        continue
-      }
-      set rect [odb::Rect]
-      $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-      $transform apply $rect
-      set placed [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-      if {[$box getDX] > [$box getDY]} {
-        lappend pin_stubs $placed
-      } else {
-        lappend pin_bars $placed
-      }
-    }
-  }
-
-  # Collect the wire shapes on the stub layer
-  set shapes {}
-  set iterator [odb::dbWireShapeItr]
-  $iterator begin [$net getWire]
-  set shape [odb::dbShape]
-  while {[$iterator next $shape]} {
-    if {![$shape isVia] && [$shape getTechLayer] eq $stub_layer} {
-      lappend shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-    }
-  }
-
-  # Compare the reach of the shapes on each stub with its edges
-  foreach stub $pin_stubs {
-    lassign $stub x_min y_min x_max y_max
-    set low $y_min
-    set high $y_max
-    foreach wire_box $shapes {
-      lassign $wire_box wire_x_min wire_y_min wire_x_max wire_y_max
-      if {$wire_x_min >= $x_max || $wire_x_max <= $x_min || $wire_y_min > $y_max || $wire_y_max < $y_min} {
-        continue
-      }
-      set on_bar 0
-      foreach bar $pin_bars {
-        lassign $bar bar_x_min bar_y_min bar_x_max bar_y_max
-        if {$wire_x_min < $bar_x_max && $wire_x_max > $bar_x_min} {
-          set on_bar 1
-        }
-      }
-      if {!$on_bar} {
-        set low [expr {min($low, $wire_y_min)}]
-        set high [expr {max($high, $wire_y_max)}]
-      }
-    }
-    if {$low < $y_min && $high > $y_max} {
-      set bar [lindex $pin_bars 0]
-      set box [$inst getBBox]
-      dict set stubs "[$inst getName] $x_min $y_min" [list {*}$stub [lindex $bar 0] [lindex $bar 2] [$box yMin] [$box yMax]]
-      dict set eco_nets [$net getName] $net
-      puts "eco: patch of [$net getName] crosses the $eco_stub_pin stub of [$inst getName] at\
-        [format "(%.3f, %.3f)" [expr {($x_min + $x_max) / 2.0 / $dbu}] [expr {($y_min + $y_max) / 2.0 / $dbu}]]"
-    }
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+set_dont_use $eco_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -start_incremental
+# The repair mends only the ends below the margin and moves no other cell, because every other net keeps its wires.
+foreach sdc [list $::env(FLOW_SHIFT_SDC) $::env(FLOW_SDC)] {
+  read_mode $sdc
+  repair_timing -hold -hold_margin $eco_routed_hold_margin -setup_margin $eco_setup_margin -hold_missed_only \
+    -skip_cell_moves -skip_placing_again
+}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] ni {FIXED FIRM LOCKED COVER}} {
+    $inst setPlacementStatus LOCKED
   }
 }
-puts "eco: [dict size $stubs] stubs crossed on [dict size $eco_nets] nets"
-if {[dict size $eco_nets] == 0} {
-  puts "eco: FAIL no crossed stub found"
-  exit 1
-}
-
-# Block the cut layer over the crossed stubs
-# The blockage covers the stub beside the bar over the whole row, so that no wire on the stub layer can pass the
-# stub's cut from a via above or below it. It stops one cut spacing short of the bar, which keeps vias on the bar.
-set spacing [$cut_layer getSpacing]
-set blockages {}
-dict for {key stub} $stubs {
-  lassign $stub x_min y_min x_max y_max bar_x_min bar_x_max row_y_min row_y_max
-  if {$bar_x_max <= ($x_min + $x_max) / 2} {
-    set block_x_min [expr {$bar_x_max + $spacing}]
-    set block_x_max [expr {$x_max + $grow}]
-  } else {
-    set block_x_min [expr {$x_min - $grow}]
-    set block_x_max [expr {$bar_x_min - $spacing}]
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    $inst setPlacementStatus [lindex [dict get $before $name] 1]
   }
-  lappend blockages [odb::dbObstruction_create $block $cut_layer $block_x_min $row_y_min $block_x_max $row_y_max]
 }
+set hold_nets {}
+foreach inst $changed {
+  foreach net [signal_nets $inst] {
+    dict set hold_nets [$net getName] $net
+  }
+}
+dict for {name net} $hold_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+puts "eco: [llength $changed] cells added or resized for hold, [dict size $hold_nets] nets to route again"
 
 # Keep signal vias off the cuts of the grid's via stacks
 # The kit's deck asks more room between cuts that meet at a corner than the technology LEF does, as in the detailed
 # route stage, so each grid cut on these layers is blocked again while the nets are routed.
+set grid_blockages {}
 foreach {layer_name corner_spacing} $grid_cut_corner_spacing {
   set layer [$tech findLayer $layer_name]
   set corner_grow [expr {round($corner_spacing * $dbu) - [$layer getSpacing]}]
@@ -126,7 +112,7 @@ foreach {layer_name corner_spacing} $grid_cut_corner_spacing {
         lassign [$box getViaXY] x y
         foreach cut [[$box getBlockVia] getBoxes] {
           if {[$cut getTechLayer] eq $layer} {
-            lappend blockages [odb::dbObstruction_create $block $layer [expr {$x + [$cut xMin] - $corner_grow}] \
+            lappend grid_blockages [odb::dbObstruction_create $block $layer [expr {$x + [$cut xMin] - $corner_grow}] \
               [expr {$y + [$cut yMin] - $corner_grow}] [expr {$x + [$cut xMax] + $corner_grow}] [expr {$y + [$cut yMax] + $corner_grow}]]
           }
         }
@@ -134,50 +120,167 @@ foreach {layer_name corner_spacing} $grid_cut_corner_spacing {
     }
   }
 }
-puts "eco: [llength $blockages] blockages"
-
-# Remove the wires of the crossed nets and route them again
-set_routing_layers -signal $signal_layers -clock $clock_layers
-global_route -start_incremental
-dict for {name net} $eco_nets {
-  odb::dbWire_destroy [$net getWire]
-}
-global_route -end_incremental
+puts "eco: [llength $grid_blockages] blockages over grid cuts"
 
 # Route in detail, and again without the wires of the nets that the router names
 # The router can stop with DRT-1231 on nets that were not touched, when a pin beside them has no access point left.
-set rounds 0
-while {[catch {detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $bottom_route_layer \
-  -top_routing_layer $top_signal_layer} message]} {
-  incr rounds
-  if {![string match *DRT-1231* $message] || $rounds > 3} {
-    puts "eco: FAIL detailed route stopped: $message"
-    exit 1
-  }
-  set named 0
-  foreach word [split $message " \t\n"] {
-    set word [string trim $word {.,:;'"()}]
-    set net [$block findNet $word]
-    if {$net eq "NULL"} {
-      set iterm [$block findITerm $word]
-      if {$iterm ne "NULL"} {
-        set net [$iterm getNet]
+proc route_changes {drc_report} {
+  set rounds 0
+  while {[catch {detailed_route -output_drc $drc_report -bottom_routing_layer $::bottom_route_layer \
+    -top_routing_layer $::top_signal_layer} message]} {
+    incr rounds
+    if {![string match *DRT-1231* $message] || $rounds > 3} {
+      puts "eco: FAIL detailed route stopped: $message"
+      exit 1
+    }
+    set named 0
+    foreach word [split $message " \t\n"] {
+      set word [string trim $word {.,:;'"()}]
+      set net [$::block findNet $word]
+      if {$net eq "NULL"} {
+        set iterm [$::block findITerm $word]
+        if {$iterm ne "NULL"} {
+          set net [$iterm getNet]
+        }
+      }
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        puts "eco: removing the wires of [$net getName] after DRT-1231"
+        odb::dbWire_destroy [$net getWire]
+        incr named
       }
     }
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      puts "eco: removing the wires of [$net getName] after DRT-1231"
-      odb::dbWire_destroy [$net getWire]
-      incr named
+    if {$named == 0} {
+      puts "eco: FAIL DRT-1231 names no net with wires: $message"
+      exit 1
     }
-  }
-  if {$named == 0} {
-    puts "eco: FAIL DRT-1231 names no net with wires: $message"
-    exit 1
   }
 }
 
+route_changes $reports/eco_hold_drc.rpt
+
+# Find the pin stubs that routed patches cross
+# A stub is a horizontal pin shape on the stub layer. It counts as crossed where wire shapes of the pin's own net on
+# that layer, away from the pin's upright bar, reach both above and below it.
+proc find_crossed_stubs {} {
+  set stubs {}
+  set nets {}
+  foreach inst [$::block getInsts] {
+    if {![string match $::eco_stub_cells [[$inst getMaster] getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm $::eco_stub_pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+
+    # Place the pin shapes
+    set transform [$inst getTransform]
+    set pin_stubs {}
+    set pin_bars {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne $::stub_layer} {
+          continue
+        }
+        set rect [odb::Rect]
+        $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        $transform apply $rect
+        set placed [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        if {[$box getDX] > [$box getDY]} {
+          lappend pin_stubs $placed
+        } else {
+          lappend pin_bars $placed
+        }
+      }
+    }
+
+    # Collect the wire shapes on the stub layer
+    set shapes {}
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin [$net getWire]
+    set shape [odb::dbShape]
+    while {[$iterator next $shape]} {
+      if {![$shape isVia] && [$shape getTechLayer] eq $::stub_layer} {
+        lappend shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+
+    # Compare the reach of the shapes on each stub with its edges
+    foreach stub $pin_stubs {
+      lassign $stub x_min y_min x_max y_max
+      set low $y_min
+      set high $y_max
+      foreach wire_box $shapes {
+        lassign $wire_box wire_x_min wire_y_min wire_x_max wire_y_max
+        if {$wire_x_min >= $x_max || $wire_x_max <= $x_min || $wire_y_min > $y_max || $wire_y_max < $y_min} {
+          continue
+        }
+        set on_bar 0
+        foreach bar $pin_bars {
+          lassign $bar bar_x_min bar_y_min bar_x_max bar_y_max
+          if {$wire_x_min < $bar_x_max && $wire_x_max > $bar_x_min} {
+            set on_bar 1
+          }
+        }
+        if {!$on_bar} {
+          set low [expr {min($low, $wire_y_min)}]
+          set high [expr {max($high, $wire_y_max)}]
+        }
+      }
+      if {$low < $y_min && $high > $y_max} {
+        set bar [lindex $pin_bars 0]
+        set box [$inst getBBox]
+        dict set stubs "[$inst getName] $x_min $y_min" [list {*}$stub [lindex $bar 0] [lindex $bar 2] [$box yMin] [$box yMax]]
+        dict set nets [$net getName] $net
+        puts "eco: patch of [$net getName] crosses the $::eco_stub_pin stub of [$inst getName] at\
+          [format "(%.3f, %.3f)" [expr {($x_min + $x_max) / 2.0 / $::dbu}] [expr {($y_min + $y_max) / 2.0 / $::dbu}]]"
+      }
+    }
+  }
+  return [list $stubs $nets]
+}
+
+# Route the nets of crossed stubs again, with the cut layer blocked over each stub
+# The blockage covers the stub beside the bar over the whole row, so that no wire on the stub layer can pass the
+# stub's cut from a via above or below it. It stops one cut spacing short of the bar, which keeps vias on the bar.
+# A round can move other patches, so the search runs again after each round.
+set spacing [$cut_layer getSpacing]
+set stub_blockages {}
+set stub_total 0
+for {set round 1} {1} {incr round} {
+  lassign [find_crossed_stubs] stubs stub_nets
+  puts "eco: round $round finds [dict size $stubs] stubs crossed on [dict size $stub_nets] nets"
+  if {[dict size $stubs] == 0} {
+    break
+  }
+  if {$round > 3} {
+    puts "eco: FAIL stubs are still crossed after three rounds"
+    exit 1
+  }
+  incr stub_total [dict size $stubs]
+  dict for {key stub} $stubs {
+    lassign $stub x_min y_min x_max y_max bar_x_min bar_x_max row_y_min row_y_max
+    if {$bar_x_max <= ($x_min + $x_max) / 2} {
+      set block_x_min [expr {$bar_x_max + $spacing}]
+      set block_x_max [expr {$x_max + $grow}]
+    } else {
+      set block_x_min [expr {$x_min - $grow}]
+      set block_x_max [expr {$bar_x_min - $spacing}]
+    }
+    lappend stub_blockages [odb::dbObstruction_create $block $cut_layer $block_x_min $row_y_min $block_x_max $row_y_max]
+  }
+  global_route -start_incremental
+  dict for {name net} $stub_nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  route_changes $reports/eco_stub_drc.rpt
+}
+puts "eco: $stub_total crossed stubs routed again"
+
 # Remove the blockages
-foreach blockage $blockages {
+foreach blockage [concat $stub_blockages $grid_blockages] {
   odb::dbObstruction_destroy $blockage
 }
 

@@ -38,6 +38,9 @@ if {[info exists ::env(FLOW_INPUT_DB)]} {
 
 # Set the wire values
 source $rc_script
+foreach {layer ohms} $cut_resistance {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 foreach layer_resistance $grid_layer_resistance {
   lassign $layer_resistance layer resistance
   set_layer_rc -layer $layer -resistance $resistance

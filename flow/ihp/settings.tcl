@@ -8,6 +8,7 @@ set cell_lefs [list $platform_dir/lef/sg13g2_stdcell.lef]
 set slow_libraries [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 set fast_libraries [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 set rc_script $platform_dir/setRC.tcl
+set cut_resistance {}
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Floorplan
