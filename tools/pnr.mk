@@ -187,18 +187,48 @@ $(foreach level,pmcw_asap7 pmcw_ihp,$(eval $(call layout_level,$(level))))
 pmcw_asap7_SIGNED := build/pmcw_asap7/eco
 pmcw_ihp_SIGNED := build/pmcw_ihp/final
 
-# Routing ECO on the final ASAP7 layout: the nets whose M1 patches cross a pin stub are routed again
+# Routing ECO on the final ASAP7 layout: hold repair on the routed wires, then the nets whose M1 patches cross a pin
+# stub are routed again. The parasitics come from OpenROAD's extraction, which reads the DEF.
+EXTRACT_EXE ?= openroad
 pmcw_asap7_ECO := build/pmcw_asap7/eco
-$(pmcw_asap7_ECO)/eco.md5: $(pmcw_asap7_FINAL)/pmcw_top.def $(pmcw_asap7_SETUP) flow/common/eco_route.tcl flow/asap7/eco.tcl FORCE
+$(pmcw_asap7_ECO)/parasitics/final.md5: $(pmcw_asap7_FINAL)/pmcw_top.def flow/common/extract.tcl flow/asap7/settings.tcl FORCE
+	$(content_stamp)
+$(pmcw_asap7_ECO)/parasitics/final.spef: $(pmcw_asap7_ECO)/parasitics/final.md5
+	FLOW_HOME=$(FLOW_HOME) FLOW_KIT=asap7 FLOW_DEF=$(pmcw_asap7_FINAL)/pmcw_top.def FLOW_SPEF=$@ \
+	  $(EXTRACT_EXE) -no_init -exit flow/common/extract.tcl 2>&1 | tee $(@D)/final.log
+
+$(pmcw_asap7_ECO)/eco.md5: $(pmcw_asap7_FINAL)/pmcw_top.def $(pmcw_asap7_ECO)/parasitics/final.spef $(pmcw_asap7_SETUP) \
+  $(pmcw_asap7_MODES) flow/common/eco_route.tcl flow/asap7/eco.tcl FORCE
 	$(content_stamp)
 $(pmcw_asap7_ECO)/pmcw_top.def $(pmcw_asap7_ECO)/pmcw_top.v &: $(pmcw_asap7_ECO)/eco.md5
-	@echo "eco: pmcw_asap7 routing"
+	@echo "eco: pmcw_asap7 hold repair and routing"
 	@mkdir -p $(pmcw_asap7_ECO)/reports
-	$(call pnr_env,pmcw_asap7) FLOW_INPUT_DB=$(pmcw_asap7_FINAL)/pmcw_top.odb FLOW_OUTPUT=$(pmcw_asap7_ECO)/pmcw_top \
+	$(call pnr_env,pmcw_asap7) FLOW_CORNER=fast FLOW_INPUT_DB=$(pmcw_asap7_FINAL)/pmcw_top.odb \
+	  FLOW_SPEF=$(pmcw_asap7_ECO)/parasitics/final.spef FLOW_OUTPUT=$(pmcw_asap7_ECO)/pmcw_top \
 	  FLOW_REPORTS=$(pmcw_asap7_ECO)/reports $(PNR_EXE) -exit flow/common/eco_route.tcl 2>&1 | tee $(pmcw_asap7_ECO)/eco.log
+
+$(pmcw_asap7_ECO)/parasitics/pmcw_top.md5: $(pmcw_asap7_ECO)/pmcw_top.def flow/common/extract.tcl flow/asap7/settings.tcl FORCE
+	$(content_stamp)
+$(pmcw_asap7_ECO)/parasitics/pmcw_top.spef: $(pmcw_asap7_ECO)/parasitics/pmcw_top.md5
+	FLOW_HOME=$(FLOW_HOME) FLOW_KIT=asap7 FLOW_DEF=$(pmcw_asap7_ECO)/pmcw_top.def FLOW_SPEF=$@ \
+	  $(EXTRACT_EXE) -no_init -exit flow/common/extract.tcl 2>&1 | tee $(@D)/pmcw_top.log
+
+# Timing of the ECO layout at each corner, in a session of its own
+$(pmcw_asap7_ECO)/reports/timing.md5: $(pmcw_asap7_ECO)/pmcw_top.def $(pmcw_asap7_ECO)/parasitics/pmcw_top.spef \
+  $(pmcw_asap7_SETUP) $(pmcw_asap7_MODES) flow/common/corner_report.tcl FORCE
+	$(content_stamp)
+$(pmcw_asap7_ECO)/reports/timing.rpt: $(pmcw_asap7_ECO)/reports/timing.md5
+	for corner in slow fast; do \
+	  $(call pnr_env,pmcw_asap7) FLOW_CORNER=$$corner FLOW_INPUT_DB=$(pmcw_asap7_ECO)/pmcw_top.odb \
+	    FLOW_SPEF=$(pmcw_asap7_ECO)/parasitics/pmcw_top.spef FLOW_REPORTS=$(pmcw_asap7_ECO)/reports \
+	    $(PNR_EXE) -exit flow/common/corner_report.tcl 2>&1 | tee $(pmcw_asap7_ECO)/reports/timing_$$corner.log; \
+	done
+	grep -h -A4 '^report: ' $(pmcw_asap7_ECO)/reports/timing_slow.log $(pmcw_asap7_ECO)/reports/timing_fast.log > $@
+
 $(pmcw_asap7_ECO)/pmcw_top.gds: $(pmcw_asap7_ECO)/pmcw_top.def scripts/merge_gds.py
 	FLOW_HOME=$(FLOW_HOME) FLOW_KIT=asap7 $(GDS_EXE) -zz -r scripts/merge_gds.py \
 	  -rd in_def=$(pmcw_asap7_ECO)/pmcw_top.def -rd out_gds=$@ 2>&1 | tee $(pmcw_asap7_ECO)/gds.log
 
 .PHONY: eco-asap7
-eco-asap7: $(pmcw_asap7_ECO)/pmcw_top.def $(pmcw_asap7_ECO)/pmcw_top.v $(pmcw_asap7_ECO)/pmcw_top.gds
+eco-asap7: $(pmcw_asap7_ECO)/pmcw_top.def $(pmcw_asap7_ECO)/pmcw_top.v $(pmcw_asap7_ECO)/pmcw_top.gds \
+  $(pmcw_asap7_ECO)/parasitics/pmcw_top.spef $(pmcw_asap7_ECO)/reports/timing.rpt
