@@ -11,6 +11,7 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/handoff.mk
 include tools/checks.mk
+include tools/records.mk
 
 # Placed layouts for the early sign-off runs
 PLACED_DEF_pmcw_asap7 ?= build/pmcw_asap7/place/pmcw_top.def
@@ -56,8 +57,8 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off: both levels rebuilt to GDS, the sign-off command on each level in turn, then the project's own checks.
-# Every step runs to the end. A sign-off run counts as passed only with the verdict SIGNOFF PASS, since an open or partial
+# Sign-off: both levels rebuilt to GDS side by side, the sign-off command on each level in turn, then the project's own
+# checks. Every step runs to the end. A sign-off run counts as passed only with the verdict SIGNOFF PASS, since an open or partial
 # verdict does not sign the level off.
 SIGNOFF_KITS = asap7 ihp
 SIGNOFF_ARGS ?=
@@ -73,9 +74,17 @@ signoff:
 	  if [ "$$2" = 0 ]; then passed=$$((passed + 1)); summary+=("PASS  $$1"); \
 	  else failed=$$((failed + 1)); summary+=("FAIL  $$1"); fi; \
 	}; \
+	builds=(); \
 	for kit in $(SIGNOFF_KITS); do \
-	  echo "signoff: build pmcw_$$kit to GDS"; \
-	  status=0; $(MAKE) --no-print-directory layout-$$kit || status=1; \
+	  echo "signoff: build pmcw_$$kit to GDS, log in build/pmcw_$$kit/layout.log"; \
+	  mkdir -p build/pmcw_$$kit; \
+	  $(MAKE) --no-print-directory layout-$$kit > build/pmcw_$$kit/layout.log 2>&1 & \
+	  builds+=($$!); \
+	done; \
+	index=0; \
+	for kit in $(SIGNOFF_KITS); do \
+	  status=0; wait $${builds[$$index]} || status=1; index=$$((index + 1)); \
+	  if [ $$status -ne 0 ]; then tail -20 build/pmcw_$$kit/layout.log; fi; \
 	  record "build pmcw_$$kit to GDS" $$status; \
 	done; \
 	for kit in $(SIGNOFF_KITS); do \
