@@ -1,25 +1,130 @@
 # Hand-off rules
 
-define handoff_level
-# Hand-off views: the abstract and the parasitics, then a timing model of each corner in a session of its own
-$$($(1)_FINAL)/handoff.md5: $$($(1)_FINAL)/pmcw_top.def $$($(1)_SETUP) $$($(1)_MODES) flow/common/handoff.tcl \
-  flow/common/timing_model.tcl FORCE
-	$$(content_stamp)
-$$($(1)_FINAL)/pmcw_top.lef $$($(1)_FINAL)/pmcw_top.spef $$($(1)_FINAL)/pmcw_top_slow.lib $$($(1)_FINAL)/pmcw_top_fast.lib &: \
-  $$($(1)_FINAL)/handoff.md5
-	@echo "handoff: $(1) abstract and parasitics"
-	$(call pnr_env,$(1)) FLOW_INPUT_DB=$$($(1)_FINAL)/pmcw_top.odb FLOW_HANDOFF=$$($(1)_FINAL)/pmcw_top \
-	  $(PNR_EXE) -exit flow/common/handoff.tcl 2>&1 | tee $$($(1)_FINAL)/handoff.log
-	@echo "handoff: $(1) slow timing model"
-	$(call pnr_env,$(1)) FLOW_CORNER=slow FLOW_INPUT_DB=$$($(1)_FINAL)/pmcw_top.odb FLOW_HANDOFF=$$($(1)_FINAL)/pmcw_top \
-	  $(PNR_EXE) -exit flow/common/timing_model.tcl 2>&1 | tee $$($(1)_FINAL)/timing_model_slow.log
-	@echo "handoff: $(1) fast timing model"
-	$(call pnr_env,$(1)) FLOW_CORNER=fast FLOW_INPUT_DB=$$($(1)_FINAL)/pmcw_top.odb FLOW_HANDOFF=$$($(1)_FINAL)/pmcw_top \
-	  $(PNR_EXE) -exit flow/common/timing_model.tcl 2>&1 | tee $$($(1)_FINAL)/timing_model_fast.log
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow fast
 
+# Largest difference of a slack between the committed and the stand-alone constraints, in the unit of the constraints.
+# The stand-alone numbers carry six decimals, and the timer repeats a path to well under a thousandth of a ps, so an
+# equal pair differs by far less. Half a ps on ASAP7 and 5 ps on IHP are small against the clock uncertainty of each
+# kit (30 ps and 181 ps), and every real change of a budget is larger, since 1% of a budget is 4 ps and 24 ps.
+HANDOFF_TOLERANCE_asap7 := 0.5
+HANDOFF_UNIT_asap7 := ps
+HANDOFF_TOLERANCE_ihp := 0.005
+HANDOFF_UNIT_ihp := ns
+
+# Layers that the chip keeps, which the abstract must leave open
+HANDOFF_FREE_asap7 :=
+HANDOFF_FREE_ihp := TopMetal2
+
+# Stop a hand-off step whose input is missing
+define handoff_need
+@test -f $(1) || { echo "handoff: cannot read $(1)"; exit 1; }
+endef
+
+define handoff_level
+$(1)_HANDOFF := build/$(1)/handoff
+$(1)_HANDOFF_WORK := build/handoff-work/$(1)
+$(1)_HANDOFF_SDC := $$(foreach mode,$(HANDOFF_MODES),$$(foreach corner,$(HANDOFF_CORNERS),build/handoff-work/$(1)/pmcw_top_$$(mode)_$$(corner).sdc))
+
+# Abstract of the signed-off database, with its layers checked against the layout
+$$($(1)_HANDOFF_WORK)/views.md5: $$($(1)_SIGNED)/pmcw_top.odb $$($(1)_SETUP) flow/common/handoff.tcl scripts/handoff_lef.py FORCE
+	$$(content_stamp)
+$$($(1)_HANDOFF)/pmcw_top.lef: $$($(1)_HANDOFF_WORK)/views.md5
+	@echo "handoff: $(1) abstract"
+	$$(call handoff_need,$$($(1)_SIGNED)/pmcw_top.def)
+	@mkdir -p $$($(1)_HANDOFF)
+	$(call pnr_env,$(1)) FLOW_INPUT_DB=$$($(1)_SIGNED)/pmcw_top.odb FLOW_HANDOFF=$$($(1)_HANDOFF)/pmcw_top \
+	  $(PNR_EXE) -exit flow/common/handoff.tcl 2>&1 | tee $$($(1)_HANDOFF_WORK)/handoff.log
+	python3 scripts/handoff_lef.py --lef $$($(1)_HANDOFF)/pmcw_top.lef --def $$($(1)_SIGNED)/pmcw_top.def \
+	  --free $(HANDOFF_FREE_$($(1)_KIT)) 2>&1 | tee $$($(1)_HANDOFF_WORK)/lef.txt || \
+	  { rm -f $$($(1)_HANDOFF)/pmcw_top.lef; exit 1; }
+
+# Parasitics of the signed-off DEF, from OpenROAD's extraction, which sign-off runs too
+$$($(1)_HANDOFF_WORK)/spef.md5: $$($(1)_SIGNED)/pmcw_top.def flow/common/extract.tcl flow/$($(1)_KIT)/settings.tcl FORCE
+	$$(content_stamp)
+$$($(1)_HANDOFF)/pmcw_top.spef: $$($(1)_HANDOFF_WORK)/spef.md5
+	@echo "handoff: $(1) parasitics"
+	@mkdir -p $$($(1)_HANDOFF)
+	FLOW_HOME=$(FLOW_HOME) FLOW_KIT=$($(1)_KIT) FLOW_DEF=$$($(1)_SIGNED)/pmcw_top.def FLOW_SPEF=$$@ \
+	  $(EXTRACT_EXE) -no_init -exit flow/common/extract.tcl 2>&1 | tee $$($(1)_HANDOFF_WORK)/spef.log
+
+# Stand-alone constraints of each mode, written at each corner in a session of its own
+$$($(1)_HANDOFF_WORK)/sdc.md5: $$($(1)_HANDOFF)/pmcw_top.spef $$($(1)_SETUP) $$($(1)_MODES) flow/common/handoff_sdc.tcl \
+  flow/common/handoff_sdc_record.tcl FORCE
+	$$(content_stamp)
+$$($(1)_HANDOFF_SDC) &: $$($(1)_HANDOFF_WORK)/sdc.md5
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    echo "handoff: $(1) $$$$mode constraints at the $$$$corner corner"; \
+	    $(call pnr_env,$(1)) FLOW_SDC=constraints/$(1)_$$$$mode.sdc FLOW_CORNER=$$$$corner \
+	      FLOW_INPUT_DB=$$($(1)_SIGNED)/pmcw_top.odb FLOW_SPEF=$$($(1)_HANDOFF)/pmcw_top.spef \
+	      FLOW_HANDOFF_SDC=$$($(1)_HANDOFF_WORK)/pmcw_top_$$$${mode}_$$$$corner.sdc \
+	      $(PNR_EXE) -exit flow/common/handoff_sdc.tcl 2>&1 | tee $$($(1)_HANDOFF_WORK)/sdc_$$$${mode}_$$$$corner.log; \
+	  done; \
+	done
+
+# Read the stand-alone constraints back and compare the slacks with those of the committed ones, in each mode and at
+# each corner. The file of each corner is judged there. The committed constraints pick the reference register in each
+# session anew, so the slow file is also timed at the fast corner and reported, to show what the other pick changes.
+$$($(1)_HANDOFF_WORK)/compare.md5: $$($(1)_HANDOFF_SDC) flow/common/handoff_slacks.tcl scripts/handoff_compare.py FORCE
+	$$(content_stamp)
+$$($(1)_HANDOFF_WORK)/compare.txt: $$($(1)_HANDOFF_WORK)/compare.md5
+	rm -f $$@
+	for mode in $(HANDOFF_MODES); do \
+	  for run in committed:slow:constraints/$(1)_$$$$mode.sdc committed:fast:constraints/$(1)_$$$$mode.sdc \
+	    standalone:slow:$$($(1)_HANDOFF_WORK)/pmcw_top_$$$${mode}_slow.sdc \
+	    standalone:fast:$$($(1)_HANDOFF_WORK)/pmcw_top_$$$${mode}_fast.sdc \
+	    handed:fast:$$($(1)_HANDOFF_WORK)/pmcw_top_$$$${mode}_slow.sdc; do \
+	    IFS=: read kind corner file <<< "$$$$run"; \
+	    echo "handoff: $(1) $$$$mode slacks at the $$$$corner corner from $$$$file"; \
+	    $(call pnr_env,$(1)) FLOW_SDC=$$$$file FLOW_CORNER=$$$$corner \
+	      FLOW_CONSTRAINTS=$$$$([ $$$$kind = committed ] && echo committed || echo standalone) \
+	      FLOW_INPUT_DB=$$($(1)_SIGNED)/pmcw_top.odb FLOW_SPEF=$$($(1)_HANDOFF)/pmcw_top.spef \
+	      FLOW_SLACKS=$$($(1)_HANDOFF_WORK)/slacks_$$$${mode}_$$$${corner}_$$$$kind.tsv \
+	      $(PNR_EXE) -exit flow/common/handoff_slacks.tcl 2>&1 | tee $$($(1)_HANDOFF_WORK)/slacks_$$$${mode}_$$$${corner}_$$$$kind.log; \
+	    if [ $$$$kind != committed ] && grep -E '^\[WARNING STA-(036[0-9]|0473)\]' \
+	      $$($(1)_HANDOFF_WORK)/slacks_$$$${mode}_$$$${corner}_$$$$kind.log; then \
+	      echo "handoff: $$$$file has constraints that match nothing"; exit 1; fi; \
+	  done; \
+	done
+	python3 scripts/handoff_compare.py --tolerance $(HANDOFF_TOLERANCE_$($(1)_KIT)) --unit $(HANDOFF_UNIT_$($(1)_KIT)) \
+	  $$(foreach mode,$(HANDOFF_MODES),$$(foreach corner,$(HANDOFF_CORNERS),--pair $$(mode) $$(corner) yes \
+	    $$($(1)_HANDOFF_WORK)/slacks_$$(mode)_$$(corner)_committed.tsv $$($(1)_HANDOFF_WORK)/slacks_$$(mode)_$$(corner)_standalone.tsv) \
+	    --pair $$(mode) fast no $$($(1)_HANDOFF_WORK)/slacks_$$(mode)_fast_committed.tsv \
+	    $$($(1)_HANDOFF_WORK)/slacks_$$(mode)_fast_handed.tsv) 2>&1 | tee $$@.new
+	mv $$@.new $$@
+
+# Timing models of the functional mode, each corner in a session of its own
+$$($(1)_HANDOFF_WORK)/models.md5: $$($(1)_HANDOFF_SDC) $$($(1)_SETUP) flow/common/timing_model.tcl FORCE
+	$$(content_stamp)
+$$($(1)_HANDOFF)/pmcw_top_slow.lib $$($(1)_HANDOFF)/pmcw_top_fast.lib &: $$($(1)_HANDOFF_WORK)/models.md5
+	for corner in $(HANDOFF_CORNERS); do \
+	  echo "handoff: $(1) $$$$corner timing model"; \
+	  $(call pnr_env,$(1)) FLOW_CORNER=$$$$corner FLOW_SDC=$$($(1)_HANDOFF_WORK)/pmcw_top_func_$$$$corner.sdc \
+	    FLOW_INPUT_DB=$$($(1)_SIGNED)/pmcw_top.odb FLOW_SPEF=$$($(1)_HANDOFF)/pmcw_top.spef \
+	    FLOW_MODEL=$$($(1)_HANDOFF)/pmcw_top_$$$$corner.lib FLOW_MODEL_SDC=$$($(1)_HANDOFF_WORK)/model_$$$$corner.sdc \
+	    $(PNR_EXE) -exit flow/common/timing_model.tcl 2>&1 | tee $$($(1)_HANDOFF_WORK)/model_$$$$corner.log; \
+	done
+	python3 scripts/handoff_ports.py --lib slow $$($(1)_HANDOFF)/pmcw_top_slow.lib --lib fast $$($(1)_HANDOFF)/pmcw_top_fast.lib \
+	  --sdc constraints/$(1)_func.sdc 2>&1 | tee $$($(1)_HANDOFF_WORK)/port_timing.tsv
+
+# Gather the views of the signed-off database and write the manifest
 .PHONY: handoff-$($(1)_KIT)
-handoff-$($(1)_KIT): $$($(1)_FINAL)/pmcw_top.gds $$($(1)_FINAL)/pmcw_top.v $$($(1)_FINAL)/pmcw_top.lef $$($(1)_FINAL)/pmcw_top.spef \
-  $$($(1)_FINAL)/pmcw_top_slow.lib $$($(1)_FINAL)/pmcw_top_fast.lib
+handoff-$($(1)_KIT): $$($(1)_HANDOFF)/pmcw_top.lef $$($(1)_HANDOFF)/pmcw_top.spef $$($(1)_HANDOFF)/pmcw_top_slow.lib \
+  $$($(1)_HANDOFF)/pmcw_top_fast.lib $$($(1)_HANDOFF_WORK)/compare.txt
+	@echo "handoff: $(1) gather the views"
+	for file in $$($(1)_SIGNED)/pmcw_top.gds $$($(1)_SIGNED)/pmcw_top.v build/$(1)/place/slots.tcl \
+	  build/$(1)/place/scan_chains.txt build/$(1)/place/scan_order.txt; do \
+	  test -f $$$$file || { echo "handoff: cannot read $$$$file"; exit 1; }; \
+	done
+	cp $$($(1)_SIGNED)/pmcw_top.gds $$($(1)_SIGNED)/pmcw_top.v $$($(1)_HANDOFF)/
+	cp build/$(1)/place/slots.tcl build/$(1)/place/scan_chains.txt build/$(1)/place/scan_order.txt $$($(1)_HANDOFF)/
+	rm -f $$($(1)_HANDOFF)/pmcw_top_*.sdc
+	cp $$($(1)_HANDOFF_SDC) $$($(1)_HANDOFF)/
+	python3 scripts/handoff_manifest.py $$($(1)_HANDOFF) --level $(1)
 endef
 
 $(foreach level,pmcw_asap7 pmcw_ihp,$(eval $(call handoff_level,$(level))))
+
+.PHONY: handoff
+handoff: handoff-asap7 handoff-ihp
