@@ -84,4 +84,6 @@ set scan_enable_fanout 8
 set scan_enable_span 80
 
 # Placement
-set place_density 0.70
+# The locked slots take a quarter of each band, and the placer fills the rest of every bin up to this density. At 0.62
+# the bands end near 71 % after global route, against 75 % at 0.70, and the west halves of the strips are used.
+set place_density 0.62
