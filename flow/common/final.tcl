@@ -47,6 +47,9 @@ report_cell_usage > $reports/cells.rpt
 read_sdc $::env(FLOW_SHIFT_SDC)
 report_mode shift $reports
 
+# Go back to the functional mode, whose clocks set the power for the drop
+read_sdc $::env(FLOW_SDC)
+
 # Estimate the static drop from the feed points at the ends of the top straps
 # The chip's grid continues the block's top straps, so each strap is fed where it meets the die edge.
 set die [$block getDieArea]
@@ -96,7 +99,7 @@ foreach net_name {VDD VSS} {
   }
   analyze_power_grid -net $net_name -corner slow -vsrc $sources -voltage_file $reports/${net_name}_voltage.csv
 
-  # Judge the worst drop against the limit of the kit
+  # Find the worst drop
   set worst 0.0
   set channel [open $reports/${net_name}_voltage.csv]
   foreach line [split [read $channel] \n] {
@@ -109,6 +112,10 @@ foreach net_name {VDD VSS} {
   }
   close $channel
   set share [expr {100 * $worst / $supply_voltage}]
-  puts [format "final: %s drop %.2f mV, %.2f %% of %.2f V, limit %.1f %% %s" $net_name [expr {1000 * $worst}] $share \
-    $supply_voltage $ir_limit_pct [expr {$share <= $ir_limit_pct ? "PASS" : "FAIL"}]]
+
+  # Report the drop without a verdict
+  # The timer's default switching activity is not the workload's, so the figure only compares layouts, and sign-off
+  # judges the drop at the workload's power.
+  puts [format "final: %s drop %.2f mV, %.2f %% of %.2f V at the default activity, limit %.1f %% at the workload" \
+    $net_name [expr {1000 * $worst}] $share $supply_voltage $ir_limit_pct]
 }
