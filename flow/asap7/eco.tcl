@@ -19,11 +19,9 @@ set eco_routed_hold_margin 10
 set eco_slew_margin 10
 
 # Pin stubs kept free of V1 in a routing ECO
-# The deck wants the M1 around a cell's V0 to be a plain wire. On the short M1 stub of an OR2x2 input B, the router can
-# join V1 cuts above and below the stub by an M1 patch that crosses the cell's V0. Such nets are routed again with V1
-# blocked beside the pin's bar, to one V1 spacing past the stub's end.
-set eco_stub_cells {OR2x2_ASAP7_75t_*}
-set eco_stub_pin B
+# The deck wants the M1 around a cell's V0 to be a plain wire. On a short M1 stub beside a pin's bar (the input B of
+# OR2x2 and A2 of AOI21x1 were seen), the router can join V1 cuts above and below the stub by an M1 patch that crosses
+# the cell's V0. Such nets are routed again with V1 blocked beside the pin's bar, to one V1 spacing past the stub's end.
 set eco_stub_layer M1
 set eco_stub_cut_layer V1
 set eco_stub_grow 0.018

@@ -159,82 +159,106 @@ proc route_changes {drc_report} {
 route_changes $reports/eco_hold_drc.rpt
 
 # Find the pin stubs that routed patches cross
-# A stub is a horizontal pin shape on the stub layer. It counts as crossed where wire shapes of the pin's own net on
-# that layer, away from the pin's upright bar, reach both above and below it.
+# A stub is a horizontal pin shape on the stub layer that one upright bar of the same pin meets, and its free end is
+# the part beyond the bar. It counts as crossed where wire shapes of the pin's own net on that layer, over the free
+# end and away from the bar, reach both above and below it.
 proc find_crossed_stubs {} {
   set stubs {}
   set nets {}
+  set net_shapes {}
   foreach inst [$::block getInsts] {
-    if {![string match $::eco_stub_cells [[$inst getMaster] getName]]} {
-      continue
-    }
-    set iterm [$inst findITerm $::eco_stub_pin]
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-      continue
-    }
-
-    # Place the pin shapes
     set transform [$inst getTransform]
-    set pin_stubs {}
-    set pin_bars {}
-    foreach mpin [[$iterm getMTerm] getMPins] {
-      foreach box [$mpin getGeometry] {
-        if {[$box getTechLayer] ne $::stub_layer} {
-          continue
-        }
-        set rect [odb::Rect]
-        $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-        $transform apply $rect
-        set placed [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-        if {[$box getDX] > [$box getDY]} {
-          lappend pin_stubs $placed
-        } else {
-          lappend pin_bars $placed
-        }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+        continue
       }
-    }
 
-    # Collect the wire shapes on the stub layer
-    set shapes {}
-    set iterator [odb::dbWireShapeItr]
-    $iterator begin [$net getWire]
-    set shape [odb::dbShape]
-    while {[$iterator next $shape]} {
-      if {![$shape isVia] && [$shape getTechLayer] eq $::stub_layer} {
-        lappend shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
-    }
-
-    # Compare the reach of the shapes on each stub with its edges
-    foreach stub $pin_stubs {
-      lassign $stub x_min y_min x_max y_max
-      set low $y_min
-      set high $y_max
-      foreach wire_box $shapes {
-        lassign $wire_box wire_x_min wire_y_min wire_x_max wire_y_max
-        if {$wire_x_min >= $x_max || $wire_x_max <= $x_min || $wire_y_min > $y_max || $wire_y_max < $y_min} {
-          continue
-        }
-        set on_bar 0
-        foreach bar $pin_bars {
-          lassign $bar bar_x_min bar_y_min bar_x_max bar_y_max
-          if {$wire_x_min < $bar_x_max && $wire_x_max > $bar_x_min} {
-            set on_bar 1
+      # Place the pin shapes
+      set pin_stubs {}
+      set pin_bars {}
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] ne $::stub_layer} {
+            continue
+          }
+          set rect [odb::Rect]
+          $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+          $transform apply $rect
+          set placed [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+          if {[$rect dx] > [$rect dy]} {
+            lappend pin_stubs $placed
+          } else {
+            lappend pin_bars $placed
           }
         }
-        if {!$on_bar} {
+      }
+
+      # Find the free ends of the stubs
+      set ends {}
+      foreach stub $pin_stubs {
+        lassign $stub x_min y_min x_max y_max
+        set meeting {}
+        foreach bar $pin_bars {
+          lassign $bar bar_x_min bar_y_min bar_x_max bar_y_max
+          if {$bar_x_min < $x_max && $bar_x_max > $x_min && $bar_y_min <= $y_max && $bar_y_max >= $y_min} {
+            lappend meeting $bar
+          }
+        }
+        if {[llength $meeting] != 1} {
+          continue
+        }
+        lassign [lindex $meeting 0] bar_x_min bar_y_min bar_x_max bar_y_max
+        if {$x_max > $bar_x_max} {
+          lappend ends [list $bar_x_max $y_min $x_max $y_max $bar_x_min $bar_x_max]
+        }
+        if {$x_min < $bar_x_min} {
+          lappend ends [list $x_min $y_min $bar_x_min $y_max $bar_x_min $bar_x_max]
+        }
+      }
+      if {[llength $ends] == 0} {
+        continue
+      }
+
+      # Collect the wire shapes of the net on the stub layer, once a net
+      set name [$net getName]
+      if {![dict exists $net_shapes $name]} {
+        set shapes {}
+        set iterator [odb::dbWireShapeItr]
+        $iterator begin [$net getWire]
+        set shape [odb::dbShape]
+        while {[$iterator next $shape]} {
+          if {![$shape isVia] && [$shape getTechLayer] eq $::stub_layer} {
+            lappend shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          }
+        }
+        dict set net_shapes $name $shapes
+      }
+
+      # Compare the reach of the shapes over each free end with its edges
+      foreach end $ends {
+        lassign $end end_x_min y_min end_x_max y_max bar_x_min bar_x_max
+        set low $y_min
+        set high $y_max
+        foreach wire_box [dict get $net_shapes $name] {
+          lassign $wire_box wire_x_min wire_y_min wire_x_max wire_y_max
+          if {$wire_x_min >= $end_x_max || $wire_x_max <= $end_x_min || $wire_y_min > $y_max || $wire_y_max < $y_min} {
+            continue
+          }
+          if {$wire_x_min < $bar_x_max && $wire_x_max > $bar_x_min} {
+            continue
+          }
           set low [expr {min($low, $wire_y_min)}]
           set high [expr {max($high, $wire_y_max)}]
         }
-      }
-      if {$low < $y_min && $high > $y_max} {
-        set bar [lindex $pin_bars 0]
-        set box [$inst getBBox]
-        dict set stubs "[$inst getName] $x_min $y_min" [list {*}$stub [lindex $bar 0] [lindex $bar 2] [$box yMin] [$box yMax]]
-        dict set nets [$net getName] $net
-        puts "eco: patch of [$net getName] crosses the $::eco_stub_pin stub of [$inst getName] at\
-          [format "(%.3f, %.3f)" [expr {($x_min + $x_max) / 2.0 / $::dbu}] [expr {($y_min + $y_max) / 2.0 / $::dbu}]]"
+        if {$low < $y_min && $high > $y_max} {
+          set box [$inst getBBox]
+          dict set stubs "[$inst getName] $end_x_min $y_min" [list {*}$end [$box yMin] [$box yMax]]
+          dict set nets $name $net
+          puts "eco: patch of $name crosses the [[$iterm getMTerm] getName] stub of [$inst getName]\
+            ([[$inst getMaster] getName]) at [format "(%.3f, %.3f)" [expr {($end_x_min + $end_x_max) / 2.0 / $::dbu}] \
+            [expr {($y_min + $y_max) / 2.0 / $::dbu}]]"
+        }
       }
     }
   }
@@ -261,7 +285,7 @@ for {set round 1} {1} {incr round} {
   incr stub_total [dict size $stubs]
   dict for {key stub} $stubs {
     lassign $stub x_min y_min x_max y_max bar_x_min bar_x_max row_y_min row_y_max
-    if {$bar_x_max <= ($x_min + $x_max) / 2} {
+    if {$x_min >= $bar_x_max} {
       set block_x_min [expr {$bar_x_max + $spacing}]
       set block_x_max [expr {$x_max + $grow}]
     } else {
