@@ -160,3 +160,69 @@ Each run that decided something has a record beside this table. Setup is the wor
      - 4,970
      - 27,882
      - ``eco_drc.rst``
+   * - D1
+     - ASAP7
+     - placement density study, final stage of 6 variants
+     - +58.1 ps (0.62)
+     - 0
+     - +3.5 ps
+     - 0
+     - router 0
+     - 5,001
+     - 
+     - ``placement_density.rst``
+   * - D1
+     - IHP
+     - placement density study, final stage of 6 variants
+     - +1.086 ns (0.62)
+     - 0
+     - +74 ps
+     - 0
+     - router 0
+     - 773,000
+     - 
+     - ``placement_density.rst``
+   * - E2
+     - ASAP7
+     - hold repair in the routing ECO, whole sign-off, SIGNOFF PASS
+     - +61.0 ps
+     - 0
+     - +10.0 ps
+     - 0
+     - 0
+     - 4,971
+     - 27,890
+     - ``closure.rst``
+   * - K1
+     - both
+     - clean-checkout make signoff of 02fab29, 14 of 14 passed
+     - +61.0 ps, +1.067 ns
+     - 0
+     - +10.0 ps, +54.8 ps
+     - 0
+     - 0
+     - 4,971 and 772,931
+     - 27,890 and 38,417
+     - ``closure.rst``
+   * - K2
+     - ASAP7
+     - clean-checkout make signoff of 554ea53, SIGNOFF PASS (release 1.0)
+     - +64.4 ps
+     - 0
+     - +10.1 ps
+     - 0
+     - 0
+     - 4,975
+     - 27,916
+     - ``closure.rst``
+   * - K2
+     - IHP
+     - clean-checkout make signoff of 554ea53, SIGNOFF PASS (release 1.0)
+     - +1.099 ns
+     - 0
+     - +58.1 ps
+     - 0
+     - 0
+     - 773,720
+     - 38,583
+     - ``closure.rst``

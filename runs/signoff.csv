@@ -3,33 +3,33 @@ pmcw_asap7,bench_cycles,6287
 pmcw_asap7,bench_frame_to_chip_cycles,5
 pmcw_asap7,bench_results_per_period,1
 pmcw_asap7,bench_samples_per_cycle,2
-pmcw_asap7,cell_area_um2,4970.29
+pmcw_asap7,cell_area_um2,4974.68
 pmcw_asap7,core_area_um2,8102.14
 pmcw_asap7,die_area_um2,8506.99
 pmcw_asap7,excepted_endpoints,904
 pmcw_asap7,exceptions,7
-pmcw_asap7,hold_slack_ns,0.001793
+pmcw_asap7,hold_slack_ns,0.010088
 pmcw_asap7,max_delays_ns,11
 pmcw_asap7,period_ns,1
-pmcw_asap7,power_mw,14.8497
-pmcw_asap7,setup_slack_ns,0.061041
+pmcw_asap7,power_mw,14.9845
+pmcw_asap7,setup_slack_ns,0.064381
 pmcw_asap7,synth_cells,24878
 pmcw_asap7,timed_endpoints,30222
-pmcw_asap7,wire_length_um,133749
+pmcw_asap7,wire_length_um,137602
 pmcw_ihp,bench_cycles,6267
 pmcw_ihp,bench_frame_to_chip_cycles,5
 pmcw_ihp,bench_results_per_period,1
 pmcw_ihp,bench_samples_per_cycle,2
-pmcw_ihp,cell_area_um2,772931
+pmcw_ihp,cell_area_um2,773720
 pmcw_ihp,core_area_um2,1.24947e+06
 pmcw_ihp,die_area_um2,1.29829e+06
 pmcw_ihp,excepted_endpoints,904
 pmcw_ihp,exceptions,7
-pmcw_ihp,hold_slack_ns,0.054788
+pmcw_ihp,hold_slack_ns,0.058078
 pmcw_ihp,max_delays_ns,46.024
 pmcw_ihp,period_ns,6.024
-pmcw_ihp,power_mw,68.2009
-pmcw_ihp,setup_slack_ns,1.06651
+pmcw_ihp,power_mw,68.4759
+pmcw_ihp,setup_slack_ns,1.09876
 pmcw_ihp,synth_cells,33963
 pmcw_ihp,timed_endpoints,30222
-pmcw_ihp,wire_length_um,1.8569e+06
+pmcw_ihp,wire_length_um,1.93236e+06
