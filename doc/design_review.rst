@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it and who had only the requirements and the plan. Each finding below comes with the case that fails, and the plan was changed where a fix is given. No requirement was eased. A second reading of the plan added the cases S1 to S4. The last column names the testbench run (``test=NAME``), the regression or the layout run that covers the finding. Every named run passes on the design, and the runs for S1, S2 and S4 were seen to fail on a copy of the RTL with the faulty rule put back.
+The plan was reviewed before design work by readers who had no part in it and who had only the requirements and the plan. Each finding below comes with the case that fails, and the plan was changed where a fix is given. No requirement was eased. A second reading of the plan added the cases S1 to S4. The last column names the testbench run (``test=NAME``), the regression or the layout run that covers the finding. The testbench runs and the own checks passed in the clean-checkout sign-off run K2 (see the run table), the NUM_BINS regression passes in CI, and the runs for S1, S2 and S4 were seen to fail on a copy of the RTL with the faulty rule put back. The rows L1 and L2 come from reading the routed layouts after the first full pass, and they changed the layout flow, not the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +46,7 @@ The plan was reviewed before design work by readers who had no part in it and wh
      - A synchronous reset does not reach flops behind a closed clock gate, so ``chip_data`` was unknown after reset from a random start.
      - serious
      - Each domain's reset is ORed into every clock-gate enable of the domain, and the minimum reset length counts the gated edge.
-     - ``test=resets``, the sign-off gate-level runs from random starts (run W1), and the four-state reset check
+     - ``test=resets``, the sign-off gate-level runs from random starts and the four-state reset check (``make check-reset-<kit>``), all in run K2
    * - R8
      - A disabling frame start stopped the bank's clock before the last dump, and left results in the chains.
      - serious
@@ -71,17 +71,17 @@ The plan was reviewed before design work by readers who had no part in it and wh
      - The reason given for synchronous resets did not hold on IHP, whose scan flops have a reset pin.
      - minor
      - The reason names ASAP7. IHP ties the reset pins with shared tie cells, counted in its cell estimate.
-     - IHP synthesis run
+     - Trial synthesis, run T1
    * - R13
      - Separate chains per clock lengthen the scan load by about 10%.
      - minor
      - None. The cost is accepted to avoid lockup latches.
-     - Scan shift simulation
+     - Scan shift simulation through every chain (``make check-scan-<kit>``), run K2, which reports each chain's length
    * - R14
      - A shared ``start`` for all correlators would cost the accumulate loop about 250 ps.
      - minor
      - ``start`` is registered in every correlator.
-     - Placed timing at the slow corner
+     - Placed timing of run P1 and the worst setup path of run K2, which is the accumulate loop from the correlator's own ``start``
    * - S1
      - L = 129, one period per frame, frames of 65 cycles. The period-start flag on the second chip of word 64 makes the dump due on the next edge, where the restart of the new frame cleared the sums without a dump, so every result was lost.
      - serious
@@ -102,3 +102,13 @@ The plan was reviewed before design work by readers who had no part in it and wh
      - serious
      - The snapshot's gate enable is the accepted commit qualified by ``hresetn``, with no reset term.
      - ``test=commit_reset``
+   * - L1
+     - The routed ASAP7 layout held +1.8 ps of hold at the fast corner against the flow's margin of 8 ps. The worst ends were ``scan_in[4]`` into the first flop of its chain, ``rx_valid`` into its input register and scan shifts into a neighbour, which the router's own extraction gave about 4 ps more slack than sign-off found.
+     - minor
+     - The routing ECO repairs hold on the routed database to 10 ps, on OpenROAD's extraction of the DEF in a session with the fast corner alone, and routes the new buffers.
+     - Runs E2 and K2
+   * - L2
+     - At a placement density of 0.70 the bands were packed to 72 to 76% and the west halves of the strips stayed nearly empty, so the repeaters and hold buffers of the bands' fan-out went into crowded bins.
+     - minor
+     - Placement aims at the utilization target's density of 0.62 on both kits. The strip shares stay.
+     - Runs D1 and K2

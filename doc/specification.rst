@@ -275,14 +275,37 @@ The RTL and the outline are frozen from commit 18cfb8f on, and the outline never
      - 10.08 and 11.34 um
    * - Die
      - 116.694 x 72.900 um (8,507 um2), 1.60:1
-     - 1,248.96 x 1,039.50 um (1,298,291 um2), 1.20:1
+     - 1,248.96 x 1,039.50 um (1,298,294 um2), 1.20:1
 
 The floorplan stage stops a netlist whose scan-swapped cells take more than 59.0% (ASAP7) or 59.8% (IHP) of the core, because the layout added 6.7% and 5.3% to the cells of the first pass and would then end above the target.
+
+Size
+~~~~
+
+The requirements estimated about 45,000 placed cells on ASAP7 and 30,000 on IHP. Both estimates are wrong for this design at ``NUM_BINS = 6``, and the block is planned at its measured size instead. The trial synthesis (run T1) found that the IHP netlist holds 1.35 times the cells of the ASAP7 one, where the estimates assumed two thirds. The reason is the adders. ASAP7 maps the 19-bit accumulators and the addend stages onto full-adder and majority cells (2,438 FAx1 and 444 MAJx2 in the synthesized netlist), while IHP's library has no full-adder cell and builds the same sums from XNOR, XOR and AND-OR gates. No bin count from 4 to 8 comes near both estimates, so ``NUM_BINS`` stays at the planned 6. The design is neither padded nor cut to meet the old figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - ASAP7
+     - IHP
+   * - Synthesized cells, run K2
+     - 24,878
+     - 33,963
+   * - Placed cells of the final layout, without fill and taps, run K2
+     - 27,916
+     - 38,583
+   * - Die area, bound by the specification's limits
+     - 8,506.99 um2, at most 8,507.0 um2
+     - 1,298,293.92 um2, at most 1,298,294.0 um2
+
+The die area bounds are the frozen outlines above, and every whole sign-off run checks them.
 
 Power grid
 ~~~~~~~~~~
 
-On ASAP7 the cells' M1 rails are joined by via stacks to straps on M9, 1.6 um wide at a pitch of 10.8 um, and by straps of 0.36 um on M8 over every 21st rail. The straps of one net stand 10.8 um apart, so no cell is more than 5.4 um of rail from a via stack. On IHP the Metal1 rails are joined to straps on TopMetal1, 2.2 um wide at a pitch of 50.4 um, and TopMetal2 is left to the chip. The grid is fed at both ends of every top strap, where the chip's grid continues it. At the workload's power (14.9 mW on ASAP7) the static drop is 2.2% of the supply against 3%, and on IHP 0.3% against 2%. The block's figure is its whole share, since it is flat.
+On ASAP7 the cells' M1 rails are joined by via stacks to straps on M9, 1.6 um wide at a pitch of 10.8 um, and by straps of 0.36 um on M8 over every 21st rail. The straps of one net stand 10.8 um apart, so no cell is more than 5.4 um of rail from a via stack. On IHP the Metal1 rails are joined to straps on TopMetal1, 2.2 um wide at a pitch of 50.4 um, and TopMetal2 is left to the chip. The grid is fed at both ends of every top strap, where the chip's grid continues it. At the workload's power (15.0 mW on ASAP7, 68.5 mW on IHP) the static drop in run K2 is 2.26% of the supply against 3%, and on IHP 0.33% against 2%. The block's figure is its whole share, since it is flat.
 
 Clocks
 ~~~~~~
