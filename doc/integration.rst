@@ -30,7 +30,7 @@ Views
    * - Netlist
      - ``pmcw_top.v``
      - Written from the signed-off database, without taps and fill
-     - Nothing on the file itself. The sign-off run reads the same netlist from the DEF.
+     - The scan shift simulation and the four-state reset check of run K2 read this file. The sign-off run reads the same netlist from the DEF and proves it equal to the RTL.
    * - Parasitics
      - ``pmcw_top.spef``
      - Extracted by OpenROAD from the DEF with the kit's rules, which hold one process corner, so one file serves both corners. This is the extraction that the sign-off run makes, before it raises and lowers the capacitance for its corners on IHP.
