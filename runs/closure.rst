@@ -80,7 +80,7 @@ The routed layout of run E1 held +1.8 ps of hold at FF in both modes, against th
 
 No synchronizer or shadow chain was among them. The flow repaired these paths on estimated wires before routing and checked them after routing with the router's own extraction, which gave the scan-input path 5.8 ps where an OpenROAD extraction of the same DEF, the one that sign-off makes, gave 1.6 ps (sign-off: 1.8 ps). The flow therefore never saw the miss. A second source of difference was the fast RVT SIMPLE library, which the kit ships in two releases. The flow read both, so the later one's delays were used, while sign-off reads the first. The flow now names each release.
 
-The ECO stage now repairs hold on the routed database (``flow/common/eco_route.tcl``). It reads an OpenROAD extraction of the final DEF, in a session with the fast corner alone, reads each mode's constraints after the parasitics, and repairs to 10 ps only the ends below it, moving no other cell. The new buffers are legalized with every other cell locked, their nets are routed incrementally, and the stub search of the DRC ECO then runs on the new wires. ``make eco-asap7`` also times the result at each corner in a session of its own. In run K2 the stage found 10 ends under 10 ps (worst +3.9 ps, all scan shifts into a neighbour), added 10 buffers and resized one cell.
+The ECO stage now repairs hold on the routed database (``flow/common/eco_route.tcl``). It reads an OpenROAD extraction of the final DEF, in a session with the fast corner alone, reads each mode's constraints after the parasitics, and repairs to 10 ps only the ends below it, moving no other cell. The new buffers are legalized with every other cell locked, their nets are routed incrementally, and the stub search of the DRC ECO then runs on the new wires. ``make eco-asap7`` also times the result at each corner in a session of its own. In run K2 the stage found 10 ends under 10 ps (worst +3.9 ps, and the five worst, which it prints, are scan shifts into a neighbour), added 10 buffers and resized one cell.
 
 .. list-table:: ASAP7, sign-off figures
    :header-rows: 1
