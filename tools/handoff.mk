@@ -12,6 +12,17 @@ HANDOFF_UNIT_asap7 := ps
 HANDOFF_TOLERANCE_ihp := 0.005
 HANDOFF_UNIT_ihp := ns
 
+# Timer of the stand-alone constraints, the one that sign-off runs
+TIMER_EXE ?= sta
+
+# Capacitance scale of each RC corner
+# Sign-off times every corner on the one extraction of the kit's rules. On IHP it scales the capacitance unit to 1.12 at
+# the slow corner and 0.88 at the fast one (the headers of its parasitics), on ASAP7 it keeps 1, and so do these views.
+HANDOFF_CAP_SCALE_asap7_slow := 1
+HANDOFF_CAP_SCALE_asap7_fast := 1
+HANDOFF_CAP_SCALE_ihp_slow := 1.12
+HANDOFF_CAP_SCALE_ihp_fast := 0.88
+
 # Layers that the chip keeps, which the abstract must leave open
 HANDOFF_FREE_asap7 :=
 HANDOFF_FREE_ihp := TopMetal2
@@ -24,6 +35,7 @@ endef
 define handoff_level
 $(1)_HANDOFF := build/$(1)/handoff
 $(1)_HANDOFF_WORK := build/handoff-work/$(1)
+$(1)_HANDOFF_SPEF := $$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_HANDOFF)/pmcw_top_$$(corner).spef)
 $(1)_HANDOFF_SDC := $$(foreach mode,$(HANDOFF_MODES),$$(foreach corner,$(HANDOFF_CORNERS),build/handoff-work/$(1)/pmcw_top_$$(mode)_$$(corner).sdc))
 
 # Abstract of the signed-off database, with its layers checked against the layout
@@ -39,34 +51,38 @@ $$($(1)_HANDOFF)/pmcw_top.lef: $$($(1)_HANDOFF_WORK)/views.md5
 	  --free $(HANDOFF_FREE_$($(1)_KIT)) 2>&1 | tee $$($(1)_HANDOFF_WORK)/lef.txt || \
 	  { rm -f $$($(1)_HANDOFF)/pmcw_top.lef; exit 1; }
 
-# Parasitics of the signed-off DEF, from OpenROAD's extraction, which sign-off runs too
-$$($(1)_HANDOFF_WORK)/spef.md5: $$($(1)_SIGNED)/pmcw_top.def flow/common/extract.tcl flow/$($(1)_KIT)/settings.tcl FORCE
+# Parasitics of the signed-off DEF, from OpenROAD's extraction, which sign-off runs too, written once for each RC corner
+$$($(1)_HANDOFF_WORK)/spef.md5: $$($(1)_SIGNED)/pmcw_top.def flow/common/extract.tcl flow/$($(1)_KIT)/settings.tcl \
+  scripts/handoff_spef.py tools/handoff.mk FORCE
 	$$(content_stamp)
-$$($(1)_HANDOFF)/pmcw_top.spef: $$($(1)_HANDOFF_WORK)/spef.md5
+$$($(1)_HANDOFF_SPEF) &: $$($(1)_HANDOFF_WORK)/spef.md5
 	@echo "handoff: $(1) parasitics"
 	@mkdir -p $$($(1)_HANDOFF)
-	FLOW_HOME=$(FLOW_HOME) FLOW_KIT=$($(1)_KIT) FLOW_DEF=$$($(1)_SIGNED)/pmcw_top.def FLOW_SPEF=$$@ \
+	FLOW_HOME=$(FLOW_HOME) FLOW_KIT=$($(1)_KIT) FLOW_DEF=$$($(1)_SIGNED)/pmcw_top.def FLOW_SPEF=$$($(1)_HANDOFF_WORK)/pmcw_top.spef \
 	  $(EXTRACT_EXE) -no_init -exit flow/common/extract.tcl 2>&1 | tee $$($(1)_HANDOFF_WORK)/spef.log
+	python3 scripts/handoff_spef.py $$($(1)_HANDOFF_WORK)/pmcw_top.spef \
+	  $$(foreach corner,$(HANDOFF_CORNERS),--corner $$(corner) $$(HANDOFF_CAP_SCALE_$($(1)_KIT)_$$(corner)) $$($(1)_HANDOFF)/pmcw_top_$$(corner).spef)
 
 # Stand-alone constraints of each mode, written at each corner in a session of its own
-$$($(1)_HANDOFF_WORK)/sdc.md5: $$($(1)_HANDOFF)/pmcw_top.spef $$($(1)_SETUP) $$($(1)_MODES) flow/common/handoff_sdc.tcl \
+$$($(1)_HANDOFF_WORK)/sdc.md5: $$($(1)_HANDOFF_SPEF) $$($(1)_SIGNED)/pmcw_top.v flow/$($(1)_KIT)/settings.tcl $$($(1)_MODES) \
+  flow/common/handoff_sdc.tcl \
   flow/common/handoff_sdc_record.tcl FORCE
 	$$(content_stamp)
 $$($(1)_HANDOFF_SDC) &: $$($(1)_HANDOFF_WORK)/sdc.md5
 	for mode in $(HANDOFF_MODES); do \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    echo "handoff: $(1) $$$$mode constraints at the $$$$corner corner"; \
-	    $(call pnr_env,$(1)) FLOW_SDC=constraints/$(1)_$$$$mode.sdc FLOW_CORNER=$$$$corner \
-	      FLOW_INPUT_DB=$$($(1)_SIGNED)/pmcw_top.odb FLOW_SPEF=$$($(1)_HANDOFF)/pmcw_top.spef \
+	    FLOW_HOME=$(FLOW_HOME) FLOW_KIT=$($(1)_KIT) FLOW_SDC=constraints/$(1)_$$$$mode.sdc FLOW_CORNER=$$$$corner \
+	      FLOW_NETLIST=$$($(1)_SIGNED)/pmcw_top.v FLOW_SPEF=$$($(1)_HANDOFF)/pmcw_top_$$$$corner.spef \
 	      FLOW_HANDOFF_SDC=$$($(1)_HANDOFF_WORK)/pmcw_top_$$$${mode}_$$$$corner.sdc \
-	      $(PNR_EXE) -exit flow/common/handoff_sdc.tcl 2>&1 | tee $$($(1)_HANDOFF_WORK)/sdc_$$$${mode}_$$$$corner.log; \
+	      $(TIMER_EXE) -no_init -exit flow/common/handoff_sdc.tcl 2>&1 | tee $$($(1)_HANDOFF_WORK)/sdc_$$$${mode}_$$$$corner.log; \
 	  done; \
 	done
 
 # Read the stand-alone constraints back and compare the slacks with those of the committed ones, in each mode and at
 # each corner. The file of each corner is judged there. The committed constraints pick the reference register in each
 # session anew, so the slow file is also timed at the fast corner and reported, to show what the other pick changes.
-$$($(1)_HANDOFF_WORK)/compare.md5: $$($(1)_HANDOFF_SDC) flow/common/handoff_slacks.tcl scripts/handoff_compare.py FORCE
+$$($(1)_HANDOFF_WORK)/compare.md5: $$($(1)_HANDOFF_SDC) $$($(1)_MODES) flow/common/handoff_slacks.tcl scripts/handoff_compare.py FORCE
 	$$(content_stamp)
 $$($(1)_HANDOFF_WORK)/compare.txt: $$($(1)_HANDOFF_WORK)/compare.md5
 	rm -f $$@
@@ -77,12 +93,12 @@ $$($(1)_HANDOFF_WORK)/compare.txt: $$($(1)_HANDOFF_WORK)/compare.md5
 	    handed:fast:$$($(1)_HANDOFF_WORK)/pmcw_top_$$$${mode}_slow.sdc; do \
 	    IFS=: read kind corner file <<< "$$$$run"; \
 	    echo "handoff: $(1) $$$$mode slacks at the $$$$corner corner from $$$$file"; \
-	    $(call pnr_env,$(1)) FLOW_SDC=$$$$file FLOW_CORNER=$$$$corner \
+	    FLOW_HOME=$(FLOW_HOME) FLOW_KIT=$($(1)_KIT) FLOW_SDC=$$$$file FLOW_CORNER=$$$$corner \
 	      FLOW_CONSTRAINTS=$$$$([ $$$$kind = committed ] && echo committed || echo standalone) \
-	      FLOW_INPUT_DB=$$($(1)_SIGNED)/pmcw_top.odb FLOW_SPEF=$$($(1)_HANDOFF)/pmcw_top.spef \
+	      FLOW_NETLIST=$$($(1)_SIGNED)/pmcw_top.v FLOW_SPEF=$$($(1)_HANDOFF)/pmcw_top_$$$$corner.spef \
 	      FLOW_SLACKS=$$($(1)_HANDOFF_WORK)/slacks_$$$${mode}_$$$${corner}_$$$$kind.tsv \
-	      $(PNR_EXE) -exit flow/common/handoff_slacks.tcl 2>&1 | tee $$($(1)_HANDOFF_WORK)/slacks_$$$${mode}_$$$${corner}_$$$$kind.log; \
-	    if [ $$$$kind != committed ] && grep -E '^\[WARNING STA-(036[0-9]|0473)\]' \
+	      $(TIMER_EXE) -no_init -exit flow/common/handoff_slacks.tcl 2>&1 | tee $$($(1)_HANDOFF_WORK)/slacks_$$$${mode}_$$$${corner}_$$$$kind.log; \
+	    if [ $$$$kind != committed ] && grep -E '^Warning 0*(36[0-9]|47[1-3]):' \
 	      $$($(1)_HANDOFF_WORK)/slacks_$$$${mode}_$$$${corner}_$$$$kind.log; then \
 	      echo "handoff: $$$$file has constraints that match nothing"; exit 1; fi; \
 	  done; \
@@ -101,7 +117,7 @@ $$($(1)_HANDOFF)/pmcw_top_slow.lib $$($(1)_HANDOFF)/pmcw_top_fast.lib &: $$($(1)
 	for corner in $(HANDOFF_CORNERS); do \
 	  echo "handoff: $(1) $$$$corner timing model"; \
 	  $(call pnr_env,$(1)) FLOW_CORNER=$$$$corner FLOW_SDC=$$($(1)_HANDOFF_WORK)/pmcw_top_func_$$$$corner.sdc \
-	    FLOW_INPUT_DB=$$($(1)_SIGNED)/pmcw_top.odb FLOW_SPEF=$$($(1)_HANDOFF)/pmcw_top.spef \
+	    FLOW_INPUT_DB=$$($(1)_SIGNED)/pmcw_top.odb FLOW_SPEF=$$($(1)_HANDOFF)/pmcw_top_$$$$corner.spef \
 	    FLOW_MODEL=$$($(1)_HANDOFF)/pmcw_top_$$$$corner.lib FLOW_MODEL_SDC=$$($(1)_HANDOFF_WORK)/model_$$$$corner.sdc \
 	    $(PNR_EXE) -exit flow/common/timing_model.tcl 2>&1 | tee $$($(1)_HANDOFF_WORK)/model_$$$$corner.log; \
 	done
@@ -109,8 +125,8 @@ $$($(1)_HANDOFF)/pmcw_top_slow.lib $$($(1)_HANDOFF)/pmcw_top_fast.lib &: $$($(1)
 	  --sdc constraints/$(1)_func.sdc 2>&1 | tee $$($(1)_HANDOFF_WORK)/port_timing.tsv
 
 # Gather the views of the signed-off database and write the manifest
-.PHONY: handoff-$($(1)_KIT)
-handoff-$($(1)_KIT): $$($(1)_HANDOFF)/pmcw_top.lef $$($(1)_HANDOFF)/pmcw_top.spef $$($(1)_HANDOFF)/pmcw_top_slow.lib \
+.PHONY: handoff-views-$($(1)_KIT)
+handoff-views-$($(1)_KIT): $$($(1)_HANDOFF)/pmcw_top.lef $$($(1)_HANDOFF_SPEF) $$($(1)_HANDOFF)/pmcw_top_slow.lib \
   $$($(1)_HANDOFF)/pmcw_top_fast.lib $$($(1)_HANDOFF_WORK)/compare.txt
 	@echo "handoff: $(1) gather the views"
 	for file in $$($(1)_SIGNED)/pmcw_top.gds $$($(1)_SIGNED)/pmcw_top.v build/$(1)/place/slots.tcl \
@@ -119,12 +135,9 @@ handoff-$($(1)_KIT): $$($(1)_HANDOFF)/pmcw_top.lef $$($(1)_HANDOFF)/pmcw_top.spe
 	done
 	cp $$($(1)_SIGNED)/pmcw_top.gds $$($(1)_SIGNED)/pmcw_top.v $$($(1)_HANDOFF)/
 	cp build/$(1)/place/slots.tcl build/$(1)/place/scan_chains.txt build/$(1)/place/scan_order.txt $$($(1)_HANDOFF)/
-	rm -f $$($(1)_HANDOFF)/pmcw_top_*.sdc
+	rm -f $$($(1)_HANDOFF)/pmcw_top_*.sdc $$($(1)_HANDOFF)/pmcw_top.spef
 	cp $$($(1)_HANDOFF_SDC) $$($(1)_HANDOFF)/
 	python3 scripts/handoff_manifest.py $$($(1)_HANDOFF) --level $(1)
 endef
 
 $(foreach level,pmcw_asap7 pmcw_ihp,$(eval $(call handoff_level,$(level))))
-
-.PHONY: handoff
-handoff: handoff-asap7 handoff-ihp
