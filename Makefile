@@ -10,6 +10,8 @@ THREADS ?= 4
 include tools/synth.mk
 include tools/pnr.mk
 include tools/handoff.mk
+include tools/view_timing.mk
+include tools/view_abstract.mk
 include tools/checks.mk
 include tools/records.mk
 
@@ -65,8 +67,8 @@ SIGNOFF_ARGS ?=
 
 # Layout of each level, with the DRC ECO on the routed ASAP7 database
 .PHONY: layout-asap7 layout-ihp
-layout-asap7: final-asap7 eco-asap7 handoff-asap7
-layout-ihp: final-ihp handoff-ihp
+layout-asap7: final-asap7 eco-asap7 handoff-views-asap7
+layout-ihp: final-ihp handoff-views-ihp
 .PHONY: signoff
 signoff:
 	@passed=0; failed=0; summary=(); \
@@ -112,3 +114,89 @@ OWN_CHECKS += check-topmetal2-ihp
 .PHONY: check-topmetal2-ihp
 check-topmetal2-ihp:
 	$(PYTHON_EXE) scripts/check_topmetal2.py build/pmcw_ihp/final/pmcw_top.gds
+
+# Hand-off of a level: the views of its signed-off database, then every check of the views, each run to the end
+VIEW_CHECKS = view-parasitics view-timing view-abstract
+define handoff_checks
+.PHONY: handoff-$(1)
+handoff-$(1): handoff-views-$(1)
+	@failed=0; \
+	for check in $(addsuffix -$(1),$(VIEW_CHECKS)); do \
+	  echo "handoff: $$$$check"; \
+	  $(MAKE) --no-print-directory $$$$check || { failed=$$$$((failed + 1)); echo "handoff: $$$$check failed"; }; \
+	done; \
+	echo "handoff: the views of $(1) pass $$$$(( $(words $(VIEW_CHECKS)) - failed )) of $(words $(VIEW_CHECKS)) checks"; \
+	test $$$$failed -eq 0
+endef
+$(foreach kit,asap7 ihp,$(eval $(call handoff_checks,$(kit))))
+
+.PHONY: handoff
+handoff: handoff-asap7 handoff-ihp
+
+# The sign-off run builds the views with the layout and checks them with the project's own checks
+OWN_CHECKS += $(foreach check,$(VIEW_CHECKS),$(check)-asap7 $(check)-ihp)
+check-faults: fault-view-parasitics fault-view-timing fault-view-abstract fault-view-pins
+
+# Parasitics of the hand-off views, read with the netlist and the stand-alone constraints in the timer that sign-off
+# runs, each mode and corner in a session of its own. Every loaded net must have parasitics, and the worst slacks must
+# equal the figures of release 1.0's sign-off run (runs/signoff_timing.csv). The tolerance is 1 ps on both kits, where
+# sign-off prints to 1 fs and the same reference registers give the same slacks. It is a thirtieth of the setup
+# uncertainty of ASAP7 and far below any change of a port budget.
+TIMER_EXE ?= sta
+VIEW_PARASITICS_TOLERANCE_asap7 := 1.0
+VIEW_PARASITICS_UNIT_asap7 := ps
+VIEW_PARASITICS_TOLERANCE_ihp := 0.001
+VIEW_PARASITICS_UNIT_ihp := ns
+VIEW_CHECKS_ROOT ?= build/viewchecks
+SIGNOFF_FIGURES ?= runs/signoff_timing.csv
+
+define view_parasitics_level
+$(1)_VIEW_INPUT ?= $$($(1)_HANDOFF)
+$(1)_VIEW_PARASITICS ?= $(VIEW_CHECKS_ROOT)/$(1)/parasitics
+
+.PHONY: view-parasitics-$($(1)_KIT)
+view-parasitics-$($(1)_KIT):
+	@for file in pmcw_top.v $$(foreach corner,slow fast,pmcw_top_$$(corner).spef pmcw_top_func_$$(corner).sdc \
+	  pmcw_top_shift_$$(corner).sdc); do \
+	  test -f $$($(1)_VIEW_INPUT)/$$$$file || { echo "view parasitics: cannot read $$($(1)_VIEW_INPUT)/$$$$file"; \
+	    echo "view parasitics: FAIL"; exit 1; }; \
+	done
+	rm -rf $$($(1)_VIEW_PARASITICS)
+	mkdir -p $$($(1)_VIEW_PARASITICS)
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    echo "view parasitics: $(1) $$$$mode mode at the $$$$corner corner"; \
+	    FLOW_HOME=$(FLOW_HOME) FLOW_KIT=$($(1)_KIT) FLOW_MODE=$$$$mode FLOW_CORNER=$$$$corner FLOW_VIEWS=$$($(1)_VIEW_INPUT) \
+	      FLOW_ANNOTATION=$$($(1)_VIEW_PARASITICS)/annotation_$$$${mode}_$$$$corner.tsv \
+	      FLOW_SLACKS=$$($(1)_VIEW_PARASITICS)/slacks_$$$${mode}_$$$$corner.tsv \
+	      $(TIMER_EXE) -no_init -exit flow/common/view_parasitics.tcl 2>&1 | grep -v '^Warning 1212:' \
+	      | tee $$($(1)_VIEW_PARASITICS)/$$$${mode}_$$$$corner.log; \
+	    if grep -E '^(Error|Warning 0*(36[0-9]|47[1-3]):)' $$($(1)_VIEW_PARASITICS)/$$$${mode}_$$$$corner.log; then \
+	      echo "view parasitics: the $$$$mode mode at the $$$$corner corner did not read cleanly"; \
+	      echo "view parasitics: FAIL"; exit 1; fi; \
+	  done; \
+	done
+	python3 scripts/view_parasitics.py --level $(1) --unit $(VIEW_PARASITICS_UNIT_$($(1)_KIT)) \
+	  --tolerance $(VIEW_PARASITICS_TOLERANCE_$($(1)_KIT)) --figures $(SIGNOFF_FIGURES) \
+	  $$(foreach mode,func shift,$$(foreach corner,slow fast,--run $$(mode) $$(corner) \
+	    $$($(1)_VIEW_PARASITICS)/annotation_$$(mode)_$$(corner).tsv $$($(1)_VIEW_PARASITICS)/slacks_$$(mode)_$$(corner).tsv)) \
+	  2>&1 | tee $$($(1)_VIEW_PARASITICS)/compare.txt
+endef
+
+$(foreach level,pmcw_asap7 pmcw_ihp,$(eval $(call view_parasitics_level,$(level))))
+
+# Views whose parasitics leave out one loaded net, which the check must fail on with its own message
+.PHONY: fault-view-parasitics
+fault-view-parasitics:
+	rm -rf $(FAULTS_DIR)/view_parasitics
+	mkdir -p $(FAULTS_DIR)/view_parasitics/handoff
+	cp $(addprefix $(pmcw_ihp_HANDOFF)/,pmcw_top.v pmcw_top_slow.spef pmcw_top_fast.spef pmcw_top_func_slow.sdc \
+	  pmcw_top_func_fast.sdc pmcw_top_shift_slow.sdc pmcw_top_shift_fast.sdc) $(FAULTS_DIR)/view_parasitics/handoff/
+	python3 tests/faults/spef_drop_net.py $(FAULTS_DIR)/view_parasitics/handoff/pmcw_top_slow.spef \
+	  $(FAULTS_DIR)/view_parasitics/handoff/pmcw_top_fast.spef
+	if $(MAKE) --no-print-directory view-parasitics-ihp pmcw_ihp_VIEW_INPUT=$(FAULTS_DIR)/view_parasitics/handoff \
+	  pmcw_ihp_VIEW_PARASITICS=$(FAULTS_DIR)/view_parasitics/check 2>&1 | tee $(FAULTS_DIR)/view_parasitics/check.log; then \
+	  echo "fault spef_drop_net: missed"; exit 1; fi
+	grep -q '^view parasitics: .* drives [0-9]* loads without parasitics FAIL$$' $(FAULTS_DIR)/view_parasitics/check.log
+	grep -q '^view parasitics: FAIL$$' $(FAULTS_DIR)/view_parasitics/check.log
+	@echo "fault spef_drop_net: caught"

@@ -1,9 +1,19 @@
 # Stand-alone constraints
 
-source [file join [file dirname [info script]] setup.tcl]
+set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+source $flow_dir/$::env(FLOW_KIT)/settings.tcl
 set corner $::env(FLOW_CORNER)
 set constraints [file normalize $::env(FLOW_SDC)]
 set output $::env(FLOW_HANDOFF_SDC)
+
+# Read the signed-off netlist with the kit's libraries of the corner
+# The committed constraints pick each clock's reference register as they are read. Only OpenSTA's own timer, which
+# sign-off runs, gives the registers that sign-off picks, so this runs there on the netlist and not on the database.
+foreach library [set ${corner}_libraries] {
+  read_liberty $library
+}
+read_verilog $::env(FLOW_NETLIST)
+link_design pmcw_top
 
 # Read the parasitics before the constraints, which measure the clock arrival as they are read
 read_spef $::env(FLOW_SPEF)
@@ -11,14 +21,30 @@ set ::clock_tree_built 1
 read_sdc $constraints
 set_propagated_clock [all_clocks]
 
+# Find the early or late arrival of a clock's rising edge at a pin
+proc rising_arrival {pin clock side} {
+  set found ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> name] && $name eq $clock} {
+      set time [sta::time_sta_ui [$path arrival]]
+      set found [expr {$found eq "" ? $time : [tcl::mathfunc::$side $found $time]}]
+    }
+  }
+  $paths finish
+  return $found
+}
+
 # Measure the reference register of a clock, its early and late arrival and the mean over all registers
 set arrivals {}
 proc clock_arrival {clock} {
   if {![dict exists $::arrivals $clock]} {
     set reference [lindex [at_mean_arrival $clock] end]
     set name [get_full_name $reference]
-    with_output_to_variable text {report_arrival -digits 6 $reference}
-    if {![regexp "\\($clock \\^\\) r (\[-0-9.e\]+):(\[-0-9.e\]+)" $text -> early late]} {
+    set early [rising_arrival $reference $clock min]
+    set late [rising_arrival $reference $clock max]
+    if {$early eq "" || $late eq ""} {
       error "handoff: no rising arrival of $clock at $name"
     }
     dict set ::arrivals $clock [list $name $early $late [mean_clock_arrival $clock]]

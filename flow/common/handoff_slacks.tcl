@@ -1,9 +1,17 @@
 # Slacks of one mode at one corner
 
-source [file join [file dirname [info script]] setup.tcl]
+set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+source $flow_dir/$::env(FLOW_KIT)/settings.tcl
 set corner $::env(FLOW_CORNER)
 set constraints $::env(FLOW_SDC)
 set table $::env(FLOW_SLACKS)
+
+# Read the signed-off netlist with the kit's libraries of the corner, in the timer that sign-off runs
+foreach library [set ${corner}_libraries] {
+  read_liberty $library
+}
+read_verilog $::env(FLOW_NETLIST)
+link_design pmcw_top
 
 # Read the parasitics, then the constraints
 # The committed constraints count the port budgets from the clock tree only when they are told that it is built. The
@@ -23,9 +31,9 @@ proc slack_text {slack} {
 set channel [open $table w]
 puts $channel "check\tobject\tslack"
 foreach {check side} {setup max hold min} {
-  with_output_to_variable text {report_worst_slack -$side -digits 6}
-  if {![regexp {worst slack \S+ (\S+)} $text -> slack]} {
-    error "handoff: no worst $check slack in '$text'"
+  set slack [worst_slack -$side]
+  if {![string is double -strict $slack]} {
+    error "handoff: no worst $check slack, the timer gave '$slack'"
   }
   puts $channel "$check\tworst\t[slack_text $slack]"
   set plain($check) $slack
@@ -34,7 +42,8 @@ foreach {check side} {setup max hold min} {
 
 # Find the worst slack of every data port
 # Outputs are listed without the credit of the clock path that their register shares with the reference register,
-# so that a file timed at a corner whose reference register differs is compared on the port budgets alone.
+# so that a file timed at a corner whose reference register differs is compared on the port budgets alone. The timer
+# then gives no credit at all, which is why the worst slacks above are taken first.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -51,14 +60,11 @@ foreach port [all_inputs] {
     }
   }
 }
+set sta_crpr_enabled 0
 foreach port [all_outputs] {
   set name [get_full_name $port]
   foreach {check side} {setup max hold min} {
-    set slack INF
-    foreach end [find_timing_paths -to $port -path_delay $side -group_path_count 8 -endpoint_path_count 8] {
-      set credit [expr {abs([sta::time_sta_ui [$end check_crpr]])}]
-      set slack [expr {min($slack, [get_property $end slack] - $credit)}]
-    }
+    set slack [get_property $port slack_$side]
     set plain($check) [expr {min($plain($check), $slack)}]
     puts $channel "$check\t$name\t[slack_text $slack]"
   }
