@@ -5,15 +5,15 @@ VIEW_CORNERS := slow fast
 
 # Tolerance of a port group between flat and model timing, in the unit of the models
 # It is the largest bound that view_timing_compare.py derives over every group and corner, on the models written from
-# the signed-off databases of run K2. The bound of a row is the error of linear interpolation in the model's tables at
-# the operating point, from the largest second divided difference around it, plus the slope of the tables times the
-# difference of the slew at the pins (the loads of the flat port net against the model's pin). The slew differs
-# because the port drivers see the parasitics of the port net in the flat timing and the pin capacitance of the model
-# in the wrapper. On ASAP7 the largest bound is 2.97 ps, at the late chip_data arcs of the slow model (interpolation
-# 2.24 ps between the loads of 2.88 and 11.52 fF, and 0.73 ps from a clock slew 1.9 ps lower at the model's pin), and
-# the inputs need at most 0.96 ps. On IHP it is 6.3 ps, at the same arcs (interpolation 5.1 ps at the 25 fF load,
-# slew 1.2 ps). A bound above the tolerance fails the check too, so a change of the views that widens the error of the
-# tables asks for the tolerance to be derived again.
+# the signed-off databases of runs K2 and K3. The bound of a row is the error of linear interpolation in the model's
+# tables at the operating point, from the largest second divided difference around it, plus the slope of the tables
+# times the difference of the slew at the pins (the loads of the flat port net against the model's pin). The slew
+# differs because the port drivers see the parasitics of the port net in the flat timing and the pin capacitance of the
+# model in the wrapper. On ASAP7 the largest bound is 2.97 ps, at the late chip_data arcs of the slow model
+# (interpolation 2.24 ps between the loads of 2.88 and 11.52 fF, and 0.73 ps from a clock slew 1.9 ps lower at the
+# model's pin), and the inputs need at most 0.96 ps. On IHP it is 6.7 ps, at the same arcs (interpolation 5.5 ps at the
+# 25 fF load, slew 1.2 ps, with the SPEF of the slow RC corner). A bound above the tolerance fails the check too, so a
+# change of the views that widens the error of the tables asks for the tolerance to be derived again.
 VIEW_TOLERANCE_asap7 := 3.0
 VIEW_UNIT_asap7 := ps
 VIEW_TOLERANCE_ihp := 0.007
