@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-The block is delivered as a hard macro for each kit, placed flat from the same RTL. This page tells you what the surrounding chip must provide and what it gets back. The figures come from run K2, the clean-checkout ``make signoff`` of commit 554ea53 (release 1.0), which builds the views and then signs both levels off.
+The block is delivered as a hard macro for each kit, placed flat from the same RTL. This page tells you what the surrounding chip must provide and what it gets back. The figures come from run K3, the clean-checkout ``make signoff`` of commit 340b38a (release 1.0.1), which builds the views, signs both levels off and then checks the views.
 
 Views
 -----
 
-``make handoff`` builds the views of both levels, and ``make handoff-asap7`` or ``make handoff-ihp`` those of one. Each view is made from the database that the level is signed off on, which is ``build/pmcw_asap7/eco/`` on ASAP7 (after the routing ECO) and ``build/pmcw_ihp/final/`` on IHP, and is gathered into ``build/<level>/handoff/``. ``MANIFEST.tsv`` in that folder lists every file with its size and SHA-256, the commit that it was built from and whether the tree was clean. None of the views is committed.
+``make handoff`` builds the views of both levels and checks them, and ``make handoff-asap7`` or ``make handoff-ihp`` does so for one (``make handoff-views-<kit>`` builds without the checks). Each view is made from the database that the level is signed off on, which is ``build/pmcw_asap7/eco/`` on ASAP7 (after the routing ECO) and ``build/pmcw_ihp/final/`` on IHP, and is gathered into ``build/<level>/handoff/``. ``MANIFEST.tsv`` in that folder lists every file with its size and SHA-256, the commit that it was built from and whether the tree was clean. None of the views is committed.
 
 .. list-table::
    :header-rows: 1
@@ -18,27 +18,27 @@ Views
    * - Layout
      - ``pmcw_top.gds``
      - Merged with the kit's cell layouts and fill, copied from the signed-off folder
-     - The sign-off run (DRC, LVS and the layout checks, which read it with the DEF)
+     - The sign-off run (DRC, LVS and the layout checks, which read it with the DEF). The view check holds its die and pin shapes to the abstract.
    * - Abstract
      - ``pmcw_top.lef``
      - Written by the router from the database, with every layer in use blocked over the die
-     - The hand-off check of its obstructed layers against the layers of the routed DEF, and of the pin edges
+     - The check of its obstructed layers against the routed DEF and of the pin edges. The view check places it in a harness die with the kit's technology LEF alone and routes a net to every pin, and compares its pins with the models and the netlist.
    * - Timing models
      - ``pmcw_top_slow.lib``, ``pmcw_top_fast.lib``
-     - Functional mode, each corner in a session with that corner alone, from that corner's stand-alone constraints without ``set_driving_cell``
-     - Nothing
+     - Functional mode, each corner in a session with that corner alone, from that corner's stand-alone constraints without ``set_driving_cell``, with the derates in every arc
+     - The view check times the block as this cell in a wrapper against flat timing of the netlist, at each corner, and synthesizes the wrapper with it
    * - Netlist
      - ``pmcw_top.v``
      - Written from the signed-off database, without taps and fill
-     - The scan shift simulation and the four-state reset check of run K2 read this file. The sign-off run reads the same netlist from the DEF and proves it equal to the RTL.
+     - The scan shift simulation and the four-state reset check read this file, and the view checks time it flat. The sign-off run reads the same netlist from the DEF and proves it equal to the RTL.
    * - Parasitics
-     - ``pmcw_top.spef``
-     - Extracted by OpenROAD from the DEF with the kit's rules, which hold one process corner, so one file serves both corners. This is the extraction that the sign-off run makes, before it raises and lowers the capacitance for its corners on IHP.
-     - The readback of the constraints, in the router's timer. The sign-off run extracts its own.
+     - ``pmcw_top_slow.spef``, ``pmcw_top_fast.spef``
+     - Extracted by OpenROAD from the DEF with the kit's rules, once, and written for each RC corner with the capacitance unit that sign-off gives that corner (IHP 1.12 and 0.88, ASAP7 1 at both)
+     - The view check reads them with the netlist and the stand-alone constraints, finds every loaded net annotated and repeats the worst slacks of sign-off in each mode at each corner
    * - Constraints
      - ``pmcw_top_func_slow.sdc``, ``pmcw_top_func_fast.sdc``, ``pmcw_top_shift_slow.sdc``, ``pmcw_top_shift_fast.sdc``
-     - Written from the committed constraints of each mode at each corner, with every value resolved
-     - The readback of run K2, in the router's timer, against the committed constraints
+     - Written in OpenSTA from the committed constraints of each mode at each corner, with every value resolved
+     - The readback against the committed constraints, and the view checks of the parasitics and the models
    * - Slot script
      - ``slots.tcl``
      - Generated from the RTL by ``scripts/gen_slots.py``
@@ -50,12 +50,14 @@ Views
 
 On ASAP7 the technology LEF has no via resistance, so the flow settings give the cuts the figures of the kit's RC script (17.2 ohm on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 on V8) before the extraction, as the sign-off run does.
 
-Note that the abstract, the timing models and the parasitics have not been read by any tool in the way that you will use them. If your flow finds a fault in one of them, the database and the scripts in ``flow/common/`` rebuild it.
+The view checks read only the files of the hand-off folder, and the run record of the view checks gives their tables. In run K3 the worst slacks from the netlist, the SPEF and the stand-alone constraints equalled those of sign-off within 0.5 ps, the models agreed with flat timing within 1.0 ps on ASAP7 and 3 ps on IHP at every port group, and the abstract routed in the harness with no violation and no wire inside the outline. The tools that read the views are the team's router and synthesis and OpenSTA. If your flow finds a fault in a view, the database and the scripts in ``flow/common/`` rebuild it.
+
+Three weaknesses of the abstract remain. The obstruction of each pin layer covers the whole die, the pins included, so a router that takes an obstruction over a pin as a hard blockage may refuse the pins. In a trial with OpenROAD's own router the IHP harness net on TopMetal2 went round the block instead of over it, although the abstract leaves TopMetal2 open, and the cause was not found. The ASAP7 abstract has no antenna figures, because the kit's LEFs have none.
 
 Pins
 ----
 
-Every signal pin stands on its edge, as the abstract of run K2 shows.
+Every signal pin stands on its edge, as the abstract of run K3 shows.
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +108,7 @@ Clocks
 
 The port budgets are counted from the mean clock arrival at the block's registers, not from the clock pin. The chip's registers on a port path must therefore see their clock edge when the block's registers see theirs, which is the latency below after the edge at the block's pin. The constraints count from the clock pin of the register nearest the mean (``-reference_pin``), and the timer takes the early or the late arrival of that register, whichever is pessimistic for the check.
 
-.. list-table:: Clock latency inside the block, run K2
+.. list-table:: Clock latency inside the block, run K3
    :header-rows: 1
 
    * - Level
@@ -115,20 +117,20 @@ The port budgets are counted from the mean clock arrival at the block's register
      - Fast corner: mean, early, late
    * - ``pmcw_asap7``
      - ``core_clk``
-     - 313.2, 287.7, 338.8 ps
-     - 161.6, 149.6, 173.5 ps
+     - 313.2, 288.8, 337.5 ps
+     - 161.6, 149.0, 174.2 ps
    * - ``pmcw_asap7``
      - ``hclk``
-     - 174.8, 161.7, 187.8 ps
-     - 89.8, 83.5, 96.2 ps
+     - 174.8, 161.8, 187.8 ps
+     - 89.8, 82.6, 97.0 ps
    * - ``pmcw_ihp``
      - ``core_clk``
-     - 1.504, 1.428, 1.579 ns
-     - 0.670, 0.637, 0.704 ns
+     - 1.542, 1.464, 1.619 ns
+     - 0.653, 0.621, 0.686 ns
    * - ``pmcw_ihp``
      - ``hclk``
-     - 0.960, 0.917, 1.013 ns
-     - 0.426, 0.406, 0.448 ns
+     - 0.979, 0.932, 1.030 ns
+     - 0.418, 0.399, 0.441 ns
 
 Port budgets
 ~~~~~~~~~~~~
@@ -165,12 +167,14 @@ Stand-alone constraints
 
 The committed constraints find the reference register with a Tcl procedure of the sign-off installation, which your tools do not have. The hand-off files need no such procedure and source nothing. They hold the clocks, uncertainties, derates, case analysis, drivers, loads and every exception with its reason as a comment, and each port delay names its reference register as a pin (``-reference_pin [get_pins {...}]``). The timer then takes that pin's arrival at whatever corner you time, and an output keeps the credit of the clock path that its register shares with the reference register.
 
-The procedure picks the register anew at each corner, and in run K2 it picked different registers at the slow and the fast corner, so there is one file per mode and corner. Each file gives exactly the worst slacks and the port slacks of the committed constraints at its corner (run K2, within 0.001 ps). The slow file timed at the fast corner differs by at most 1.2 ps at a port on ASAP7 and 7 ps on IHP. The readback is recorded with the hand-off views in the runs.
+The procedure picks the register anew at each corner, and it picks different registers at the slow and the fast corner, so there is one file per mode and corner. The files are written in OpenSTA, whose timer picks the registers that sign-off picks, and each gives exactly the worst slacks and the port slacks of the committed constraints at its corner. The ASAP7 shift files are the exception (see Scan). The readback is recorded with the hand-off views in the runs.
 
 Port timing of the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``scripts/handoff_ports.py`` reads the two timing models and gives, for each group of ports, the worst setup and hold at the clock pin, and the range of clock-to-output delay at the load of the constraints. That load is 4 fF on ASAP7 and 10 fF on IHP, and 10 fF and 25 fF on ``chip_data``. Both checks are read at zero transition on the clock and the data pin. The figures are from run K2. A negative setup means that the data may arrive after the clock edge at the pin, because the clock reaches the registers a tree later.
+``scripts/handoff_ports.py`` reads the two timing models and gives, for each group of ports, the worst setup and hold at the clock pin, and the range of clock-to-output delay at the load of the constraints. That load is 4 fF on ASAP7 and 10 fF on IHP, and 10 fF and 25 fF on ``chip_data``. Both checks are read at zero transition on the clock and the data pin. The figures are from run K3.
+
+Every arc of the models already holds the block's 5% on-chip variation, early and late. Set a derate of 1.0 on the block's instance if your constraints derate every cell, or it is derated twice. The models give no output the credit of the clock path that its register shares with the block's reference register, which flat timing of the block gives, so they are pessimistic at the outputs by up to 12 ps on ASAP7 and 63 ps on IHP at the slow corner. A negative setup means that the data may arrive after the clock edge at the pin, because the clock reaches the registers a tree later.
 
 .. list-table:: ASAP7, ps
    :header-rows: 1
@@ -197,14 +201,14 @@ Port timing of the models
      - output 500
      - 
      - 
-     - 406.2 to 431.0
-     - 210.1 to 218.8
+     - 385.9 to 452.5
+     - 199.6 to 229.7
    * - ``res_*``
      - output 450
      - 
      - 
-     - 396.1 to 435.7
-     - 203.7 to 220.7
+     - 376.3 to 457.5
+     - 193.5 to 231.7
    * - AHB-Lite inputs, ``hresetn``
      - input 2000
      - 595.6, 278.1
@@ -215,8 +219,8 @@ Port timing of the models
      - output 2000
      - 
      - 
-     - 288.9 to 712.4
-     - 145.7 to 358.9
+     - 274.5 to 748.1
+     - 138.4 to 376.9
 
 .. list-table:: IHP, ns
    :header-rows: 1
@@ -229,42 +233,42 @@ Port timing of the models
      - Clock to output, fast
    * - ``rx_valid``, ``rx_data``
      - input 2.410
-     - -0.651, -0.326
-     - 0.993, 0.458
+     - -0.686, -0.310
+     - 1.032, 0.440
      - 
      - 
    * - ``frame_start``
      - input 2.410
-     - -0.632, -0.308
-     - 0.930, 0.433
+     - -0.656, -0.297
+     - 0.962, 0.419
      - 
      - 
    * - ``chip_data``
      - output 3.012
      - 
      - 
-     - 1.938 to 1.972
-     - 0.854 to 0.866
+     - 1.883 to 2.120
+     - 0.792 to 0.888
    * - ``res_*``
      - output 2.711
      - 
      - 
-     - 1.864 to 2.070
-     - 0.811 to 0.894
+     - 1.817 to 2.244
+     - 0.752 to 0.910
    * - AHB-Lite inputs, ``hresetn``
      - input 10
-     - 2.191, 0.849
-     - 0.406, 0.190
+     - 2.296, 0.813
+     - 0.422, 0.184
      - 
      - 
    * - ``hreadyout``, ``hresp``, ``hrdata``
      - output 10
      - 
      - 
-     - 1.498 to 3.715
-     - 0.645 to 1.571
+     - 1.458 to 4.033
+     - 0.598 to 1.598
 
-The models cover the functional mode at the boundary alone. They leave out the crossings between ``core_clk`` and ``hclk``, which lie inside the block and are bounded by its own constraints, and the exceptions that end inside the block. They count no driver on an input, so your flow adds the driving cell of the chip. The scan ports are modelled with ``scan_en`` held at 0, so the shift mode is not in the models, and you time it with the shift files (``pmcw_top_shift_slow.sdc`` and ``pmcw_top_shift_fast.sdc``).
+The models cover the functional mode at the boundary alone. Inside the block they leave out every path between registers, the crossings between ``core_clk`` and ``hclk`` (the request and acknowledge synchronizers and the pending set, bounded by the block's own ``set_max_delay`` constraints). Sign-off times all of these on the block. The models count no driver on an input, so your flow adds the driving cell of the chip. The scan ports appear in the models with ``scan_en`` held at 0, as ports of the functional mode at the functional clocks, and ``scan_en`` has no arc. The shift mode is not in the models (see Scan).
 
 Power
 -----
@@ -293,8 +297,8 @@ The grid has M1 rails with straps on M8 and M9 on ASAP7, and Metal1 rails with s
      - y = 1.871 and 71.029 um (``VDD``), 1.840 and 71.060 um (``VSS``)
      - y = 12.22 and 1,027.69 um (``VDD``), 11.81 and 1,027.28 um (``VSS``)
    * - Static drop, against the limit
-     - 2.26% of 0.63 V, against 3% (K2)
-     - 0.33% of 1.08 V, against 2% (K2)
+     - 2.26% of 0.63 V, against 3% (K3)
+     - 0.33% of 1.08 V, against 2% (K3)
 
 Routing over the block
 ----------------------
@@ -309,7 +313,7 @@ Scan
 
 The block has eight chains. The functional mode holds ``scan_en`` at 0, and the shift mode at 1. ``scan_chains.txt`` gives each chain's clock, length and whether its ``scan_out`` returns the pattern inverted, and ``scan_order.txt`` lists every flop of every chain in shift order with its parity. A parity of 1 marks a flop that holds its ``scan_in`` bit inverted. The ASAP7 scan flops have an inverting output, and the IHP ones do not.
 
-.. list-table:: Chains of the signed-off layouts, run K2
+.. list-table:: Chains of the signed-off layouts, run K3 (the same as K2)
    :header-rows: 1
 
    * - Chain
@@ -340,6 +344,8 @@ The block has eight chains. The functional mode holds ``scan_en`` at 0, and the 
 
 No chain mixes the clocks, so no lockup latch is needed. The chains are stitched by location, so a new layout gives a new order, and you take the order from the files of the same hand-off.
 
+Time the shift mode and the scan ports flat, from the netlist, the SPEF of each corner and the shift files (``pmcw_top_shift_slow.sdc`` and ``pmcw_top_shift_fast.sdc``), which hold ``scan_en`` at 1 and both clocks at the shift frequency. On IHP this gives exactly the shift figures of sign-off (run K3). On ASAP7 OpenSTA passes no rising edge through the kit's clock gate ``ICGx1`` when its test enable is held at 1, so with the shift files as written it leaves the 10,189 endpoints behind the 12 clock gates unconstrained, and the procedure that picks the reference register sees only the free registers (the ASAP7 shift files therefore name other registers than sign-off, and the worst setup differs from sign-off's by 0.3 and 0.5 ps). Sign-off times those registers. In OpenSTA, time the ASAP7 shift mode with the ``set_case_analysis`` line of ``scan_en`` deleted: every endpoint is then timed, functional paths at the shift clocks included, which is pessimistic, and the worst slacks were +3,435 ps setup at SS and +10.09 ps hold at FF (run V1).
+
 Resets and start-up
 -------------------
 
@@ -368,4 +374,4 @@ Corners
      - FF, 0.77 V, 0 C
      - fast, 1.32 V, -40 C
 
-Both corners are timed with 5% on-chip variation on cells and nets, early and late. The kit's extraction rules hold one process corner, so both corners use the same parasitics. The sign-off runs also time a typical corner, which the hand-off does not model.
+Both corners are timed with 5% on-chip variation on cells and nets, early and late. The kit's extraction rules hold one process corner. Sign-off times the IHP slow corner with that capacitance raised by 12% and the fast corner with it lowered by 12%, and the two SPEF files of the hand-off carry the same scale (``*C_UNIT 1.12 PF`` and ``0.88 PF``). On ASAP7 both files are the same. Read the SPEF of each corner with that corner (``read_spef -corner``). The sign-off runs also time a typical corner, which the hand-off does not model.

@@ -1,6 +1,19 @@
 Release notes
 =============
 
+Release 1.0.1
+-------------
+
+Release 1.0.1 is commit 340b38a. It changes no part of the design: the RTL, the constraints and the layout scripts are those of release 1.0, and the clean-checkout ``make signoff`` of run K3 rebuilt the same databases and gave SIGNOFF PASS on both levels again, with every figure within the record's 2% of release 1.0 and every own check passing. What changed is the hand-off. Later commits change only documents, run records and comments.
+
+* The views are checked as a chip flow reads them (``make handoff``, and ``make signoff`` after the sign-off runs). The netlist, the SPEF and the stand-alone constraints give sign-off's worst slacks in each mode at each corner within 1 ps, the timing models agree with flat timing at every port group within a tolerance derived from their tables, and the abstract routes in a harness die with the kit's technology LEF alone, with no violation and no wire over the block on a blocked layer. Its pins agree with the models, the netlist and the GDS.
+* The timing models hold the on-chip variation in their clock-to-output and clock tree arcs, which release 1.0 left out (its ASAP7 outputs were up to 36 ps early at the slow corner).
+* The parasitics come as one SPEF for each RC corner (``pmcw_top_slow.spef``, ``pmcw_top_fast.spef``). On IHP they carry sign-off's capacitance scale of 1.12 and 0.88, without which one file could not give sign-off's figures at both corners.
+* The stand-alone constraints are written in OpenSTA, so they count the port budgets from the reference registers that sign-off picks. Release 1.0's files named other registers, which moved the port slacks by up to 15 ps on ASAP7 at FF.
+* The integration notes say how to time the shift mode and the scan ports, and what the models leave out.
+
+The run record of the view checks gives their tables, the faults that each check was seen to fail on, and the manifests of run K3.
+
 Release 1.0
 -----------
 
@@ -46,7 +59,12 @@ Changes since the first full pass
 Known limits
 ------------
 
+These hold for release 1.0.1.
+
 * The hold margins at the fast corner are +10.1 ps on ASAP7 and +58.1 ps on IHP, on top of the hold uncertainty of 8 ps and 50 ps.
-* The sign-off DRC of ASAP7 samples 36 of 96 windows. Three draws were clean, and no run covered every window.
-* No tool has read the LEF, the Liberty models or the SPEF as a chip flow would.
+* The sign-off DRC of ASAP7 samples 36 of 96 windows, and its report does not name them, so the coverage of several draws cannot be added up. Three draws were clean.
+* In the ASAP7 shift mode OpenSTA leaves the 10,189 endpoints behind the clock gates untimed with the stand-alone shift constraints as written. The integration notes (Scan) give the way round it.
+* The abstract blocks its pin layers over the pins too. OpenROAD's own router, in a trial, did not route over the IHP block on TopMetal2, and the ASAP7 abstract has no antenna figures.
 * The placed cell counts (27,916 on ASAP7, 38,583 on IHP) differ from the estimates of the requirements (45,000 and 30,000), which the specification (Floorplan, Size) explains.
+
+Release 1.0 also listed that no tool had read the LEF, the Liberty models or the SPEF as a chip flow would. Release 1.0.1 closes that limit.

@@ -105,3 +105,5 @@ Not checked
 -----------
 
 No tool reads the LEF, the Liberty models or the SPEF as a chip flow would. The netlist of the hand-off is the one that the sign-off run proves equal to the RTL, and the GDS is the one that it checks. The timing models were not compared with a flat timing of the block.
+
+In release 1.0.1 the record Checks of the hand-off views covers these, and it replaces the router's timer of the readback above with OpenSTA, whose reference registers are sign-off's.

@@ -226,3 +226,36 @@ Each run that decided something has a record beside this table. Setup is the wor
      - 773,720
      - 38,583
      - ``closure.rst``
+   * - V1
+     - both
+     - hand-off views rebuilt from the databases of K2, view checks built and passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``view_checks.rst``
+   * - K3
+     - ASAP7
+     - clean-checkout make signoff of 340b38a, SIGNOFF PASS, view checks passed (release 1.0.1)
+     - +64.4 ps
+     - 0
+     - +10.1 ps
+     - 0
+     - 0
+     - 4,975
+     - 27,916
+     - ``view_checks.rst``
+   * - K3
+     - IHP
+     - clean-checkout make signoff of 340b38a, SIGNOFF PASS, view checks passed (release 1.0.1)
+     - +1.099 ns
+     - 0
+     - +58.1 ps
+     - 0
+     - 0
+     - 773,720
+     - 38,583
+     - ``view_checks.rst``

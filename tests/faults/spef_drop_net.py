@@ -1,4 +1,4 @@
-# deliberate test bug: the parasitics of one net with two loads or more are left out of copies of the SPEF
+# deliberate test bug: the first net that lists two input connections loses its parasitics in copies of the SPEF
 
 import re
 import sys
@@ -9,7 +9,7 @@ def main():
         with open(path) as spef:
             text = spef.read()
 
-        # Drop the first net that joins a driver to two loads or more
+        # Drop the first net that lists two input connections, a port that drives it counted
         for match in re.finditer(r"^\*D_NET (\S+) .*?^\*END\n", text, flags=re.M | re.S):
             block = match.group(0)
             if len(re.findall(r"^\*[IP] \S+ I\b", block, flags=re.M)) >= 2:
@@ -17,7 +17,7 @@ def main():
                 print(f"fault: dropped the parasitics of net {match.group(1)} from {path}")
                 break
         else:
-            print(f"fault: {path} has no net with two loads")
+            print(f"fault: {path} has no net with two input connections")
             return 1
         with open(path, "w") as spef:
             spef.write(text)
