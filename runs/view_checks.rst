@@ -378,4 +378,6 @@ Not checked
 
 * The chip's supply connections to the block (vias onto ASAP7's M9 straps, TopMetal1 straps on IHP) were not routed in the harness.
 * The models were compared in the functional mode alone, which is the mode that they are written in. The shift mode is timed flat (integration notes, Scan).
-* The timer that read the models and the SPEF is the router's and OpenSTA. No other chip flow read them.
+* The timers that read the models and the SPEF are the router's and OpenSTA, and the router that read the abstract is the team's (OpenROAD's own router only in the trial above). No other chip flow read them.
+
+CI, rehearsed in a clean clone of commit 30a2540 with an empty home folder, passed 12 of 12 steps in 14 minutes.

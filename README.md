@@ -60,7 +60,7 @@ Closed:
 - The timing models carry the 5% on-chip variation in every arc, and the stand-alone constraints name the reference registers that sign-off picks (run V1).
 - The ASAP7 hold margin is back above the flow's 8 ps: the routing ECO repairs hold on the routed database on OpenROAD's extraction of the DEF, from +1.8 ps (run E1) to +10.1 ps (run K2), with setup at +64.4 ps.
 - The placement density is the utilization target's 0.62 on both kits, which spreads the whitespace into the bands (run D1).
-- The full-size RTL passes all nine bench runs, coverage (99.8% of lines, 99.3% of branches) and mutants (30 of 30, and 20 of 20 in control logic) on both levels in run K2, and the NUM_BINS regression at 4, 6 and 8 in CI.
+- The full-size RTL passes all nine bench runs, coverage (99.8% of lines, 99.3% of branches) and mutants (30 of 30, and 20 of 20 in control logic) on both levels in runs K2 and K3, and the NUM_BINS regression at 4, 6 and 8 in CI.
 
 Open:
 
