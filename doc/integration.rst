@@ -50,7 +50,7 @@ Views
 
 On ASAP7 the technology LEF has no via resistance, so the flow settings give the cuts the figures of the kit's RC script (17.2 ohm on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 on V8) before the extraction, as the sign-off run does.
 
-The view checks read only the files of the hand-off folder, and the run record of the view checks gives their tables. In run K3 the worst slacks from the netlist, the SPEF and the stand-alone constraints equalled those of sign-off within 0.5 ps, the models agreed with flat timing within 1.0 ps on ASAP7 and 3 ps on IHP at every port group, and the abstract routed in the harness with no violation and no wire inside the outline. The tools that read the views are the team's router and synthesis and OpenSTA. If your flow finds a fault in a view, the database and the scripts in ``flow/common/`` rebuild it.
+The view checks read only the files of the hand-off folder, and the run record of the view checks gives their tables. In run K3 the worst slacks from the netlist, the SPEF and the stand-alone constraints equalled those of sign-off within 0.5 ps, the models agreed with flat timing within 1.0 ps on ASAP7 and 3 ps on IHP at every port group, and the abstract routed in the harness with no violation and no wire inside the outline. The tools that read the views are the project's router, its synthesis and OpenSTA. If your flow finds a fault in a view, the database and the scripts in ``flow/common/`` rebuild it.
 
 Three weaknesses of the abstract remain. The obstruction of each pin layer covers the whole die, the pins included, so a router that takes an obstruction over a pin as a hard blockage may refuse the pins. In a trial with OpenROAD's own router the IHP harness net on TopMetal2 went round the block instead of over it, although the abstract leaves TopMetal2 open, and the cause was not found. The ASAP7 abstract has no antenna figures, because the kit's LEFs have none.
 

@@ -291,7 +291,7 @@ A committed script writes a harness die around the block with a margin of a whol
 Weaknesses of the abstract that the check found and does not hide:
 
 * The obstruction of each pin layer covers the whole die, the pins included. The router reached every pin from outside, but a router that takes an obstruction over a pin as a hard blockage could refuse them.
-* Run with OpenROAD's own router in place of the team's (a trial, not committed), the harness of ASAP7 passed, and on IHP the global router took the TopMetal2 crossing net round the block on Metal5 and TopMetal1, although the abstract leaves TopMetal2 open. Why was not found. A chip that counts on TopMetal2 over the block should try its own router on it first.
+* Run with OpenROAD's own router in place of the project's router (a trial, not committed), the harness of ASAP7 passed, and on IHP the global router took the TopMetal2 crossing net round the block on Metal5 and TopMetal1, although the abstract leaves TopMetal2 open. Why was not found. A chip that counts on TopMetal2 over the block should try its own router on it first.
 * The ASAP7 abstract has no antenna figures, because the kit's LEFs have none. The IHP abstract has them on 249 of the 250 signal pins. The 250th is ``htrans[0]``, which drives nothing.
 
 Faults
@@ -378,6 +378,6 @@ Not checked
 
 * The chip's supply connections to the block (vias onto ASAP7's M9 straps, TopMetal1 straps on IHP) were not routed in the harness.
 * The models were compared in the functional mode alone, which is the mode that they are written in. The shift mode is timed flat (integration notes, Scan).
-* The timers that read the models and the SPEF are the router's and OpenSTA, and the router that read the abstract is the team's (OpenROAD's own router only in the trial above). No other chip flow read them.
+* The timers that read the models and the SPEF are the router's and OpenSTA, and the router that read the abstract is the project's router (OpenROAD's own only in the trial above). No other chip flow read them.
 
 CI, rehearsed in a clean clone of commit 30a2540 with an empty home folder, passed 12 of 12 steps in 14 minutes.
