@@ -1,7 +1,7 @@
 Interface
 =========
 
-The block has two clock domains. The core domain (``core_clk``) generates the chips and correlates the samples. The fabric domain (``hclk``) holds the AHB-Lite slave and the configuration that software writes. This page gives every port and register, the timing that you see at them, and the outcome wherever two requests meet.
+The block has two clock domains. The core domain (``core_clk``) generates the chips and correlates the samples. The fabric domain (``hclk``) holds the AHB-Lite slave and the configuration that software writes. This page gives every port and register, the timing that you see at them, and the outcome wherever two requests meet. It describes release 1.1, whose one addition to release 1.0.1 is the outer code length (``OUTER_LENGTH``). Each place where release 1.0.1 differs says so.
 
 Ports
 -----
@@ -126,7 +126,11 @@ Chip stream
 
 Each transmitter has a code generator, a 16-bit Galois LFSR that is advanced two steps per cycle. With state ``x`` and polynomial register ``p``, a step is ``x' = (x >> 1) ^ (x[0] ? p : 0)`` and the chip is ``x[0]`` before the step. Chip ``i`` of every code period is therefore bit 0 of the seed advanced ``i`` times. A code period holds ``L`` chips (``CODE_LENGTH``), and the chip after chip ``L - 1`` is the seed's chip again. Because two chips leave every cycle, a period of odd length ends in the middle of a cycle, and the next period starts with the second chip of that cycle.
 
-The outer code is a 64-bit word per transmitter. The chips of period ``k`` of a frame (counted from 0 at the frame start) are XORed with bit ``k mod 64`` of the transmitter's outer code before they reach ``chip_data``. The correlators use the chips without the outer code.
+The outer code is a word of up to 64 bits per transmitter, and its length ``M`` (``OUTER_LENGTH``, 1 to 64) is shared by both transmitters. The chips of period ``k`` of a frame (counted from 0 at the frame start) are XORed with bit ``k mod M`` of the transmitter's outer code before they reach ``chip_data``. Bits ``M`` to 63 of the outer code are not used. The correlators use the chips without the outer code.
+
+The period count restarts at every frame start, whatever the count of the frame before, so a frame of any length starts with bit 0. With ``M`` of 1 every period of a frame carries bit 0.
+
+Release 1.0.1 has no ``OUTER_LENGTH`` and always uses ``M = 64``. Release 1.1 resets ``OUTER_LENGTH`` to 64, so software that never writes it sees the chips of release 1.0.1 exactly.
 
 A frame starts in every cycle in which ``frame_start`` is high. The frame's first chip is chip 0 of period 0. If ``frame_start`` is high in cycle ``c``, the first two chips of the frame reach ``chip_data`` in cycle ``c + 5`` when the transmitter's delay is 0. This is the frame-start latency, and it never changes.
 
@@ -221,6 +225,11 @@ Software writes the staged registers and then writes ``COMMIT``. A legal commit 
      - R
      - 
      - [3:0] ``NUM_BINS``
+   * - 0x18
+     - ``OUTER_LENGTH``
+     - RW
+     - 64
+     - [6:0] outer code length ``M`` in periods, legal from 1 to 64
    * - 0x20, 0x40
      - ``TXn_POLY``
      - RW
@@ -274,7 +283,9 @@ Every transfer completes with no wait state. The slave answers with the two-cycl
 * a read or write of an address that the table does not list;
 * a write to ``STATUS`` or ``INFO``;
 * a write to ``COMMIT`` while ``BUSY`` is set;
-* a write to ``COMMIT`` when the staged registers hold an illegal set: ``L`` below 128 or above 4096, or ``TXn_DELAY + RANGE_GATE`` above 63 for either transmitter.
+* a write to ``COMMIT`` when the staged registers hold an illegal set: ``L`` below 128 or above 4096, ``M`` of 0 or above 64, or ``TXn_DELAY + RANGE_GATE`` above 63 for either transmitter.
+
+In release 1.0.1, address 0x18 is not listed and gets ERROR like any other unlisted address.
 
 The legality of a commit is judged in its data phase, from the staged registers, which by then hold every earlier write, including one in the data phase just before. IDLE and BUSY transfers, and cycles with ``hsel`` or ``hready`` low, get OKAY with no effect. A read returns the register's value including any earlier write.
 
@@ -311,6 +322,10 @@ Races
      - The period that ended with the first chip of that word is dumped. The chip after it starts a period that the frame start discards.
    * - ``frame_start`` high in consecutive cycles
      - Each cycle starts a frame of one word.
+   * - A commit of a new ``M`` during a frame
+     - The frame keeps the ``M`` with which it started to its end, like every other value of its set. The next frame start makes the new ``M`` active, and that frame's period 0 carries bit 0.
+   * - A commit of a new ``M`` racing a frame start
+     - As for any commit racing a frame start (first row): a copy into the pending set on the activation edge leaves the frame on the old ``M``, and a copy one edge earlier gives the frame the new ``M`` from its period 0.
 
 Resets
 ------
@@ -331,8 +346,8 @@ Resets
      - At the first ``hclk`` edge at which it is sampled low
      - The first transfer whose address phase is sampled with ``hresetn`` high is served
 
-A core reset alone clears the pending and active configuration (disabled), the chip history, every flag, the frame control and the readout. ``chip_data`` is 0 and ``res_valid`` is low from the third edge of the reset until an enabled frame produces chips or results. Sums that were open are discarded. The staged registers, the snapshot and the fabric side keep running. A commit in flight when the core reset arrives may or may not take effect, so software commits again after every core reset.
+A core reset alone clears the pending and active configuration (disabled, with ``M`` of 64), the chip history, every flag, the frame control and the readout. ``chip_data`` is 0 and ``res_valid`` is low from the third edge of the reset until an enabled frame produces chips or results. Sums that were open are discarded. The staged registers, the snapshot and the fabric side keep running. A commit in flight when the core reset arrives may or may not take effect, so software commits again after every core reset.
 
-An hclk reset alone returns the staged registers to their reset values, clears ``REFUSED`` and lowers the request. The core keeps running on its active and pending configuration. A commit that the reset cuts off takes effect whole or not at all, because the snapshot is not written while ``hresetn`` is low, and ``CUT`` is set. ``hreadyout`` is high and ``hresp`` is OKAY during the reset.
+An hclk reset alone returns the staged registers to their reset values (``OUTER_LENGTH`` to 64), clears ``REFUSED`` and lowers the request. The core keeps running on its active and pending configuration. A commit that the reset cuts off takes effect whole or not at all, because the snapshot is not written while ``hresetn`` is low, and ``CUT`` is set. ``hreadyout`` is high and ``hresp`` is OKAY during the reset.
 
 Both resets may be asserted in any order and at any time, including every cycle of a commit. The block needs both at power-up.

@@ -155,7 +155,9 @@ The frame control keeps the chip index ``i``, modulo ``L``, of the first chip of
      - ``x1``
      - 1
 
-Chip 1 of a split word carries the period-start flag and the next outer-code bit. With an odd ``L`` the last two cases alternate from period to period. The select on the state has three inputs and never a longer path. At a frame start the first word is formed from the pending seed and polynomial, which become active on the same edge.
+Chip 1 of a split word carries the period-start flag and the next outer-code bit.
+
+Release 1.1 counts the period index modulo ``M``, the active outer code length, instead of modulo 64. The frame control keeps the next period index in a register of its own beside ``k``: 0 when ``k = M - 1``, else ``k + 1``. It is loaded wherever ``k`` is loaded, at a frame start from the pending set (1 when the pending ``M`` is above 1, else 0) and at every period step, so the 64-way select of the outer-code bit of a split word's chip 1 is driven from flops and the compare with ``M - 1`` stays off that path. The configuration carries ``M - 1`` (6 bits) from the snapshot to the active set, as it carries ``L - 1``. With an odd ``L`` the last two cases alternate from period to period. The select on the state has three inputs and never a longer path. At a frame start the first word is formed from the pending seed and polynomial, which become active on the same edge.
 
 Chip history
 ------------
