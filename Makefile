@@ -200,3 +200,25 @@ fault-view-parasitics:
 	grep -q '^view parasitics: .* drives [0-9]* loads without parasitics FAIL$$' $(FAULTS_DIR)/view_parasitics/check.log
 	grep -q '^view parasitics: FAIL$$' $(FAULTS_DIR)/view_parasitics/check.log
 	@echo "fault spef_drop_net: caught"
+
+# Release 1.1: the outer code length, as a functional ECO on the signed-off layouts. The release RTL, bench and model stay
+# as they are. Their patched copies live under build/eco1, where the patched case generator writes the cases again.
+ECO_SOURCE := build/eco1
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
+ECO_COPIED := rtl tb model tests designs/pmcw_asap7.json designs/pmcw_ihp.json
+
+.PHONY: eco-source
+eco-source: $(ECO_SOURCE)/source.md5
+$(ECO_SOURCE)/source.md5: $(ECO_PATCHES) $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv model/*.py tests/*.sh) designs/pmcw_asap7.json \
+  designs/pmcw_ihp.json
+	@echo "eco: patched copy in $(ECO_SOURCE)"
+	rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/model $(ECO_SOURCE)/tests $(ECO_SOURCE)/designs
+	mkdir -p $(ECO_SOURCE)/designs
+	cp -r rtl tb model tests $(ECO_SOURCE)/
+	cp designs/pmcw_asap7.json designs/pmcw_ihp.json $(ECO_SOURCE)/designs/
+	for patch in $(ECO_PATCHES); do \
+	  echo "eco: apply $$patch"; \
+	  patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch; \
+	done
+	python3 $(ECO_SOURCE)/model/make_cases.py
+	md5sum $^ > $@
