@@ -67,3 +67,24 @@ equivalence-asap7: $$(call equivalence_netlist,pmcw_asap7)
 	$(call equivalence_recipe,pmcw_asap7)
 equivalence-ihp: $$(call equivalence_netlist,pmcw_ihp)
 	$(call equivalence_recipe,pmcw_ihp)
+
+# Synthesis of the patched copy of release 1.1, with the release settings and constraints
+define eco_synthesis
+$(1)_eco1_LIBERTY = $$($(1)_LIBERTY)
+$(1)_eco1_LEF = $$($(1)_LEF)
+$(1)_eco1_CLOCK_GATE = $$($(1)_CLOCK_GATE)
+$(1)_eco1_DONT_USE = $$($(1)_DONT_USE)
+
+.PHONY: synth-$(subst pmcw_,,$(1))-eco1
+synth-$(subst pmcw_,,$(1))-eco1: build/$(1)_eco1/synth/pmcw_top.v
+build/$(1)_eco1/synth/pmcw_top.v: build/eco1/source.md5 designs/$(1)_eco1.json constraints/$(1)_func.sdc \
+  constraints/pmcw_block.sdc tools/synth.tcl
+	@echo "synthesis: $(1)_eco1 from the patched copy"
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	SYNTH_LIBERTY='$$($(1)_LIBERTY)' SYNTH_LEF='$$($(1)_LEF)' SYNTH_DONT_USE='$$($(1)_DONT_USE)' \
+	  SYNTH_CLOCK_GATE='$$($(1)_CLOCK_GATE)' gatesyn --run-record $$(@D)/run.json tools/synth.tcl $$(@D) \
+	  constraints/$(1)_func.sdc $(SYNTH_THREADS) $$(call design_files,$(1)_eco1) 2>&1 | tee $$(@D)/synth.log
+	@grep -h -E '^(cells|registers|area|worst slack|total negative slack)' $$(@D)/results.txt
+endef
+$(foreach level,pmcw_asap7 pmcw_ihp,$(eval $(call eco_synthesis,$(level))))
