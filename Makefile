@@ -14,6 +14,7 @@ include tools/view_timing.mk
 include tools/view_abstract.mk
 include tools/checks.mk
 include tools/records.mk
+include tools/eco1.mk
 
 # Placed layouts for the early sign-off runs
 PLACED_DEF_pmcw_asap7 ?= build/pmcw_asap7/place/pmcw_top.def
