@@ -96,3 +96,68 @@ equivalence-asap7-eco1: $$(call equivalence_netlist,pmcw_asap7_eco1)
 	$(call equivalence_recipe,pmcw_asap7_eco1)
 equivalence-ihp-eco1: $$(call equivalence_netlist,pmcw_ihp_eco1)
 	$(call equivalence_recipe,pmcw_ihp_eco1)
+
+# Own checks of the ECO levels, as for the release levels
+define eco1_checks
+$(1)_eco1_CHECKS := $(CHECKS_ROOT)/$(1)_eco1/checks
+
+# Chain files after the ECO's insertions
+$$($(1)_ECO1)/scan/scan_chains.txt: $$($(1)_ECO1)/pmcw_top.def scripts/eco_scan_files.py
+	python3 scripts/eco_scan_files.py --release build/$(1)/place --inserts $$($(1)_ECO1)/reports/chain_inserts.tsv \
+	  --inverting $$(ECO1_FLOP_INVERTED_$$($(1)_KIT)) --output $$($(1)_ECO1)/scan
+
+.PHONY: check-scan-$$($(1)_KIT)-eco1
+check-scan-$$($(1)_KIT)-eco1: $$($(1)_ECO1)/scan/scan_chains.txt
+	$$(call need_file,$$($(1)_ECO1)/pmcw_top.v,scan shift)
+	rm -rf $$($(1)_eco1_CHECKS)/scan_shift
+	@mkdir -p $$($(1)_eco1_CHECKS)
+	tclsh scripts/scan_shift/scan_shift.tcl $$($(1)_KIT) $$($(1)_ECO1)/pmcw_top.v $$($(1)_ECO1)/scan \
+	  $$($(1)_eco1_CHECKS)/scan_shift 2>&1 | tee $$($(1)_eco1_CHECKS)/scan_shift.log
+	grep -q '^SCAN SHIFT PASS' $$($(1)_eco1_CHECKS)/scan_shift.log
+
+.PHONY: check-reset-$$($(1)_KIT)-eco1
+check-reset-$$($(1)_KIT)-eco1:
+	$$(call need_file,$$($(1)_ECO1)/pmcw_top.v,reset xcheck)
+	rm -rf $$($(1)_eco1_CHECKS)/reset_xcheck
+	@echo "reset xcheck: $(1)_eco1 patched RTL"
+	tclsh scripts/reset_xcheck/kit_models.tcl $$($(1)_KIT) $$($(1)_eco1_CHECKS)/reset_xcheck/rtl
+	$(SIM_EXE) sim -f $$($(1)_eco1_CHECKS)/reset_xcheck/rtl/models.f $$(call design_files,$(1)_eco1) \
+	  scripts/reset_xcheck/reset_xcheck_tb.sv --top reset_xcheck_tb --seed 1 --threads $(CHECK_THREADS) -nospecify \
+	  +core_ns=$$(call design_period,$(1),core_clk) +hclk_ns=$$(call design_period,$(1),hclk) \
+	  2>&1 | tee $$($(1)_eco1_CHECKS)/reset_xcheck/rtl/run.log
+	grep -q '^RESET XCHECK PASS' $$($(1)_eco1_CHECKS)/reset_xcheck/rtl/run.log
+	@echo "reset xcheck: $(1)_eco1 ECO netlist"
+	tclsh scripts/reset_xcheck/kit_models.tcl $$($(1)_KIT) $$($(1)_eco1_CHECKS)/reset_xcheck/netlist $$($(1)_ECO1)/pmcw_top.v
+	$(SIM_EXE) sim -f $$($(1)_eco1_CHECKS)/reset_xcheck/netlist/models.f $$($(1)_ECO1)/pmcw_top.v \
+	  scripts/reset_xcheck/reset_xcheck_tb.sv --top reset_xcheck_tb --seed 1 --threads $(CHECK_THREADS) -nospecify \
+	  +core_ns=$$(call design_period,$(1),core_clk) +hclk_ns=$$(call design_period,$(1),hclk) \
+	  2>&1 | tee $$($(1)_eco1_CHECKS)/reset_xcheck/netlist/run.log
+	grep -q '^RESET XCHECK PASS' $$($(1)_eco1_CHECKS)/reset_xcheck/netlist/run.log
+
+.PHONY: check-utilization-$$($(1)_KIT)-eco1
+check-utilization-$$($(1)_KIT)-eco1:
+	$$(call need_file,$$($(1)_ECO1)/pmcw_top.def,check_utilization)
+	@mkdir -p $$($(1)_eco1_CHECKS)
+	FLOW_HOME=$(FLOW_HOME) FLOW_KIT=$$($(1)_KIT) FLOW_INPUT_DEF=$$($(1)_ECO1)/pmcw_top.def \
+	  $(PNR_EXE) -exit scripts/check_utilization.tcl 2>&1 | tee $$($(1)_eco1_CHECKS)/utilization.rpt
+	grep -q '^check_utilization: PASS' $$($(1)_eco1_CHECKS)/utilization.rpt
+
+.PHONY: check-slice-$$($(1)_KIT)-eco1
+check-slice-$$($(1)_KIT)-eco1:
+	$$(call need_file,$$($(1)_ECO1)/pmcw_top.odb,slice report)
+	@mkdir -p $$($(1)_eco1_CHECKS)
+	FLOW_INPUT_DB=$$($(1)_ECO1)/pmcw_top.odb $(PNR_EXE) -exit scripts/slice_report.tcl 2>&1 | tee $$($(1)_eco1_CHECKS)/slice.rpt
+	grep -q '^slice report: PASS' $$($(1)_eco1_CHECKS)/slice.rpt
+endef
+$(foreach level,pmcw_asap7 pmcw_ihp,$(eval $(call eco1_checks,$(level))))
+
+.PHONY: check-vt-share-asap7-eco1
+check-vt-share-asap7-eco1:
+	$(call need_file,$(pmcw_asap7_ECO1)/pmcw_top.def,check_vt_share)
+	@mkdir -p $(pmcw_asap7_eco1_CHECKS)
+	FLOW_HOME=$(FLOW_HOME) FLOW_KIT=asap7 FLOW_INPUT_DEF=$(pmcw_asap7_ECO1)/pmcw_top.def \
+	  $(PNR_EXE) -exit scripts/check_vt_share.tcl 2>&1 | tee $(pmcw_asap7_eco1_CHECKS)/vt_share.rpt
+	grep -q '^check_vt_share: PASS' $(pmcw_asap7_eco1_CHECKS)/vt_share.rpt
+
+ECO1_CHECKS = $(foreach kit,asap7 ihp,check-scan-$(kit)-eco1 check-reset-$(kit)-eco1 check-utilization-$(kit)-eco1 \
+  check-slice-$(kit)-eco1) check-vt-share-asap7-eco1 check-topmetal2-ihp-eco1
