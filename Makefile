@@ -43,9 +43,26 @@ early-asap7:
 early-ihp:
 	signoff run signoff/pmcw_ihp.toml --early $(PLACED_DEF_pmcw_ihp) -j $(THREADS) --out build/pmcw_ihp/signoff_early
 
+# Release 1.1 levels: bench, coverage and mutants on the patched copy, and the early run on its synthesized netlist
+.PHONY: bench-eco1 early-asap7-eco1 early-ihp-eco1 params-eco1
+bench-eco1: eco-source
+	status=0; \
+	signoff run signoff/pmcw_asap7_eco1.toml --only $(bench_checks) -j $(THREADS) --out build/pmcw_asap7_eco1/signoff_bench || status=1; \
+	signoff run signoff/pmcw_ihp_eco1.toml --only $(bench_checks) -j $(THREADS) --out build/pmcw_ihp_eco1/signoff_bench || status=1; \
+	exit $$status
+early-asap7-eco1: synth-asap7-eco1
+	signoff run signoff/pmcw_asap7_eco1.toml --early build/pmcw_asap7_eco1/synth/pmcw_top.v -j $(THREADS) \
+	  --out build/pmcw_asap7_eco1/signoff_early
+early-ihp-eco1: synth-ihp-eco1
+	signoff run signoff/pmcw_ihp_eco1.toml --early build/pmcw_ihp_eco1/synth/pmcw_top.v -j $(THREADS) \
+	  --out build/pmcw_ihp_eco1/signoff_early
+params-eco1: eco-source
+	bash $(ECO_SOURCE)/tests/run_params.sh
+
 # Every step of CI, run to the end, with a count of passes and failures
 CI_STEPS = bench synth-asap7 synth-ihp place-asap7 place-ihp check-floorplan-asap7 check-floorplan-ihp \
-  equivalence-asap7 equivalence-ihp early-asap7 early-ihp params
+  equivalence-asap7 equivalence-ihp early-asap7 early-ihp params eco-source bench-eco1 synth-asap7-eco1 synth-ihp-eco1 \
+  early-asap7-eco1 early-ihp-eco1 params-eco1
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -64,12 +81,15 @@ ci:
 # checks. Every step runs to the end. A sign-off run counts as passed only with the verdict SIGNOFF PASS, since an open or partial
 # verdict does not sign the level off.
 SIGNOFF_KITS = asap7 ihp
+SIGNOFF_LEVELS = pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1
 SIGNOFF_ARGS ?=
 
-# Layout of each level, with the DRC ECO on the routed ASAP7 database
-.PHONY: layout-asap7 layout-ihp
+# Layout of each level, with the DRC ECO on the routed ASAP7 database, then the release 1.1 ECO on the signed-off one
+.PHONY: layout-asap7 layout-ihp layout-asap7-eco1 layout-ihp-eco1
 layout-asap7: final-asap7 eco-asap7 handoff-views-asap7
 layout-ihp: final-ihp handoff-views-ihp
+layout-asap7-eco1: eco-source synth-asap7-eco1 eco1-asap7
+layout-ihp-eco1: eco-source synth-ihp-eco1 eco1-ihp
 .PHONY: signoff
 signoff:
 	@passed=0; failed=0; summary=(); \
@@ -79,24 +99,27 @@ signoff:
 	}; \
 	builds=(); \
 	for kit in $(SIGNOFF_KITS); do \
-	  echo "signoff: build pmcw_$$kit to GDS, log in build/pmcw_$$kit/layout.log"; \
-	  mkdir -p build/pmcw_$$kit; \
-	  $(MAKE) --no-print-directory layout-$$kit > build/pmcw_$$kit/layout.log 2>&1 & \
+	  echo "signoff: build pmcw_$$kit and its release 1.1 ECO to GDS, logs in build/pmcw_$$kit/layout.log and build/pmcw_$${kit}_eco1/layout.log"; \
+	  mkdir -p build/pmcw_$$kit build/pmcw_$${kit}_eco1; \
+	  { $(MAKE) --no-print-directory layout-$$kit > build/pmcw_$$kit/layout.log 2>&1 || exit 1; \
+	    $(MAKE) --no-print-directory layout-$$kit-eco1 > build/pmcw_$${kit}_eco1/layout.log 2>&1 || exit 2; } & \
 	  builds+=($$!); \
 	done; \
 	index=0; \
 	for kit in $(SIGNOFF_KITS); do \
-	  status=0; wait $${builds[$$index]} || status=1; index=$$((index + 1)); \
-	  if [ $$status -ne 0 ]; then tail -20 build/pmcw_$$kit/layout.log; fi; \
-	  record "build pmcw_$$kit to GDS" $$status; \
+	  status=0; wait $${builds[$$index]} || status=$$?; index=$$((index + 1)); \
+	  if [ $$status -eq 1 ]; then tail -20 build/pmcw_$$kit/layout.log; fi; \
+	  if [ $$status -eq 2 ]; then tail -20 build/pmcw_$${kit}_eco1/layout.log; fi; \
+	  record "build pmcw_$$kit to GDS" $$([ $$status -eq 1 ] && echo 1 || echo 0); \
+	  record "build pmcw_$${kit}_eco1 to GDS by the ECO stage" $$([ $$status -ne 0 ] && echo 1 || echo 0); \
 	done; \
-	for kit in $(SIGNOFF_KITS); do \
-	  echo "signoff: sign-off run of pmcw_$$kit"; \
-	  status=0; mkdir -p build/pmcw_$$kit; \
-	  signoff run signoff/pmcw_$$kit.toml $(SIGNOFF_ARGS) -j $(THREADS) --out build/pmcw_$$kit/signoff 2>&1 | tee build/pmcw_$$kit/signoff.log || status=1; \
-	  verdict=$$(grep -E '^SIGNOFF ' build/pmcw_$$kit/signoff.log | tail -1 || true); \
+	for level in $(SIGNOFF_LEVELS); do \
+	  echo "signoff: sign-off run of $$level"; \
+	  status=0; mkdir -p build/$$level; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) -j $(THREADS) --out build/$$level/signoff 2>&1 | tee build/$$level/signoff.log || status=1; \
+	  verdict=$$(grep -E '^SIGNOFF ' build/$$level/signoff.log | tail -1 || true); \
 	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1;; esac; \
-	  record "sign-off run of pmcw_$$kit: $${verdict:-no verdict}" $$status; \
+	  record "sign-off run of $$level: $${verdict:-no verdict}" $$status; \
 	done; \
 	for check in $(OWN_CHECKS); do \
 	  echo "signoff: $$check"; \
@@ -115,6 +138,12 @@ OWN_CHECKS += check-topmetal2-ihp
 .PHONY: check-topmetal2-ihp
 check-topmetal2-ihp:
 	$(PYTHON_EXE) scripts/check_topmetal2.py build/pmcw_ihp/final/pmcw_top.gds
+.PHONY: check-topmetal2-ihp-eco1
+check-topmetal2-ihp-eco1:
+	$(PYTHON_EXE) scripts/check_topmetal2.py build/pmcw_ihp_eco1/eco/pmcw_top.gds
+
+# Own checks of the release 1.1 ECO levels
+OWN_CHECKS += $(ECO1_CHECKS)
 
 # Hand-off of a level: the views of its signed-off database, then every check of the views, each run to the end
 VIEW_CHECKS = view-parasitics view-timing view-abstract

@@ -43,7 +43,7 @@ def main():
     for line in Path(args.inserts).read_text().splitlines():
         if not line.strip() or line.startswith("#"):
             continue
-        new_flop, before = line.split("\t")
+        new_flop, before = line.replace("\\", "").split("\t")
         if before not in where:
             sys.exit(f"eco scan: {before} is in no chain")
         chain = where[before]

@@ -196,12 +196,12 @@ foreach {prefix input next_state patterns} $register_sets {
     regexp {\[(\d+)\]$} $register -> bit
     lassign $record instance pin
     set master [[lindex $references 0] getMaster]
-    set inst [odb::dbInst_create $block $master $instance]
-    set net [odb::dbNet_create $block "eco1_$input\[$bit\]"]
+    set inst [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} $instance]]
+    set net [odb::dbNet_create $block "eco1_${input}_$bit"]
     [$inst findITerm $pin] connect $net
     dict set inputs "p:$input\[$bit\]" $net
     dict set points "p:$next_state\[$bit\]" [$inst findITerm $flop_data_pin]
-    dict set new_flops $instance [list $references $pin]
+    dict set new_flops [$inst getName] [list $references $pin]
     lappend set_flops $inst
   }
 
@@ -243,7 +243,7 @@ foreach cell $eco_logic_cells {
       set net [dict get $inputs $key]
     } elseif {[dict exists $points $key]} {
       if {![dict exists $output_nets $key]} {
-        dict set output_nets $key [odb::dbNet_create $block "eco1_[string range $key 2 end]"]
+        dict set output_nets $key [odb::dbNet_create $block "eco1_[string map {[ _ ] {}} [string range $key 2 end]]"]
       }
       set net [dict get $output_nets $key]
     } elseif {[string match w:* $key]} {

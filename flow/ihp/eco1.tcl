@@ -10,3 +10,6 @@ set port_buffer_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg1
 
 # Farthest a new cell may land from the mean of its pins, in microns
 set eco_max_displacement 200
+
+# Hold margin of the repair on the routed wires in ns, as in the release's repair
+set eco_routed_hold_margin 0.06
