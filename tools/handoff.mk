@@ -72,7 +72,7 @@ $$($(1)_HANDOFF_SDC) &: $$($(1)_HANDOFF_WORK)/sdc.md5
 	for mode in $(HANDOFF_MODES); do \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    echo "handoff: $(1) $$$$mode constraints at the $$$$corner corner"; \
-	    FLOW_HOME=$(FLOW_HOME) FLOW_KIT=$($(1)_KIT) FLOW_SDC=constraints/$(1)_$$$$mode.sdc FLOW_CORNER=$$$$corner \
+	    FLOW_HOME=$(FLOW_HOME) FLOW_KIT=$($(1)_KIT) FLOW_SDC=constraints/$(call level_constraints,$(1))_$$$$mode.sdc FLOW_CORNER=$$$$corner \
 	      FLOW_NETLIST=$$($(1)_SIGNED)/pmcw_top.v FLOW_SPEF=$$($(1)_HANDOFF)/pmcw_top_$$$$corner.spef \
 	      FLOW_HANDOFF_SDC=$$($(1)_HANDOFF_WORK)/pmcw_top_$$$${mode}_$$$$corner.sdc \
 	      $(TIMER_EXE) -no_init -exit flow/common/handoff_sdc.tcl 2>&1 | tee $$($(1)_HANDOFF_WORK)/sdc_$$$${mode}_$$$$corner.log; \
@@ -87,7 +87,7 @@ $$($(1)_HANDOFF_WORK)/compare.md5: $$($(1)_HANDOFF_SDC) $$($(1)_MODES) flow/comm
 $$($(1)_HANDOFF_WORK)/compare.txt: $$($(1)_HANDOFF_WORK)/compare.md5
 	rm -f $$@
 	for mode in $(HANDOFF_MODES); do \
-	  for run in committed:slow:constraints/$(1)_$$$$mode.sdc committed:fast:constraints/$(1)_$$$$mode.sdc \
+	  for run in committed:slow:constraints/$(call level_constraints,$(1))_$$$$mode.sdc committed:fast:constraints/$(call level_constraints,$(1))_$$$$mode.sdc \
 	    standalone:slow:$$($(1)_HANDOFF_WORK)/pmcw_top_$$$${mode}_slow.sdc \
 	    standalone:fast:$$($(1)_HANDOFF_WORK)/pmcw_top_$$$${mode}_fast.sdc \
 	    handed:fast:$$($(1)_HANDOFF_WORK)/pmcw_top_$$$${mode}_slow.sdc; do \
@@ -122,22 +122,35 @@ $$($(1)_HANDOFF)/pmcw_top_slow.lib $$($(1)_HANDOFF)/pmcw_top_fast.lib &: $$($(1)
 	    $(PNR_EXE) -exit flow/common/timing_model.tcl 2>&1 | tee $$($(1)_HANDOFF_WORK)/model_$$$$corner.log; \
 	done
 	python3 scripts/handoff_ports.py --lib slow $$($(1)_HANDOFF)/pmcw_top_slow.lib --lib fast $$($(1)_HANDOFF)/pmcw_top_fast.lib \
-	  --sdc constraints/$(1)_func.sdc 2>&1 | tee $$($(1)_HANDOFF_WORK)/port_timing.tsv
+	  --sdc constraints/$(call level_constraints,$(1))_func.sdc 2>&1 | tee $$($(1)_HANDOFF_WORK)/port_timing.tsv
 
 # Gather the views of the signed-off database and write the manifest
-.PHONY: handoff-views-$($(1)_KIT)
-handoff-views-$($(1)_KIT): $$($(1)_HANDOFF)/pmcw_top.lef $$($(1)_HANDOFF_SPEF) $$($(1)_HANDOFF)/pmcw_top_slow.lib \
+.PHONY: handoff-views-$($(1)_NAME)
+handoff-views-$($(1)_NAME): $$($(1)_HANDOFF)/pmcw_top.lef $$($(1)_HANDOFF_SPEF) $$($(1)_HANDOFF)/pmcw_top_slow.lib \
   $$($(1)_HANDOFF)/pmcw_top_fast.lib $$($(1)_HANDOFF_WORK)/compare.txt
 	@echo "handoff: $(1) gather the views"
-	for file in $$($(1)_SIGNED)/pmcw_top.gds $$($(1)_SIGNED)/pmcw_top.v build/$(1)/place/slots.tcl \
-	  build/$(1)/place/scan_chains.txt build/$(1)/place/scan_order.txt; do \
+	for file in $$($(1)_SIGNED)/pmcw_top.gds $$($(1)_SIGNED)/pmcw_top.v $$($(1)_HANDOFF_PLACE)/slots.tcl \
+	  $$($(1)_HANDOFF_SCAN)/scan_chains.txt $$($(1)_HANDOFF_SCAN)/scan_order.txt; do \
 	  test -f $$$$file || { echo "handoff: cannot read $$$$file"; exit 1; }; \
 	done
 	cp $$($(1)_SIGNED)/pmcw_top.gds $$($(1)_SIGNED)/pmcw_top.v $$($(1)_HANDOFF)/
-	cp build/$(1)/place/slots.tcl build/$(1)/place/scan_chains.txt build/$(1)/place/scan_order.txt $$($(1)_HANDOFF)/
+	cp $$($(1)_HANDOFF_PLACE)/slots.tcl $$($(1)_HANDOFF_SCAN)/scan_chains.txt $$($(1)_HANDOFF_SCAN)/scan_order.txt $$($(1)_HANDOFF)/
 	rm -f $$($(1)_HANDOFF)/pmcw_top_*.sdc $$($(1)_HANDOFF)/pmcw_top.spef
 	cp $$($(1)_HANDOFF_SDC) $$($(1)_HANDOFF)/
 	python3 scripts/handoff_manifest.py $$($(1)_HANDOFF) --level $(1)
 endef
 
-$(foreach level,pmcw_asap7 pmcw_ihp,$(eval $(call handoff_level,$(level))))
+# The release 1.1 views come from the ECO databases, with the release's slot script and the chain files after the ECO
+pmcw_asap7_HANDOFF_PLACE := build/pmcw_asap7/place
+pmcw_ihp_HANDOFF_PLACE := build/pmcw_ihp/place
+pmcw_asap7_eco1_HANDOFF_PLACE := build/pmcw_asap7/place
+pmcw_ihp_eco1_HANDOFF_PLACE := build/pmcw_ihp/place
+pmcw_asap7_HANDOFF_SCAN := build/pmcw_asap7/place
+pmcw_ihp_HANDOFF_SCAN := build/pmcw_ihp/place
+pmcw_asap7_eco1_HANDOFF_SCAN := build/pmcw_asap7_eco1/eco/scan
+pmcw_ihp_eco1_HANDOFF_SCAN := build/pmcw_ihp_eco1/eco/scan
+pmcw_asap7_eco1_MODES = $(pmcw_asap7_MODES)
+pmcw_ihp_eco1_MODES = $(pmcw_ihp_MODES)
+pmcw_asap7_eco1_SETUP = $(pmcw_asap7_SETUP)
+pmcw_ihp_eco1_SETUP = $(pmcw_ihp_SETUP)
+$(foreach level,pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1,$(eval $(call handoff_level,$(level))))

@@ -9,6 +9,15 @@ GDS_EXE ?= klayout
 
 pmcw_asap7_KIT := asap7
 pmcw_ihp_KIT := ihp
+pmcw_asap7_eco1_KIT := asap7
+pmcw_ihp_eco1_KIT := ihp
+
+# Target suffix, constraints and placement files of each level; a release 1.1 ECO level keeps its release level's
+pmcw_asap7_NAME := asap7
+pmcw_ihp_NAME := ihp
+pmcw_asap7_eco1_NAME := asap7-eco1
+pmcw_ihp_eco1_NAME := ihp-eco1
+level_constraints = $(patsubst %_eco1,%,$(1))
 
 # A stamp holds the checksums of its inputs and is rewritten only when they change, so a stage reruns on new content, not on new dates.
 define content_stamp
@@ -21,8 +30,8 @@ endef
 FORCE:
 
 # Stage scripts run with the level's settings in the environment
-pnr_env = FLOW_HOME=$(FLOW_HOME) FLOW_KIT=$($(1)_KIT) FLOW_THREADS=$(PNR_THREADS) FLOW_SDC=constraints/$(1)_func.sdc \
-  FLOW_SHIFT_SDC=constraints/$(1)_shift.sdc
+pnr_env = FLOW_HOME=$(FLOW_HOME) FLOW_KIT=$($(1)_KIT) FLOW_THREADS=$(PNR_THREADS) FLOW_SDC=constraints/$(call level_constraints,$(1))_func.sdc \
+  FLOW_SHIFT_SDC=constraints/$(call level_constraints,$(1))_shift.sdc
 
 define layout_level
 # Stage folders

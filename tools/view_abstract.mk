@@ -65,12 +65,12 @@ define view_abstract_level
 $(1)_VIEW_ABSTRACT := $(VIEW_ROOT)/$(1)/abstract
 
 # Route a harness around the abstract and compare the pins of the views
-.PHONY: view-abstract-$($(1)_KIT)
-view-abstract-$($(1)_KIT):
+.PHONY: view-abstract-$($(1)_NAME)
+view-abstract-$($(1)_NAME):
 	@$$(MAKE) --no-print-directory view-abstract-run VIEW_LEVEL=$(1) VIEW_INPUT=$$($(1)_HANDOFF) VIEW_OUTPUT=$$($(1)_VIEW_ABSTRACT)
 endef
 
-$(foreach level,pmcw_asap7 pmcw_ihp,$(eval $(call view_abstract_level,$(level))))
+$(foreach level,pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1,$(eval $(call view_abstract_level,$(level))))
 
 # Damaged views, on each of which the check must fail with its own message
 VIEW_FAULTS = $(CHECKS_ROOT)/faults/views

@@ -36,8 +36,8 @@ $(1)_VIEW_TIMING ?= $(VIEW_CHECKS_ROOT)/$(1)/timing
 
 # At each corner: flat timing, then the model in its wrapper, each in a timer session of its own, and synthesis of the
 # wrapper with the slow cell libraries and the model last, as a macro's. Then the comparison of both corners.
-.PHONY: view-timing-$($(1)_KIT)
-view-timing-$($(1)_KIT):
+.PHONY: view-timing-$($(1)_NAME)
+view-timing-$($(1)_NAME):
 	$$(call view_need,$$(call view_inputs,$$($(1)_VIEW_INPUT)) $$($(1)_VIEW_INPUT)/pmcw_top.lef,view timing)
 	rm -rf $$($(1)_VIEW_TIMING)
 	mkdir -p $$($(1)_VIEW_TIMING)
@@ -74,7 +74,7 @@ view-timing-$($(1)_KIT):
 	  --tsv $$($(1)_VIEW_TIMING)/compare.tsv 2>&1 | tee $$($(1)_VIEW_TIMING)/compare.txt
 endef
 
-$(foreach level,pmcw_asap7 pmcw_ihp,$(eval $(call view_timing_level,$(level))))
+$(foreach level,pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1,$(eval $(call view_timing_level,$(level))))
 
 # Views with one late arc of the model, which the comparison must fail on with its own message
 VIEW_FAULT = $(FAULTS_DIR)/view_timing
