@@ -88,8 +88,8 @@ SIGNOFF_ARGS ?=
 .PHONY: layout-asap7 layout-ihp layout-asap7-eco1 layout-ihp-eco1
 layout-asap7: final-asap7 eco-asap7 handoff-views-asap7
 layout-ihp: final-ihp handoff-views-ihp
-layout-asap7-eco1: eco-source synth-asap7-eco1 eco1-asap7
-layout-ihp-eco1: eco-source synth-ihp-eco1 eco1-ihp
+layout-asap7-eco1: eco-source synth-asap7-eco1 eco1-asap7 handoff-views-asap7-eco1
+layout-ihp-eco1: eco-source synth-ihp-eco1 eco1-ihp handoff-views-ihp-eco1
 .PHONY: signoff
 signoff:
 	@passed=0; failed=0; summary=(); \
@@ -158,13 +158,13 @@ handoff-$(1): handoff-views-$(1)
 	echo "handoff: the views of $(1) pass $$$$(( $(words $(VIEW_CHECKS)) - failed )) of $(words $(VIEW_CHECKS)) checks"; \
 	test $$$$failed -eq 0
 endef
-$(foreach kit,asap7 ihp,$(eval $(call handoff_checks,$(kit))))
+$(foreach kit,asap7 ihp asap7-eco1 ihp-eco1,$(eval $(call handoff_checks,$(kit))))
 
 .PHONY: handoff
-handoff: handoff-asap7 handoff-ihp
+handoff: handoff-asap7-eco1 handoff-ihp-eco1
 
 # The sign-off run builds the views with the layout and checks them with the project's own checks
-OWN_CHECKS += $(foreach check,$(VIEW_CHECKS),$(check)-asap7 $(check)-ihp)
+OWN_CHECKS += $(foreach check,$(VIEW_CHECKS),$(check)-asap7 $(check)-ihp $(check)-asap7-eco1 $(check)-ihp-eco1)
 check-faults: fault-view-parasitics fault-view-timing fault-view-abstract fault-view-pins
 
 # Parasitics of the hand-off views, read with the netlist and the stand-alone constraints in the timer that sign-off
@@ -184,8 +184,8 @@ define view_parasitics_level
 $(1)_VIEW_INPUT ?= $$($(1)_HANDOFF)
 $(1)_VIEW_PARASITICS ?= $(VIEW_CHECKS_ROOT)/$(1)/parasitics
 
-.PHONY: view-parasitics-$($(1)_KIT)
-view-parasitics-$($(1)_KIT):
+.PHONY: view-parasitics-$($(1)_NAME)
+view-parasitics-$($(1)_NAME):
 	@for file in pmcw_top.v $$(foreach corner,slow fast,pmcw_top_$$(corner).spef pmcw_top_func_$$(corner).sdc \
 	  pmcw_top_shift_$$(corner).sdc); do \
 	  test -f $$($(1)_VIEW_INPUT)/$$$$file || { echo "view parasitics: cannot read $$($(1)_VIEW_INPUT)/$$$$file"; \
@@ -213,7 +213,7 @@ view-parasitics-$($(1)_KIT):
 	  2>&1 | tee $$($(1)_VIEW_PARASITICS)/compare.txt
 endef
 
-$(foreach level,pmcw_asap7 pmcw_ihp,$(eval $(call view_parasitics_level,$(level))))
+$(foreach level,pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1,$(eval $(call view_parasitics_level,$(level))))
 
 # Views whose parasitics leave out one loaded net, which the check must fail on with its own message
 .PHONY: fault-view-parasitics

@@ -67,8 +67,11 @@ proc register_data {register} {
 
 proc input_port_net {port} {
   set net [[$::block findBTerm $port] getNet]
+  if {[llength [$net getITerms]] != 1} {
+    error "eco: input $port has [llength [$net getITerms]] loads, not its port buffer alone"
+  }
   set loads [$net getITerms]
-  if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] getMaster] in $::port_buffer_masters} {
+  if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] getName] in $::port_buffer_masters} {
     set buffer [[lindex $loads 0] getInst]
     foreach iterm [$buffer getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -76,7 +79,7 @@ proc input_port_net {port} {
       }
     }
   }
-  return $net
+  error "eco: input $port meets [[[lindex $loads 0] getInst] getName], which is no port buffer"
 }
 
 proc output_port_point {port} {
