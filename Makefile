@@ -252,3 +252,15 @@ $(ECO_SOURCE)/source.md5: $(ECO_PATCHES) $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv 
 	done
 	python3 $(ECO_SOURCE)/model/make_cases.py
 	md5sum $^ > $@
+
+# Pictures of the ECO layouts, with the ECO's logic, repair cells and new flops marked
+ECO1_MARKED = eco1_[0-9]* eco1_tie_* eco1_repair_* u_ahb_regs.outer_length* u_ahb_regs.snapshot_outer_last* \
+  u_cfg_cdc.pending_outer_last* u_cfg_cdc.active_outer_last* u_frame_ctrl.period_next*
+define eco1_picture
+runs/$(1)_eco1_cells.png: build/$(1)_eco1/eco/pmcw_top.def scripts/eco_image.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) FLOW_KIT=$($(1)_KIT) FLOW_DEF=build/$(1)_eco1/eco/pmcw_top.def \
+	  FLOW_ECO_CELLS='$(subst [,\[,$(subst ],\],$(ECO1_MARKED)))' FLOW_IMAGE=$$(abspath $$@) FLOW_IMAGE_WIDTH=$(IMAGE_WIDTH) \
+	  $(IMAGE_EXE) -gui -no_init scripts/eco_image.tcl
+	$(GDS_EXE) -zz -r scripts/index_image.py -rd picture=$$@
+endef
+$(foreach level,pmcw_asap7 pmcw_ihp,$(eval $(call eco1_picture,$(level))))

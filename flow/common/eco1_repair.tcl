@@ -57,10 +57,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Repair hold in both modes and setup in the functional mode, at the ends that miss
+# Repair slew and capacitance of the ECO's nets, then hold in both modes and setup in the functional mode, at the ends
+# that miss
 set_dont_use $eco_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
+read_mode $::env(FLOW_SDC)
+repair_design -slew_margin $eco_slew_margin
 foreach sdc [list $::env(FLOW_SHIFT_SDC) $::env(FLOW_SDC)] {
   read_mode $sdc
   repair_timing -hold -hold_margin $eco_routed_hold_margin -setup_margin $eco_setup_margin -hold_missed_only \
@@ -182,6 +185,23 @@ foreach line $resized {
   puts $channel $line
 }
 close $channel
+
+# List every start cell that the ECO removed or resized, by class
+set channel [open $reports/removed_cells.txt]
+set inserted_fill [split [string trim [read $channel]] \n]
+close $channel
+set channel [open $reports/start_cells.txt w]
+puts $channel "# Start cells that the release 1.1 ECO removed or resized: class, cell, and for a resized cell its old and new master"
+foreach name [concat $inserted_fill $removed_fill] {
+  if {$name ne ""} {
+    puts $channel "removed_fill $name"
+  }
+}
+foreach line $resized {
+  puts $channel "resized $line"
+}
+close $channel
+puts "eco: [llength [concat $inserted_fill $removed_fill]] start fill cells removed, [llength $resized] start cells resized"
 set channel [open $reports/repair_nets.txt w]
 foreach name [lsort [dict keys $repair_nets]] {
   puts $channel $name
