@@ -89,8 +89,6 @@ endef
 $(foreach level,pmcw_asap7 pmcw_ihp,$(eval $(call eco1_finish,$(level))))
 
 # Equivalence of the ECO netlist, and of the patched synthesis, with the patched RTL
-pmcw_asap7_eco1_SIGNED := $(pmcw_asap7_ECO1)
-pmcw_ihp_eco1_SIGNED := $(pmcw_ihp_ECO1)
 .PHONY: equivalence-asap7-eco1 equivalence-ihp-eco1
 equivalence-asap7-eco1: $$(call equivalence_netlist,pmcw_asap7_eco1)
 	$(call equivalence_recipe,pmcw_asap7_eco1)

@@ -195,6 +195,8 @@ $(foreach level,pmcw_asap7 pmcw_ihp,$(eval $(call layout_level,$(level))))
 # Database that each level is signed off on: ASAP7 after its routing ECO, IHP as routed
 pmcw_asap7_SIGNED := build/pmcw_asap7/eco
 pmcw_ihp_SIGNED := build/pmcw_ihp/final
+pmcw_asap7_eco1_SIGNED := build/pmcw_asap7_eco1/eco
+pmcw_ihp_eco1_SIGNED := build/pmcw_ihp_eco1/eco
 
 # Routing ECO on the final ASAP7 layout: hold repair on the routed wires, then the nets whose M1 patches cross a pin
 # stub are routed again. The parasitics come from OpenROAD's extraction, which reads the DEF.
