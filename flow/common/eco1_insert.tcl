@@ -357,6 +357,133 @@ dict for {name status} $statuses {
   [$block findInst $name] setPlacementStatus $status
 }
 
+# Join each new flop to the clock net of its own register set, and stitch it into the chain of the nearest flop of
+# the set, just before that flop
+# The new flop takes over the flop's scan input, so it joins the chain of its own clock. The scan enable follows the same
+# flop. Where the kit bounds the fanout of the tree's leaves, the set's new flops get leaf buffers of their own, each a
+# copy of a leaf buffer of the set on the same parent net, up to the bound of flops each.
+proc nearest_inst {insts x y} {
+  set nearest ""
+  set best 1e30
+  foreach inst $insts {
+    lassign [pin_xy [lindex [$inst getITerms] 0]] inst_x inst_y
+    set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $inst
+    }
+  }
+  return $nearest
+}
+
+proc input_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set chain_inserts {}
+set clock_buffers {}
+set set_members {}
+dict for {name record} $new_flops {
+  lassign $record references output_pin
+  dict lappend set_members [lindex $references 0] $name
+}
+dict for {first names} $set_members {
+  set references [lindex [dict get $new_flops [lindex $names 0]] 0]
+  set groups [list $names]
+  if {$eco1_clock_fanout > 0} {
+    set groups {}
+    for {set index 0} {$index < [llength $names]} {incr index $eco1_clock_fanout} {
+      lappend groups [lrange $names $index [expr {$index + $eco1_clock_fanout - 1}]]
+    }
+  }
+  foreach group $groups {
+    set leaf_net ""
+    if {$eco1_clock_fanout > 0} {
+
+      # Find the leaf buffer of the set nearest to the group whose parent net has room for one more
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach name $group {
+        lassign [pin_xy [lindex [[$block findInst $name] getITerms] 0]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+      set leaves {}
+      foreach reference $references {
+        foreach iterm [[iterm_net [$reference findITerm $flop_clock_pin]] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            set parent [iterm_net [$driver findITerm $clock_buffer_input]]
+            if {[input_count $parent] < $eco1_clock_fanout} {
+              dict set leaves [$driver getName] $driver
+            }
+          }
+        }
+      }
+      if {[dict size $leaves] == 0} {
+        error "eco: no leaf buffer of the set of $first has room on its parent net"
+      }
+      set leaf [nearest_inst [dict values $leaves] $x $y]
+      set index [llength $clock_buffers]
+      set buffer [odb::dbInst_create $block [$leaf getMaster] eco1_clock_$index]
+      set leaf_net [odb::dbNet_create $block eco1_clock_net_$index]
+      $leaf_net setSigType CLOCK
+      [$buffer findITerm $clock_buffer_input] connect [iterm_net [$leaf findITerm $clock_buffer_input]]
+      [$buffer findITerm $clock_buffer_output] connect $leaf_net
+      $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+      $buffer setPlacementStatus PLACED
+      lappend clock_buffers $buffer
+      puts "eco: [$buffer getName] copies [$leaf getName] for [llength $group] flops beside [lindex $group 0]"
+    }
+    foreach name $group {
+      set inst [$block findInst $name]
+      lassign [dict get $new_flops $name] references output_pin
+      lassign [pin_xy [lindex [$inst getITerms] 0]] x y
+      set nearest [nearest_inst $references $x $y]
+      if {$leaf_net eq ""} {
+        [$inst findITerm $flop_clock_pin] connect [iterm_net [$nearest findITerm $flop_clock_pin]]
+      } else {
+        [$inst findITerm $flop_clock_pin] connect $leaf_net
+      }
+      [$inst findITerm $scan_enable_pin] connect [iterm_net [$nearest findITerm $scan_enable_pin]]
+      set scan_input [$nearest findITerm $scan_data_pin]
+      set scan_net [iterm_net $scan_input]
+      $scan_input disconnect
+      [$inst findITerm $scan_data_pin] connect $scan_net
+      $scan_input connect [iterm_net [$inst findITerm $output_pin]]
+      lappend chain_inserts [list $name [$nearest getName]]
+    }
+  }
+}
+puts "eco: [llength $chain_inserts] flops stitched into their chains, [llength $clock_buffers] new leaf buffers"
+
+# Legalize the new leaf buffers with every other cell locked
+if {[llength $clock_buffers] > 0} {
+  set buffer_names {}
+  foreach buffer $clock_buffers {
+    dict set buffer_names [$buffer getName] 1
+  }
+  foreach inst [$block getInsts] {
+    if {![dict exists $buffer_names [$inst getName]] && [$inst getPlacementStatus] ni {FIXED FIRM LOCKED COVER}} {
+      dict set statuses [$inst getName] [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement -max_displacement $eco_max_displacement
+  dict for {name status} $statuses {
+    [$block findInst $name] setPlacementStatus $status
+  }
+  set placed_cells [concat $placed_cells $clock_buffers]
+}
+
 # Restore the fill that no new cell overlaps, and list the fill that gave way
 set new_boxes {}
 foreach inst $placed_cells {
@@ -387,35 +514,6 @@ foreach record $fill_records {
 }
 puts "eco: [llength $removed_fill] fill cells gave way to [llength $placed_cells] new cells"
 filler_placement -prefix eco1_fill_ $fill_cells
-
-# Join each new flop to the clock net of the nearest flop of its set, and stitch it into that flop's chain just before it
-# The new flop takes over the flop's scan input, so it joins the chain of its own clock. The scan enable follows the same
-# flop.
-set chain_inserts {}
-dict for {name record} $new_flops {
-  lassign $record references output_pin
-  set inst [$block findInst $name]
-  lassign [pin_xy [lindex [$inst getITerms] 0]] x y
-  set nearest ""
-  set best 1e30
-  foreach reference $references {
-    lassign [pin_xy [lindex [$reference getITerms] 0]] ref_x ref_y
-    set distance [expr {abs($ref_x - $x) + abs($ref_y - $y)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $reference
-    }
-  }
-  [$inst findITerm $flop_clock_pin] connect [iterm_net [$nearest findITerm $flop_clock_pin]]
-  [$inst findITerm $scan_enable_pin] connect [iterm_net [$nearest findITerm $scan_enable_pin]]
-  set scan_input [$nearest findITerm $scan_data_pin]
-  set scan_net [iterm_net $scan_input]
-  $scan_input disconnect
-  [$inst findITerm $scan_data_pin] connect $scan_net
-  $scan_input connect [iterm_net [$inst findITerm $output_pin]]
-  lappend chain_inserts [list $name [$nearest getName]]
-}
-puts "eco: [llength $chain_inserts] flops stitched into their chains"
 
 # Write the chain insertions for the scan files
 set channel [open $reports/chain_inserts.tsv w]

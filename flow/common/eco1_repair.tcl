@@ -66,7 +66,7 @@ read_mode $::env(FLOW_SDC)
 repair_design -slew_margin $eco_slew_margin
 foreach sdc [list $::env(FLOW_SHIFT_SDC) $::env(FLOW_SDC)] {
   read_mode $sdc
-  repair_timing -hold -hold_margin $eco_routed_hold_margin -setup_margin $eco_setup_margin -hold_missed_only \
+  repair_timing -hold -hold_margin $eco1_hold_margin -setup_margin $eco_setup_margin -hold_missed_only \
     -skip_cell_moves -skip_placing_again
 }
 repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_placing_again

@@ -34,6 +34,14 @@ proc add_grid_blockages {} {
 # Route in detail, and again without the wires of the nets that the router names
 # The router can stop with DRT-1231 on nets that were not touched, when a pin beside them has no access point left.
 proc route_changes {drc_report} {
+  route_changes_once $drc_report
+  if {[file size $drc_report] > 0} {
+    puts "eco: FAIL the router left violations, listed in $drc_report"
+    exit 1
+  }
+}
+
+proc route_changes_once {drc_report} {
   set rounds 0
   while {[catch {detailed_route -output_drc $drc_report -bottom_routing_layer $::bottom_route_layer \
     -top_routing_layer $::top_signal_layer} message]} {
