@@ -169,7 +169,8 @@ check-faults: fault-view-parasitics fault-view-timing fault-view-abstract fault-
 
 # Parasitics of the hand-off views, read with the netlist and the stand-alone constraints in the timer that sign-off
 # runs, each mode and corner in a session of its own. Every loaded net must have parasitics, and the worst slacks must
-# equal the figures of release 1.0's sign-off run (runs/signoff_timing.csv). The tolerance is 1 ps on both kits, where
+# equal the figures of the level's sign-off run (runs/signoff_timing.csv for release 1.0, runs/signoff_timing_eco1.csv
+# for the ECO levels of release 1.1). The tolerance is 1 ps on both kits, where
 # sign-off prints to 1 fs and the same reference registers give the same slacks. It is a thirtieth of the setup
 # uncertainty of ASAP7 and far below any change of a port budget.
 TIMER_EXE ?= sta
@@ -179,6 +180,7 @@ VIEW_PARASITICS_TOLERANCE_ihp := 0.001
 VIEW_PARASITICS_UNIT_ihp := ns
 VIEW_CHECKS_ROOT ?= build/viewchecks
 SIGNOFF_FIGURES ?= runs/signoff_timing.csv
+SIGNOFF_FIGURES_ECO1 ?= runs/signoff_timing_eco1.csv
 
 define view_parasitics_level
 $(1)_VIEW_INPUT ?= $$($(1)_HANDOFF)
@@ -207,7 +209,7 @@ view-parasitics-$($(1)_NAME):
 	  done; \
 	done
 	python3 scripts/view_parasitics.py --level $(1) --unit $(VIEW_PARASITICS_UNIT_$($(1)_KIT)) \
-	  --tolerance $(VIEW_PARASITICS_TOLERANCE_$($(1)_KIT)) --figures $(SIGNOFF_FIGURES) \
+	  --tolerance $(VIEW_PARASITICS_TOLERANCE_$($(1)_KIT)) --figures $(if $(findstring _eco1,$(1)),$(SIGNOFF_FIGURES_ECO1),$(SIGNOFF_FIGURES)) \
 	  $$(foreach mode,func shift,$$(foreach corner,slow fast,--run $$(mode) $$(corner) \
 	    $$($(1)_VIEW_PARASITICS)/annotation_$$(mode)_$$(corner).tsv $$($(1)_VIEW_PARASITICS)/slacks_$$(mode)_$$(corner).tsv)) \
 	  2>&1 | tee $$($(1)_VIEW_PARASITICS)/compare.txt
