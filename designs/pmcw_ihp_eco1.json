@@ -58,7 +58,10 @@
       "+test=commit +hclk_ns=20 +case_dir=build/eco1/tests/cases",
       "+test=ahb +hclk_ns=20 +case_dir=build/eco1/tests/cases",
       "+test=resets +hclk_ns=20 +case_dir=build/eco1/tests/cases",
-      "+test=commit_reset +hclk_ns=20 +case_dir=build/eco1/tests/cases"
+      "+test=commit_reset +hclk_ns=20 +case_dir=build/eco1/tests/cases",
+      "+test=outer +hclk_ns=20 +case_dir=build/eco1/tests/cases",
+      "+test=outer_long +hclk_ns=20 +case_dir=build/eco1/tests/cases",
+      "+test=outer_register +hclk_ns=20 +case_dir=build/eco1/tests/cases"
     ],
     "timescale": "1ns/1ps"
   },
