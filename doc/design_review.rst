@@ -112,3 +112,45 @@ The plan was reviewed before design work by readers who had no part in it and wh
      - minor
      - Placement aims at the utilization target's density of 0.62 on both kits. The strip shares stay.
      - Runs D1 and K2
+
+Release 1.1
+-----------
+
+The change for release 1.1 (the outer code length, made as a functional ECO) was reviewed once before its RTL was written, by a reader who had no part in it and who had the requirements, the plan of the change and the interface guide of release 1.0.1. The runs named below passed in the clean-checkout run K4 and in CI. The testbench runs were written from the interface guide by an engineer other than the author of the RTL patch, and each fails on a copy of the patched RTL with the faulty rule put in (the wrap at 64 or at ``M``, the next index not loaded at a frame start, the active ``M`` loaded every cycle).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A registered "last period" flag written only when the index steps is left set by a frame of exactly 64 periods at ``L`` = 128 and ``M`` = 64, so the next frame wraps after period 0. ``M`` of 1 and 2 fail alike after frames that end elsewhere.
+     - serious
+     - The next period index is a register of the period-index state, loaded at every frame start from the pending set and at every period step, and it drives the outer select of a split word's second chip.
+     - ``test=outer`` and ``test=outer_long`` (consecutive frames of 64, 62, 63, 4 and 2 periods at ``M`` of 64, 31, 63, 2 and 1, at ``L`` of 128, 129 and 4,095)
+   * - E2
+     - The final layout is filled, so the first new cell removes start fill, and repair may size a start cell. With exceptions that name only new cells, the frozen check fails.
+     - serious
+     - No start cell moves or changes size: the ECO keeps every release cell as it is and puts back every fill cell that no new cell overlaps. The stage lists the start fill that gave way and the start cells it resized (none). The frozen exceptions name the new flops, the new clock sinks, and on IHP the new leaf buffers.
+     - Sign-off's ``frozen`` and size goals on both ECO levels, runs F1 and K4 (no start cell moved, removed or resized)
+   * - E3
+     - A new flop on the nearest ungated clock leaf loads every cycle, so an ``M`` committed in period 40 of a frame of ``M`` = 64 takes effect in mid-frame, and a pending ``M`` there samples the snapshot without the qualified crossing.
+     - serious
+     - Each new flop joins the clock net of its own register set (``hclk``, ``snapshot_clk``, ``pending_clk``, ``active_clk``, the net of ``period_index``).
+     - Equivalence of the ECO netlist with the patched RTL, clock gates proved as enables; sign-off's ``crossings``; ``test=outer`` and ``test=outer_register`` (``M`` committed in mid-frame holds to the frame's end)
+   * - E4
+     - An ECO level has RTL only after make patches a copy and a database only after a full route, so CI's bench and early runs had no input for it.
+     - minor
+     - CI applies the patches, synthesizes the patched copy, runs the ECO levels' lock, design, bench, coverage and mutants, and the early run on the patched synthesized netlist.
+     - CI of the landing that adds the ECO levels
+   * - E5
+     - The ERROR test of unlisted addresses fails at 0x18 on the patched RTL, and a field that holds ``M - 1`` beside ``CODE_LENGTH``, which holds ``L`` itself, invites a driver to write 7 for a code of 7 periods.
+     - minor
+     - The patch changes the ERROR test to take 0x64 in place of 0x18, and its read during a fabric reset in an ERROR response to 0x1C, and says so. ``OUTER_LENGTH`` holds ``M`` itself, legal from 1 to 64, and a commit of an illegal ``M`` gets ERROR.
+     - ``test=ahb`` as patched, ``test=outer_register`` (reset value, read-back, ERROR on ``M`` of 0, 65, 127 and 128 and on every single bit of ``M``)
+
+The reviewer also noted that gating the next index with the compare would put a gate before the 64-way outer select. The next index is a register, so the select starts at flops, and its path keeps +398 ps at SS on ASAP7 (run F1, the run record of the release 1.1 ECO).

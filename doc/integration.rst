@@ -1,7 +1,38 @@
 Integration notes
 =================
 
-The block is delivered as a hard macro for each kit, placed flat from the same RTL. This page tells you what the surrounding chip must provide and what it gets back. The figures come from run K3, the clean-checkout ``make signoff`` of commit 340b38a (release 1.0.1), which builds the views, signs both levels off and then checks the views.
+The block is delivered as a hard macro for each kit, placed flat from the same RTL. This page tells you what the surrounding chip must provide and what it gets back. The figures of the sections after Release 1.1 come from run K3, the clean-checkout ``make signoff`` of commit 340b38a (release 1.0.1), which builds the views, signs both levels off and then checks the views. Those of release 1.1 come from runs F1 and K4.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the outer code length register ``OUTER_LENGTH`` at 0x18 (interface guide, Registers). A driver written for release 1.0.1 never writes it, and the block then behaves exactly as release 1.0.1 did, apart from an access to 0x18, which now gets OKAY instead of ERROR. The block was changed by a functional ECO on the signed-off layouts of release 1.0.1 (the run record of the release 1.1 ECO), so the outline, the pins, the grid, the placement of every release cell and the clock trees are those of release 1.1's predecessor.
+
+The views of release 1.1 come from the ECO databases, ``build/pmcw_asap7_eco1/eco/`` and ``build/pmcw_ihp_eco1/eco/``. ``make handoff`` builds and checks them into ``build/pmcw_asap7_eco1/handoff/`` and ``build/pmcw_ihp_eco1/handoff/``, and the manifest names the level. ``make handoff-asap7`` and ``make handoff-ihp`` still write the views of release 1.0.1. For the chip, the views change as follows (runs F1 and K4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Change from release 1.0.1
+   * - Abstract
+     - Byte-identical on ASAP7. On IHP the antenna figures of four pins (``hrdata[0]``, ``hrdata[5]``, ``hrdata[10]``, ``hwdata[0]``) differ, because the router rerouted their nets beside the ECO's wires. Every pin shape, the size and every obstruction are identical, and sign-off's check of the frozen pins found no change.
+   * - Layout
+     - New. The pin shapes are those of release 1.0.1.
+   * - Netlist
+     - New. It holds the 31 registers of the change, the ECO logic and, on IHP, five leaf clock buffers.
+   * - Timing models
+     - New. The AHB-Lite ports change the most, because the register's decode and legality check sit on their paths: on ASAP7 the inputs' setup grows from 583 to 679 ps and ``hrdata``'s clock to output from at most 703 to at most 802 ps at SS, and on IHP from 2.18 to 3.28 ns and from 3.54 to 4.39 ns at the slow corner, all within the AHB-Lite budget of half the ``hclk`` period. The other ports move by a few ps on ASAP7 and tens of ps on IHP, and the tables of each release are in the run record of the view checks and in ``build/handoff-work/LEVEL/port_timing.tsv``.
+   * - Parasitics
+     - New.
+   * - Constraints
+     - The same committed constraints. The stand-alone files keep every value and name another reference register, which the procedure picks anew on the new layout, because the mean clock arrival at the registers moved by at most 0.17 ps on ASAP7 and 1.5 ps on IHP.
+   * - Slot script
+     - Unchanged. The ECO places no sliced flop.
+   * - Scan chains
+     - New. The new flops join chains 5, 6 and 7 on IHP and chains 6 and 7 on ASAP7, so those chains are longer (ASAP7: 1,025 and 476 flops, IHP: 1,010, 1,022 and 476). Take the chain files of the same hand-off.
+
+The power at the workload grows from 14.985 to 15.007 mW on ASAP7 and from 68.476 to 68.601 mW on IHP, and the static drop is unchanged (2.26% and 0.33%).
 
 Views
 -----
