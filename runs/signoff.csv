@@ -16,6 +16,23 @@ pmcw_asap7,setup_slack_ns,0.064381
 pmcw_asap7,synth_cells,24878
 pmcw_asap7,timed_endpoints,30222
 pmcw_asap7,wire_length_um,137602
+pmcw_asap7_eco1,bench_cycles,6287
+pmcw_asap7_eco1,bench_frame_to_chip_cycles,5
+pmcw_asap7_eco1,bench_results_per_period,1
+pmcw_asap7_eco1,bench_samples_per_cycle,2
+pmcw_asap7_eco1,cell_area_um2,5017.74
+pmcw_asap7_eco1,core_area_um2,8102.14
+pmcw_asap7_eco1,die_area_um2,8506.99
+pmcw_asap7_eco1,excepted_endpoints,928
+pmcw_asap7_eco1,exceptions,7
+pmcw_asap7_eco1,hold_slack_ns,0.010088
+pmcw_asap7_eco1,max_delays_ns,11
+pmcw_asap7_eco1,period_ns,1
+pmcw_asap7_eco1,power_mw,15.0074
+pmcw_asap7_eco1,setup_slack_ns,0.058631
+pmcw_asap7_eco1,synth_cells,25220
+pmcw_asap7_eco1,timed_endpoints,30346
+pmcw_asap7_eco1,wire_length_um,140626
 pmcw_ihp,bench_cycles,6267
 pmcw_ihp,bench_frame_to_chip_cycles,5
 pmcw_ihp,bench_results_per_period,1
@@ -33,3 +50,20 @@ pmcw_ihp,setup_slack_ns,1.09876
 pmcw_ihp,synth_cells,33963
 pmcw_ihp,timed_endpoints,30222
 pmcw_ihp,wire_length_um,1.93236e+06
+pmcw_ihp_eco1,bench_cycles,6267
+pmcw_ihp_eco1,bench_frame_to_chip_cycles,5
+pmcw_ihp_eco1,bench_results_per_period,1
+pmcw_ihp_eco1,bench_samples_per_cycle,2
+pmcw_ihp_eco1,cell_area_um2,779357
+pmcw_ihp_eco1,core_area_um2,1.24947e+06
+pmcw_ihp_eco1,die_area_um2,1.29829e+06
+pmcw_ihp_eco1,excepted_endpoints,928
+pmcw_ihp_eco1,exceptions,7
+pmcw_ihp_eco1,hold_slack_ns,0.058548
+pmcw_ihp_eco1,max_delays_ns,46.024
+pmcw_ihp_eco1,period_ns,6.024
+pmcw_ihp_eco1,power_mw,68.6009
+pmcw_ihp_eco1,setup_slack_ns,0.772501
+pmcw_ihp_eco1,synth_cells,34101
+pmcw_ihp_eco1,timed_endpoints,30346
+pmcw_ihp_eco1,wire_length_um,1.97352e+06
