@@ -26,12 +26,22 @@ bench_checks = lock,design,bench,coverage$(if $(filter yes,$(MUTANTS)),$(comma)m
 
 .PHONY: bench params early-asap7 early-ihp ci
 
-# Bench on the RTL of both levels
+# Bench on the RTL of two levels side by side, each printed when both are done
+define bench_pair
+mkdir -p build/$(1) build/$(2)
+status=0; \
+signoff run signoff/$(1).toml --only $(bench_checks) -j $(THREADS) --out build/$(1)/signoff_bench > build/$(1)/signoff_bench.log 2>&1 & \
+first=$$!; \
+signoff run signoff/$(2).toml --only $(bench_checks) -j $(THREADS) --out build/$(2)/signoff_bench > build/$(2)/signoff_bench.log 2>&1 & \
+second=$$!; \
+wait $$first || status=1; \
+wait $$second || status=1; \
+cat build/$(1)/signoff_bench.log build/$(2)/signoff_bench.log; \
+exit $$status
+endef
+
 bench:
-	status=0; \
-	signoff run signoff/pmcw_asap7.toml --only $(bench_checks) -j $(THREADS) --out build/pmcw_asap7/signoff_bench || status=1; \
-	signoff run signoff/pmcw_ihp.toml --only $(bench_checks) -j $(THREADS) --out build/pmcw_ihp/signoff_bench || status=1; \
-	exit $$status
+	$(call bench_pair,pmcw_asap7,pmcw_ihp)
 
 # Bench at other sizes
 params:
@@ -46,10 +56,7 @@ early-ihp:
 # Release 1.1 levels: bench, coverage and mutants on the patched copy, and the early run on its synthesized netlist
 .PHONY: bench-eco1 early-asap7-eco1 early-ihp-eco1 params-eco1
 bench-eco1: eco-source
-	status=0; \
-	signoff run signoff/pmcw_asap7_eco1.toml --only $(bench_checks) -j $(THREADS) --out build/pmcw_asap7_eco1/signoff_bench || status=1; \
-	signoff run signoff/pmcw_ihp_eco1.toml --only $(bench_checks) -j $(THREADS) --out build/pmcw_ihp_eco1/signoff_bench || status=1; \
-	exit $$status
+	$(call bench_pair,pmcw_asap7_eco1,pmcw_ihp_eco1)
 early-asap7-eco1: synth-asap7-eco1
 	signoff run signoff/pmcw_asap7_eco1.toml --early build/pmcw_asap7_eco1/synth/pmcw_top.v -j $(THREADS) \
 	  --out build/pmcw_asap7_eco1/signoff_early
