@@ -73,7 +73,7 @@ CI_STEPS = bench synth-asap7 synth-ihp place-asap7 place-ihp check-floorplan-asa
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; \
+	  echo "ci: $$step at $$(date -u +%H:%M:%S)"; \
 	  if $(MAKE) --no-print-directory $$step EQUIVALENCE_STAGE=place; then \
 	    passed=$$((passed + 1)); \
 	  else \
