@@ -28,12 +28,17 @@ esac
 passed=0
 failed=0
 
-for bins in 4 6 8; do
-  case $bins in
-    4) cases="nb4_l128 nb4_l129" ;;
-    6) cases="workload" ;;
-    8) cases="nb8_l128 nb8_l129" ;;
+cases_of() {
+  case $1 in
+    4) echo "nb4_l128 nb4_l129" ;;
+    6) echo "workload" ;;
+    8) echo "nb8_l128 nb8_l129" ;;
   esac
+}
+
+# Build the three bin counts side by side
+declare -A builds
+for bins in 4 6 8; do
   build=build/bench/params/$kit/nb$bins
   mkdir -p "$build"
 
@@ -42,13 +47,23 @@ for bins in 4 6 8; do
   sed -E "s/(parameter[[:space:]]+int[[:space:]]+NUM_BINS[[:space:]]*=[[:space:]]*)[0-9]+/\1$bins/" rtl/pmcw_top.sv > "$top"
   if ! grep -Eq "parameter[[:space:]]+int[[:space:]]+NUM_BINS[[:space:]]*=[[:space:]]*$bins\b" "$top"; then
     echo "NUM_BINS $bins: no NUM_BINS default found in rtl/pmcw_top.sv"
-    failed=$((failed + $(echo $cases | wc -w)))
     continue
   fi
   files=$(echo "$rtl_files" | sed "s#rtl/pmcw_top.sv#$top#")
   echo "NUM_BINS $bins: building from $top, a copy of rtl/pmcw_top.sv with the default set to $bins"
-  if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module pmcw_tb -Mdir "$build/obj" -j 4 \
-      $files $bench_files > "$build/build.log" 2>&1; then
+  verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module pmcw_tb -Mdir "$build/obj" -j 4 \
+    $files $bench_files > "$build/build.log" 2>&1 &
+  builds[$bins]=$!
+done
+
+for bins in 4 6 8; do
+  cases=$(cases_of $bins)
+  build=build/bench/params/$kit/nb$bins
+  if [ -z "${builds[$bins]:-}" ]; then
+    failed=$((failed + $(echo $cases | wc -w)))
+    continue
+  fi
+  if ! wait "${builds[$bins]}"; then
     grep -m 20 "%Error" "$build/build.log"
     echo "NUM_BINS $bins: build failed, see $build/build.log"
     failed=$((failed + $(echo $cases | wc -w)))
