@@ -84,7 +84,7 @@ $$($(1)_ECO1)/pmcw_top.gds: $$($(1)_ECO1)/pmcw_top.def scripts/merge_gds.py
 
 .PHONY: eco1-$$($(1)_KIT)
 eco1-$$($(1)_KIT): $$($(1)_ECO1)/pmcw_top.def $$($(1)_ECO1)/pmcw_top.v $$($(1)_ECO1)/pmcw_top.gds \
-  $$($(1)_ECO1)/parasitics/pmcw_top.spef $$($(1)_ECO1)/reports/timing.rpt
+  $$($(1)_ECO1)/parasitics/pmcw_top.spef $$($(1)_ECO1)/reports/timing.rpt $$($(1)_ECO1)/scan/scan_chains.txt
 endef
 $(foreach level,pmcw_asap7 pmcw_ihp,$(eval $(call eco1_finish,$(level))))
 
