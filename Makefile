@@ -5,6 +5,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 THREADS ?= 4
 
 include tools/synth.mk
