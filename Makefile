@@ -5,7 +5,8 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 
 FLOW_HOME ?= /opt/orfs/flow
-export FLOW_HOME
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
 THREADS ?= 4
 
 include tools/synth.mk
