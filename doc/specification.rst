@@ -298,6 +298,12 @@ The requirements estimated about 45,000 placed cells on ASAP7 and 30,000 on IHP.
    * - Placed cells of the final layout, without fill and taps, run K2
      - 27,916
      - 38,583
+   * - Synthesized cells of the patched copy of release 1.1
+     - 25,220
+     - 34,101
+   * - Placed cells of the release 1.1 ECO layout, run F2
+     - 28,237
+     - 38,986
    * - Die area, bound by the specification's limits
      - 8,506.99 um2, at most 8,507.0 um2
      - 1,298,293.92 um2, at most 1,298,294.0 um2

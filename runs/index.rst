@@ -259,3 +259,58 @@ Each run that decided something has a record beside this table. Setup is the wor
      - 773,720
      - 38,583
      - ``view_checks.rst``
+   * - F1
+     - ASAP7
+     - release 1.1 ECO stage on the K3 database and sign-off of pmcw_asap7_eco1 (86fa6a5), every check passed but the bench of the unpatched ERROR test and the record
+     - +58.6 ps
+     - 0
+     - +10.1 ps
+     - 0
+     - 0
+     - 5,018
+     - 28,237
+     - ``eco1.rst``
+   * - F1
+     - IHP
+     - release 1.1 ECO stage on the K3 database and sign-off of pmcw_ihp_eco1 (86fa6a5), every check passed but the bench of the unpatched ERROR test and the record
+     - +0.773 ns
+     - 0
+     - +58.5 ps
+     - 0
+     - 0
+     - 779,357
+     - 38,986
+     - ``eco1.rst``
+   * - F2
+     - ASAP7
+     - sign-off of pmcw_asap7_eco1 on the F1 layout with the patched bench, SIGNOFF PASS, figures recorded in ``signoff.csv``
+     - +58.6 ps
+     - 0
+     - +10.1 ps
+     - 0
+     - 0
+     - 5,018
+     - 28,237
+     - ``eco1.rst``
+   * - F2
+     - IHP
+     - sign-off of pmcw_ihp_eco1 on the F1 layout with the patched bench, SIGNOFF PASS, figures recorded in ``signoff.csv``
+     - +0.773 ns
+     - 0
+     - +58.5 ps
+     - 0
+     - 0
+     - 779,357
+     - 38,986
+     - ``eco1.rst``
+   * - K4
+     - all four
+     - clean-checkout make signoff of 61eddfd: SIGNOFF PASS on pmcw_asap7, pmcw_ihp, pmcw_asap7_eco1 and pmcw_ihp_eco1 with the figures of K3 and F2, but 16 of 40 steps failed (the ECO levels' views, and the scan and reset checks, see ``eco1.rst``)
+     - as K3 and F2
+     - 0
+     - as K3 and F2
+     - 0
+     - 0
+     - 
+     - 
+     - ``eco1.rst``

@@ -4,17 +4,19 @@ This block generates the phase codes of two transmitters of a 77 GHz PMCW radar 
 
 ![ASAP7 layout, routed](runs/pmcw_asap7_routed.png)
 
-**Release 1.0.1** is commit 340b38a. Both levels are signed off: one `make signoff` from a clean clone of that commit, with the specification's locked limits compared, gave SIGNOFF PASS on pmcw_asap7 and on pmcw_ihp, and every one of the project's own checks passed, the checks of the hand-off views among them (run K3 in the [run table](runs/index.rst), recorded in [Checks of the hand-off views](runs/view_checks.rst)). Release 1.0.1 changes only the hand-off of release 1.0 (commit 554ea53, run K2, recorded in [Closure](runs/closure.rst)), and its sign-off figures equal those of release 1.0. The release note is [Release notes](doc/release_notes.rst). The RTL and the outline are frozen from commit 18cfb8f.
+Release 1.1 adds a programmable outer code length (`OUTER_LENGTH`, see the [interface guide](doc/interface.rst)), made as a functional ECO on the signed-off layouts of release 1.0.1. The release RTL in `rtl/` and the layout scripts of release 1.0.1 stay as they are and still build the release levels `pmcw_asap7` and `pmcw_ihp`. The change is a set of patches in `eco/` and a scripted ECO stage per kit, signed off as the levels `pmcw_asap7_eco1` and `pmcw_ihp_eco1` ([Release 1.1 ECO](runs/eco1.rst)).
+
+**Release 1.1** is not declared yet. The clean-checkout `make signoff` of commit 61eddfd (run K4) gave SIGNOFF PASS on all four levels, but 16 of its 40 steps failed: the ECO levels' chain files came too late for their hand-off views, and make did not pass `FLOW_HOME` and `PDK_ROOT` to the scan and reset checks. Commit fd3dffe fixes both; the same steps then passed in the clone of run K4, and the clean-checkout run of fd3dffe (K6) had not finished when this was written. **Release 1.0.1** is commit 340b38a (run K3, [Checks of the hand-off views](runs/view_checks.rst)), and release 1.0 is commit 554ea53 (run K2, [Closure](runs/closure.rst)). The release note is [Release notes](doc/release_notes.rst). The release RTL and the outline are frozen from commit 18cfb8f.
 
 ## Targets and results
 
-Every figure below is from run K3 on commit 340b38a, and run K2 of release 1.0 gave the same.
+The release 1.1 figures are those of the ECO levels in run K4, the clean-checkout `make signoff` of commit 61eddfd, in which the release levels gave SIGNOFF PASS again with the figures of release 1.0.1 (run K3, in brackets where they differ). Run F2 gave the same figures.
 
 | Target | Specification | ASAP7 | IHP |
 |---|---|---|---|
-| Setup at the slow corner, 5% OCV | met at 1.0 GHz (SS, 0.63 V, 100 C) and 166 MHz (slow, 1.08 V, 125 C) | +64.4 ps | +1.099 ns |
-| Hold at the slow and fast corners, both modes | met | +10.1 ps (FF) | +58.1 ps (fast) |
-| Utilization of the final layout | 62% | 61.8% | 61.9% |
+| Setup at the slow corner, 5% OCV | met at 1.0 GHz (SS, 0.63 V, 100 C) and 166 MHz (slow, 1.08 V, 125 C) | +58.6 ps (+64.4 ps) | +0.773 ns (+1.099 ns) |
+| Hold at the slow and fast corners, both modes | met | +10.1 ps (FF) | +58.5 ps (fast) (+58.1 ps) |
+| Utilization of the final layout | 62% | 62.3% (61.8%) | 62.4% (61.9%) |
 | Outline, width x height | 1.6:1 and 1.2:1, fixed at RTL freeze | 116.694 x 72.900 um | 1,248.96 x 1,039.50 um |
 | Die area | at most 8,507.0 um2 (ASAP7) and 1,298,294.0 um2 (IHP) | 8,506.99 um2 | 1,298,293.92 um2 |
 | SLVT share of cells | at most 35% (ASAP7) | 0% | the kit has no SLVT class |
@@ -25,29 +27,33 @@ Every figure below is from run K3 on commit 340b38a, and run K2 of release 1.0 g
 | Sliced flops within two rows of their slots | all | 3,937 of 3,937 | 3,937 of 3,937 |
 | DRC | clean | clean | clean |
 | LVS, routing, antennas | clean | clean | clean |
+| Start cells moved, removed or resized by the ECO | none (frozen table) | none | none |
 | Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| Placed cells | about 45,000 (ASAP7), 30,000 (IHP), estimates | 27,916 | 38,583 |
+| Placed cells | about 45,000 (ASAP7), 30,000 (IHP), estimates | 28,237 (27,916) | 38,986 (38,583) |
 
 The cell counts of the requirements are estimates, not limits, and they turned out wrong for this design. The specification (Floorplan, Size) gives the measured size and the reason: ASAP7 builds the adders from full-adder cells, which IHP's library lacks.
 
 ## Using the repository
 
-The test command is `bash .ci/run`, which installs what is missing and runs `make ci`: the bench, coverage and mutants on the RTL of both levels, the NUM_BINS regression (`tests/run_params.sh`), synthesis and placement of both kits, the floorplan check, equivalence of the placed netlists with the RTL, and the early sign-off run on each placed layout. It takes about 15 minutes.
+The test command is `bash .ci/run`, which installs what is missing and runs `make ci`: the bench, coverage and mutants on the RTL of the release levels and on the patched copy of the ECO levels, the NUM_BINS regression (`tests/run_params.sh`) on both, synthesis and placement of both kits, the floorplan check, equivalence of the placed netlists with the RTL, the early sign-off run on each placed layout, and the synthesis of the patched copy with the early run of each ECO level on it. It takes about 20 minutes.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, the ASAP7 routing ECO included, builds the hand-off views, runs the sign-off command whole on each level, and then the project's own checks: the scan shift simulation through every chain, the four-state reset check, utilization, SLVT share, the slice report, the TopMetal2 spacing on IHP, and the three checks of the hand-off views on each kit. Flat timing across a hierarchy does not apply, because both levels are flat blocks. `make signoff SIGNOFF_ARGS=--record` also records the figures in `runs/signoff.csv`. It took 45 minutes in run K3.
+`make eco-source` applies the patches in `eco/` (RTL, model, bench) to a copy of the release files in `build/eco1/` and writes the cases again with the patched generator.
 
-`make handoff` (or `make handoff-asap7`, `make handoff-ihp`) writes the views for chip integration from the signed-off database of each level into `build/LEVEL/handoff/`: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF of each RC corner, stand-alone SDC for each mode and corner, the slot script and the scan chain files, with a manifest. It then checks them as a chip flow reads them: the netlist, SPEF and SDC against the sign-off figures (`make view-parasitics-<kit>`), the Liberty models against flat timing and in synthesis (`make view-timing-<kit>`), and the LEF in a harness die routed by the router, with the pins of every view compared (`make view-abstract-<kit>`). `make check-faults` shows each own check failing on a damaged input. The [integration notes](doc/integration.rst) describe the views.
+`make signoff` rebuilds all four levels from a clean checkout to GDS: each release level with the ASAP7 routing ECO, then on its signed-off database the release 1.1 ECO stage (`make eco1-asap7`, `make eco1-ihp`). It builds the hand-off views, runs the sign-off command whole on each level, and then the project's own checks on each level: the scan shift simulation through every chain, the four-state reset check, utilization, SLVT share, the slice report, the TopMetal2 spacing on IHP, and the three checks of the hand-off views. Flat timing across a hierarchy does not apply, because every level is a flat block. `make signoff SIGNOFF_ARGS=--record` also records the figures in `runs/signoff.csv`. It took 105 minutes in run K4.
+
+`make handoff` writes the release 1.1 views for chip integration from the ECO database of each kit into `build/pmcw_asap7_eco1/handoff/` and `build/pmcw_ihp_eco1/handoff/`: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF of each RC corner, stand-alone SDC for each mode and corner, the slot script and the scan chain files, with a manifest. `make handoff-asap7` and `make handoff-ihp` write those of release 1.0.1. Each then checks the views as a chip flow reads them: the netlist, SPEF and SDC against the sign-off figures (`make view-parasitics-<level>`), the Liberty models against flat timing and in synthesis (`make view-timing-<level>`), and the LEF in a harness die routed by the router, with the pins of every view compared (`make view-abstract-<level>`), where the level is `asap7`, `ihp`, `asap7-eco1` or `ihp-eco1`. `make check-faults` shows each own check failing on a damaged input. The [integration notes](doc/integration.rst) describe the views and what release 1.1 changes in them.
 
 The project needs the installed `signoff` command, which is its sign-off. Only its verdict SIGNOFF PASS signs a level off. The synthesis, layout, simulation and equivalence tools, their versions and the step that each runs are described in [tools/README.rst](tools/README.rst).
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | The RTL, one module per file, with a clock-gate wrapper per kit |
+| `rtl/` | The release RTL, one module per file, with a clock-gate wrapper per kit |
+| `eco/` | The release 1.1 change: patches of the RTL, model and bench, and the ECO logic of the layout change |
 | `tb/`, `tests/` | The self-checking testbench, its run scripts and the cases from the reference model |
 | `model/` | The bit-exact reference model and the case generator |
 | `constraints/` | Constraints for the functional and scan shift modes of each kit |
 | `flow/`, `scripts/` | The floorplan, grid, placement, scan, clock tree, routing, ECO, hand-off and check scripts |
-| `signoff/` | The sign-off configuration of each level and the specification's locked limits |
+| `signoff/` | The sign-off configuration of each level, the release 1.1 ECO levels included, and the specification's locked limits |
 | `doc/` | Specification, interface guide, integration notes, design review and release notes |
 | `runs/` | The run table, the records of each run that decided something, and the layout pictures |
 
@@ -55,17 +61,15 @@ The project needs the installed `signoff` command, which is its sign-off. Only i
 
 Closed:
 
-- Both levels give SIGNOFF PASS in one clean-checkout `make signoff` with the lock compared and the die-area goals checked, and every own check passes (run K3 for release 1.0.1, run K2 for release 1.0).
-- The hand-off views are read as a chip flow reads them (run K3): the netlist, the SPEF of each RC corner and the stand-alone constraints give the worst slacks of sign-off in both modes at both corners within 0.5 ps, with every loaded net annotated; the timing models agree with flat timing at every port group within 1.0 ps on ASAP7 and 3 ps on IHP, and both models are read by the timer and by synthesis without a warning; the abstract routes in a harness die with no violation, no unreached pin and no wire over the block on a blocked layer, and its pins agree with the models, the netlist and the GDS.
-- The timing models carry the 5% on-chip variation in every arc, and the stand-alone constraints name the reference registers that sign-off picks (run V1).
-- The ASAP7 hold margin is back above the flow's 8 ps: the routing ECO repairs hold on the routed database on OpenROAD's extraction of the DEF, from +1.8 ps (run E1) to +10.1 ps (run K2), with setup at +64.4 ps.
-- The placement density is the utilization target's 0.62 on both kits, which spreads the whitespace into the bands (run D1).
-- The full-size RTL passes all nine bench runs, coverage (99.8% of lines, 99.3% of branches) and mutants (30 of 30, and 20 of 20 in control logic) on both levels in runs K2 and K3, and the NUM_BINS regression at 4, 6 and 8 in CI.
+- All four levels give SIGNOFF PASS in one clean-checkout `make signoff` with the lock compared (run K4).
+- The ECO levels are built by the scripted ECO stage from the release databases, with `rtl/` unchanged. Their netlists are proved equal to the patched RTL by the equivalence checker and by sign-off's `equiv` and `rtl` checks. Sign-off's frozen check holds the ports, pins, pin order, outline, placement and clock trees of release 1.0.1, with only the new flops (and on IHP the new leaf buffers) excepted, and no start cell was moved, removed or resized.
+- The new function is tested from the interface guide by the runs `outer`, `outer_long` and `outer_register` and the patched ERROR test, bit-exact against the patched model, with coverage of 99.8% of lines and 99.3% of branches and mutants passing on both ECO levels. Each new run fails on RTL with the wrap at 64 or at `M`, with the next index not loaded at a frame start, or with the active `M` loaded every cycle. The review rows E1 to E5 of the [design review](doc/design_review.rst) name their runs.
+- Release 1.0.1's closed items stand: the checks of the hand-off views, the timing models with the on-chip variation, the ASAP7 hold margin above the flow's 8 ps, the placement density of 0.62, and the full-size RTL passing every bench run, coverage and mutants on the release levels.
 
 Open:
 
-- The hold margins at the fast corner are +10.1 ps on ASAP7 and +58.1 ps on IHP, beyond the hold uncertainty of 8 ps and 50 ps that the constraints already take off. Flat timing of a chip with the block inside it may read hold inside the block a few ps worse than the block alone.
-- The sign-off DRC of ASAP7 runs its deck on 36 of the die's 96 windows. Its report names no window, so the draws of `--seed` cannot be added up to the whole die. Three draws of the K2 layout were clean.
-- With the ASAP7 stand-alone shift constraints as written, OpenSTA leaves the 10,189 endpoints behind the clock gates untimed, because it passes no edge through `ICGx1` with its test enable held at 1. The integration notes (Scan) give the way to time them, and sign-off times them.
-- The abstract blocks its pin layers over the pins too, OpenROAD's own router did not route over the IHP block on TopMetal2 in a trial, and the ASAP7 abstract has no antenna figures (the kit's LEFs have none).
-- The placed cell counts are far from the estimates of the requirements on ASAP7 (62% of 45,000) and above them on IHP (129% of 30,000).
+- Release 1.1 waits for a clean-checkout `make signoff` in which every own check passes as well (run K6 of fd3dffe).
+- The ECO costs setup margin where its last select follows an old next state: +58.6 ps on ASAP7 (the core reset's path into `period_index`) and +0.773 ns on IHP (the outer select into `outer_chips[0]`), against +64.4 ps and +1.099 ns in release 1.0.1.
+- The ECO logic has 290 cells on ASAP7 and 349 on IHP, against the plan's few tens of gates, mostly the two 64-way selects of the outer bit that the registered next index needs.
+- Sign-off's mutant draw puts few mutants into the new logic. A sweep of 78 mutants of the new logic caught 75. The three that survive change reset values of the next index and of the pending and active `M`, which the block reloads before any output can show them.
+- Release 1.0.1's open items remain: the hold margins at the fast corner (+10.1 ps on ASAP7, +58.5 ps on IHP), the ASAP7 sign-off DRC on 36 of 96 windows, the ASAP7 shift mode in OpenSTA, the three weaknesses of the abstract, and the placed cell counts against the estimates.
