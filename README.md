@@ -6,7 +6,7 @@ This block generates the phase codes of two transmitters of a 77 GHz PMCW radar 
 
 Release 1.1 adds a programmable outer code length (`OUTER_LENGTH`, see the [interface guide](doc/interface.rst)), made as a functional ECO on the signed-off layouts of release 1.0.1. The release RTL in `rtl/` and the layout scripts of release 1.0.1 stay as they are and still build the release levels `pmcw_asap7` and `pmcw_ihp`. The change is a set of patches in `eco/` and a scripted ECO stage per kit, signed off as the levels `pmcw_asap7_eco1` and `pmcw_ihp_eco1` ([Release 1.1 ECO](runs/eco1.rst)).
 
-**Release 1.1** is not declared yet. The clean-checkout `make signoff` of commit 61eddfd (run K4) gave SIGNOFF PASS on all four levels, but 16 of its 40 steps failed: the ECO levels' chain files came too late for their hand-off views, and make did not pass `FLOW_HOME` and `PDK_ROOT` to the scan and reset checks. Commit fd3dffe fixes both; the same steps then passed in the clone of run K4, and the clean-checkout run of fd3dffe (K6) had not finished when this was written. **Release 1.0.1** is commit 340b38a (run K3, [Checks of the hand-off views](runs/view_checks.rst)), and release 1.0 is commit 554ea53 (run K2, [Closure](runs/closure.rst)). The release note is [Release notes](doc/release_notes.rst). The release RTL and the outline are frozen from commit 18cfb8f.
+**Release 1.1** is not declared yet. The clean-checkout `make signoff` of commit 61eddfd (run K4) gave SIGNOFF PASS on all four levels, but 16 of its 40 steps failed: the ECO levels' chain files came too late for their hand-off views, and make did not pass `FLOW_HOME` and `PDK_ROOT` to the scan and reset checks. Commit fd3dffe fixes both, and the same steps then passed in the clone of run K4. The clean-checkout run of fd3dffe (K6) had not finished when this was written. **Release 1.0.1** is commit 340b38a (run K3, [Checks of the hand-off views](runs/view_checks.rst)), and release 1.0 is commit 554ea53 (run K2, [Closure](runs/closure.rst)). The release note is [Release notes](doc/release_notes.rst). The release RTL and the outline are frozen from commit 18cfb8f.
 
 ## Targets and results
 
