@@ -116,7 +116,7 @@ The plan was reviewed before design work by readers who had no part in it and wh
 Release 1.1
 -----------
 
-The change for release 1.1 (the outer code length, made as a functional ECO) was reviewed once before its RTL was written, by a reader who had no part in it and who had the requirements, the plan of the change and the interface guide of release 1.0.1. The runs named below passed in run F2, in the clean-checkout run K4 and in CI. The testbench runs were written from the interface guide by an engineer other than the author of the RTL patch, and each fails on a copy of the patched RTL with the faulty rule put in (the wrap at 64 or at ``M``, the next index not loaded at a frame start, the active ``M`` loaded every cycle).
+The change for release 1.1 (the outer code length, made as a functional ECO) was reviewed once before its RTL was written, by a reader who had no part in it and who had the requirements, the plan of the change and the interface guide of release 1.0.1. The runs named below passed in the clean-checkout run K6 and in CI. The testbench runs were written from the interface guide by an engineer other than the author of the RTL patch, and each fails on a copy of the patched RTL with the faulty rule put in (the wrap at 64 or at ``M``, the next index not loaded at a frame start, the active ``M`` loaded every cycle).
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +136,7 @@ The change for release 1.1 (the outer code length, made as a functional ECO) was
      - The final layout is filled, so the first new cell removes start fill, and repair may size a start cell. With exceptions that name only new cells, the frozen check fails.
      - serious
      - No start cell moves or changes size: the ECO keeps every release cell as it is and puts back every fill cell that no new cell overlaps. The stage lists the start fill that gave way and the start cells it resized (none). The frozen exceptions name the new flops, the new clock sinks, and on IHP the new leaf buffers.
-     - Sign-off's ``frozen`` and size goals on both ECO levels, runs F2 and K4 (no start cell moved, removed or resized)
+     - Sign-off's ``frozen`` and size goals on both ECO levels, runs F2 and K6 (no start cell moved, removed or resized)
    * - E3
      - A new flop on the nearest ungated clock leaf loads every cycle, so an ``M`` committed in period 40 of a frame of ``M`` = 64 takes effect in mid-frame, and a pending ``M`` there samples the snapshot without the qualified crossing.
      - serious

@@ -1,14 +1,14 @@
 Integration notes
 =================
 
-The block is delivered as a hard macro for each kit, placed flat from the same RTL. This page tells you what the surrounding chip must provide and what it gets back. The figures of the sections after Release 1.1 come from run K3, the clean-checkout ``make signoff`` of commit 340b38a (release 1.0.1), which builds the views, signs both levels off and then checks the views. Those of release 1.1 come from runs F2 and K4.
+The block is delivered as a hard macro for each kit, placed flat from the same RTL. This page tells you what the surrounding chip must provide and what it gets back. The figures of the sections after Release 1.1 come from run K3, the clean-checkout ``make signoff`` of commit 340b38a (release 1.0.1), which builds the views, signs both levels off and then checks the views. Those of release 1.1 come from runs F2 and K6.
 
 Release 1.1
 -----------
 
 Release 1.1 adds the outer code length register ``OUTER_LENGTH`` at 0x18 (interface guide, Registers). A driver written for release 1.0.1 never writes it, and the block then behaves exactly as release 1.0.1 did, apart from an access to 0x18, which now gets OKAY instead of ERROR. The block was changed by a functional ECO on the signed-off layouts of release 1.0.1 (the run record of the release 1.1 ECO), so the outline, the pins, the grid, the placement of every release cell and the clock trees are those of release 1.1's predecessor.
 
-The views of release 1.1 come from the ECO databases, ``build/pmcw_asap7_eco1/eco/`` and ``build/pmcw_ihp_eco1/eco/``. ``make handoff`` builds and checks them into ``build/pmcw_asap7_eco1/handoff/`` and ``build/pmcw_ihp_eco1/handoff/``, and the manifest names the level. ``make handoff-asap7`` and ``make handoff-ihp`` still write the views of release 1.0.1. For the chip, the views change as follows (runs F2 and K4).
+The views of release 1.1 come from the ECO databases, ``build/pmcw_asap7_eco1/eco/`` and ``build/pmcw_ihp_eco1/eco/``. ``make handoff`` builds and checks them into ``build/pmcw_asap7_eco1/handoff/`` and ``build/pmcw_ihp_eco1/handoff/``, and the manifest names the level. ``make handoff-asap7`` and ``make handoff-ihp`` still write the views of release 1.0.1. For the chip, the views change as follows (runs F2 and K6).
 
 .. list-table::
    :header-rows: 1

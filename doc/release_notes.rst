@@ -4,11 +4,11 @@ Release notes
 Release 1.1
 -----------
 
-Release 1.1 is not declared yet, and this section describes the candidate, commit fd3dffe. It adds the outer code length ``M`` (register ``OUTER_LENGTH`` at 0x18, 1 to 64, reset 64), so that slow-time codes of 7, 15, 31 or 63 periods repeat within frames of any period count. A driver that never writes the register sees release 1.0.1, apart from 0x18, which now answers OKAY. The interface guide gives the register, its races and what each reset does to it.
+Release 1.1 is commit fd3dffe. Later commits change only documents and run records. It adds the outer code length ``M`` (register ``OUTER_LENGTH`` at 0x18, 1 to 64, reset 64), so that slow-time codes of 7, 15, 31 or 63 periods repeat within frames of any period count. A driver that never writes the register sees release 1.0.1, apart from 0x18, which now answers OKAY. The interface guide gives the register, its races and what each reset does to it.
 
 The change was made as a functional ECO on the signed-off layouts of release 1.0.1, so the outline, pins, grid, the placement of every release cell and the clock trees stay. The release RTL in ``rtl/`` and the layout scripts of release 1.0.1 are unchanged and still build the release levels. The RTL, model and bench changes are patches in ``eco/``, and ``make`` applies them to a copy. The ECO levels ``pmcw_asap7_eco1`` and ``pmcw_ihp_eco1`` are signed off against the same locked limits, with a frozen table that holds the release layout and goals that bound the ECO's size.
 
-* In the clean-checkout ``make signoff`` of run K4 (commit 61eddfd) all four levels gave SIGNOFF PASS, the release levels with the figures of release 1.0.1 and the ECO levels with the figures of the README. Its own checks of the ECO levels' views, and the scan and reset checks, failed on two faults of make that fd3dffe fixes (the run record of the release 1.1 ECO).
+* In the clean-checkout ``make signoff`` of run K6 all four levels gave SIGNOFF PASS, the release levels with the figures of release 1.0.1 and the ECO levels with the figures of the README, and every own check passed on all four, the checks of the hand-off views included (40 of 40 steps, 96 minutes). Run K4 of commit 61eddfd had given the same sign-off figures, with 16 own-check steps failed on two faults of make that fd3dffe fixes.
 * The ECO netlists are proved equal to the patched RTL by the equivalence checker and by sign-off's ``equiv`` and ``rtl`` checks. No start cell was moved, removed or resized.
 * Worst setup at the slow corner is +58.6 ps on ASAP7 (release 1.0.1: +64.4 ps) and +0.773 ns on IHP (+1.099 ns), because the ECO's last select follows two old next states. Hold stays at +10.1 ps and +58.5 ps.
 * The hand-off views come from the ECO databases (``make handoff``). The ASAP7 abstract is byte-identical to release 1.0.1's, and the IHP abstract differs only in the antenna figures of four pins. The netlist, GDS, Liberty, SPEF and chain files are new (integration notes, Release 1.1).

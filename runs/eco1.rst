@@ -3,7 +3,7 @@ Release 1.1 ECO: outer code length
 
 Release 1.1 makes the outer code length programmable (``OUTER_LENGTH``, see the interface guide) as a functional ECO on the layouts that release 1.0.1 was signed off on. The release RTL, bench, model and layout scripts stay as they are, and ``make`` still rebuilds the release databases. The RTL change, the model change and the bench change are patches in ``eco/``, which ``make eco-source`` applies to a copy in ``build/eco1``. The levels ``pmcw_asap7_eco1`` and ``pmcw_ihp_eco1`` sign off the ECO databases against the same locked limits as the release levels.
 
-The figures below come from run F2, the sign-off runs of both ECO levels on the layouts that the ECO stage of commit 86fa6a5 built from the release databases of run K3, with the patched bench (run F1 was the same sign-off before the bench patch was in). Run K4, the clean-checkout ``make signoff`` of commit 61eddfd, rebuilt all four levels from nothing and gave the same figures (see the run table).
+The figures below come from run F2, the sign-off runs of both ECO levels on the layouts that the ECO stage of commit 86fa6a5 built from the release databases of run K3, with the patched bench (run F1 was the same sign-off before the bench patch was in). Runs K4 and K6, the clean-checkout ``make signoff`` of commits 61eddfd and fd3dffe, rebuilt all four levels from nothing and gave the same figures. Run K6 passed all 40 steps: four builds, four sign-off runs with SIGNOFF PASS, and 32 own checks (see the run table).
 
 How the cell-level change was derived
 -------------------------------------
@@ -32,7 +32,7 @@ The ECO stage (``flow/common/eco1_insert.tcl`` with ``flow/asap7/eco1.tcl`` or `
 Proof
 -----
 
-The equivalence checker proves the ECO netlist equal to the patched RTL on both kits (``make equivalence-asap7-eco1 EQUIVALENCE_STAGE=final`` and ``equivalence-ihp-eco1``, verdict EQUIVALENT, with ``scan_en`` held at 0 and the clock gates proved as enables). Sign-off's ``equiv`` check compares the ECO netlist with the synthesis of the patched copy and its ``rtl`` check with the patched RTL, and both passed in runs F1, F2 and K4. The crossing check passed with the release's entries: the new snapshot bits are named ``snapshot_*``, so the existing qualified crossing covers them.
+The equivalence checker proves the ECO netlist equal to the patched RTL on both kits (``make equivalence-asap7-eco1 EQUIVALENCE_STAGE=final`` and ``equivalence-ihp-eco1``, verdict EQUIVALENT, with ``scan_en`` held at 0 and the clock gates proved as enables). Sign-off's ``equiv`` check compares the ECO netlist with the synthesis of the patched copy and its ``rtl`` check with the patched RTL, and both passed in runs F1, F2, K4 and K6. The crossing check passed with the release's entries: the new snapshot bits are named ``snapshot_*``, so the existing qualified crossing covers them.
 
 Cells and nets
 --------------
@@ -84,7 +84,7 @@ The pictures mark the ECO logic, the repair cells, the leaf buffers, the tie cel
 Frozen figures and size goals
 -----------------------------
 
-Each ECO level has a ``[frozen]`` table whose start is the release's final DEF and whose keep list is ports, pins, pin order, outline, placement and clock tree. The exceptions name only the 31 new flops, which are new sinks of their sets' clock nets, and on IHP the five new leaf buffers. The ECO's other cells are new, and sign-off counts a new cell as no change of the start layout. ``frozen`` passed with no change of ports, pins, pin order, outline or placement in runs F1, F2 and K4.
+Each ECO level has a ``[frozen]`` table whose start is the release's final DEF and whose keep list is ports, pins, pin order, outline, placement and clock tree. The exceptions name only the 31 new flops, which are new sinks of their sets' clock nets, and on IHP the five new leaf buffers. The ECO's other cells are new, and sign-off counts a new cell as no change of the start layout. ``frozen`` passed with no change of ports, pins, pin order, outline or placement in runs F1, F2, K4 and K6.
 
 The size goals were set from the plan and the ECO logic netlist before the layout run: cells added at most the 31 flops, the ECO logic netlist (290 and 349 cells), the tie cells and leaf buffers (IHP) and one repair buffer for each new flop and each of the 53 moved pins (405 and 474), no start cell moved, removed or resized, and at most 2,400 nets rerouted (about 600 nets with new pins and up to three neighbours ripped up for each). All goals passed.
 
@@ -155,7 +155,7 @@ The ECO's worst setup paths run through the last select of an old next state. On
 Hand-off views
 --------------
 
-The views of release 1.1 come from the ECO databases (``make handoff``), and all three view checks passed on both kits on the views of run F2, and on those of run K4 after its fix. The netlist, the SPEF of each RC corner and the stand-alone constraints give the worst slacks of run F2 within 1 ps, with every loaded net annotated. The largest difference is again the ASAP7 shift setup at SS, 0.86 ps, where the stand-alone file names another reference register (integration notes, Scan). The timing models agree with flat timing at every port group within the tolerances of release 1.0.1 (3 ps and 7 ps), and the abstract routes in the harness die with no violation.
+The views of release 1.1 come from the ECO databases (``make handoff``), and all three view checks passed on both kits on the views of run F2 and in run K6. The netlist, the SPEF of each RC corner and the stand-alone constraints give the worst slacks of run F2 within 1 ps, with every loaded net annotated. The largest difference is again the ASAP7 shift setup at SS, 0.86 ps, where the stand-alone file names another reference register (integration notes, Scan). The timing models agree with flat timing at every port group within the tolerances of release 1.0.1 (3 ps and 7 ps), and the abstract routes in the harness die with no violation.
 
 The ASAP7 abstract is byte-identical to release 1.0.1's. The IHP abstract differs only in the antenna figures of ``hrdata[0]``, ``hrdata[5]``, ``hrdata[10]`` and ``hwdata[0]``, whose nets the router rerouted beside the ECO's wires. The port tables of the models move most at the AHB-Lite ports, whose paths now pass the decode and legality logic of the register (integration notes, Release 1.1).
 

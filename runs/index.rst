@@ -314,3 +314,14 @@ Each run that decided something has a record beside this table. Setup is the wor
      - 
      - 
      - ``eco1.rst``
+   * - K6
+     - all four
+     - clean-checkout make signoff of fd3dffe: SIGNOFF PASS on all four levels and 40 of 40 steps passed, every own check and view check included (release 1.1)
+     - as K3 and F2
+     - 0
+     - as K3 and F2
+     - 0
+     - 0
+     - 
+     - 
+     - ``eco1.rst``

@@ -6,11 +6,11 @@ This block generates the phase codes of two transmitters of a 77 GHz PMCW radar 
 
 Release 1.1 adds a programmable outer code length (`OUTER_LENGTH`, see the [interface guide](doc/interface.rst)), made as a functional ECO on the signed-off layouts of release 1.0.1. The release RTL in `rtl/` and the layout scripts of release 1.0.1 stay as they are and still build the release levels `pmcw_asap7` and `pmcw_ihp`. The change is a set of patches in `eco/` and a scripted ECO stage per kit, signed off as the levels `pmcw_asap7_eco1` and `pmcw_ihp_eco1` ([Release 1.1 ECO](runs/eco1.rst)).
 
-**Release 1.1** is not declared yet. The clean-checkout `make signoff` of commit 61eddfd (run K4) gave SIGNOFF PASS on all four levels, but 16 of its 40 steps failed: the ECO levels' chain files came too late for their hand-off views, and make did not pass `FLOW_HOME` and `PDK_ROOT` to the scan and reset checks. Commit fd3dffe fixes both, and the same steps then passed in the clone of run K4. The clean-checkout run of fd3dffe (K6) had not finished when this was written. **Release 1.0.1** is commit 340b38a (run K3, [Checks of the hand-off views](runs/view_checks.rst)), and release 1.0 is commit 554ea53 (run K2, [Closure](runs/closure.rst)). The release note is [Release notes](doc/release_notes.rst). The release RTL and the outline are frozen from commit 18cfb8f.
+**Release 1.1** is commit fd3dffe: its clean-checkout `make signoff` (run K6) gave SIGNOFF PASS on all four levels, and every own check passed on each. Later commits change only documents and run records. **Release 1.0.1** is commit 340b38a (run K3, [Checks of the hand-off views](runs/view_checks.rst)), and release 1.0 is commit 554ea53 (run K2, [Closure](runs/closure.rst)). The release note is [Release notes](doc/release_notes.rst). The release RTL and the outline are frozen from commit 18cfb8f.
 
 ## Targets and results
 
-The release 1.1 figures are those of the ECO levels in run K4, the clean-checkout `make signoff` of commit 61eddfd, in which the release levels gave SIGNOFF PASS again with the figures of release 1.0.1 (run K3, in brackets where they differ). Run F2 gave the same figures.
+The release 1.1 figures are those of the ECO levels in run K6, the clean-checkout `make signoff` of commit fd3dffe, in which the release levels gave SIGNOFF PASS again with the figures of release 1.0.1 (run K3, in brackets where they differ). Runs F2 and K4 gave the same figures.
 
 | Target | Specification | ASAP7 | IHP |
 |---|---|---|---|
@@ -39,7 +39,7 @@ The test command is `bash .ci/run`, which installs what is missing and runs `mak
 
 `make eco-source` applies the patches in `eco/` (RTL, model, bench) to a copy of the release files in `build/eco1/` and writes the cases again with the patched generator.
 
-`make signoff` rebuilds all four levels from a clean checkout to GDS: each release level with the ASAP7 routing ECO, then on its signed-off database the release 1.1 ECO stage (`make eco1-asap7`, `make eco1-ihp`). It builds the hand-off views, runs the sign-off command whole on each level, and then the project's own checks on each level: the scan shift simulation through every chain, the four-state reset check, utilization, SLVT share, the slice report, the TopMetal2 spacing on IHP, and the three checks of the hand-off views. Flat timing across a hierarchy does not apply, because every level is a flat block. `make signoff SIGNOFF_ARGS=--record` also records the figures in `runs/signoff.csv`. It took 105 minutes in run K4.
+`make signoff` rebuilds all four levels from a clean checkout to GDS: each release level with the ASAP7 routing ECO, then on its signed-off database the release 1.1 ECO stage (`make eco1-asap7`, `make eco1-ihp`). It builds the hand-off views, runs the sign-off command whole on each level, and then the project's own checks on each level: the scan shift simulation through every chain, the four-state reset check, utilization, SLVT share, the slice report, the TopMetal2 spacing on IHP, and the three checks of the hand-off views. Flat timing across a hierarchy does not apply, because every level is a flat block. `make signoff SIGNOFF_ARGS=--record` also records the figures in `runs/signoff.csv`. It took 96 minutes in run K6.
 
 `make handoff` writes the release 1.1 views for chip integration from the ECO database of each kit into `build/pmcw_asap7_eco1/handoff/` and `build/pmcw_ihp_eco1/handoff/`: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF of each RC corner, stand-alone SDC for each mode and corner, the slot script and the scan chain files, with a manifest. `make handoff-asap7` and `make handoff-ihp` write those of release 1.0.1. Each then checks the views as a chip flow reads them: the netlist, SPEF and SDC against the sign-off figures (`make view-parasitics-<level>`), the Liberty models against flat timing and in synthesis (`make view-timing-<level>`), and the LEF in a harness die routed by the router, with the pins of every view compared (`make view-abstract-<level>`), where the level is `asap7`, `ihp`, `asap7-eco1` or `ihp-eco1`. `make check-faults` shows each own check failing on a damaged input. The [integration notes](doc/integration.rst) describe the views and what release 1.1 changes in them.
 
@@ -61,14 +61,13 @@ The project needs the installed `signoff` command, which is its sign-off. Only i
 
 Closed:
 
-- All four levels give SIGNOFF PASS in one clean-checkout `make signoff` with the lock compared (run K4).
+- Release 1.1: all four levels give SIGNOFF PASS in one clean-checkout `make signoff` with the lock compared, and every own check passes on all four, the checks of the hand-off views included (run K6).
 - The ECO levels are built by the scripted ECO stage from the release databases, with `rtl/` unchanged. Their netlists are proved equal to the patched RTL by the equivalence checker and by sign-off's `equiv` and `rtl` checks. Sign-off's frozen check holds the ports, pins, pin order, outline, placement and clock trees of release 1.0.1, with only the new flops (and on IHP the new leaf buffers) excepted, and no start cell was moved, removed or resized.
 - The new function is tested from the interface guide by the runs `outer`, `outer_long` and `outer_register` and the patched ERROR test, bit-exact against the patched model, with coverage of 99.8% of lines and 99.3% of branches and mutants passing on both ECO levels. Each new run fails on RTL with the wrap at 64 or at `M`, with the next index not loaded at a frame start, or with the active `M` loaded every cycle. The review rows E1 to E5 of the [design review](doc/design_review.rst) name their runs.
 - Release 1.0.1's closed items stand: the checks of the hand-off views, the timing models with the on-chip variation, the ASAP7 hold margin above the flow's 8 ps, the placement density of 0.62, and the full-size RTL passing every bench run, coverage and mutants on the release levels.
 
 Open:
 
-- Release 1.1 waits for a clean-checkout `make signoff` in which every own check passes as well (run K6 of fd3dffe).
 - The ECO costs setup margin where its last select follows an old next state: +58.6 ps on ASAP7 (the core reset's path into `period_index`) and +0.773 ns on IHP (the outer select into `outer_chips[0]`), against +64.4 ps and +1.099 ns in release 1.0.1.
 - The ECO logic has 290 cells on ASAP7 and 349 on IHP, against the plan's few tens of gates, mostly the two 64-way selects of the outer bit that the registered next index needs.
 - Sign-off's mutant draw puts few mutants into the new logic. A sweep of 78 mutants of the new logic caught 75. The three that survive change reset values of the next index and of the pending and active `M`, which the block reloads before any output can show them.
