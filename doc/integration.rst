@@ -37,7 +37,7 @@ The power at the workload grows from 14.985 to 15.007 mW on ASAP7 and from 68.47
 Views
 -----
 
-``make handoff`` builds the views of both levels and checks them, and ``make handoff-asap7`` or ``make handoff-ihp`` does so for one (``make handoff-views-<kit>`` builds without the checks). Each view is made from the database that the level is signed off on, which is ``build/pmcw_asap7/eco/`` on ASAP7 (after the routing ECO) and ``build/pmcw_ihp/final/`` on IHP, and is gathered into ``build/<level>/handoff/``. ``MANIFEST.tsv`` in that folder lists every file with its size and SHA-256, the commit that it was built from and whether the tree was clean. None of the views is committed.
+``make handoff-asap7`` or ``make handoff-ihp`` builds the views of a release 1.0.1 level and checks them (``make handoff-views-<kit>`` builds without the checks). ``make handoff`` does so for the release 1.1 levels (see Release 1.1), whose views are made and checked the same way. Each view is made from the database that the level is signed off on, which is ``build/pmcw_asap7/eco/`` on ASAP7 (after the routing ECO) and ``build/pmcw_ihp/final/`` on IHP, and is gathered into ``build/<level>/handoff/``. ``MANIFEST.tsv`` in that folder lists every file with its size and SHA-256, the commit that it was built from and whether the tree was clean. None of the views is committed.
 
 .. list-table::
    :header-rows: 1
