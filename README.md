@@ -71,4 +71,5 @@ Open:
 - The ECO costs setup margin where its last select follows an old next state: +58.6 ps on ASAP7 (the core reset's path into `period_index`) and +0.773 ns on IHP (the outer select into `outer_chips[0]`), against +64.4 ps and +1.099 ns in release 1.0.1.
 - The ECO logic has 290 cells on ASAP7 and 349 on IHP, against the plan's few tens of gates, mostly the two 64-way selects of the outer bit that the registered next index needs.
 - Sign-off's mutant draw puts few mutants into the new logic. A sweep of 78 mutants of the new logic caught 75. The three that survive change reset values of the next index and of the pending and active `M`, which the block reloads before any output can show them.
+- The ECO levels' bench has 12 runs, which is the most that sign-off takes, so a further test of release 1.1 must join an existing run.
 - Release 1.0.1's open items remain: the hold margins at the fast corner (+10.1 ps on ASAP7, +58.5 ps on IHP), the ASAP7 sign-off DRC on 36 of 96 windows, the ASAP7 shift mode in OpenSTA, the three weaknesses of the abstract, and the placed cell counts against the estimates.
