@@ -373,6 +373,136 @@ Manifests
 
 Between two builds of one commit two kinds of view are not byte-identical, because they carry the time of writing. The SPEF files hold it in their ``*DATE`` line, and the GDS in the date fields of the library record and of every cell record (135 records on ASAP7, 66 on IHP). Every other view was byte-identical between run K3 and the views of run V1, which were written from the databases of run K2, and so were the SPEF files without their ``*DATE`` line and the GDS files apart from those date fields. On ASAP7 the slow and fast SPEF are the same file, as their checksums show.
 
+Manifests of release 1.1
+------------------------
+
+Run K6, the clean-checkout ``make signoff`` of commit fd3dffe (release 1.1), wrote the manifests below. The release levels hold the views of release 1.0.1 rebuilt from the same scripts, and their files equal those of run K3 above apart from the dates in the GDS and SPEF. The ECO levels hold the views of release 1.1 that ``make handoff`` writes. A later release can be compared with them file by file.
+
+.. code-block:: none
+
+   # Hand-off views of pmcw_asap7, written by scripts/handoff_manifest.py
+   # commit fd3dffea6056cd8ea985bb9d5b35a089c4b638f3, tree clean
+   file	bytes	sha256
+   pmcw_top.gds	33383426	e784d803b0e495165589e63f03bd7e206b48a2c9f9b89e79ee06501b3458d407
+   pmcw_top.lef	39047	331d392e8b754f919e3fc4476a2ab24dbadc583ee73f1baea0d4921d86fbf944
+   pmcw_top.v	3706612	5f02aa841925226524e6d2416a37a173d3ed5c353fe201922f3a5bf8ea00f7c7
+   pmcw_top_fast.lib	688949	14ef1d0120a78274b01a9a9dc1edef46bd956e77a31224201412676f23b34007
+   pmcw_top_fast.spef	42440378	a5ff4c0a9a3c2ee2c3d2f59a8f9942eb8bdf8ca34e604cb15412e207682bbc37
+   pmcw_top_func_fast.sdc	7090	28449f2dd4cc3f56cc7a83d89f66a1f65cfb5f6326982106ac72068ea82b22e5
+   pmcw_top_func_slow.sdc	7027	0cd67f7a3548ea0d6eff64dcbc309f18c53bdf00eab1ddcd303b0fe94b10d537
+   pmcw_top_shift_fast.sdc	6885	98e76d1b28ec55d721f893432f5eae3a6a993031619ccab61f96ec9762e5fe5f
+   pmcw_top_shift_slow.sdc	6914	8760a178ea3145b9679e32e0be21883a0e99ef505617e851211e474b4d54123a
+   pmcw_top_slow.lib	689149	103d2cea8b12c65bcb969d5d65da99aea652fed8b093f2861cb1d2cc0d4711be
+   pmcw_top_slow.spef	42440378	a5ff4c0a9a3c2ee2c3d2f59a8f9942eb8bdf8ca34e604cb15412e207682bbc37
+   scan_chains.txt	1312	5c406e34053fcb2dd18489d23e1e23d4314cfd63873e2f3980ca276e24ca438b
+   scan_order.txt	570200	f65fb54d56b0521b3e0f52b2847e074781d83da6e72b11073a5c4adbae5a4952
+   slots.tcl	297606	e76b2ff1d8c7e8262710e2bcc4396d4c45dd15cc3c7d7a3df50ee769a6ea2348
+
+.. code-block:: none
+
+   # Hand-off views of pmcw_ihp, written by scripts/handoff_manifest.py
+   # commit fd3dffea6056cd8ea985bb9d5b35a089c4b638f3, tree clean
+   file	bytes	sha256
+   pmcw_top.gds	48579556	6091431c7fdb3313d035cedbc52f95f68961ac017493c7a77837a9e50e9bd57a
+   pmcw_top.lef	115209	741c5e8e895268fc9e8402dd42cbe05902bad8492a7bb5edc9142a247dcb7e80
+   pmcw_top.v	6065239	150e0edc0f65499360dfa473473bd11583b9304f986196e85e37f329d31619a9
+   pmcw_top_fast.lib	840484	b43334eaf1d92f8294f448957ad83bdeba9ee6281cf33e13b2336749cc19a177
+   pmcw_top_fast.spef	40215911	51b4e725600c1d81e13bee29e1a529f9e310bdf30d783f0569fa2c4ab399bcb6
+   pmcw_top_func_fast.sdc	6831	295040f5db76e10c3d9f4b12d430db82ce8dd26aa9d6f72451279a680ad4ddbb
+   pmcw_top_func_slow.sdc	6734	2c764610f20217d0db5c09d6cf5f9bc92fcf93ab50962c84343817ecd24c9e6f
+   pmcw_top_shift_fast.sdc	6815	a54766f9695d0ccb411f24113cb02b1ee48783cbc2fa02609d55bd4eb86dfa30
+   pmcw_top_shift_slow.sdc	6718	908cdc0e2e276696bd09b8de9143d7d686995cd6b0ae584e080229e4639f7d87
+   pmcw_top_slow.lib	834281	e2f6bef3c7c0ece65cdf8f2ad6567adfca787f476e152d08ff96a4f27254f65d
+   pmcw_top_slow.spef	40215911	a0e0d2798199000177d428e8b6e170650811cc644ce3303428fe72a8a208a800
+   scan_chains.txt	1309	0ed85eff1d489f2fa7b85b02793f7263667ab2715c78cf24ee2f15b3c29ed67f
+   scan_order.txt	570200	e7b7a1ce6a3175de2c7a7e5d3f9a439c96eca187b0febe606e7759d2bd507abc
+   slots.tcl	297606	e76b2ff1d8c7e8262710e2bcc4396d4c45dd15cc3c7d7a3df50ee769a6ea2348
+
+.. code-block:: none
+
+   # Hand-off views of pmcw_asap7_eco1, written by scripts/handoff_manifest.py
+   # commit fd3dffea6056cd8ea985bb9d5b35a089c4b638f3, tree clean
+   file	bytes	sha256
+   pmcw_top.gds	34172498	18611769d4249c658a0af7c48639229c8a3bb966e7587247e9d8b77b101cf07a
+   pmcw_top.lef	39047	331d392e8b754f919e3fc4476a2ab24dbadc583ee73f1baea0d4921d86fbf944
+   pmcw_top.v	3756201	9fa735d73df380cfbe73f470240c0262108ce8e82093e0e8c96bd8e0b2a3d767
+   pmcw_top_fast.lib	687494	9912532f88142ffae0060b6fc94c0b3376c530a9797e399efdfa1523fb3beede
+   pmcw_top_fast.spef	43555203	7ac323003d35b06a753d956152aea1601881153e98c0aade74b05b7e8517f954
+   pmcw_top_func_fast.sdc	7028	26d9e0b4f3e3d37392a0e0891da848d722a888be0896b30d5219fea5c12daceb
+   pmcw_top_func_slow.sdc	7004	67b131ff53e575496b543b00f7b7eb8a6c22addcc6c37f2bd12b35456ffac570
+   pmcw_top_shift_fast.sdc	6920	92b71d73ed90ed25900dd3220a778b8771a5c045da0ccd001ccb8b640c764ac5
+   pmcw_top_shift_slow.sdc	6970	d9fbbc7a7a427449addf0d964511407b5078c3d73c9bbf7ca3e7f3f3611b8476
+   pmcw_top_slow.lib	688901	5e7689f81eb77ff9851b0b21fc26dbf184aafaee155871acfff2e330a1d2ccd3
+   pmcw_top_slow.spef	43555203	7ac323003d35b06a753d956152aea1601881153e98c0aade74b05b7e8517f954
+   scan_chains.txt	1324	845263a27d47fb63c055540492088ca42bdd6eb1a73c2eb79a0981a0500e3f62
+   scan_order.txt	572137	7cb55769a8f991202b065bff0aca7daa7bb9e761e4fe780a25b78e6593240465
+   slots.tcl	297606	e76b2ff1d8c7e8262710e2bcc4396d4c45dd15cc3c7d7a3df50ee769a6ea2348
+
+.. code-block:: none
+
+   # Hand-off views of pmcw_ihp_eco1, written by scripts/handoff_manifest.py
+   # commit fd3dffea6056cd8ea985bb9d5b35a089c4b638f3, tree clean
+   file	bytes	sha256
+   pmcw_top.gds	49337266	5729c23a09016a34f45e2f7f83ccb4d43aaa1867dcafe4e6635a7802ecac531c
+   pmcw_top.lef	115521	947aac1221acdc4a2960c7886f7a55fc393d4df8cc65100f75166a295a331ca1
+   pmcw_top.v	6125414	b3a2cf4e2959a70095c7f600e6a0480a693ac95c555e829c5a13d359939db570
+   pmcw_top_fast.lib	840839	66e7851c0dbf3eec2210d5ea0c08d76ba86b2fb80165513f3e099e3a88520fb7
+   pmcw_top_fast.spef	41008484	0fbc99b1f28d085ce378075300c3659f556e3ffbaf859ab173a04314b5ffec57
+   pmcw_top_func_fast.sdc	6789	b1fc905aa482a938213355bb54632e5e8306f6b8afe610e27d8ed42f65537fb0
+   pmcw_top_func_slow.sdc	7068	ff2e2dfde86ce025b053830c19243c17b0b3736777cedee904ea3b5eda6342b7
+   pmcw_top_shift_fast.sdc	6773	d47c8953fda67a960e01fc5b6c1296bd9527cf23898176c5d300dc94359ea115
+   pmcw_top_shift_slow.sdc	7052	09861dbb3ae9b4182766e3c9209242fe16a638684022a9fad917ad298547d2f9
+   pmcw_top_slow.lib	834829	0eeee355c813e3f276fe64391b27e8e05b0780ea68cadd0d947705ffc86af8fd
+   pmcw_top_slow.spef	41008484	18ae149b8f81ffca693bf26b2ed8bb10d4b76b5b142572a084dca29a79e310d8
+   scan_chains.txt	1321	5dae312e139cead24465739a507ed6e8d7dbe3830199d12ac46b9d5fcf94c25a
+   scan_order.txt	572137	6b070df30606716d29cbc78f90bcb83708b27d93375a33ec08587fb156f664c3
+   slots.tcl	297606	e76b2ff1d8c7e8262710e2bcc4396d4c45dd15cc3c7d7a3df50ee769a6ea2348
+
+The GDS and SPEF carry the time of writing. ``scripts/view_compare.py`` compares two folders of views file by file and takes the GDS without the dates of its library and cell records and the SPEF without its ``*DATE`` line. It found the release levels of K6 identical to those of K3 in that sense, and it fails on a copy with one pin rectangle of the IHP abstract changed. Without the dates, K6 gave these checksums:
+
+.. list-table:: Run K6, checksums of the dated views without their dates
+   :header-rows: 1
+
+   * - Level
+     - View
+     - sha256 without dates
+   * - ``pmcw_asap7``
+     - ``pmcw_top.gds``
+     - ``c770c299eff82216e9d480752ddb69f0218bb33cd7c182aa81600b76832adb8c``
+   * - ``pmcw_asap7``
+     - ``pmcw_top_fast.spef``
+     - ``8f39cae0741fc29595912f19c3c2b0babaa7cb945cf52d16070f90fe1eea1339``
+   * - ``pmcw_asap7``
+     - ``pmcw_top_slow.spef``
+     - ``8f39cae0741fc29595912f19c3c2b0babaa7cb945cf52d16070f90fe1eea1339``
+   * - ``pmcw_ihp``
+     - ``pmcw_top.gds``
+     - ``af85688f8ed8186f95a320de71f7e867571d0a584693af9b107d5e8bdcaad349``
+   * - ``pmcw_ihp``
+     - ``pmcw_top_fast.spef``
+     - ``87c89602b8f7d81e0eb74bbb8e16603a4e0e7f96023c4c48c803b5dfbdc64aee``
+   * - ``pmcw_ihp``
+     - ``pmcw_top_slow.spef``
+     - ``483af6a73aadc3313dc5e1b509debac25b41216fc15eeafa6be9af91bb36d56c``
+   * - ``pmcw_asap7_eco1``
+     - ``pmcw_top.gds``
+     - ``7eaa3fee47ece1516bcc54f9258c518290cbf6e37ed254ee8538b93beedb2032``
+   * - ``pmcw_asap7_eco1``
+     - ``pmcw_top_fast.spef``
+     - ``e78d37c983d8fe31ed2ca3b2d2686b10361ee99b9148d96bf6127bdcb88793c1``
+   * - ``pmcw_asap7_eco1``
+     - ``pmcw_top_slow.spef``
+     - ``e78d37c983d8fe31ed2ca3b2d2686b10361ee99b9148d96bf6127bdcb88793c1``
+   * - ``pmcw_ihp_eco1``
+     - ``pmcw_top.gds``
+     - ``a9da1313a9ef234b968c1389bae5be65f8351157021c20c0b0256e852a67d0c3``
+   * - ``pmcw_ihp_eco1``
+     - ``pmcw_top_fast.spef``
+     - ``346013a83ecafd087cbd54e12198634015958a2d20f71f743feae46ac83661ca``
+   * - ``pmcw_ihp_eco1``
+     - ``pmcw_top_slow.spef``
+     - ``9606dc21982b2dcce17acde4f202d8013a9eb90851fee0cb39d8b3ad7427841b``
+
 Not checked
 -----------
 
