@@ -99,6 +99,7 @@ def main():
     parser.add_argument("--def", dest="design", required=True)
     parser.add_argument("--pins", required=True)
     parser.add_argument("--cross", required=True)
+    parser.add_argument("--no-crossing", action="store_true", help="leave out the crossing nets, to make room for a grid")
     arguments = parser.parse_args()
 
     layers = read_technology(arguments.tech)
@@ -150,7 +151,7 @@ def main():
     # Add one crossing net on each layer, from edge to edge through the middle of the block
     # A crossing net takes the straight way through the block wherever the abstract leaves a layer open, so it finds an
     # obstruction that is missing even where no pin stands near.
-    for layer in harness_layers:
+    for layer in [] if arguments.no_crossing else harness_layers:
         pitch = layer["pitch"]
         wire = layer["width"]
         horizontal = layer["direction"] == "HORIZONTAL"

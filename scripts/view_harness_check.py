@@ -231,6 +231,8 @@ def main():
     parser.add_argument("--pins", required=True)
     parser.add_argument("--free", nargs="*", default=[], help="layers on which the chip may cross the block")
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--straight", type=float, default=0.05,
+                        help="largest share by which the crossing net of a free layer may exceed the straight line")
     arguments = parser.parse_args()
 
     failures = []
@@ -334,8 +336,9 @@ def main():
 
     # Note the nets that the router could only take across the block
     through_block = collections.defaultdict(set)
+    # The router names the block, or an obstruction where the abstract gives it a design-rule width
     for violation in violations:
-        if f"inst:{instance}" in violation["sources"]:
+        if f"inst:{instance}" in violation["sources"] or any(source.startswith("obstruction") for source in violation["sources"]):
             for source in violation["sources"]:
                 if source.startswith("net:"):
                     through_block[source[4:]].add(violation["layer"])
@@ -347,6 +350,9 @@ def main():
     unreached = []
     intrusions = collections.defaultdict(list)
     crossings = collections.defaultdict(list)
+    lengths = {}
+    spans = {}
+    astray = collections.defaultdict(list)
     for net in sorted(kinds):
         statement = nets.get(net)
         if statement is None:
@@ -371,6 +377,11 @@ def main():
                     terminals.append((layer, box, f"block pin {pin}"))
                     pin_shapes.append((layer, box))
         groups = connected(shapes, [(layer, rect) for layer, rect, label in terminals])
+        lengths[net] = sum(max(rect[2] - rect[0], rect[3] - rect[1]) - min(rect[2] - rect[0], rect[3] - rect[1])
+                           for layer, rect, via in shapes if via is None)
+        centres = [((rect[0] + rect[2]) / 2, (rect[1] + rect[3]) / 2) for layer, rect, label in terminals]
+        if len(centres) == 2:
+            spans[net] = abs(centres[0][0] - centres[1][0]) + abs(centres[0][1] - centres[1][1])
         ends = collections.defaultdict(set)
         for (layer, rect, label), group in zip(terminals, groups):
             ends[label].add(group)
@@ -387,6 +398,8 @@ def main():
             part = overlap(rect, outline)
             if part is None:
                 continue
+            if kinds[net] == "cross" and net[len("cross_"):] not in free:
+                astray[net].append(layer)
             if layer in free:
                 crossings[layer].append(net)
                 continue
@@ -408,6 +421,9 @@ def main():
             print(f"view harness check: {len(intrusions[layer])} harness shapes of {len(nets_in)} nets enter the block "
                   f"on {layer}, first {net} at {' '.join(str(value / scale) for value in part)}")
             failures.append(f"harness wires enter the block on {layer}, which the chip may not cross")
+    # Keep the crossing net of every blocked layer outside the outline, on every layer
+    for net in sorted(astray):
+        failures.append(f"{net} of a blocked layer runs over the block on {' '.join(sorted(set(astray[net])))}")
     for layer in sorted(free):
         crossing = f"cross_{layer}"
         if crossing in kinds:
@@ -415,6 +431,17 @@ def main():
                 print(f"view harness check: {crossing} passes over the block on {layer}, which the chip keeps")
             else:
                 failures.append(f"{crossing} does not pass over the block on {layer}, which the chip keeps")
+
+            # Hold the crossing net to the straight line between its pins
+            if crossing in spans:
+                excess = lengths[crossing] / spans[crossing] - 1
+                print(f"view harness check: {crossing} is {lengths[crossing] / scale:.2f} um long, "
+                      f"{100 * excess:+.2f}% against {spans[crossing] / scale:.2f} um between its pins")
+                if excess > arguments.straight:
+                    failures.append(f"{crossing} is {100 * excess:.2f}% longer than the straight line, "
+                                    f"more than {100 * arguments.straight:.0f}%")
+            else:
+                failures.append(f"{crossing} has no two pins to measure its length against")
     if violations:
         failures.append(f"the router reports {len(violations)} violations")
     if errors or access:

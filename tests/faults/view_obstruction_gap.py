@@ -10,7 +10,7 @@ with open(path) as lef:
 obstruction = re.search(r"\n  OBS\n(.*?)\n  END\n", text, re.S)
 if not obstruction:
     sys.exit(f"fault: {path} has no obstruction")
-body, count = re.subn(r"    LAYER Metal3 ;\n(     RECT [^\n]*\n?)+", "", obstruction.group(1) + "\n")
+body, count = re.subn(r"    LAYER Metal3[^\n]*;\n( +RECT [^\n]*\n?)+", "", obstruction.group(1) + "\n")
 if count != 1:
     sys.exit(f"fault: {path} has no Metal3 obstruction")
 text = text[:obstruction.start(1)] + body.rstrip("\n") + text[obstruction.end(1):]
