@@ -27,6 +27,14 @@ HANDOFF_CAP_SCALE_ihp_fast := 0.88
 HANDOFF_FREE_asap7 :=
 HANDOFF_FREE_ihp := TopMetal2
 
+# Cut-outs of the power straps: ASAP7's are open to both die edges, where the chip's M9 continues each strap, and
+# IHP's run the length of the strap, where the chip lands TopVia2 from TopMetal2
+HANDOFF_STRAP_ENDS_asap7 := --open-strap-ends
+HANDOFF_STRAP_ENDS_ihp :=
+
+# Technology LEF of a kit, from its flow settings
+view_tech_lef = $(shell echo 'source flow/$(1)/settings.tcl; puts $$tech_lef' | FLOW_HOME=$(FLOW_HOME) tclsh)
+
 # Stop a hand-off step whose input is missing
 define handoff_need
 @test -f $(1) || { echo "handoff: cannot read $(1)"; exit 1; }
@@ -39,7 +47,8 @@ $(1)_HANDOFF_SPEF := $$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_HANDOFF)/pmcw_
 $(1)_HANDOFF_SDC := $$(foreach mode,$(HANDOFF_MODES),$$(foreach corner,$(HANDOFF_CORNERS),build/handoff-work/$(1)/pmcw_top_$$(mode)_$$(corner).sdc))
 
 # Abstract of the signed-off database, with its layers checked against the layout
-$$($(1)_HANDOFF_WORK)/views.md5: $$($(1)_SIGNED)/pmcw_top.odb $$($(1)_SETUP) flow/common/handoff.tcl scripts/handoff_lef.py FORCE
+$$($(1)_HANDOFF_WORK)/views.md5: $$($(1)_SIGNED)/pmcw_top.odb $$($(1)_SETUP) flow/common/handoff.tcl scripts/handoff_lef.py \
+  scripts/handoff_abstract.py scripts/abstract_geometry.py tools/handoff.mk FORCE
 	$$(content_stamp)
 $$($(1)_HANDOFF)/pmcw_top.lef: $$($(1)_HANDOFF_WORK)/views.md5
 	@echo "handoff: $(1) abstract"
@@ -47,6 +56,9 @@ $$($(1)_HANDOFF)/pmcw_top.lef: $$($(1)_HANDOFF_WORK)/views.md5
 	@mkdir -p $$($(1)_HANDOFF)
 	$(call pnr_env,$(1)) FLOW_INPUT_DB=$$($(1)_SIGNED)/pmcw_top.odb FLOW_HANDOFF=$$($(1)_HANDOFF)/pmcw_top \
 	  $(PNR_EXE) -exit flow/common/handoff.tcl 2>&1 | tee $$($(1)_HANDOFF_WORK)/handoff.log
+	python3 scripts/handoff_abstract.py --tech $$(call view_tech_lef,$($(1)_KIT)) --lef $$($(1)_HANDOFF)/pmcw_top.lef \
+	  $(HANDOFF_STRAP_ENDS_$($(1)_KIT)) 2>&1 | tee $$($(1)_HANDOFF_WORK)/abstract.txt || \
+	  { rm -f $$($(1)_HANDOFF)/pmcw_top.lef; exit 1; }
 	python3 scripts/handoff_lef.py --lef $$($(1)_HANDOFF)/pmcw_top.lef --def $$($(1)_SIGNED)/pmcw_top.def \
 	  --free $(HANDOFF_FREE_$($(1)_KIT)) 2>&1 | tee $$($(1)_HANDOFF_WORK)/lef.txt || \
 	  { rm -f $$($(1)_HANDOFF)/pmcw_top.lef; exit 1; }
