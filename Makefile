@@ -155,7 +155,7 @@ check-topmetal2-ihp-eco1:
 OWN_CHECKS += $(ECO1_CHECKS)
 
 # Hand-off of a level: the views of its signed-off database, then every check of the views, each run to the end
-VIEW_CHECKS = view-parasitics view-timing view-abstract
+VIEW_CHECKS = view-parasitics view-timing view-abstract view-geometry view-openroad view-grid
 define handoff_checks
 .PHONY: handoff-$(1)
 handoff-$(1): handoff-views-$(1)
@@ -174,7 +174,7 @@ handoff: handoff-asap7-eco1 handoff-ihp-eco1
 
 # The sign-off run builds the views with the layout and checks them with the project's own checks
 OWN_CHECKS += $(foreach check,$(VIEW_CHECKS),$(check)-asap7 $(check)-ihp $(check)-asap7-eco1 $(check)-ihp-eco1)
-check-faults: fault-view-parasitics fault-view-timing fault-view-abstract fault-view-pins
+check-faults: fault-view-parasitics fault-view-timing fault-view-abstract fault-view-pins fault-view-geometry fault-view-grid
 
 # Parasitics of the hand-off views, read with the netlist and the stand-alone constraints in the timer that sign-off
 # runs, each mode and corner in a session of its own. Every loaded net must have parasitics, and the worst slacks must
@@ -190,6 +190,42 @@ VIEW_PARASITICS_UNIT_ihp := ns
 VIEW_CHECKS_ROOT ?= build/viewchecks
 SIGNOFF_FIGURES ?= runs/signoff_timing.csv
 SIGNOFF_FIGURES_ECO1 ?= runs/signoff_timing_eco1.csv
+
+# Geometry of the abstract: every pin free of the obstruction of its layer by a clearance that no wire fits in, every
+# wiring layer of the block closed elsewhere, and the chip's layers open
+VIEW_WIRING_asap7 := M1 M2 M3 M4 M5 M6 M7 M8 M9
+VIEW_WIRING_ihp := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+view_geometry = python3 scripts/check_abstract.py --tech $(call view_tech_lef,$(1)) --lef $(2) --wiring $(VIEW_WIRING_$(1)) \
+  --free $(HANDOFF_FREE_$(1)) $(HANDOFF_STRAP_ENDS_$(1))
+
+define view_geometry_level
+.PHONY: view-geometry-$($(1)_NAME)
+view-geometry-$($(1)_NAME):
+	@test -f $$($(1)_HANDOFF)/pmcw_top.lef || { echo "abstract check: cannot read $$($(1)_HANDOFF)/pmcw_top.lef"; \
+	  echo "abstract check: FAIL"; exit 1; }
+	mkdir -p $(VIEW_CHECKS_ROOT)/$(1)/geometry
+	$$(call view_geometry,$($(1)_KIT),$$($(1)_HANDOFF)/pmcw_top.lef) 2>&1 | tee $(VIEW_CHECKS_ROOT)/$(1)/geometry/check.log
+endef
+$(foreach level,pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1,$(eval $(call view_geometry_level,$(level))))
+
+# Damaged abstracts, on each of which the geometry check must fail with its own message
+GEOMETRY_FAULTS = $(CHECKS_ROOT)/faults/geometry
+define geometry_fault
+mkdir -p $(GEOMETRY_FAULTS)
+cp $($(2)_HANDOFF)/pmcw_top.lef $(GEOMETRY_FAULTS)/$(1).lef
+python3 tests/faults/$(1).py $(GEOMETRY_FAULTS)/$(1).lef
+if $(call view_geometry,$($(2)_KIT),$(GEOMETRY_FAULTS)/$(1).lef) 2>&1 | tee $(GEOMETRY_FAULTS)/$(1).log; then \
+  echo "fault $(1): missed"; exit 1; fi
+grep -q '^abstract check: $(3)' $(GEOMETRY_FAULTS)/$(1).log
+grep -q '^abstract check: FAIL' $(GEOMETRY_FAULTS)/$(1).log
+@echo "fault $(1): caught"
+endef
+
+.PHONY: fault-view-geometry
+fault-view-geometry:
+	$(call geometry_fault,abstract_pin_covered,pmcw_asap7,pin rx_data\[40\] on M4 is covered by the obstruction)
+	$(call geometry_fault,abstract_wide_cutout,pmcw_ihp,a wire fits beside pin chip_data\[0\] on Metal2)
+	$(call geometry_fault,abstract_strap_covered,pmcw_ihp,pin VDD on TopMetal1 is covered by the obstruction)
 
 define view_parasitics_level
 $(1)_VIEW_INPUT ?= $$($(1)_HANDOFF)
