@@ -137,7 +137,7 @@ signoff:
 	done; \
 	echo "signoff: summary"; \
 	printf '  %s\n' "$${summary[@]}"; \
-	echo "  N/A   flat timing across a hierarchy: both levels are flat blocks with no partitions"; \
+	echo "  N/A   flat timing across a hierarchy: every level is a flat block with no partitions"; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
