@@ -1,7 +1,12 @@
 Integration notes
 =================
 
-The block is delivered as a hard macro for each kit, placed flat from the same RTL. This page tells you what the surrounding chip must provide and what it gets back. The figures of the sections after Release 1.1 come from run K3, the clean-checkout ``make signoff`` of commit 340b38a (release 1.0.1), which builds the views, signs both levels off and then checks the views. Those of release 1.1 come from runs F2 and K6.
+The block is delivered as a hard macro for each kit, placed flat from the same RTL. This page tells you what the surrounding chip must provide and what it gets back. The figures of the sections after Release 1.1 come from run K3, the clean-checkout ``make signoff`` of commit 340b38a (release 1.0.1), which builds the views, signs both levels off and then checks the views. Those of release 1.1 come from runs F2 and K6, and those of the abstract of release 1.1.1 from runs V2 and K7.
+
+Release 1.1.1
+-------------
+
+Release 1.1.1 changes the abstract alone, on all four levels. Its obstructions leave every pin and every supply strap free on its own layer, with a cut-out that a chip wire can enter but not run along (Routing over the block), and the ASAP7 abstract no longer obstructs the threshold implant layers. The pins, the size, the antenna figures and every other view are those of release 1.1, and the GDS and SPEF differ from release 1.1's only in their dates. The layouts are not touched. Take the abstract of release 1.1.1 with the other views of release 1.1 or 1.0.1, as ``make handoff``, ``make handoff-asap7`` and ``make handoff-ihp`` write it.
 
 Release 1.1
 -----------
@@ -52,8 +57,8 @@ Views
      - The sign-off run (DRC, LVS and the layout checks, which read it with the DEF). The view check holds its die and pin shapes to the abstract.
    * - Abstract
      - ``pmcw_top.lef``
-     - Written by the router from the database, with every layer in use blocked over the die
-     - The check of its obstructed layers against the routed DEF and of the pin edges. The view check places it in a harness die with the kit's technology LEF alone and routes a net to every pin, and compares its pins with the models and the netlist.
+     - Written by the router from the database, with every layer in use blocked over the die, then given a cut-out around every pin and supply strap by ``scripts/handoff_abstract.py``
+     - The check of its obstructed layers against the routed DEF and of the pin edges, and the geometry check of its cut-outs. The view checks place it in a harness die with the kit's technology LEF alone, route a net to every pin with the project's router and with OpenROAD's, join a chip grid to every strap, and compare its pins with the models and the netlist.
    * - Timing models
      - ``pmcw_top_slow.lib``, ``pmcw_top_fast.lib``
      - Functional mode, each corner in a session with that corner alone, from that corner's stand-alone constraints without ``set_driving_cell``, with the derates in every arc
@@ -81,9 +86,9 @@ Views
 
 On ASAP7 the technology LEF has no via resistance, so the flow settings give the cuts the figures of the kit's RC script (17.2 ohm on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 on V8) before the extraction, as the sign-off run does.
 
-The view checks read only the files of the hand-off folder, and the run record of the view checks gives their tables. In run K3 the worst slacks from the netlist, the SPEF and the stand-alone constraints equalled those of sign-off within 0.5 ps, the models agreed with flat timing within 1.0 ps on ASAP7 and 3 ps on IHP at every port group, and the abstract routed in the harness with no violation and no wire inside the outline. The tools that read the views are the project's router, its synthesis and OpenSTA. If your flow finds a fault in a view, the database and the scripts in ``flow/common/`` rebuild it.
+The view checks read only the files of the hand-off folder, and the run record of the view checks gives their tables. In run K3 the worst slacks from the netlist, the SPEF and the stand-alone constraints equalled those of sign-off within 0.5 ps, the models agreed with flat timing within 1.0 ps on ASAP7 and 3 ps on IHP at every port group, and the abstract routed in the harness with no violation and no wire inside the outline. The tools that read the views are the project's router, OpenROAD's router, the project's synthesis and OpenSTA. If your flow finds a fault in a view, the database and the scripts in ``flow/common/`` rebuild it.
 
-Three weaknesses of the abstract remain. The obstruction of each pin layer covers the whole die, the pins included, so a router that takes an obstruction over a pin as a hard blockage may refuse the pins. In a trial with OpenROAD's own router the IHP harness net on TopMetal2 went round the block instead of over it, although the abstract leaves TopMetal2 open, and the cause was not found. The ASAP7 abstract has no antenna figures, because the kit's LEFs have none.
+In runs V2 and K7 the abstract of release 1.1.1 routed in the harness with both routers on all four levels: every pin net joined with no violation and no pin-access failure, every crossing net of a blocked layer outside the outline, and on IHP the TopMetal2 crossing net straight over the block. The chip grid of the harness reached every supply strap of the abstract. The ASAP7 abstract has no antenna figures, because the kit's cell LEFs have none, so your flow cannot check antennas into the ASAP7 pins from it. The IHP abstract gives them on every pin that has a gate or a diffusion.
 
 Pins
 ----
@@ -304,7 +309,7 @@ The models cover the functional mode at the boundary alone. Inside the block the
 Power
 -----
 
-The grid has M1 rails with straps on M8 and M9 on ASAP7, and Metal1 rails with straps on TopMetal1 on IHP. Every top strap runs the height of the core and is a supply pin of the abstract. Feed the block from the chip's grid at both ends of every top strap, where the chip's grid continues it. The static drop was analysed with exactly those feed points.
+The grid has M1 rails with straps on M8 and M9 on ASAP7, and Metal1 rails with straps on TopMetal1 on IHP. Every top strap runs the height of the core and is a supply pin of the abstract. Feed the block from the chip's grid at both ends of every top strap. On ASAP7 continue each M9 strap from the die edge onto its end, inside its cut-out. On IHP land TopVia2 from your TopMetal2 straps on the TopMetal1 straps, which are free along their whole length. The static drop was analysed with feed points at the strap ends alone, so vias along the IHP straps only lower it. The harness grid of the view checks joined every strap of the abstract in both ways (runs V2 and K7).
 
 .. list-table::
    :header-rows: 1
@@ -334,10 +339,59 @@ The grid has M1 rails with straps on M8 and M9 on ASAP7, and Metal1 rails with s
 Routing over the block
 ----------------------
 
-The abstract blocks every layer that the block uses over the whole die, apart from the supply pins. The chip can route over the block only on the layer above the block's top layer.
+The abstract obstructs every layer that the block wires on over the whole die, apart from a cut-out around each pin shape. A cut-out is the pin shape grown by the layer's minimum spacing on every side. The cut-out of a signal pin is open to the outline edge that the pin stands on, so your wire enters it on the pin's axis and keeps legal spacing to the obstruction. The cut-out of a supply strap runs the strap's whole length, and on ASAP7 it is open to both die edges, where your M9 continues the strap. The gap between a pin and the obstruction is one spacing, and where two pins stand one track apart the gap between them is one spacing too, so no wire fits in any gap, which needs two spacings and a width.
 
-* On ASAP7 the block uses M1 to M9, so only the Pad layer is free. A via from it may land on the block's M9 supply straps alone.
-* On IHP the block uses Metal1 to TopMetal1 and has no TopMetal2 shape (``make check-topmetal2-ihp``). TopMetal2 belongs to the chip. Your TopMetal2 lines over the block must keep the kit's rule TM2.bR: 5 um between two TopMetal2 lines where one is wider than 5 um and they run side by side for more than 50 um, power straps and rings included.
+.. list-table:: Clearance of the cut-outs, from the technology LEF (um)
+   :header-rows: 1
+
+   * - Kit, layers
+     - Minimum width w
+     - Minimum spacing s
+     - Clearance, at least s and under 2s + w
+   * - ASAP7, M4 and M5 (signal pins)
+     - 0.024
+     - 0.024
+     - 0.024, under 0.072
+   * - ASAP7, M9 (straps)
+     - 0.040
+     - 0.040
+     - 0.040, under 0.120
+   * - IHP, Metal2 and Metal3 (signal pins)
+     - 0.20
+     - 0.21
+     - 0.21, under 0.62
+   * - IHP, TopMetal1 (straps)
+     - 1.64
+     - 1.64
+     - 1.64, under 4.92
+
+Each obstruction layer carries the layer's minimum width as its design-rule width (``DESIGNRULEWIDTH``), so your router spaces its wires from the obstruction as from a minimum-width wire. Without it a router takes the obstruction as one wide shape, and on ASAP7's M4 and M5 the spacing table then asks 0.072 um, which no cut-out can give while staying too narrow for a wire. Without it, OpenROAD's router found no access point on the ASAP7 pins and the project's router left 159 of them unjoined (run record of the view checks, Release 1.1.1).
+
+.. list-table:: Layers of the abstract
+   :header-rows: 1
+
+   * - Layers
+     - Obstructed
+     - Reason
+   * - ASAP7 M1 to M7, IHP Metal1 to Metal5
+     - yes, apart from the pin cut-outs
+     - The block's cells, rails and signal wiring
+   * - ASAP7 M8 and M9, IHP TopMetal1
+     - yes, apart from the strap cut-outs
+     - The block's grid
+   * - Cut layers between the obstructed metals
+     - no
+     - A via needs metal on both of its layers, and the obstruction of those layers refuses it
+   * - IHP TopVia2 and TopMetal2, ASAP7 V9 and Pad
+     - no
+     - The chip's layers over the block. Your TopVia2 may land on the block's TopMetal1 straps anywhere along their length
+   * - ASAP7 LVTN, LVTP, RVTN, RVTP
+     - no
+     - Threshold implants, which no router reads. Your placer keeps cells off the block's outline, not off its implants
+
+On IHP the block has no TopMetal2 shape (``make check-topmetal2-ihp``), and TopMetal2 belongs to the chip. Your TopMetal2 lines over the block must keep the kit's rule TM2.bR: 5 um between two TopMetal2 lines where one is wider than 5 um and they run side by side for more than 50 um, power straps and rings included. The harness grid of the view checks (TopMetal2 straps of 10 um, 40 um apart) keeps it.
+
+If your flow uses OpenROAD's global router, route the nets that cross the IHP block on TopMetal2 in a global-route pass of their own, with the routing layers set to TopMetal2 alone (``set_routing_layers -signal TopMetal2-TopMetal2``), and the other nets in a pass whose range ends at TopMetal1, then join the guides of both passes and detail-route with the full range. With TopMetal1 in its range and TopMetal2 at the top of it, that router removes all TopMetal2 capacity over every gcell in which a block obstructs TopMetal1, so it takes a TopMetal2 net round the block, as the first trial of release 1.0.1 showed. The abstract cannot avoid this, because TopMetal1 carries the block's wiring. The run record of the view checks (Release 1.1.1) gives the log lines and the rule. The project's router keeps the capacity and needs no such setting.
 
 Scan
 ----

@@ -1,6 +1,18 @@
 Release notes
 =============
 
+Release 1.1.1
+-------------
+
+Release 1.1.1 is commit 5516046. Later commits change only documents and run records. It changes the abstract (``pmcw_top.lef``) of all four levels and nothing else, so the views of release 1.1 (``make handoff``) and of release 1.0.1 (``make handoff-asap7``, ``make handoff-ihp``) both get it.
+
+* Every signal pin and every VDD and VSS strap is cut out of the obstruction of its own layer, with a clearance of that layer's minimum spacing, which a chip wire keeps and cannot run along. The cut-out of a pin is open to its edge, that of a strap runs its length, and on ASAP7 it is open to both die edges, where the chip continues the strap. Every wiring layer (ASAP7 M1 to M9, IHP Metal1 to TopMetal1) stays obstructed elsewhere, and IHP's TopMetal2 stays open. Each obstruction layer carries the minimum width as its design-rule width.
+* The ASAP7 abstract no longer obstructs the threshold implant layers. It still has no antenna figures, because the kit has no antenna data. The IHP abstract keeps its figures.
+* In the clean-checkout ``make signoff`` of run K7 all four levels gave SIGNOFF PASS with the figures of release 1.1, and every own check passed, the new checks of the abstract included. Apart from the abstract, the views are those of release 1.1 (run K6), the GDS and SPEF apart from their dates.
+* The view checks now route the harness with the project's router and with OpenROAD's, and a harness of its own joins a chip grid to every strap (ASAP7: M9 continued at both ends; IHP: TopMetal2 straps with TopVia2). Both routers reach every pin, and the IHP TopMetal2 net crosses straight over the block. A chip flow on OpenROAD's global router must route such nets in a pass of their own (integration notes, Routing over the block).
+
+The run record of the view checks (Release 1.1.1) gives the clearance table, the harness results, the cause of the TopMetal2 detour, and what failed on the way.
+
 Release 1.1
 -----------
 

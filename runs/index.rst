@@ -325,3 +325,25 @@ Each run that decided something has a record beside this table. Setup is the wor
      - 
      - 
      - ``eco1.rst``
+   * - V2
+     - all four
+     - hand-off views of the release 1.1.1 scripts (commit 5516046) written from the databases of K6 in a copy of its build folder: only the abstract changed, every view check passed with both routers and the chip grid, the TopMetal2 detour traced to the router's layer range
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``view_checks.rst``
+   * - K7
+     - all four
+     - clean-checkout make signoff of 5516046: SIGNOFF PASS on all four levels with the figures of K6, 52 of 52 steps passed, the six view checks on every level included (release 1.1.1); only the abstract differs from K6's views
+     - as K3 and F2
+     - 0
+     - as K3 and F2
+     - 0
+     - 0
+     - 
+     - 
+     - ``view_checks.rst``

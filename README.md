@@ -6,11 +6,13 @@ This block generates the phase codes of two transmitters of a 77 GHz PMCW radar 
 
 Release 1.1 adds a programmable outer code length (`OUTER_LENGTH`, see the [interface guide](doc/interface.rst)), made as a functional ECO on the signed-off layouts of release 1.0.1. The release RTL in `rtl/` and the layout scripts of release 1.0.1 stay as they are and still build the release levels `pmcw_asap7` and `pmcw_ihp`. The change is a set of patches in `eco/` and a scripted ECO stage per kit, signed off as the levels `pmcw_asap7_eco1` and `pmcw_ihp_eco1` ([Release 1.1 ECO](runs/eco1.rst)).
 
-**Release 1.1** is commit fd3dffe: its clean-checkout `make signoff` (run K6) gave SIGNOFF PASS on all four levels, and every own check passed on each. Later commits change only documents and run records. **Release 1.0.1** is commit 340b38a (run K3, [Checks of the hand-off views](runs/view_checks.rst)), and release 1.0 is commit 554ea53 (run K2, [Closure](runs/closure.rst)). The release note is [Release notes](doc/release_notes.rst). The release RTL and the outline are frozen from commit 18cfb8f.
+Release 1.1.1 changes only the abstract of every level: each pin and supply strap is cut out of the obstruction of its layer, so that a chip router reaches the pins and the chip's grid lands on the straps, as two routers and a chip grid show in the harness of the view checks ([Checks of the hand-off views](runs/view_checks.rst), Release 1.1.1). The layouts are those of release 1.1.
+
+**Release 1.1.1** is commit 5516046: its clean-checkout `make signoff` (run K7) gave SIGNOFF PASS on all four levels, and every own check passed on each, the new checks of the abstract included. Later commits change only documents and run records. **Release 1.1** is commit fd3dffe (run K6). **Release 1.0.1** is commit 340b38a (run K3, [Checks of the hand-off views](runs/view_checks.rst)), and release 1.0 is commit 554ea53 (run K2, [Closure](runs/closure.rst)). The release note is [Release notes](doc/release_notes.rst). The release RTL and the outline are frozen from commit 18cfb8f.
 
 ## Targets and results
 
-The release 1.1 figures are those of the ECO levels in run K6, the clean-checkout `make signoff` of commit fd3dffe, in which the release levels gave SIGNOFF PASS again with the figures of release 1.0.1 (run K3, in brackets where they differ). Runs F2 and K4 gave the same figures.
+The figures are those of the ECO levels in run K7, the clean-checkout `make signoff` of release 1.1.1, which equal those of run K6 (release 1.1). The release levels gave SIGNOFF PASS again with the figures of release 1.0.1 (run K3, in brackets where they differ). Runs F2 and K4 gave the same figures.
 
 | Target | Specification | ASAP7 | IHP |
 |---|---|---|---|
@@ -30,18 +32,19 @@ The release 1.1 figures are those of the ECO levels in run K6, the clean-checkou
 | Start cells moved, removed or resized by the ECO | none (frozen table) | none | none |
 | Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 | Placed cells | about 45,000 (ASAP7), 30,000 (IHP), estimates | 28,237 (27,916) | 38,986 (38,583) |
+| Abstract in a chip harness (integration notes, Routing over the block) | every pin reached by two routers, every strap joined to a chip grid | 250 of 250 pins by both routers, 21 of 21 straps (K7) | 250 of 250 pins by both routers, 49 of 49 straps, TopMetal2 straight over the block (K7) |
 
 The cell counts of the requirements are estimates, not limits, and they turned out wrong for this design. The specification (Floorplan, Size) gives the measured size and the reason: ASAP7 builds the adders from full-adder cells, which IHP's library lacks.
 
 ## Using the repository
 
-The test command is `bash .ci/run`, which installs what is missing and runs `make ci`: the bench, coverage and mutants on the RTL of the release levels and on the patched copy of the ECO levels, the NUM_BINS regression (`tests/run_params.sh`) on both, synthesis and placement of both kits, the floorplan check, equivalence of the placed netlists with the RTL, the early sign-off run on each placed layout, and the synthesis of the patched copy with the early run of each ECO level on it. A clean-clone rehearsal of commit fd3dffe with an empty HOME passed all 19 steps in 17 minutes.
+The test command is `bash .ci/run`, which installs what is missing and runs `make ci`: the bench, coverage and mutants on the RTL of the release levels and on the patched copy of the ECO levels, the NUM_BINS regression (`tests/run_params.sh`) on both, synthesis and placement of both kits, the floorplan check, equivalence of the placed netlists with the RTL, the early sign-off run on each placed layout, and the synthesis of the patched copy with the early run of each ECO level on it. A clean-clone rehearsal of commit 5516046 with an empty HOME passed all 19 steps in 16 minutes, while run K7 loaded the machine.
 
 `make eco-source` applies the patches in `eco/` (RTL, model, bench) to a copy of the release files in `build/eco1/` and writes the cases again with the patched generator.
 
-`make signoff` rebuilds all four levels from a clean checkout to GDS: each release level with the ASAP7 routing ECO, then on its signed-off database the release 1.1 ECO stage (`make eco1-asap7`, `make eco1-ihp`). It builds the hand-off views, runs the sign-off command whole on each level, and then the project's own checks on each level: the scan shift simulation through every chain, the four-state reset check, utilization, SLVT share, the slice report, the TopMetal2 spacing on IHP, and the three checks of the hand-off views. Flat timing across a hierarchy does not apply, because every level is a flat block. `make signoff SIGNOFF_ARGS=--record` also records the figures in `runs/signoff.csv`. It took 96 minutes in run K6.
+`make signoff` rebuilds all four levels from a clean checkout to GDS: each release level with the ASAP7 routing ECO, then on its signed-off database the release 1.1 ECO stage (`make eco1-asap7`, `make eco1-ihp`). It builds the hand-off views, runs the sign-off command whole on each level, and then the project's own checks on each level: the scan shift simulation through every chain, the four-state reset check, utilization, SLVT share, the slice report, the TopMetal2 spacing on IHP, and the six checks of the hand-off views. Flat timing across a hierarchy does not apply, because every level is a flat block. `make signoff SIGNOFF_ARGS=--record` also records the figures in `runs/signoff.csv`. It took 104 minutes in run K7.
 
-`make handoff` writes the release 1.1 views for chip integration from the ECO database of each kit into `build/pmcw_asap7_eco1/handoff/` and `build/pmcw_ihp_eco1/handoff/`: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF of each RC corner, stand-alone SDC for each mode and corner, the slot script and the scan chain files, with a manifest. `make handoff-asap7` and `make handoff-ihp` write those of release 1.0.1. Each then checks the views as a chip flow reads them: the netlist, SPEF and SDC against the sign-off figures (`make view-parasitics-<level>`), the Liberty models against flat timing and in synthesis (`make view-timing-<level>`), and the LEF in a harness die routed by the router, with the pins of every view compared (`make view-abstract-<level>`), where the level is `asap7`, `ihp`, `asap7-eco1` or `ihp-eco1`. `make check-faults` shows each own check failing on a damaged input. The [integration notes](doc/integration.rst) describe the views and what release 1.1 changes in them.
+`make handoff` writes the release 1.1 views for chip integration from the ECO database of each kit into `build/pmcw_asap7_eco1/handoff/` and `build/pmcw_ihp_eco1/handoff/`: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF of each RC corner, stand-alone SDC for each mode and corner, the slot script and the scan chain files, with a manifest. `make handoff-asap7` and `make handoff-ihp` write those of release 1.0.1. Each then checks the views as a chip flow reads them: the netlist, SPEF and SDC against the sign-off figures (`make view-parasitics-<level>`), the Liberty models against flat timing and in synthesis (`make view-timing-<level>`), the LEF's cut-outs against the kit's spacing (`make view-geometry-<level>`), the LEF in a harness die routed by the project's router with the pins of every view compared (`make view-abstract-<level>`), the same harness routed by OpenROAD's router (`make view-openroad-<level>`), and a harness that joins a chip grid to every strap, routed by both (`make view-grid-<level>`), where the level is `asap7`, `ihp`, `asap7-eco1` or `ihp-eco1`. `make check-faults` shows each own check failing on a damaged input. The [integration notes](doc/integration.rst) describe the views and what release 1.1 changes in them.
 
 The project needs the installed `signoff` command, which is its sign-off. Only its verdict SIGNOFF PASS signs a level off. The synthesis, layout, simulation and equivalence tools, their versions and the step that each runs are described in [tools/README.rst](tools/README.rst).
 
@@ -61,6 +64,7 @@ The project needs the installed `signoff` command, which is its sign-off. Only i
 
 Closed:
 
+- Release 1.1.1: in run K7 all four levels give SIGNOFF PASS with the figures of release 1.1, and all 52 steps of `make signoff` pass, the new checks of the abstract included. The abstract of every level leaves each pin and strap free with a clearance of the layer's spacing, too narrow for a wire, and stays obstructed elsewhere on every wiring layer. In the harness of all four levels the project's router and OpenROAD's router reach every pin with no violation, the crossing nets of blocked layers stay outside the outline, the IHP TopMetal2 net crosses straight over the block, and a chip grid joins every strap (runs V2 and K7). The earlier TopMetal2 detour came from OpenROAD's global router and its routing-layer range, and the integration notes say what a chip flow on it must set. Apart from the abstract, the views of K7 equal those of release 1.1 (K6), the GDS and SPEF apart from their dates.
 - Release 1.1: all four levels give SIGNOFF PASS in one clean-checkout `make signoff` with the lock compared, and every own check passes on all four, the checks of the hand-off views included (run K6).
 - The ECO levels are built by the scripted ECO stage from the release databases, with `rtl/` unchanged. Their netlists are proved equal to the patched RTL by the equivalence checker and by sign-off's `equiv` and `rtl` checks. Sign-off's frozen check holds the ports, pins, pin order, outline, placement and clock trees of release 1.0.1, with only the new flops (and on IHP the new leaf buffers) excepted, and no start cell was moved, removed or resized.
 - The new function is tested from the interface guide by the runs `outer`, `outer_long` and `outer_register` and the patched ERROR test, bit-exact against the patched model, with coverage of 99.8% of lines and 99.3% of branches and mutants passing on both ECO levels. Each new run fails on RTL with the wrap at 64 or at `M`, with the next index not loaded at a frame start, or with the active `M` loaded every cycle. The review rows E1 to E5 of the [design review](doc/design_review.rst) name their runs.
@@ -72,4 +76,7 @@ Open:
 - The ECO logic has 290 cells on ASAP7 and 349 on IHP, against the plan's few tens of gates, mostly the two 64-way selects of the outer bit that the registered next index needs.
 - Sign-off's mutant draw puts few mutants into the new logic. A sweep of 78 mutants of the new logic caught 75. The three that survive change reset values of the next index and of the pending and active `M`, which the block reloads before any output can show them.
 - The ECO levels' bench has 12 runs, which is the most that sign-off takes, so a further test of release 1.1 must join an existing run.
-- Release 1.0.1's open items remain: the hold margins at the fast corner (+10.1 ps on ASAP7, +58.5 ps on IHP), the ASAP7 sign-off DRC on 36 of 96 windows, the ASAP7 shift mode in OpenSTA, the three weaknesses of the abstract, and the placed cell counts against the estimates.
+- The ASAP7 abstract has no antenna figures, because the kit's cell LEFs have none, and none is made up.
+- The chip grid of the harness is drawn by the project's script, and its rules are checked by the project's grid check and the routers' reports, not by a DRC deck or a chip's own grid generator.
+- A chip flow on OpenROAD must route the nets that cross the IHP block on TopMetal2 in a global-route pass of their own (integration notes, Routing over the block).
+- Release 1.0.1's open items remain: the hold margins at the fast corner (+10.1 ps on ASAP7, +58.5 ps on IHP), the ASAP7 sign-off DRC on 36 of 96 windows, the ASAP7 shift mode in OpenSTA, and the placed cell counts against the estimates.
