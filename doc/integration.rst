@@ -339,7 +339,7 @@ The grid has M1 rails with straps on M8 and M9 on ASAP7, and Metal1 rails with s
 Routing over the block
 ----------------------
 
-The abstract obstructs every layer that the block wires on over the whole die, apart from a cut-out around each pin shape. A cut-out is the pin shape grown by the layer's minimum spacing on every side. The cut-out of a signal pin is open to the outline edge that the pin stands on, so your wire enters it on the pin's axis and keeps legal spacing to the obstruction. The cut-out of a supply strap runs the strap's whole length, and on ASAP7 it is open to both die edges, where your M9 continues the strap. The gap between a pin and the obstruction is one spacing, and where two pins stand one track apart the gap between them is one spacing too, so no wire fits in any gap, which needs two spacings and a width.
+The abstract obstructs every layer that the block wires on over the whole die, apart from a cut-out around each pin shape. A cut-out is the pin shape grown by the layer's minimum spacing on every side. The cut-out of a signal pin is open to the outline edge that the pin stands on, so your wire enters it on the pin's axis and keeps legal spacing to the obstruction. The cut-out of a supply strap runs the strap's whole length, and on ASAP7 it is open to both die edges, where your M9 continues the strap. The gap between a pin and the obstruction is one spacing, so no wire fits in it, which needs two spacings and a width. Neighbouring pins stand at least two tracks apart, so a strip of obstruction stays between their cut-outs.
 
 .. list-table:: Clearance of the cut-outs, from the technology LEF (um)
    :header-rows: 1
