@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/$kit/clock.tcl
 source $flow_dir/$kit/eco.tcl
+source_level_settings
 read_sdc $::env(FLOW_SDC)
 
 # Build the trees of core_clk and hclk

@@ -45,8 +45,12 @@ if {$start_utilization > $floorplan_utilization_limit} {
   exit 1
 }
 
-# Place the pins
-source $flow_dir/common/pins.tcl
+# Place the pins, or keep those of the layout that the level drops in for
+if {[info exists ::env(FLOW_PIN_DEF)]} {
+  source $flow_dir/common/pins_kept.tcl
+} else {
+  source $flow_dir/common/pins.tcl
+}
 
 # Build the power grid
 source $flow_dir/common/grid.tcl

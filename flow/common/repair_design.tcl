@@ -7,6 +7,11 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 repair_design
 global_connect
+
+# Repair setup before the tree where the level asks for it
+if {[info exists place_setup_margin]} {
+  repair_timing -setup -setup_margin $place_setup_margin
+}
 report_wns
 report_tns
 

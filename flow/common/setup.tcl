@@ -3,6 +3,14 @@
 set flow_dir [file normalize [file join [file dirname [info script]] ..]]
 set kit $::env(FLOW_KIT)
 source $flow_dir/$kit/settings.tcl
+# Take the settings by which the level differs from its kit
+# A stage that reads more of the kit's settings takes them again after those.
+proc source_level_settings {} {
+  if {[info exists ::env(FLOW_LEVEL_SETTINGS)]} {
+    uplevel #0 [list source $::env(FLOW_LEVEL_SETTINGS)]
+  }
+}
+source_level_settings
 set_thread_count $::env(FLOW_THREADS)
 
 # Read the slow corner, the fast one as well for the stages that repair hold, or one named corner alone
