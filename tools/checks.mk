@@ -17,8 +17,8 @@ $(1)_CHECKS := $(CHECKS_ROOT)/$(1)/checks
 $(1)_FINAL_DIR := $($(1)_SIGNED)
 
 # Shift every chain of the signed-off netlist
-.PHONY: check-scan-$($(1)_KIT)
-check-scan-$($(1)_KIT):
+.PHONY: check-scan-$($(1)_NAME)
+check-scan-$($(1)_NAME):
 	$$(call need_file,$$($(1)_FINAL_DIR)/pmcw_top.v,scan shift)
 	rm -rf $$($(1)_CHECKS)/scan_shift
 	@mkdir -p $$($(1)_CHECKS)
@@ -27,8 +27,8 @@ check-scan-$($(1)_KIT):
 	grep -q '^SCAN SHIFT PASS' $$($(1)_CHECKS)/scan_shift.log
 
 # Reset the RTL and the signed-off netlist from all X, with both resets at their minimum length
-.PHONY: check-reset-$($(1)_KIT)
-check-reset-$($(1)_KIT):
+.PHONY: check-reset-$($(1)_NAME)
+check-reset-$($(1)_NAME):
 	$$(call need_file,$$($(1)_FINAL_DIR)/pmcw_top.v,reset xcheck)
 	rm -rf $$($(1)_CHECKS)/reset_xcheck
 	@echo "reset xcheck: $(1) RTL"
@@ -47,8 +47,8 @@ check-reset-$($(1)_KIT):
 	grep -q '^RESET XCHECK PASS' $$($(1)_CHECKS)/reset_xcheck/netlist/run.log
 
 # Utilization of the signed-off layout
-.PHONY: check-utilization-$($(1)_KIT)
-check-utilization-$($(1)_KIT):
+.PHONY: check-utilization-$($(1)_NAME)
+check-utilization-$($(1)_NAME):
 	$$(call need_file,$$($(1)_FINAL_DIR)/pmcw_top.def,check_utilization)
 	@mkdir -p $$($(1)_CHECKS)
 	FLOW_HOME=$(FLOW_HOME) FLOW_KIT=$($(1)_KIT) FLOW_INPUT_DEF=$$($(1)_FINAL_DIR)/pmcw_top.def \
@@ -56,15 +56,15 @@ check-utilization-$($(1)_KIT):
 	grep -q '^check_utilization: PASS' $$($(1)_CHECKS)/utilization.rpt
 
 # Slice report on the signed-off placement
-.PHONY: check-slice-$($(1)_KIT)
-check-slice-$($(1)_KIT):
+.PHONY: check-slice-$($(1)_NAME)
+check-slice-$($(1)_NAME):
 	$$(call need_file,$$($(1)_FINAL_DIR)/pmcw_top.odb,slice report)
 	@mkdir -p $$($(1)_CHECKS)
 	FLOW_INPUT_DB=$$($(1)_FINAL_DIR)/pmcw_top.odb $(PNR_EXE) -exit scripts/slice_report.tcl 2>&1 | tee $$($(1)_CHECKS)/slice.rpt
 	grep -q '^slice report: PASS' $$($(1)_CHECKS)/slice.rpt
 endef
 
-$(foreach level,pmcw_asap7 pmcw_ihp,$(eval $(call own_checks,$(level))))
+$(foreach level,pmcw_asap7 pmcw_ihp pmcw_ihp_250,$(eval $(call own_checks,$(level))))
 
 # SLVT share of the signed-off ASAP7 layout
 .PHONY: check-vt-share-asap7

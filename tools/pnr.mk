@@ -11,13 +11,29 @@ pmcw_asap7_KIT := asap7
 pmcw_ihp_KIT := ihp
 pmcw_asap7_eco1_KIT := asap7
 pmcw_ihp_eco1_KIT := ihp
+pmcw_ihp_250_KIT := ihp
 
 # Target suffix, constraints and placement files of each level; a release 1.1 ECO level keeps its release level's
 pmcw_asap7_NAME := asap7
 pmcw_ihp_NAME := ihp
 pmcw_asap7_eco1_NAME := asap7-eco1
 pmcw_ihp_eco1_NAME := ihp-eco1
+pmcw_ihp_250_NAME := ihp-250
 level_constraints = $(patsubst %_eco1,%,$(1))
+
+# Source of each level, and the settings by which a level differs from its kit. The 250 MHz grade is the patched copy
+# of release 1.1 with settings of its own.
+pmcw_asap7_RTL := rtl
+pmcw_ihp_RTL := rtl
+pmcw_ihp_250_RTL := build/eco1/rtl
+pmcw_asap7_SOURCE := $(wildcard rtl/*.sv)
+pmcw_ihp_SOURCE := $(wildcard rtl/*.sv)
+pmcw_ihp_250_SOURCE := build/eco1/source.md5
+pmcw_ihp_250_LEVEL_SETTINGS := flow/ihp/pmcw_ihp_250.tcl
+pmcw_ihp_250_MODES_SOURCED := constraints/pmcw_ihp_shift.sdc
+
+# Pins that a level keeps from another layout: the grade drops in where the release stands
+pmcw_ihp_250_PIN_DEF := build/pmcw_ihp/place/1_floorplan.def
 
 # A stamp holds the checksums of its inputs and is rewritten only when they change, so a stage reruns on new content, not on new dates.
 define content_stamp
@@ -31,33 +47,35 @@ FORCE:
 
 # Stage scripts run with the level's settings in the environment
 pnr_env = FLOW_HOME=$(FLOW_HOME) FLOW_KIT=$($(1)_KIT) FLOW_THREADS=$(PNR_THREADS) FLOW_SDC=constraints/$(call level_constraints,$(1))_func.sdc \
-  FLOW_SHIFT_SDC=constraints/$(call level_constraints,$(1))_shift.sdc
+  FLOW_SHIFT_SDC=constraints/$(call level_constraints,$(1))_shift.sdc \
+  $(if $($(call level_constraints,$(1))_LEVEL_SETTINGS),FLOW_LEVEL_SETTINGS=$($(call level_constraints,$(1))_LEVEL_SETTINGS))
 
 define layout_level
 # Stage folders
 $(1)_PLACE := build/$(1)/place
 $(1)_ROUTE := build/$(1)/route
 $(1)_FINAL := build/$(1)/final
-$(1)_SETUP := flow/common/setup.tcl flow/$($(1)_KIT)/settings.tcl
-$(1)_MODES := constraints/$(1)_func.sdc constraints/$(1)_shift.sdc constraints/pmcw_block.sdc
+$(1)_SETUP := flow/common/setup.tcl flow/$($(1)_KIT)/settings.tcl $($(1)_LEVEL_SETTINGS)
+$(1)_MODES := constraints/$(1)_func.sdc constraints/$(1)_shift.sdc constraints/pmcw_block.sdc $($(1)_MODES_SOURCED)
 
 # Slot script
-$$($(1)_PLACE)/slots.md5: scripts/gen_slots.py $(wildcard rtl/*.sv) FORCE
+$$($(1)_PLACE)/slots.md5: scripts/gen_slots.py $($(1)_SOURCE) FORCE
 	$$(content_stamp)
 $$($(1)_PLACE)/slots.tcl: $$($(1)_PLACE)/slots.md5
-	python3 scripts/gen_slots.py --rtl rtl --output $$@
+	python3 scripts/gen_slots.py --rtl $($(1)_RTL) --output $$@
 
 # Floorplan: outline, pins, taps, grid, scan swap and slots
 $$($(1)_PLACE)/1_floorplan.md5: build/$(1)/synth/pmcw_top.v constraints/$(1)_func.sdc constraints/pmcw_block.sdc \
   $$($(1)_PLACE)/slots.tcl $$($(1)_SETUP) flow/common/floorplan.tcl flow/common/scan_swap.tcl flow/common/pins.tcl \
-  flow/common/grid.tcl flow/$($(1)_KIT)/floorplan.tcl FORCE
+  flow/common/grid.tcl flow/$($(1)_KIT)/floorplan.tcl $(if $($(1)_PIN_DEF),flow/common/pins_kept.tcl $($(1)_PIN_DEF)) FORCE
 	$$(content_stamp)
 $$($(1)_PLACE)/1_floorplan.odb: $$($(1)_PLACE)/1_floorplan.md5
 	@echo "place: $(1) floorplan"
 	$(call pnr_env,$(1)) FLOW_NETLIST=build/$(1)/synth/pmcw_top.v FLOW_SLOTS=$$($(1)_PLACE)/slots.tcl \
-	  FLOW_OUTPUT=$$($(1)_PLACE)/1_floorplan $(PNR_EXE) -exit flow/common/floorplan.tcl 2>&1 | tee $$($(1)_PLACE)/1_floorplan.log
+	  $(if $($(1)_PIN_DEF),FLOW_PIN_DEF=$($(1)_PIN_DEF)) FLOW_OUTPUT=$$($(1)_PLACE)/1_floorplan $(PNR_EXE) -exit flow/common/floorplan.tcl 2>&1 | tee $$($(1)_PLACE)/1_floorplan.log
 	@if grep -E '^\[WARNING STA-(036[0-9]|0473)\]' $$($(1)_PLACE)/1_floorplan.log; then \
 	  echo "place: $(1) has constraints that match nothing"; rm -f $$@; exit 1; fi
+$$($(1)_PLACE)/1_floorplan.def: $$($(1)_PLACE)/1_floorplan.odb ;
 
 # Global placement, repair and detailed placement, each from the stage before
 $$($(1)_PLACE)/2_global_place.md5: $$($(1)_PLACE)/1_floorplan.odb $$($(1)_SETUP) flow/common/global_place.tcl FORCE
@@ -117,8 +135,8 @@ runs/$(1)_placed.png: $$($(1)_PLACE)/pmcw_top.def scripts/layout_image.tcl
 	$(GDS_EXE) -zz -r scripts/index_image.py -rd picture=$$@
 
 # Floorplan and scan targets on the placed layout
-.PHONY: check-floorplan-$($(1)_KIT)
-check-floorplan-$($(1)_KIT): $$($(1)_PLACE)/5_detail_place.odb
+.PHONY: check-floorplan-$($(1)_NAME)
+check-floorplan-$($(1)_NAME): $$($(1)_PLACE)/5_detail_place.odb
 	$(call pnr_env,$(1)) FLOW_INPUT_DB=$$($(1)_PLACE)/5_detail_place.odb FLOW_LIMITS=signoff/$(1).limits.toml \
 	  $(PNR_EXE) -exit scripts/check_floorplan.tcl 2>&1 | tee $$($(1)_PLACE)/reports/check_floorplan.rpt
 
@@ -172,31 +190,42 @@ runs/$(1)_routed.png: $$($(1)_FINAL)/pmcw_top.def scripts/layout_image.tcl
 	$(GDS_EXE) -zz -r scripts/index_image.py -rd picture=$$@
 
 # Stage targets
-.PHONY: floorplan-$($(1)_KIT) global-place-$($(1)_KIT) scan-stitch-$($(1)_KIT) repair-design-$($(1)_KIT) detail-place-$($(1)_KIT) \
-  place-$($(1)_KIT)
-floorplan-$($(1)_KIT): $$($(1)_PLACE)/1_floorplan.odb
-global-place-$($(1)_KIT): $$($(1)_PLACE)/2_global_place.odb
-scan-stitch-$($(1)_KIT): $$($(1)_PLACE)/3_scan_stitch.odb
-repair-design-$($(1)_KIT): $$($(1)_PLACE)/4_repair_design.odb
-detail-place-$($(1)_KIT): $$($(1)_PLACE)/5_detail_place.odb
-place-$($(1)_KIT): $$($(1)_PLACE)/pmcw_top.def $$($(1)_PLACE)/pmcw_top.v $$($(1)_PLACE)/reports/slice.rpt \
+.PHONY: floorplan-$($(1)_NAME) global-place-$($(1)_NAME) scan-stitch-$($(1)_NAME) repair-design-$($(1)_NAME) detail-place-$($(1)_NAME) \
+  place-$($(1)_NAME)
+floorplan-$($(1)_NAME): $$($(1)_PLACE)/1_floorplan.odb
+global-place-$($(1)_NAME): $$($(1)_PLACE)/2_global_place.odb
+scan-stitch-$($(1)_NAME): $$($(1)_PLACE)/3_scan_stitch.odb
+repair-design-$($(1)_NAME): $$($(1)_PLACE)/4_repair_design.odb
+detail-place-$($(1)_NAME): $$($(1)_PLACE)/5_detail_place.odb
+place-$($(1)_NAME): $$($(1)_PLACE)/pmcw_top.def $$($(1)_PLACE)/pmcw_top.v $$($(1)_PLACE)/reports/slice.rpt \
   $$($(1)_PLACE)/reports/timing.rpt runs/$(1)_placed.png
 
-.PHONY: clock-tree-$($(1)_KIT) global-route-$($(1)_KIT) detail-route-$($(1)_KIT) final-$($(1)_KIT)
-clock-tree-$($(1)_KIT): $$($(1)_ROUTE)/6_clock_tree.odb
-global-route-$($(1)_KIT): $$($(1)_ROUTE)/7_global_route.odb
-detail-route-$($(1)_KIT): $$($(1)_ROUTE)/8_detail_route.odb
-final-$($(1)_KIT): $$($(1)_FINAL)/pmcw_top.def $$($(1)_FINAL)/pmcw_top.gds runs/$(1)_routed.png
+.PHONY: clock-tree-$($(1)_NAME) global-route-$($(1)_NAME) detail-route-$($(1)_NAME) final-$($(1)_NAME)
+clock-tree-$($(1)_NAME): $$($(1)_ROUTE)/6_clock_tree.odb
+global-route-$($(1)_NAME): $$($(1)_ROUTE)/7_global_route.odb
+detail-route-$($(1)_NAME): $$($(1)_ROUTE)/8_detail_route.odb
+final-$($(1)_NAME): $$($(1)_FINAL)/pmcw_top.def $$($(1)_FINAL)/pmcw_top.gds runs/$(1)_routed.png
 
 endef
 
-$(foreach level,pmcw_asap7 pmcw_ihp,$(eval $(call layout_level,$(level))))
+$(foreach level,pmcw_asap7 pmcw_ihp pmcw_ihp_250,$(eval $(call layout_level,$(level))))
+
+# Placed timing of the grade by path group, with the depth of one accumulator by bit
+build/pmcw_ihp_250/place/reports/path_groups.md5: build/pmcw_ihp_250/place/5_detail_place.odb $(pmcw_ihp_250_SETUP) \
+  flow/common/path_groups.tcl FORCE
+	$(content_stamp)
+build/pmcw_ihp_250/place/reports/path_groups.tsv: build/pmcw_ihp_250/place/reports/path_groups.md5
+	$(call pnr_env,pmcw_ihp_250) FLOW_INPUT_DB=build/pmcw_ihp_250/place/5_detail_place.odb \
+	  FLOW_REPORTS=build/pmcw_ihp_250/place/reports $(PNR_EXE) -exit flow/common/path_groups.tcl 2>&1 \
+	  | tee build/pmcw_ihp_250/place/reports/path_groups.log
+place-ihp-250: build/pmcw_ihp_250/place/reports/path_groups.tsv
 
 # Database that each level is signed off on: ASAP7 after its routing ECO, IHP as routed
 pmcw_asap7_SIGNED := build/pmcw_asap7/eco
 pmcw_ihp_SIGNED := build/pmcw_ihp/final
 pmcw_asap7_eco1_SIGNED := build/pmcw_asap7_eco1/eco
 pmcw_ihp_eco1_SIGNED := build/pmcw_ihp_eco1/eco
+pmcw_ihp_250_SIGNED := build/pmcw_ihp_250/final
 
 # Routing ECO on the final ASAP7 layout: hold repair on the routed wires, then the nets whose M1 patches cross a pin
 # stub are routed again. The parasitics come from OpenROAD's extraction, which reads the DEF.

@@ -44,6 +44,7 @@ build/%/synth/pmcw_top.v: designs/%.json constraints/%_func.sdc constraints/pmcw
 EQUIVALENCE_STAGE ?= synth
 PLACED_NETLIST_pmcw_asap7 ?= build/pmcw_asap7/place/pmcw_top.v
 PLACED_NETLIST_pmcw_ihp ?= build/pmcw_ihp/place/pmcw_top.v
+PLACED_NETLIST_pmcw_ihp_250 ?= build/pmcw_ihp_250/place/pmcw_top.v
 equivalence_netlist = $(if $(filter place,$(EQUIVALENCE_STAGE)),$(PLACED_NETLIST_$(1)),$(if $(filter final,$(EQUIVALENCE_STAGE)),$($(1)_SIGNED),build/$(1)/synth)/pmcw_top.v)
 yaml_list = $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(1)))
 
@@ -61,12 +62,14 @@ sed -e 's#@STAGE@#$(EQUIVALENCE_STAGE)#g' -e "s#@LIBERTY@#$(call yaml_list,$($(1
 cd "$$(realpath build/$(1))" && eqcheck --config eqcheck/$(EQUIVALENCE_STAGE)/job.yaml
 endef
 
-.PHONY: equivalence-asap7 equivalence-ihp
+.PHONY: equivalence-asap7 equivalence-ihp equivalence-ihp-250
 .SECONDEXPANSION:
 equivalence-asap7: $$(call equivalence_netlist,pmcw_asap7)
 	$(call equivalence_recipe,pmcw_asap7)
 equivalence-ihp: $$(call equivalence_netlist,pmcw_ihp)
 	$(call equivalence_recipe,pmcw_ihp)
+equivalence-ihp-250: $$(call equivalence_netlist,pmcw_ihp_250)
+	$(call equivalence_recipe,pmcw_ihp_250)
 
 # Synthesis of the patched copy of release 1.1, with the release settings and constraints
 define eco_synthesis
@@ -88,3 +91,22 @@ build/$(1)_eco1/synth/pmcw_top.v: build/eco1/source.md5 designs/$(1)_eco1.json c
 	@grep -h -E '^(cells|registers|area|worst slack|total negative slack)' $$(@D)/results.txt
 endef
 $(foreach level,pmcw_asap7 pmcw_ihp,$(eval $(call eco_synthesis,$(level))))
+
+# Synthesis of the 250 MHz grade: the patched copy of release 1.1 with the IHP settings, at the grade's own period
+pmcw_ihp_250_LIBERTY = $(pmcw_ihp_LIBERTY)
+pmcw_ihp_250_LEF = $(pmcw_ihp_LEF)
+pmcw_ihp_250_CLOCK_GATE = $(pmcw_ihp_CLOCK_GATE)
+pmcw_ihp_250_DONT_USE = $(pmcw_ihp_DONT_USE)
+
+.PHONY: synth-ihp-250
+synth-ihp-250: build/pmcw_ihp_250/synth/pmcw_top.v
+build/pmcw_ihp_250/synth/pmcw_top.v: build/eco1/source.md5 designs/pmcw_ihp_250.json constraints/pmcw_ihp_250_func.sdc \
+  constraints/pmcw_block.sdc tools/synth.tcl
+	@echo "synthesis: pmcw_ihp_250 from the patched copy"
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	SYNTH_LIBERTY='$(pmcw_ihp_250_LIBERTY)' SYNTH_LEF='$(pmcw_ihp_250_LEF)' SYNTH_DONT_USE='$(pmcw_ihp_250_DONT_USE)' \
+	  SYNTH_CLOCK_GATE='$(pmcw_ihp_250_CLOCK_GATE)' gatesyn --run-record $(@D)/run.json tools/synth.tcl $(@D) \
+	  constraints/pmcw_ihp_250_func.sdc $(SYNTH_THREADS) $(call design_files,pmcw_ihp_250) 2>&1 | tee $(@D)/synth.log
+	@grep -h -E '^(cells|registers|area|worst slack|total negative slack)' $(@D)/results.txt
+	@grep -h '\[FLOW-040\]' $(@D)/synth.log
