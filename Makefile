@@ -28,22 +28,22 @@ bench_checks = lock,design,bench,coverage$(if $(filter yes,$(MUTANTS)),$(comma)m
 
 .PHONY: bench params early-asap7 early-ihp ci
 
-# Bench on the RTL of two levels side by side, each printed when both are done
-define bench_pair
-mkdir -p build/$(1) build/$(2)
-status=0; \
-signoff run signoff/$(1).toml --only $(bench_checks) -j $(THREADS) --out build/$(1)/signoff_bench > build/$(1)/signoff_bench.log 2>&1 & \
-first=$$!; \
-signoff run signoff/$(2).toml --only $(bench_checks) -j $(THREADS) --out build/$(2)/signoff_bench > build/$(2)/signoff_bench.log 2>&1 & \
-second=$$!; \
-wait $$first || status=1; \
-wait $$second || status=1; \
-cat build/$(1)/signoff_bench.log build/$(2)/signoff_bench.log; \
+# Bench on the RTL of several levels side by side, each printed when all are done
+define bench_set
+mkdir -p $(addprefix build/,$(1))
+status=0; runs=(); \
+for level in $(1); do \
+  signoff run signoff/$$level.toml --only $(bench_checks) -j $(THREADS) --out build/$$level/signoff_bench \
+    > build/$$level/signoff_bench.log 2>&1 & \
+  runs+=($$!); \
+done; \
+for run in "$${runs[@]}"; do wait $$run || status=1; done; \
+cat $(foreach level,$(1),build/$(level)/signoff_bench.log); \
 exit $$status
 endef
 
 bench:
-	$(call bench_pair,pmcw_asap7,pmcw_ihp)
+	$(call bench_set,pmcw_asap7 pmcw_ihp)
 
 # Bench at other sizes
 params:
@@ -58,7 +58,7 @@ early-ihp:
 # Release 1.1 levels: bench, coverage and mutants on the patched copy, and the early run on its synthesized netlist
 .PHONY: bench-eco1 early-asap7-eco1 early-ihp-eco1 params-eco1
 bench-eco1: eco-source
-	$(call bench_pair,pmcw_asap7_eco1,pmcw_ihp_eco1)
+	$(call bench_set,pmcw_asap7_eco1 pmcw_ihp_eco1)
 early-asap7-eco1: synth-asap7-eco1
 	signoff run signoff/pmcw_asap7_eco1.toml --early build/pmcw_asap7_eco1/synth/pmcw_top.v -j $(THREADS) \
 	  --out build/pmcw_asap7_eco1/signoff_early
@@ -68,10 +68,22 @@ early-ihp-eco1: synth-ihp-eco1
 params-eco1: eco-source
 	bash $(ECO_SOURCE)/tests/run_params.sh
 
+# 250 MHz grade: bench, coverage and mutants on the patched copy at the grade's clocks, alone or beside the ECO levels,
+# and the early run on its placed layout
+PLACED_DEF_pmcw_ihp_250 ?= build/pmcw_ihp_250/place/pmcw_top.def
+.PHONY: bench-250 bench-patched early-ihp-250
+bench-250: eco-source
+	$(call bench_set,pmcw_ihp_250)
+bench-patched: eco-source
+	$(call bench_set,pmcw_asap7_eco1 pmcw_ihp_eco1 pmcw_ihp_250)
+early-ihp-250: $(PLACED_DEF_pmcw_ihp_250)
+	signoff run signoff/pmcw_ihp_250.toml --early $(PLACED_DEF_pmcw_ihp_250) -j $(THREADS) --out build/pmcw_ihp_250/signoff_early
+
 # Every step of CI, run to the end, with a count of passes and failures
 CI_STEPS = bench synth-asap7 synth-ihp place-asap7 place-ihp check-floorplan-asap7 check-floorplan-ihp \
-  equivalence-asap7 equivalence-ihp early-asap7 early-ihp params eco-source bench-eco1 synth-asap7-eco1 synth-ihp-eco1 \
-  early-asap7-eco1 early-ihp-eco1 params-eco1
+  equivalence-asap7 equivalence-ihp early-asap7 early-ihp params eco-source bench-patched synth-asap7-eco1 synth-ihp-eco1 \
+  early-asap7-eco1 early-ihp-eco1 params-eco1 synth-ihp-250 place-ihp-250 check-floorplan-ihp-250 equivalence-ihp-250 \
+  early-ihp-250
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -90,7 +102,7 @@ ci:
 # checks. Every step runs to the end. A sign-off run counts as passed only with the verdict SIGNOFF PASS, since an open or partial
 # verdict does not sign the level off.
 SIGNOFF_KITS = asap7 ihp
-SIGNOFF_LEVELS = pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1
+SIGNOFF_LEVELS = pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1 pmcw_ihp_250
 SIGNOFF_ARGS ?=
 
 # Layout of each level, with the DRC ECO on the routed ASAP7 database, then the release 1.1 ECO on the signed-off one
@@ -99,6 +111,10 @@ layout-asap7: final-asap7 eco-asap7 handoff-views-asap7
 layout-ihp: final-ihp handoff-views-ihp
 layout-asap7-eco1: eco-source synth-asap7-eco1 eco1-asap7 handoff-views-asap7-eco1
 layout-ihp-eco1: eco-source synth-ihp-eco1 eco1-ihp handoff-views-ihp-eco1
+
+# The 250 MHz grade, built after the IHP release, whose floorplan gives it its pins
+.PHONY: layout-ihp-250
+layout-ihp-250: eco-source synth-ihp-250 final-ihp-250 handoff-views-ihp-250
 .PHONY: signoff
 signoff:
 	@passed=0; failed=0; summary=(); \
@@ -109,9 +125,13 @@ signoff:
 	builds=(); \
 	for kit in $(SIGNOFF_KITS); do \
 	  echo "signoff: build pmcw_$$kit and its release 1.1 ECO to GDS, logs in build/pmcw_$$kit/layout.log and build/pmcw_$${kit}_eco1/layout.log"; \
-	  mkdir -p build/pmcw_$$kit build/pmcw_$${kit}_eco1; \
+	  mkdir -p build/pmcw_$$kit build/pmcw_$${kit}_eco1 build/pmcw_ihp_250; \
 	  { $(MAKE) --no-print-directory layout-$$kit > build/pmcw_$$kit/layout.log 2>&1 || exit 1; \
-	    $(MAKE) --no-print-directory layout-$$kit-eco1 > build/pmcw_$${kit}_eco1/layout.log 2>&1 || exit 2; } & \
+	    $(MAKE) --no-print-directory layout-$$kit-eco1 > build/pmcw_$${kit}_eco1/layout.log 2>&1 || exit 2; \
+	    if [ $$kit = ihp ]; then \
+	      echo "signoff: build pmcw_ihp_250 to GDS, log in build/pmcw_ihp_250/layout.log"; \
+	      $(MAKE) --no-print-directory layout-ihp-250 > build/pmcw_ihp_250/layout.log 2>&1 || exit 3; \
+	    fi; } & \
 	  builds+=($$!); \
 	done; \
 	index=0; \
@@ -119,8 +139,10 @@ signoff:
 	  status=0; wait $${builds[$$index]} || status=$$?; index=$$((index + 1)); \
 	  if [ $$status -eq 1 ]; then tail -20 build/pmcw_$$kit/layout.log; fi; \
 	  if [ $$status -eq 2 ]; then tail -20 build/pmcw_$${kit}_eco1/layout.log; fi; \
+	  if [ $$status -eq 3 ]; then tail -20 build/pmcw_ihp_250/layout.log; fi; \
 	  record "build pmcw_$$kit to GDS" $$([ $$status -eq 1 ] && echo 1 || echo 0); \
-	  record "build pmcw_$${kit}_eco1 to GDS by the ECO stage" $$([ $$status -ne 0 ] && echo 1 || echo 0); \
+	  record "build pmcw_$${kit}_eco1 to GDS by the ECO stage" $$([ $$status -eq 1 -o $$status -eq 2 ] && echo 1 || echo 0); \
+	  if [ $$kit = ihp ]; then record "build pmcw_ihp_250 to GDS" $$([ $$status -ne 0 ] && echo 1 || echo 0); fi; \
 	done; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  echo "signoff: sign-off run of $$level"; \
@@ -150,6 +172,12 @@ check-topmetal2-ihp:
 .PHONY: check-topmetal2-ihp-eco1
 check-topmetal2-ihp-eco1:
 	$(PYTHON_EXE) scripts/check_topmetal2.py build/pmcw_ihp_eco1/eco/pmcw_top.gds
+.PHONY: check-topmetal2-ihp-250
+check-topmetal2-ihp-250:
+	$(PYTHON_EXE) scripts/check_topmetal2.py build/pmcw_ihp_250/final/pmcw_top.gds
+
+# Own checks of the 250 MHz grade
+OWN_CHECKS += check-scan-ihp-250 check-reset-ihp-250 check-utilization-ihp-250 check-slice-ihp-250 check-topmetal2-ihp-250
 
 # Own checks of the release 1.1 ECO levels
 OWN_CHECKS += $(ECO1_CHECKS)
@@ -167,14 +195,56 @@ handoff-$(1): handoff-views-$(1)
 	echo "handoff: the views of $(1) pass $$$$(( $(words $(VIEW_CHECKS)) - failed )) of $(words $(VIEW_CHECKS)) checks"; \
 	test $$$$failed -eq 0
 endef
-$(foreach kit,asap7 ihp asap7-eco1 ihp-eco1,$(eval $(call handoff_checks,$(kit))))
+$(foreach kit,asap7 ihp asap7-eco1 ihp-eco1 ihp-250,$(eval $(call handoff_checks,$(kit))))
 
 .PHONY: handoff
-handoff: handoff-asap7-eco1 handoff-ihp-eco1
+handoff: handoff-asap7-eco1 handoff-ihp-eco1 handoff-ihp-250
 
 # The sign-off run builds the views with the layout and checks them with the project's own checks
-OWN_CHECKS += $(foreach check,$(VIEW_CHECKS),$(check)-asap7 $(check)-ihp $(check)-asap7-eco1 $(check)-ihp-eco1)
-check-faults: fault-view-parasitics fault-view-timing fault-view-abstract fault-view-pins fault-view-geometry fault-view-grid
+OWN_CHECKS += $(foreach check,$(VIEW_CHECKS),$(check)-asap7 $(check)-ihp $(check)-asap7-eco1 $(check)-ihp-eco1 $(check)-ihp-250)
+check-faults: fault-view-parasitics fault-view-timing fault-view-abstract fault-view-pins fault-view-geometry fault-view-grid \
+  fault-release-views fault-lef-compare
+
+# Views of the released levels, which must equal those of release 1.1.1 (run K7) but for the dates in the GDS and SPEF
+RELEASED_LEVELS := pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1
+OWN_CHECKS += check-release-views
+.PHONY: check-release-views
+check-release-views:
+	@failed=0; \
+	for level in $(RELEASED_LEVELS); do \
+	  python3 scripts/view_compare.py --reference-table runs/release_views/$$level.tsv --views build/$$level/handoff \
+	    || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0
+
+# Abstract of the grade, which must equal the release 1.1 IHP abstract but for its antenna figures
+OWN_CHECKS += check-lef-ihp-250
+.PHONY: check-lef-ihp-250
+check-lef-ihp-250:
+	python3 scripts/lef_compare.py --reference $(pmcw_ihp_eco1_HANDOFF)/pmcw_top.lef --lef $(pmcw_ihp_250_HANDOFF)/pmcw_top.lef
+
+# A slot script changed by one line, and an abstract with one pin moved, on which the two comparisons must fail
+.PHONY: fault-release-views fault-lef-compare
+fault-release-views:
+	rm -rf $(FAULTS_DIR)/release_views
+	mkdir -p $(FAULTS_DIR)/release_views
+	cp -r $(pmcw_ihp_HANDOFF) $(FAULTS_DIR)/release_views/handoff
+	sed -i '5s/0.015000/0.016000/' $(FAULTS_DIR)/release_views/handoff/slots.tcl
+	if python3 scripts/view_compare.py --reference-table runs/release_views/pmcw_ihp.tsv \
+	  --views $(FAULTS_DIR)/release_views/handoff 2>&1 | tee $(FAULTS_DIR)/release_views/check.log; then \
+	  echo "fault release_views_slot: missed"; exit 1; fi
+	grep -q '^view compare: slots.tcl is changed, no change was expected' $(FAULTS_DIR)/release_views/check.log
+	@echo "fault release_views_slot: caught"
+fault-lef-compare:
+	rm -rf $(FAULTS_DIR)/lef_compare
+	mkdir -p $(FAULTS_DIR)/lef_compare
+	cp $(pmcw_ihp_250_HANDOFF)/pmcw_top.lef $(FAULTS_DIR)/lef_compare/pmcw_top.lef
+	python3 tests/faults/lef_pin_moved.py $(FAULTS_DIR)/lef_compare/pmcw_top.lef chip_data[0]
+	if python3 scripts/lef_compare.py --reference $(pmcw_ihp_eco1_HANDOFF)/pmcw_top.lef \
+	  --lef $(FAULTS_DIR)/lef_compare/pmcw_top.lef 2>&1 | tee $(FAULTS_DIR)/lef_compare/check.log; then \
+	  echo "fault lef_pin_moved: missed"; exit 1; fi
+	grep -q '^lef compare: line .* was .RECT' $(FAULTS_DIR)/lef_compare/check.log
+	@echo "fault lef_pin_moved: caught"
 
 # Parasitics of the hand-off views, read with the netlist and the stand-alone constraints in the timer that sign-off
 # runs, each mode and corner in a session of its own. Every loaded net must have parasitics, and the worst slacks must
@@ -190,6 +260,7 @@ VIEW_PARASITICS_UNIT_ihp := ns
 VIEW_CHECKS_ROOT ?= build/viewchecks
 SIGNOFF_FIGURES ?= runs/signoff_timing.csv
 SIGNOFF_FIGURES_ECO1 ?= runs/signoff_timing_eco1.csv
+SIGNOFF_FIGURES_250 ?= runs/signoff_timing_250.csv
 
 # Geometry of the abstract: every pin free of the obstruction of its layer by a clearance that no wire fits in, every
 # wiring layer of the block closed elsewhere, and the chip's layers open
@@ -206,7 +277,7 @@ view-geometry-$($(1)_NAME):
 	mkdir -p $(VIEW_CHECKS_ROOT)/$(1)/geometry
 	$$(call view_geometry,$($(1)_KIT),$$($(1)_HANDOFF)/pmcw_top.lef) 2>&1 | tee $(VIEW_CHECKS_ROOT)/$(1)/geometry/check.log
 endef
-$(foreach level,pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1,$(eval $(call view_geometry_level,$(level))))
+$(foreach level,pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1 pmcw_ihp_250,$(eval $(call view_geometry_level,$(level))))
 
 # Damaged abstracts, on each of which the geometry check must fail with its own message
 GEOMETRY_FAULTS = $(CHECKS_ROOT)/faults/geometry
@@ -254,13 +325,13 @@ view-parasitics-$($(1)_NAME):
 	  done; \
 	done
 	python3 scripts/view_parasitics.py --level $(1) --unit $(VIEW_PARASITICS_UNIT_$($(1)_KIT)) \
-	  --tolerance $(VIEW_PARASITICS_TOLERANCE_$($(1)_KIT)) --figures $(if $(findstring _eco1,$(1)),$(SIGNOFF_FIGURES_ECO1),$(SIGNOFF_FIGURES)) \
+	  --tolerance $(VIEW_PARASITICS_TOLERANCE_$($(1)_KIT)) --figures $(if $(findstring _eco1,$(1)),$(SIGNOFF_FIGURES_ECO1),$(if $(findstring _250,$(1)),$(SIGNOFF_FIGURES_250),$(SIGNOFF_FIGURES))) \
 	  $$(foreach mode,func shift,$$(foreach corner,slow fast,--run $$(mode) $$(corner) \
 	    $$($(1)_VIEW_PARASITICS)/annotation_$$(mode)_$$(corner).tsv $$($(1)_VIEW_PARASITICS)/slacks_$$(mode)_$$(corner).tsv)) \
 	  2>&1 | tee $$($(1)_VIEW_PARASITICS)/compare.txt
 endef
 
-$(foreach level,pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1,$(eval $(call view_parasitics_level,$(level))))
+$(foreach level,pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1 pmcw_ihp_250,$(eval $(call view_parasitics_level,$(level))))
 
 # Views whose parasitics leave out one loaded net, which the check must fail on with its own message
 .PHONY: fault-view-parasitics

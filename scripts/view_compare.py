@@ -37,26 +37,56 @@ def undated(path, data):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--reference", required=True, help="folder of the earlier views")
+    reference = parser.add_mutually_exclusive_group(required=True)
+    reference.add_argument("--reference", help="folder of the earlier views")
+    reference.add_argument("--reference-table", help="table of the earlier views, as --write-table writes it")
     parser.add_argument("--views", required=True, help="folder of the views to compare")
     parser.add_argument("--changed", nargs="*", default=[], help="views that are expected to differ")
+    parser.add_argument("--write-table", help="write the table of the views to this file")
+    parser.add_argument("--title", default="", help="first line of the written table")
     arguments = parser.parse_args()
 
-    names = sorted(set(os.listdir(arguments.reference)) | set(os.listdir(arguments.views)))
+    # Read the earlier views, from their folder or from their table
+    earlier = {}
+    if arguments.reference_table:
+        with open(arguments.reference_table) as table:
+            for line in table:
+                if line.startswith("#") or line.startswith("file\t") or not line.strip():
+                    continue
+                fields = line.rstrip("\n").split("\t")
+                if len(fields) != 4:
+                    print(f"view compare: {arguments.reference_table}: cannot read the line {line.rstrip()}")
+                    print("view compare: FAIL")
+                    return 1
+                earlier[fields[0]] = (int(fields[1]), fields[2], fields[3])
+        where = arguments.reference_table
+    else:
+        for name in os.listdir(arguments.reference):
+            path = os.path.join(arguments.reference, name)
+            if os.path.isfile(path) and name != "MANIFEST.tsv":
+                content = open(path, "rb").read()
+                stripped = undated(name, content)
+                earlier[name] = (len(content), digest(content), digest(stripped) if stripped is not None else "-")
+        where = arguments.reference
+
+    names = sorted(set(earlier) | set(os.listdir(arguments.views)))
     names = [name for name in names if name != "MANIFEST.tsv"]
     failures = []
-    print(f"view compare: {arguments.views} against {arguments.reference}")
+    rows = []
+    print(f"view compare: {arguments.views} against {where}")
     print("file\tbytes\tsha256\tsha256 without dates\tverdict")
     for name in names:
-        paths = [os.path.join(folder, name) for folder in (arguments.reference, arguments.views)]
-        missing = [path for path in paths if not os.path.isfile(path)]
+        path = os.path.join(arguments.views, name)
+        missing = [folder for folder, found in ((where, name in earlier), (arguments.views, os.path.isfile(path))) if not found]
         if missing:
-            failures.append(f"{name} is missing from {' and '.join(os.path.dirname(path) for path in missing)}")
+            failures.append(f"{name} is missing from {' and '.join(missing)}")
             continue
-        contents = [open(path, "rb").read() for path in paths]
-        plain = [digest(content) for content in contents]
-        stripped = [undated(name, content) for content in contents]
-        stripped = [digest(content) if content is not None else "-" for content in stripped]
+        content = open(path, "rb").read()
+        stripped = undated(name, content)
+        plain = [earlier[name][1], digest(content)]
+        stripped = [earlier[name][2], digest(stripped) if stripped is not None else "-"]
+        contents = [None, content]
+        rows.append(f"{name}\t{len(content)}\t{plain[1]}\t{stripped[1]}")
         if plain[0] == plain[1]:
             verdict = "identical"
         elif stripped[0] != "-" and stripped[0] == stripped[1]:
@@ -69,6 +99,11 @@ def main():
             verdict += " FAIL"
         print(f"{name}\t{len(contents[1])}\t{plain[1]}\t{stripped[1]}\t{verdict}")
 
+    if arguments.write_table:
+        with open(arguments.write_table, "w") as table:
+            table.write(f"# {arguments.title or 'Views of ' + arguments.views}, written by scripts/view_compare.py\n")
+            table.write("file\tbytes\tsha256\tsha256 without dates\n")
+            table.write("".join(row + "\n" for row in rows))
     for failure in failures:
         print(f"view compare: {failure}")
     print(f"view compare: {'FAIL' if failures else 'PASS'}")
