@@ -50,6 +50,23 @@ pmcw_ihp,setup_slack_ns,1.09876
 pmcw_ihp,synth_cells,33963
 pmcw_ihp,timed_endpoints,30222
 pmcw_ihp,wire_length_um,1.93236e+06
+pmcw_ihp_250,bench_cycles,6320
+pmcw_ihp_250,bench_frame_to_chip_cycles,5
+pmcw_ihp_250,bench_results_per_period,1
+pmcw_ihp_250,bench_samples_per_cycle,2
+pmcw_ihp_250,cell_area_um2,790207
+pmcw_ihp_250,core_area_um2,1.24947e+06
+pmcw_ihp_250,die_area_um2,1.29829e+06
+pmcw_ihp_250,excepted_endpoints,928
+pmcw_ihp_250,exceptions,7
+pmcw_ihp_250,hold_slack_ns,0.062165
+pmcw_ihp_250,max_delays_ns,44
+pmcw_ihp_250,period_ns,4
+pmcw_ihp_250,power_mw,104.085
+pmcw_ihp_250,setup_slack_ns,0.03901
+pmcw_ihp_250,synth_cells,34379
+pmcw_ihp_250,timed_endpoints,30346
+pmcw_ihp_250,wire_length_um,2.04628e+06
 pmcw_ihp_eco1,bench_cycles,6267
 pmcw_ihp_eco1,bench_frame_to_chip_cycles,5
 pmcw_ihp_eco1,bench_results_per_period,1
