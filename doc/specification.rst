@@ -24,6 +24,12 @@ The PMCW block generates the phase codes of two transmitters of a 77 GHz radar a
      - 50 MHz
      - 25 MHz
      - 1.2:1
+   * - ``pmcw_ihp_250``
+     - IHP SG13G2
+     - 250 MHz (4.000 ns)
+     - 50 MHz
+     - 25 MHz
+     - 1.2:1, the outline of ``pmcw_ihp``
 
 The top module is ``pmcw_top``. Its ports, registers and the behaviour that you see at them are given in the interface guide (Interface). This page gives the structure behind them, the pipeline, the sizes and the floorplan.
 
@@ -180,7 +186,7 @@ A correlator receives, in cycle ``n + 2``, the two samples of its receiver, its 
    shadow <= dump  ? acc : shadow
    acc    <= (start ? 0 : acc) + addend
 
-This loop is one 19-bit parallel-prefix adder and the clear, in one cycle, and it cannot be pipelined. The addend stage and ``start`` are registered in every correlator, so that no shared signal enters the loop.
+This loop is one 19-bit adder and the clear, in one cycle, and it cannot be pipelined. The clear is the only gate in the loop besides the adder. The addend stage and ``start`` are registered in every correlator, so that no shared signal enters the loop. Synthesis chooses the adder's carry network from the timing. At 1.0 GHz on ASAP7 it maps the sum onto full-adder cells, at 166 MHz on IHP it is a ripple, and at 250 MHz (``pmcw_ihp_250``) the carry into the sign-extended bits is a parallel-prefix network while the low bits ripple (see 250 MHz grade).
 
 With ``F0`` and ``F1`` the flags for samples 0 and 1 of the current word, ``P1`` the flag for sample 1 of the previous word, and ``h`` the held term (sample 1 of the previous word), the addend stage forms:
 
@@ -324,3 +330,33 @@ Scan
 ----
 
 Every flop is a scan flop. There are eight chains, stitched by location after the first global placement. The fabric-clock flops form one chain and the core flops the other seven, so no chain mixes clocks and no lockup latch is needed. The shift mode holds ``scan_en`` at 1 and the functional mode holds it at 0.
+
+250 MHz grade
+-------------
+
+``pmcw_ihp_250`` is the release 1.1 function on IHP SG13G2 with the core clock at 250 MHz, for a short-range sensor with a chip rate of 500 Mchip/s. It is built from the patched copy of release 1.1 (``make eco-source``) at ``NUM_BINS = 6``, from synthesis to GDS, and it keeps the outline, the pins and the TopMetal1 straps of release 1.1, so that it drops into the chip floorplan of ``pmcw_ihp``. The fabric clock stays at 50 MHz, which gives the product's clock ratio of 5:1, and the scan shift at 25 MHz. The bench and the power workload run at these clocks.
+
+The functional constraints (``constraints/pmcw_ihp_250_func.sdc``) differ from those of ``pmcw_ihp`` in the core period alone, and the shift constraints are those of ``pmcw_ihp``. With the shares of the requirements the budgets at 4.000 ns are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - Setup and hold uncertainty of ``core_clk``
+     - 0.120 ns and 0.050 ns
+   * - Receive samples, ``frame_start`` (input delay, 40%)
+     - 1.600 ns
+   * - Chip bus (output delay, 50%)
+     - 2.000 ns
+   * - Result stream (output delay, 45%)
+     - 1.800 ns
+   * - AHB-Lite (50% of ``hclk``)
+     - 10.0 ns
+   * - Crossings in both directions and ``core_rst_n`` into its synchronizer
+     - 4.000 ns, one core period
+
+The accumulate loop has about 3.1 ns between the clock-to-output of ``start`` or ``acc`` and the setup of ``acc``. Synthesis at the grade's period builds a parallel-prefix carry over the sign-extended bits and keeps a ripple over the low bits, which have time. A full parallel-prefix network over all 19 bits costs 1.3 points of utilization and would end above the utilization check's 63.5% in this outline, so the grade keeps the adder that the period asks for. The core reset's bound of one period leaves its path 0.33 ns at sign-off, with the synchronizer where the release places it, because the tree's latency counts against it.
+
+The outline is that of ``pmcw_ihp`` (1,248.96 x 1,039.50 um). The scan-swapped netlist at 4.000 ns takes 744,274 um2, 59.57% of the core, against 58.88% for the release. The layout of the grade adds 5.7% to it, against 5.3% for the release, so the grade's floorplan stage stops a netlist above 0.63 / 1.057 = 59.6% of the core, and the final layout must hold at most 63.5% by the utilization check, whose target stays 62% +/- 1.5 points. The layout repairs setup at placement as well, to zero slack, and after the clock tree with a margin of 0.15 ns. Those are the grade's only settings beside the kit's (``flow/ihp/pmcw_ihp_250.tcl``).
+

@@ -347,3 +347,69 @@ Each run that decided something has a record beside this table. Setup is the wor
      - 
      - 
      - ``view_checks.rst``
+   * - G1
+     - IHP 250 MHz
+     - synthesis of the patched copy at 4.000 ns: 59.57% of the release core after the scan swap
+     - missed by 0.08 ns (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 627,945
+     - 34,379
+     - ``ihp_250.rst``
+   * - A1
+     - IHP 250 MHz
+     - GDS and sign-off: frozen failed on 143 pins placed anew, slack passed
+     - +0.045 ns
+     - 0
+     - +0.082 ns
+     - none reported
+     - 0
+     - 786,816
+     - 39,261
+     - ``ihp_250.rst``
+   * - A2
+     - IHP 250 MHz
+     - GDS and sign-off with the release pins and a setup margin of 0.25 ns: SIGNOFF PASS, routed from a placement 0.318 ns short
+     - +0.107 ns
+     - 0
+     - +0.059 ns
+     - none reported
+     - 0
+     - 790,518
+     - 39,834
+     - ``ihp_250.rst``
+   * - L1 to L4
+     - IHP 250 MHz
+     - GDS by the flow, loop budgets of 2.6 to 3.3 ns in synthesis: every one ends at 63.38% to 64.30% of the core
+     - +0.182 to +0.255 ns (flow)
+     - 0
+     - 
+     - 
+     - 
+     - 791,933 to 803,429
+     - 
+     - ``ihp_250.rst``
+   * - A3, A4, A6
+     - IHP 250 MHz
+     - GDS by the flow, other repair margins: 63.55% to 63.98% of the core
+     - +0.193 to +0.309 ns (flow)
+     - 0
+     - +0.068 to +0.081 ns (flow)
+     - 
+     - 
+     - 793,994 to 799,475
+     - 
+     - ``ihp_250.rst``
+   * - A5
+     - IHP 250 MHz
+     - GDS and sign-off with setup repair at placement to zero slack and a margin of 0.15 ns after the tree: SIGNOFF PASS at 63.24%, the six view checks and the own checks passed
+     - +0.039 ns
+     - 0
+     - +0.062 ns
+     - none reported
+     - 0
+     - 790,207
+     - 39,572
+     - ``ihp_250.rst``
