@@ -154,3 +154,28 @@ The change for release 1.1 (the outer code length, made as a functional ECO) was
      - ``test=ahb`` as patched, ``test=outer_register`` (reset value, read-back, ERROR on ``M`` of 0, 65, 127 and 128 and on every single bit of ``M``)
 
 The reviewer also noted that gating the next index with the compare would put a gate before the 64-way outer select. The next index is a register, so the select starts at flops, and its path keeps +398 ps at SS on ASAP7 (run F1, the run record of the release 1.1 ECO).
+
+Release 1.2
+-----------
+
+The change for release 1.2 (the IHP grade at 250 MHz) was reviewed once before its layout, by a reader who had no part in it and who had the requirements, the whole plan, the earlier reviews and the constraints, RTL, bench and run records of release 1.1. The ids S1 and S2 below are those of that review, apart from the S rows of the first review above. The trial runs are those of the run record of the 250 MHz grade, and run K8 is the clean-checkout ``make signoff`` of all five levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The release's scan-swapped netlist takes 58.9% of the release outline's core, its layout ends at 62.4% against the utilization check's 63.5%, and parallel-prefix adders in the 96 accumulators cost about 1.8 points before repair, so a faster netlist may not fit the outline that the chip asks for.
+     - serious
+     - A synthesis at 4.000 ns with the scan swap comes first, and an area budget follows: the grade's own floorplan stop, derived from its own layout's growth, and at most 63.5% at the end. Speed is bought only where a path needs it. A netlist that cannot fit gets its own outline at 62% and 1.2:1, and the check's target and tolerance never change.
+     - Trial G1 (59.57% at the floorplan), the floorplan stop of 59.6% from trial A1's growth of 5.7%, trials L1 to L4 (a full parallel-prefix loop ends at 64.30%), and the utilization check on the final layout of K8. The grade keeps the release outline.
+   * - S2
+     - The band, strip and column positions are constants of the slot generator, which every level runs, so moving them for a 250 MHz path would change the slot scripts and layouts of the released levels.
+     - minor
+     - A position that the grade needs becomes an option of the generator whose default is the release's value. The grade needed none: its slot script is generated with the release positions from its own RTL copy.
+     - ``make check-release-views`` in K8: the views of the four released levels, their slot scripts included, against those of release 1.1.1 (run K7), the GDS and SPEF apart from their dates

@@ -1,7 +1,28 @@
 Integration notes
 =================
 
-The block is delivered as a hard macro for each kit, placed flat from the same RTL. This page tells you what the surrounding chip must provide and what it gets back. The figures of the sections after Release 1.1 come from run K3, the clean-checkout ``make signoff`` of commit 340b38a (release 1.0.1), which builds the views, signs both levels off and then checks the views. Those of release 1.1 come from runs F2 and K6, and those of the abstract of release 1.1.1 from runs V2 and K7.
+The block is delivered as a hard macro for each kit, placed flat from the same RTL. This page tells you what the surrounding chip must provide and what it gets back. The figures of the sections after Release 1.1 come from run K3, the clean-checkout ``make signoff`` of commit 340b38a (release 1.0.1), which builds the views, signs both levels off and then checks the views. Those of release 1.1 come from runs F2 and K6, those of the abstract of release 1.1.1 from runs V2 and K7, and those of release 1.2 from trial A5 and run K8.
+
+Release 1.2: the 250 MHz grade
+------------------------------
+
+Release 1.2 adds the level ``pmcw_ihp_250``, the release 1.1 function on IHP SG13G2 with ``core_clk`` at 250 MHz (4.000 ns) and ``hclk`` at 50 MHz, for a product that needs 500 Mchip/s. Its registers and behaviour are those of release 1.1 (interface guide). It drops into the transceiver's floorplan where the release 1.1 block stands: the outline, every pin, the pin order and the TopMetal1 straps are those of release 1.1, which sign-off's frozen check holds. ``make handoff-ihp-250`` builds and checks its views into ``build/pmcw_ihp_250/handoff/``, and the manifest names the level. The figures come from trial A5 of the run record of the 250 MHz grade, and run K8 rebuilt them from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Against the IHP views of release 1.1.1
+   * - Abstract
+     - Same size, pins, pin shapes, straps and obstructions (``make check-lef-ihp-250``). The antenna figures of 229 of the 249 signal pins differ, because every net is routed anew. Use the grade's figures for the chip's antenna check.
+   * - Layout, netlist, parasitics, slot script, chain files
+     - New. The slot script is the release's, generated from the grade's own RTL copy. The chains keep their ports and clocks, and their order follows the new placement.
+   * - Timing models
+     - New, for the 4.000 ns constraints. At the slow corner, from ``core_clk`` at the block's pin, the chip bus leaves after 1.810 to 2.065 ns (release 1.1: 1.883 to 2.121 ns) and the results after 1.848 to 2.217 ns (1.818 to 2.245 ns), and the AHB-Lite inputs need 2.77 ns of setup (3.28 ns). The budgets at 4.000 ns count from the mean clock arrival at the registers (Port budgets), and sign-off's port checks passed with them. The tables are in ``build/handoff-work/pmcw_ihp_250/port_timing.tsv``.
+   * - Stand-alone constraints
+     - The functional mode at 4.000 ns. The shift mode is that of release 1.1.
+
+The chip feeds the grade as it feeds release 1.1, at both ends of every TopMetal1 strap. At the workload's power of 104.1 mW at the slow corner (68.6 mW for release 1.1) the static drop inside the block is 0.58% of the supply, against the block's share of 2%. The mean clock arrival at the registers is 1.50 ns at the slow corner, so the chip's tree balances ``core_clk`` to the grade as to release 1.1 (1.54 ns).
 
 Release 1.1.1
 -------------

@@ -1,6 +1,19 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 625f115. Later commits change only documents and run records. It adds the level ``pmcw_ihp_250``, a speed grade of the IHP block with ``core_clk`` at 250 MHz (4.000 ns) for a chip rate of 500 Mchip/s. The function, the registers and the RTL are those of release 1.1, and the four released levels and their views are unchanged.
+
+* The grade is built from synthesis to GDS from the patched copy of release 1.1 at ``NUM_BINS = 6``, with the constraints of the IHP release at the shorter core period. It keeps the outline, pins, pin order and TopMetal1 straps of release 1.1, so it drops into the chip floorplan where release 1.1 stands, and its abstract differs from release 1.1.1's in antenna figures alone.
+* In the clean-checkout ``make signoff`` of run K8 all five levels gave SIGNOFF PASS, and all 67 steps passed (144 minutes), among them the own checks and the six view checks of the grade, the comparison of its abstract with release 1.1's, and the comparison of the released levels' views with those of release 1.1.1, which are equal apart from the dates in the GDS and SPEF.
+* Worst setup at the slow corner is +0.039 ns of 4.000 ns, in the replica fan-out into the addend stage, and hold at the fast corner +62 ps. The layout holds 63.24% of the core against the check's 63.5%. The workload draws 104.1 mW at the slow corner and the static drop is 0.58%.
+* The grade's layout takes three settings of its own (``flow/ihp/pmcw_ihp_250.tcl``): a floorplan stop of 59.6% from its own growth, setup repair at placement to zero slack, and a setup margin of 0.15 ns after the tree. The accumulators are the adders that synthesis builds at the period, with a prefix carry over the high bits and a ripple over the low ones, because a full parallel-prefix network does not fit the outline.
+* The bench, coverage and mutants pass at the grade's clocks (5:1), and the grade is in CI.
+
+The run record of the 250 MHz grade gives the trial, the placed timing by path group before and after each fix, the loop budgets that were tried, and the sign-off excerpts.
+
 Release 1.1.1
 -------------
 

@@ -356,7 +356,7 @@ The functional constraints (``constraints/pmcw_ihp_250_func.sdc``) differ from t
    * - Crossings in both directions and ``core_rst_n`` into its synchronizer
      - 4.000 ns, one core period
 
-The accumulate loop has about 3.1 ns between the clock-to-output of ``start`` or ``acc`` and the setup of ``acc``. Synthesis at the grade's period builds a parallel-prefix carry over the sign-extended bits and keeps a ripple over the low bits, which have time. A full parallel-prefix network over all 19 bits costs 1.3 points of utilization and would end above the utilization check's 63.5% in this outline, so the grade keeps the adder that the period asks for. The core reset's bound of one period leaves its path 0.33 ns at sign-off, with the synchronizer where the release places it, because the tree's latency counts against it.
+The accumulate loop has about 3.1 ns between the clock-to-output of ``start`` or ``acc`` and the setup of ``acc``. Synthesis at the grade's period builds a parallel-prefix carry over the sign-extended bits and keeps a ripple over the low bits, which have time. A full parallel-prefix network over all 19 bits costs 1.3 points of utilization and would end above the utilization check's 63.5% in this outline, so the grade keeps the adder that the period asks for. The core reset's bound of one period leaves its path 0.33 ns at sign-off, because the tree's latency counts against it.
 
 The outline is that of ``pmcw_ihp`` (1,248.96 x 1,039.50 um). The scan-swapped netlist at 4.000 ns takes 744,274 um2, 59.57% of the core, against 58.88% for the release. The layout of the grade adds 5.7% to it, against 5.3% for the release, so the grade's floorplan stage stops a netlist above 0.63 / 1.057 = 59.6% of the core, and the final layout must hold at most 63.5% by the utilization check, whose target stays 62% +/- 1.5 points. The layout repairs setup at placement as well, to zero slack, and after the clock tree with a margin of 0.15 ns. Those are the grade's only settings beside the kit's (``flow/ihp/pmcw_ihp_250.tcl``).
 

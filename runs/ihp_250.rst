@@ -291,7 +291,7 @@ A5 is the only setting that places within 5% of the period and ends inside 63.5%
 Sign-off
 --------
 
-The sign-off run on the layout of A5 gave SIGNOFF PASS with 29 checks passed and the record written. The sign-off run on A2 had passed too (+0.107 ns setup, +0.059 ns hold at 63.27%), but A2 was routed from a placement 8% short of the period. Sign-off's figures of A5:
+The sign-off run on the layout of A5 gave SIGNOFF PASS with 29 checks passed and the record written. Run K8, the clean-checkout ``make signoff`` of commit 625f115, rebuilt the same layout (its DEF byte-identical, its views equal apart from the dates in the GDS and SPEF) and gave SIGNOFF PASS with the same figures and the record check passed, and every own check and view check of the grade passed there. The sign-off run on A2 had passed too (+0.107 ns setup, +0.059 ns hold at 63.27%), but A2 was routed from a placement 8% short of the period. Sign-off's figures of A5:
 
 .. code-block:: none
 

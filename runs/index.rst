@@ -413,3 +413,14 @@ Each run that decided something has a record beside this table. Setup is the wor
      - 790,207
      - 39,572
      - ``ihp_250.rst``
+   * - K8
+     - all five
+     - clean-checkout make signoff of 625f115: SIGNOFF PASS on all five levels, 67 of 67 steps passed in 144 minutes (release 1.2); the released levels with the figures and views of K7, the grade with the figures and views of A5
+     - as K7, and +0.039 ns (grade)
+     - 0
+     - as K7, and +0.062 ns (grade)
+     - 0
+     - 0
+     - as K7, and 790,207 (grade)
+     - as K7, and 39,572 (grade)
+     - ``ihp_250.rst``
