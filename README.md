@@ -35,7 +35,7 @@ The ASAP7 and IHP figures are those of the ECO levels in run K7, the clean-check
 | Start cells moved, removed or resized by the ECO | none (frozen table) | none | none | not an ECO |
 | Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 | Placed cells | about 45,000 (ASAP7), 30,000 (IHP), estimates | 28,237 (27,916) | 38,986 (38,583) | 39,572 |
-| Abstract in a chip harness (integration notes, Routing over the block) | every pin reached by two routers, every strap joined to a chip grid | 250 of 250 pins by both routers, 21 of 21 straps (K7) | 250 of 250 pins by both routers, 49 of 49 straps, TopMetal2 straight over the block (K7) | as IHP (A5) |
+| Abstract in a chip harness (integration notes, Routing over the block) | every pin reached by two routers, every strap joined to a chip grid | 250 of 250 pins by both routers, 21 of 21 straps (K7) | 250 of 250 pins by both routers, 49 of 49 straps, TopMetal2 straight over the block (K7) | 250 of 250 pins by both routers, 49 of 49 straps, TopMetal2 straight over the block (K8) |
 
 The cell counts of the requirements are estimates, not limits, and they turned out wrong for this design. The specification (Floorplan, Size) gives the measured size and the reason: ASAP7 builds the adders from full-adder cells, which IHP's library lacks.
 
