@@ -370,7 +370,7 @@ The grade against the 166 MHz release
      - release 1.1
      - the same (sign-off's frozen check, ``make check-lef-ihp-250``)
 
-The grade's abstract equals the IHP abstract of release 1.1.1 in its size, its 252 pins and their shapes, its straps and its obstructions (``scripts/lef_compare.py``), and the antenna figures of 229 of its 249 signal pins differ, since every net is routed anew. The six view checks pass on its hand-off views (``make handoff-ihp-250``).
+The grade's abstract equals the IHP abstract of release 1.1.1 in its size, its 252 pins and their shapes, its straps and its obstructions (``scripts/lef_compare.py``), and the antenna figures of 229 of its 249 signal pins differ, since every net is routed anew. The six view checks pass on its hand-off views (``make handoff-ihp-250``). Two new faults show the comparisons failing: a slot script with one changed line (``fault-release-views``) and an abstract with one pin moved by a track (``fault-lef-compare``). ``make check-faults`` in the clone of run K8 caught all 14 faults, these two included.
 
 .. image:: pmcw_ihp_250_routed.png
 
