@@ -1,8 +1,8 @@
 diff --git a/model/make_cases.py b/model/make_cases.py
-index 8044410..833481e 100644
+index 19c4b4f..8fabda9 100644
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
-@@ -42,6 +42,7 @@ class CaseError(Exception):
+@@ -48,6 +48,7 @@ class CaseError(Exception):
  class Commit:
      config: pm.Config
      immediate: bool = False
@@ -10,7 +10,7 @@ index 8044410..833481e 100644
  
  
  @dataclass
-@@ -79,11 +80,11 @@ class Bus:
+@@ -85,11 +86,11 @@ class Bus:
          return start
  
  
@@ -24,19 +24,7 @@ index 8044410..833481e 100644
  
  
  def switched_off(config):
-@@ -103,9 +104,10 @@ def bus_chip(chip_data, transmitter, time):
- 
- 
- class Case:
--    def __init__(self, name, num_bins, seed, first_frame=320):
-+    def __init__(self, name, num_bins, seed, first_frame=320, budget=CYCLE_BUDGET):
-         self.name = name
-         self.num_bins = num_bins
-+        self.budget = budget
-         self.rng = random.Random(seed)
-         self.cursor = first_frame
-         self.frame_starts = []
-@@ -164,11 +166,14 @@ class Case:
+@@ -171,11 +172,14 @@ class Case:
              high = self.frame_starts[f] - COMMIT_BEFORE_FRAME
              for action in self.plans[f]:
                  if isinstance(action, (Commit, Refuse)):
@@ -51,7 +39,7 @@ index 8044410..833481e 100644
                      else:
                          writes = list(action.writes.items())
                          immediate = True
-@@ -176,7 +181,7 @@ class Case:
+@@ -183,7 +187,7 @@ class Case:
  
                      # Place the staged writes and the commit
                      if immediate:
@@ -60,7 +48,7 @@ index 8044410..833481e 100644
                          for address, value in writes:
                              bus.access(KIND_WRITE, cycle, address, value)
                              staged[address] = value
-@@ -184,7 +189,7 @@ class Case:
+@@ -191,7 +195,7 @@ class Case:
                          for address, value in writes:
                              bus.access(KIND_WRITE, bus.entry_cycle, address, value)
                              staged[address] = value
@@ -69,16 +57,7 @@ index 8044410..833481e 100644
                      start = bus.access(kind, cycle, pm.COMMIT, 1)
  
                      # Check the window and the legality
-@@ -220,7 +225,7 @@ class Case:
-         last = outcome.last_result_cycle + RESULT_LATENCY - 5
-         if self.cycles - last < TAIL_CYCLES:
-             raise CaseError(f"{self.name}: only {self.cycles - last} idle cycles after the last result")
--        if self.cycles > CYCLE_BUDGET:
-+        if self.cycles > self.budget:
-             raise CaseError(f"{self.name}: {self.cycles} cycles exceed the budget")
-         starts = set(self.frame_starts)
-         entries = self.schedule_bus()
-@@ -345,7 +350,7 @@ def outer_gain(frame, transmitter, first_chip, length):
+@@ -352,7 +356,7 @@ def outer_gain(frame, transmitter, first_chip, length):
      outer = frame.config.outer[transmitter]
      for x in range(first_chip, first_chip + length):
          period = (x - base) // frame.config.length
@@ -87,7 +66,7 @@ index 8044410..833481e 100644
      return total
  
  
-@@ -792,6 +797,196 @@ def case_bins(num_bins, length):
+@@ -802,6 +806,196 @@ def case_bins(num_bins, length):
      )
      return case, valid, data, outcome
  
@@ -179,8 +158,8 @@ index 8044410..833481e 100644
 +    return case, valid, data, outcome
 +
 +
-+def case_outer():
-+    case = Case("outer", 6, seed=808, budget=OUTER_BUDGET)
++def case_outer(num_bins):
++    case = Case("outer", num_bins, seed=808, budget=OUTER_BUDGET)
 +    rng = case.rng
 +    every = ["wrapping at 64", "wrapping one period late"]
 +    stale = ["keeping the next index of the frame before"]
@@ -247,8 +226,8 @@ index 8044410..833481e 100644
 +    return finish_outer(case, checks)
 +
 +
-+def case_outer_long():
-+    case = Case("outer_long", 6, seed=909, budget=OUTER_BUDGET)
++def case_outer_long(num_bins):
++    case = Case("outer_long", num_bins, seed=909, budget=OUTER_BUDGET)
 +    rng = case.rng
 +    every = ["wrapping at 64", "wrapping one period late"]
 +    stale = ["keeping the next index of the frame before"]
@@ -284,15 +263,15 @@ index 8044410..833481e 100644
  
  CASES = [
      case_workload,
-@@ -804,6 +999,8 @@ CASES = [
-     lambda: case_bins(4, 129),
-     lambda: case_bins(8, 128),
-     lambda: case_bins(8, 129),
+@@ -810,6 +1004,8 @@ CASES = [
+     case_frames,
+     case_disable,
+     case_commit,
 +    case_outer,
 +    case_outer_long,
  ]
  
- 
+ # Cases of the bin-count regression, each at its own bin count
 diff --git a/model/pmcw_model.py b/model/pmcw_model.py
 index c0a250c..890547e 100644
 --- a/model/pmcw_model.py
