@@ -64,16 +64,19 @@ check-slice-$($(1)_NAME):
 	grep -q '^slice report: PASS' $$($(1)_CHECKS)/slice.rpt
 endef
 
-$(foreach level,pmcw_asap7 pmcw_ihp pmcw_ihp_250,$(eval $(call own_checks,$(level))))
+$(foreach level,pmcw_asap7 pmcw_ihp pmcw_ihp_250 pmcw_asap7_8bin,$(eval $(call own_checks,$(level))))
 
-# SLVT share of the signed-off ASAP7 layout
-.PHONY: check-vt-share-asap7
-check-vt-share-asap7:
-	$(call need_file,$(pmcw_asap7_SIGNED)/pmcw_top.def,check_vt_share)
-	@mkdir -p $(pmcw_asap7_CHECKS)
-	FLOW_HOME=$(FLOW_HOME) FLOW_KIT=asap7 FLOW_INPUT_DEF=$(pmcw_asap7_SIGNED)/pmcw_top.def \
-	  $(PNR_EXE) -exit scripts/check_vt_share.tcl 2>&1 | tee $(pmcw_asap7_CHECKS)/vt_share.rpt
-	grep -q '^check_vt_share: PASS' $(pmcw_asap7_CHECKS)/vt_share.rpt
+# SLVT share of a signed-off ASAP7 layout
+define vt_share_check
+.PHONY: check-vt-share-$($(1)_NAME)
+check-vt-share-$($(1)_NAME):
+	$$(call need_file,$$($(1)_SIGNED)/pmcw_top.def,check_vt_share)
+	@mkdir -p $$($(1)_CHECKS)
+	FLOW_HOME=$(FLOW_HOME) FLOW_KIT=asap7 FLOW_INPUT_DEF=$$($(1)_SIGNED)/pmcw_top.def \
+	  $(PNR_EXE) -exit scripts/check_vt_share.tcl 2>&1 | tee $$($(1)_CHECKS)/vt_share.rpt
+	grep -q '^check_vt_share: PASS' $$($(1)_CHECKS)/vt_share.rpt
+endef
+$(foreach level,pmcw_asap7 pmcw_asap7_8bin,$(eval $(call vt_share_check,$(level))))
 
 OWN_CHECKS = check-scan-asap7 check-scan-ihp check-reset-asap7 check-reset-ihp check-utilization-asap7 check-utilization-ihp \
   check-vt-share-asap7 check-slice-asap7 check-slice-ihp

@@ -163,8 +163,10 @@ pmcw_asap7_eco1_HANDOFF_SCAN := build/pmcw_asap7_eco1/eco/scan
 pmcw_ihp_eco1_HANDOFF_SCAN := build/pmcw_ihp_eco1/eco/scan
 pmcw_ihp_250_HANDOFF_PLACE := build/pmcw_ihp_250/place
 pmcw_ihp_250_HANDOFF_SCAN := build/pmcw_ihp_250/place
+pmcw_asap7_8bin_HANDOFF_PLACE := build/pmcw_asap7_8bin/place
+pmcw_asap7_8bin_HANDOFF_SCAN := build/pmcw_asap7_8bin/place
 pmcw_asap7_eco1_MODES = $(pmcw_asap7_MODES)
 pmcw_ihp_eco1_MODES = $(pmcw_ihp_MODES)
 pmcw_asap7_eco1_SETUP = $(pmcw_asap7_SETUP)
 pmcw_ihp_eco1_SETUP = $(pmcw_ihp_SETUP)
-$(foreach level,pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1 pmcw_ihp_250,$(eval $(call handoff_level,$(level))))
+$(foreach level,pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1 pmcw_ihp_250 pmcw_asap7_8bin,$(eval $(call handoff_level,$(level))))

@@ -12,6 +12,7 @@ pmcw_ihp_KIT := ihp
 pmcw_asap7_eco1_KIT := asap7
 pmcw_ihp_eco1_KIT := ihp
 pmcw_ihp_250_KIT := ihp
+pmcw_asap7_8bin_KIT := asap7
 
 # Target suffix, constraints and placement files of each level; a release 1.1 ECO level keeps its release level's
 pmcw_asap7_NAME := asap7
@@ -19,7 +20,10 @@ pmcw_ihp_NAME := ihp
 pmcw_asap7_eco1_NAME := asap7-eco1
 pmcw_ihp_eco1_NAME := ihp-eco1
 pmcw_ihp_250_NAME := ihp-250
-level_constraints = $(patsubst %_eco1,%,$(1))
+pmcw_asap7_8bin_NAME := asap7-8bin
+pmcw_asap7_8bin_CONSTRAINTS := pmcw_asap7
+level_constraints = $(or $($(1)_CONSTRAINTS),$(patsubst %_eco1,%,$(1)))
+level_settings = $(or $($(1)_LEVEL_SETTINGS),$($(call level_constraints,$(1))_LEVEL_SETTINGS))
 
 # Source of each level, and the settings by which a level differs from its kit. The 250 MHz grade is the patched copy
 # of release 1.1 with settings of its own.
@@ -32,13 +36,23 @@ pmcw_ihp_250_SOURCE := build/eco1/source.md5
 pmcw_ihp_250_LEVEL_SETTINGS := flow/ihp/pmcw_ihp_250.tcl
 pmcw_ihp_250_MODES_SOURCED := constraints/pmcw_ihp_shift.sdc
 
+# The eight-bin derivative is the patched copy of release 1.1 at NUM_BINS = 8, under the ASAP7 constraints, with strips
+# sized for its own logic
+pmcw_asap7_8bin_RTL := build/8bin/rtl
+pmcw_asap7_8bin_SOURCE := build/8bin/rtl.md5
+pmcw_asap7_8bin_LEVEL_SETTINGS := flow/asap7/pmcw_asap7_8bin.tcl
+pmcw_asap7_8bin_SLOT_OPTIONS := --south-strip 0.13 --north-strip 0.06
+
 # Pins that a level keeps from another layout: the grade drops in where the release stands
 pmcw_ihp_250_PIN_DEF := build/pmcw_ihp/place/1_floorplan.def
+
+# Pins that a level spreads along its own edges, in the edge and order of another layout
+pmcw_asap7_8bin_PIN_ORDER_DEF := build/pmcw_asap7/place/1_floorplan.def
 
 # A stamp holds the checksums of its inputs and is rewritten only when they change, so a stage reruns on new content, not on new dates.
 define content_stamp
 @mkdir -p $(@D)
-@md5sum $(filter-out FORCE,$^) > $@.new
+@{ md5sum $(filter-out FORCE,$^); $(if $(STAMP_EXTRA),echo '$(STAMP_EXTRA)';) } > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
@@ -48,7 +62,7 @@ FORCE:
 # Stage scripts run with the level's settings in the environment
 pnr_env = FLOW_HOME=$(FLOW_HOME) FLOW_KIT=$($(1)_KIT) FLOW_THREADS=$(PNR_THREADS) FLOW_SDC=constraints/$(call level_constraints,$(1))_func.sdc \
   FLOW_SHIFT_SDC=constraints/$(call level_constraints,$(1))_shift.sdc \
-  $(if $($(call level_constraints,$(1))_LEVEL_SETTINGS),FLOW_LEVEL_SETTINGS=$($(call level_constraints,$(1))_LEVEL_SETTINGS))
+  $(if $(call level_settings,$(1)),FLOW_LEVEL_SETTINGS=$(call level_settings,$(1)))
 
 define layout_level
 # Stage folders
@@ -56,23 +70,28 @@ $(1)_PLACE := build/$(1)/place
 $(1)_ROUTE := build/$(1)/route
 $(1)_FINAL := build/$(1)/final
 $(1)_SETUP := flow/common/setup.tcl flow/$($(1)_KIT)/settings.tcl $($(1)_LEVEL_SETTINGS)
-$(1)_MODES := constraints/$(1)_func.sdc constraints/$(1)_shift.sdc constraints/pmcw_block.sdc $($(1)_MODES_SOURCED)
+$(1)_MODES := constraints/$(call level_constraints,$(1))_func.sdc constraints/$(call level_constraints,$(1))_shift.sdc \
+  constraints/pmcw_block.sdc $($(1)_MODES_SOURCED)
 
 # Slot script
 $$($(1)_PLACE)/slots.md5: scripts/gen_slots.py $($(1)_SOURCE) FORCE
 	$$(content_stamp)
+$$($(1)_PLACE)/slots.md5: STAMP_EXTRA = $(if $($(1)_SLOT_OPTIONS),options $($(1)_SLOT_OPTIONS))
 $$($(1)_PLACE)/slots.tcl: $$($(1)_PLACE)/slots.md5
-	python3 scripts/gen_slots.py --rtl $($(1)_RTL) --output $$@
+	python3 scripts/gen_slots.py --rtl $($(1)_RTL) $($(1)_SLOT_OPTIONS) --output $$@
 
 # Floorplan: outline, pins, taps, grid, scan swap and slots
-$$($(1)_PLACE)/1_floorplan.md5: build/$(1)/synth/pmcw_top.v constraints/$(1)_func.sdc constraints/pmcw_block.sdc \
-  $$($(1)_PLACE)/slots.tcl $$($(1)_SETUP) flow/common/floorplan.tcl flow/common/scan_swap.tcl flow/common/pins.tcl \
-  flow/common/grid.tcl flow/$($(1)_KIT)/floorplan.tcl $(if $($(1)_PIN_DEF),flow/common/pins_kept.tcl $($(1)_PIN_DEF)) FORCE
+$$($(1)_PLACE)/1_floorplan.md5: build/$(1)/synth/pmcw_top.v constraints/$(call level_constraints,$(1))_func.sdc \
+  constraints/pmcw_block.sdc $$($(1)_PLACE)/slots.tcl $$($(1)_SETUP) flow/common/floorplan.tcl flow/common/scan_swap.tcl \
+  flow/common/pins.tcl flow/common/grid.tcl flow/$($(1)_KIT)/floorplan.tcl \
+  $(if $($(1)_PIN_DEF),flow/common/pins_kept.tcl $($(1)_PIN_DEF)) \
+  $(if $($(1)_PIN_ORDER_DEF),flow/common/pins_spread.tcl $($(1)_PIN_ORDER_DEF)) FORCE
 	$$(content_stamp)
 $$($(1)_PLACE)/1_floorplan.odb: $$($(1)_PLACE)/1_floorplan.md5
 	@echo "place: $(1) floorplan"
 	$(call pnr_env,$(1)) FLOW_NETLIST=build/$(1)/synth/pmcw_top.v FLOW_SLOTS=$$($(1)_PLACE)/slots.tcl \
-	  $(if $($(1)_PIN_DEF),FLOW_PIN_DEF=$($(1)_PIN_DEF)) FLOW_OUTPUT=$$($(1)_PLACE)/1_floorplan $(PNR_EXE) -exit flow/common/floorplan.tcl 2>&1 | tee $$($(1)_PLACE)/1_floorplan.log
+	  $(if $($(1)_PIN_DEF),FLOW_PIN_DEF=$($(1)_PIN_DEF)) $(if $($(1)_PIN_ORDER_DEF),FLOW_PIN_ORDER_DEF=$($(1)_PIN_ORDER_DEF)) \
+	  FLOW_OUTPUT=$$($(1)_PLACE)/1_floorplan $(PNR_EXE) -exit flow/common/floorplan.tcl 2>&1 | tee $$($(1)_PLACE)/1_floorplan.log
 	@if grep -E '^\[WARNING STA-(036[0-9]|0473)\]' $$($(1)_PLACE)/1_floorplan.log; then \
 	  echo "place: $(1) has constraints that match nothing"; rm -f $$@; exit 1; fi
 $$($(1)_PLACE)/1_floorplan.def: $$($(1)_PLACE)/1_floorplan.odb ;
@@ -208,17 +227,19 @@ final-$($(1)_NAME): $$($(1)_FINAL)/pmcw_top.def $$($(1)_FINAL)/pmcw_top.gds runs
 
 endef
 
-$(foreach level,pmcw_asap7 pmcw_ihp pmcw_ihp_250,$(eval $(call layout_level,$(level))))
+$(foreach level,pmcw_asap7 pmcw_ihp pmcw_ihp_250 pmcw_asap7_8bin,$(eval $(call layout_level,$(level))))
 
-# Placed timing of the grade by path group, with the depth of one accumulator by bit
-build/pmcw_ihp_250/place/reports/path_groups.md5: build/pmcw_ihp_250/place/5_detail_place.odb $(pmcw_ihp_250_SETUP) \
-  flow/common/path_groups.tcl FORCE
-	$(content_stamp)
-build/pmcw_ihp_250/place/reports/path_groups.tsv: build/pmcw_ihp_250/place/reports/path_groups.md5
-	$(call pnr_env,pmcw_ihp_250) FLOW_INPUT_DB=build/pmcw_ihp_250/place/5_detail_place.odb \
-	  FLOW_REPORTS=build/pmcw_ihp_250/place/reports $(PNR_EXE) -exit flow/common/path_groups.tcl 2>&1 \
-	  | tee build/pmcw_ihp_250/place/reports/path_groups.log
-place-ihp-250: build/pmcw_ihp_250/place/reports/path_groups.tsv
+# Placed timing of the grade and the derivative by path group, with the depth of one accumulator by bit
+define path_groups
+build/$(1)/place/reports/path_groups.md5: build/$(1)/place/5_detail_place.odb $$($(1)_SETUP) flow/common/path_groups.tcl FORCE
+	$$(content_stamp)
+build/$(1)/place/reports/path_groups.tsv: build/$(1)/place/reports/path_groups.md5
+	$(call pnr_env,$(1)) FLOW_INPUT_DB=build/$(1)/place/5_detail_place.odb \
+	  FLOW_REPORTS=build/$(1)/place/reports $(PNR_EXE) -exit flow/common/path_groups.tcl 2>&1 \
+	  | tee build/$(1)/place/reports/path_groups.log
+place-$($(1)_NAME): build/$(1)/place/reports/path_groups.tsv
+endef
+$(foreach level,pmcw_ihp_250 pmcw_asap7_8bin,$(eval $(call path_groups,$(level))))
 
 # Database that each level is signed off on: ASAP7 after its routing ECO, IHP as routed
 pmcw_asap7_SIGNED := build/pmcw_asap7/eco
@@ -226,49 +247,53 @@ pmcw_ihp_SIGNED := build/pmcw_ihp/final
 pmcw_asap7_eco1_SIGNED := build/pmcw_asap7_eco1/eco
 pmcw_ihp_eco1_SIGNED := build/pmcw_ihp_eco1/eco
 pmcw_ihp_250_SIGNED := build/pmcw_ihp_250/final
+pmcw_asap7_8bin_SIGNED := build/pmcw_asap7_8bin/eco
 
 # Routing ECO on the final ASAP7 layout: hold repair on the routed wires, then the nets whose M1 patches cross a pin
 # stub are routed again. The parasitics come from OpenROAD's extraction, which reads the DEF.
 EXTRACT_EXE ?= openroad
-pmcw_asap7_ECO := build/pmcw_asap7/eco
-$(pmcw_asap7_ECO)/parasitics/final.md5: $(pmcw_asap7_FINAL)/pmcw_top.def flow/common/extract.tcl flow/asap7/settings.tcl FORCE
-	$(content_stamp)
-$(pmcw_asap7_ECO)/parasitics/final.spef: $(pmcw_asap7_ECO)/parasitics/final.md5
-	FLOW_HOME=$(FLOW_HOME) FLOW_KIT=asap7 FLOW_DEF=$(pmcw_asap7_FINAL)/pmcw_top.def FLOW_SPEF=$@ \
-	  $(EXTRACT_EXE) -no_init -exit flow/common/extract.tcl 2>&1 | tee $(@D)/final.log
+define asap7_eco
+$(1)_ECO := build/$(1)/eco
+$$($(1)_ECO)/parasitics/final.md5: $$($(1)_FINAL)/pmcw_top.def flow/common/extract.tcl flow/asap7/settings.tcl FORCE
+	$$(content_stamp)
+$$($(1)_ECO)/parasitics/final.spef: $$($(1)_ECO)/parasitics/final.md5
+	FLOW_HOME=$(FLOW_HOME) FLOW_KIT=asap7 FLOW_DEF=$$($(1)_FINAL)/pmcw_top.def FLOW_SPEF=$$@ \
+	  $(EXTRACT_EXE) -no_init -exit flow/common/extract.tcl 2>&1 | tee $$(@D)/final.log
 
-$(pmcw_asap7_ECO)/eco.md5: $(pmcw_asap7_FINAL)/pmcw_top.def $(pmcw_asap7_ECO)/parasitics/final.spef $(pmcw_asap7_SETUP) \
-  $(pmcw_asap7_MODES) flow/common/eco_route.tcl flow/asap7/eco.tcl FORCE
-	$(content_stamp)
-$(pmcw_asap7_ECO)/pmcw_top.def $(pmcw_asap7_ECO)/pmcw_top.v &: $(pmcw_asap7_ECO)/eco.md5
-	@echo "eco: pmcw_asap7 hold repair and routing"
-	@mkdir -p $(pmcw_asap7_ECO)/reports
-	$(call pnr_env,pmcw_asap7) FLOW_CORNER=fast FLOW_INPUT_DB=$(pmcw_asap7_FINAL)/pmcw_top.odb \
-	  FLOW_SPEF=$(pmcw_asap7_ECO)/parasitics/final.spef FLOW_OUTPUT=$(pmcw_asap7_ECO)/pmcw_top \
-	  FLOW_REPORTS=$(pmcw_asap7_ECO)/reports $(PNR_EXE) -exit flow/common/eco_route.tcl 2>&1 | tee $(pmcw_asap7_ECO)/eco.log
+$$($(1)_ECO)/eco.md5: $$($(1)_FINAL)/pmcw_top.def $$($(1)_ECO)/parasitics/final.spef $$($(1)_SETUP) \
+  $$($(1)_MODES) flow/common/eco_route.tcl flow/asap7/eco.tcl FORCE
+	$$(content_stamp)
+$$($(1)_ECO)/pmcw_top.def $$($(1)_ECO)/pmcw_top.v &: $$($(1)_ECO)/eco.md5
+	@echo "eco: $(1) hold repair and routing"
+	@mkdir -p $$($(1)_ECO)/reports
+	$(call pnr_env,$(1)) FLOW_CORNER=fast FLOW_INPUT_DB=$$($(1)_FINAL)/pmcw_top.odb \
+	  FLOW_SPEF=$$($(1)_ECO)/parasitics/final.spef FLOW_OUTPUT=$$($(1)_ECO)/pmcw_top \
+	  FLOW_REPORTS=$$($(1)_ECO)/reports $(PNR_EXE) -exit flow/common/eco_route.tcl 2>&1 | tee $$($(1)_ECO)/eco.log
 
-$(pmcw_asap7_ECO)/parasitics/pmcw_top.md5: $(pmcw_asap7_ECO)/pmcw_top.def flow/common/extract.tcl flow/asap7/settings.tcl FORCE
-	$(content_stamp)
-$(pmcw_asap7_ECO)/parasitics/pmcw_top.spef: $(pmcw_asap7_ECO)/parasitics/pmcw_top.md5
-	FLOW_HOME=$(FLOW_HOME) FLOW_KIT=asap7 FLOW_DEF=$(pmcw_asap7_ECO)/pmcw_top.def FLOW_SPEF=$@ \
-	  $(EXTRACT_EXE) -no_init -exit flow/common/extract.tcl 2>&1 | tee $(@D)/pmcw_top.log
+$$($(1)_ECO)/parasitics/pmcw_top.md5: $$($(1)_ECO)/pmcw_top.def flow/common/extract.tcl flow/asap7/settings.tcl FORCE
+	$$(content_stamp)
+$$($(1)_ECO)/parasitics/pmcw_top.spef: $$($(1)_ECO)/parasitics/pmcw_top.md5
+	FLOW_HOME=$(FLOW_HOME) FLOW_KIT=asap7 FLOW_DEF=$$($(1)_ECO)/pmcw_top.def FLOW_SPEF=$$@ \
+	  $(EXTRACT_EXE) -no_init -exit flow/common/extract.tcl 2>&1 | tee $$(@D)/pmcw_top.log
 
 # Timing of the ECO layout at each corner, in a session of its own
-$(pmcw_asap7_ECO)/reports/timing.md5: $(pmcw_asap7_ECO)/pmcw_top.def $(pmcw_asap7_ECO)/parasitics/pmcw_top.spef \
-  $(pmcw_asap7_SETUP) $(pmcw_asap7_MODES) flow/common/corner_report.tcl FORCE
-	$(content_stamp)
-$(pmcw_asap7_ECO)/reports/timing.rpt: $(pmcw_asap7_ECO)/reports/timing.md5
+$$($(1)_ECO)/reports/timing.md5: $$($(1)_ECO)/pmcw_top.def $$($(1)_ECO)/parasitics/pmcw_top.spef \
+  $$($(1)_SETUP) $$($(1)_MODES) flow/common/corner_report.tcl FORCE
+	$$(content_stamp)
+$$($(1)_ECO)/reports/timing.rpt: $$($(1)_ECO)/reports/timing.md5
 	for corner in slow fast; do \
-	  $(call pnr_env,pmcw_asap7) FLOW_CORNER=$$corner FLOW_INPUT_DB=$(pmcw_asap7_ECO)/pmcw_top.odb \
-	    FLOW_SPEF=$(pmcw_asap7_ECO)/parasitics/pmcw_top.spef FLOW_REPORTS=$(pmcw_asap7_ECO)/reports \
-	    $(PNR_EXE) -exit flow/common/corner_report.tcl 2>&1 | tee $(pmcw_asap7_ECO)/reports/timing_$$corner.log; \
+	  $(call pnr_env,$(1)) FLOW_CORNER=$$$$corner FLOW_INPUT_DB=$$($(1)_ECO)/pmcw_top.odb \
+	    FLOW_SPEF=$$($(1)_ECO)/parasitics/pmcw_top.spef FLOW_REPORTS=$$($(1)_ECO)/reports \
+	    $(PNR_EXE) -exit flow/common/corner_report.tcl 2>&1 | tee $$($(1)_ECO)/reports/timing_$$$$corner.log; \
 	done
-	grep -h -A4 '^report: ' $(pmcw_asap7_ECO)/reports/timing_slow.log $(pmcw_asap7_ECO)/reports/timing_fast.log > $@
+	grep -h -A4 '^report: ' $$($(1)_ECO)/reports/timing_slow.log $$($(1)_ECO)/reports/timing_fast.log > $$@
 
-$(pmcw_asap7_ECO)/pmcw_top.gds: $(pmcw_asap7_ECO)/pmcw_top.def scripts/merge_gds.py
+$$($(1)_ECO)/pmcw_top.gds: $$($(1)_ECO)/pmcw_top.def scripts/merge_gds.py
 	FLOW_HOME=$(FLOW_HOME) FLOW_KIT=asap7 $(GDS_EXE) -zz -r scripts/merge_gds.py \
-	  -rd in_def=$(pmcw_asap7_ECO)/pmcw_top.def -rd out_gds=$@ 2>&1 | tee $(pmcw_asap7_ECO)/gds.log
+	  -rd in_def=$$($(1)_ECO)/pmcw_top.def -rd out_gds=$$@ 2>&1 | tee $$($(1)_ECO)/gds.log
 
-.PHONY: eco-asap7
-eco-asap7: $(pmcw_asap7_ECO)/pmcw_top.def $(pmcw_asap7_ECO)/pmcw_top.v $(pmcw_asap7_ECO)/pmcw_top.gds \
-  $(pmcw_asap7_ECO)/parasitics/pmcw_top.spef $(pmcw_asap7_ECO)/reports/timing.rpt
+.PHONY: eco-$($(1)_NAME)
+eco-$($(1)_NAME): $$($(1)_ECO)/pmcw_top.def $$($(1)_ECO)/pmcw_top.v $$($(1)_ECO)/pmcw_top.gds \
+  $$($(1)_ECO)/parasitics/pmcw_top.spef $$($(1)_ECO)/reports/timing.rpt
+endef
+$(foreach level,pmcw_asap7 pmcw_asap7_8bin,$(eval $(call asap7_eco,$(level))))

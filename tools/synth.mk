@@ -110,3 +110,25 @@ build/pmcw_ihp_250/synth/pmcw_top.v: build/eco1/source.md5 designs/pmcw_ihp_250.
 	  constraints/pmcw_ihp_250_func.sdc $(SYNTH_THREADS) $(call design_files,pmcw_ihp_250) 2>&1 | tee $(@D)/synth.log
 	@grep -h -E '^(cells|registers|area|worst slack|total negative slack)' $(@D)/results.txt
 	@grep -h '\[FLOW-040\]' $(@D)/synth.log
+
+# Synthesis of the eight-bin derivative: its copy of the patched RTL with the ASAP7 settings and constraints
+pmcw_asap7_8bin_LIBERTY = $(pmcw_asap7_LIBERTY)
+pmcw_asap7_8bin_LEF = $(pmcw_asap7_LEF)
+pmcw_asap7_8bin_CLOCK_GATE = $(pmcw_asap7_CLOCK_GATE)
+pmcw_asap7_8bin_DONT_USE = $(pmcw_asap7_DONT_USE)
+PLACED_NETLIST_pmcw_asap7_8bin ?= build/pmcw_asap7_8bin/place/pmcw_top.v
+
+.PHONY: synth-asap7-8bin equivalence-asap7-8bin
+synth-asap7-8bin: build/pmcw_asap7_8bin/synth/pmcw_top.v
+build/pmcw_asap7_8bin/synth/pmcw_top.v: build/8bin/rtl.md5 designs/pmcw_asap7_8bin.json constraints/pmcw_asap7_func.sdc \
+  constraints/pmcw_block.sdc tools/synth.tcl
+	@echo "synthesis: pmcw_asap7_8bin from the eight-bin copy"
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	SYNTH_LIBERTY='$(pmcw_asap7_8bin_LIBERTY)' SYNTH_LEF='$(pmcw_asap7_8bin_LEF)' SYNTH_DONT_USE='$(pmcw_asap7_8bin_DONT_USE)' \
+	  SYNTH_CLOCK_GATE='$(pmcw_asap7_8bin_CLOCK_GATE)' gatesyn --run-record $(@D)/run.json tools/synth.tcl $(@D) \
+	  constraints/pmcw_asap7_func.sdc $(SYNTH_THREADS) $(call design_files,pmcw_asap7_8bin) 2>&1 | tee $(@D)/synth.log
+	@grep -h -E '^(cells|registers|area|worst slack|total negative slack)' $(@D)/results.txt
+	@grep -h '\[FLOW-040\]' $(@D)/synth.log
+equivalence-asap7-8bin: $$(call equivalence_netlist,pmcw_asap7_8bin)
+	$(call equivalence_recipe,pmcw_asap7_8bin)

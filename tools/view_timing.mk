@@ -74,7 +74,7 @@ view-timing-$($(1)_NAME):
 	  --tsv $$($(1)_VIEW_TIMING)/compare.tsv 2>&1 | tee $$($(1)_VIEW_TIMING)/compare.txt
 endef
 
-$(foreach level,pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1 pmcw_ihp_250,$(eval $(call view_timing_level,$(level))))
+$(foreach level,pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1 pmcw_ihp_250 pmcw_asap7_8bin,$(eval $(call view_timing_level,$(level))))
 
 # Views with one late arc of the model, which the comparison must fail on with its own message
 VIEW_FAULT = $(FAULTS_DIR)/view_timing
