@@ -74,21 +74,51 @@ PLACED_DEF_pmcw_ihp_250 ?= build/pmcw_ihp_250/place/pmcw_top.def
 .PHONY: bench-250 bench-patched early-ihp-250
 bench-250: eco-source
 	$(call bench_set,pmcw_ihp_250)
-bench-patched: eco-source
-	$(call bench_set,pmcw_asap7_eco1 pmcw_ihp_eco1 pmcw_ihp_250)
+bench-patched: eco-source eight-bin-source
+	$(call bench_set,pmcw_asap7_eco1 pmcw_ihp_eco1 pmcw_ihp_250 pmcw_asap7_8bin)
 early-ihp-250: $(PLACED_DEF_pmcw_ihp_250)
 	signoff run signoff/pmcw_ihp_250.toml --early $(PLACED_DEF_pmcw_ihp_250) -j $(THREADS) --out build/pmcw_ihp_250/signoff_early
 
-# Every step of CI, run to the end, with a count of passes and failures
-CI_STEPS = bench synth-asap7 synth-ihp place-asap7 place-ihp check-floorplan-asap7 check-floorplan-ihp \
+# Eight-bin derivative: bench, coverage and mutants on its copy with the eight-bin cases, and in CI its chain from synthesis
+# to the early run on the placed layout as one step, beside the release's ASAP7 chain
+PLACED_DEF_pmcw_asap7_8bin ?= build/pmcw_asap7_8bin/place/pmcw_top.def
+.PHONY: bench-8bin early-asap7-8bin chain-asap7-8bin
+bench-8bin: eight-bin-source
+	$(call bench_set,pmcw_asap7_8bin)
+early-asap7-8bin: $(PLACED_DEF_pmcw_asap7_8bin)
+	signoff run signoff/pmcw_asap7_8bin.toml --early $(PLACED_DEF_pmcw_asap7_8bin) -j $(THREADS) \
+	  --out build/pmcw_asap7_8bin/signoff_early
+chain-asap7-8bin:
+	@failed=0; \
+	for step in synth-asap7-8bin place-asap7-8bin check-floorplan-asap7-8bin equivalence-asap7-8bin early-asap7-8bin; do \
+	  echo "chain: $$step at $$(date -u +%H:%M:%S)"; \
+	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "chain: $$step failed"; }; \
+	done; \
+	test $$failed -eq 0
+
+# Every step of CI, run to the end, with a count of passes and failures. A step named start-X runs X in the background,
+# with its log in build/ci, and wait-X counts it when it ends. The derivative's chain starts once the release's ASAP7
+# placement has written the floorplan whose pin order it takes.
+CI_STEPS = bench synth-asap7 synth-ihp place-asap7 start-chain-asap7-8bin place-ihp check-floorplan-asap7 check-floorplan-ihp \
   equivalence-asap7 equivalence-ihp early-asap7 early-ihp params eco-source bench-patched synth-asap7-eco1 synth-ihp-eco1 \
   early-asap7-eco1 early-ihp-eco1 params-eco1 synth-ihp-250 place-ihp-250 check-floorplan-ihp-250 equivalence-ihp-250 \
-  early-ihp-250
+  early-ihp-250 wait-chain-asap7-8bin
 ci:
-	@passed=0; failed=0; \
+	@passed=0; failed=0; declare -A background; mkdir -p build/ci; \
 	for step in $(CI_STEPS); do \
 	  echo "ci: $$step at $$(date -u +%H:%M:%S)"; \
-	  if $(MAKE) --no-print-directory $$step EQUIVALENCE_STAGE=place; then \
+	  case $$step in \
+	    start-*) \
+	      $(MAKE) --no-print-directory $${step#start-} EQUIVALENCE_STAGE=place > build/ci/$${step#start-}.log 2>&1 & \
+	      background[$${step#start-}]=$$!; \
+	      continue;; \
+	    wait-*) \
+	      status=0; wait $${background[$${step#wait-}]} || status=1; \
+	      cat build/ci/$${step#wait-}.log;; \
+	    *) \
+	      status=0; $(MAKE) --no-print-directory $$step EQUIVALENCE_STAGE=place || status=1;; \
+	  esac; \
+	  if [ $$status -eq 0 ]; then \
 	    passed=$$((passed + 1)); \
 	  else \
 	    failed=$$((failed + 1)); \
@@ -98,11 +128,13 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off: both levels rebuilt to GDS side by side, the sign-off command on each level in turn, then the project's own
-# checks. Every step runs to the end. A sign-off run counts as passed only with the verdict SIGNOFF PASS, since an open or partial
+# Sign-off: the levels rebuilt to GDS by kit side by side, the sign-off command on the levels in lanes side by side, then
+# the project's own checks. Every step runs to the end. A sign-off run counts as passed only with the verdict SIGNOFF PASS, since an open or partial
 # verdict does not sign the level off.
 SIGNOFF_KITS = asap7 ihp
-SIGNOFF_LEVELS = pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1 pmcw_ihp_250
+SIGNOFF_LEVELS = pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1 pmcw_ihp_250 pmcw_asap7_8bin
+# Sign-off runs side by side in three lanes, each lane's levels in turn
+SIGNOFF_LANES = pmcw_asap7,pmcw_asap7_eco1,pmcw_asap7_8bin pmcw_ihp,pmcw_ihp_eco1 pmcw_ihp_250
 SIGNOFF_ARGS ?=
 
 # Layout of each level, with the DRC ECO on the routed ASAP7 database, then the release 1.1 ECO on the signed-off one
@@ -115,6 +147,10 @@ layout-ihp-eco1: eco-source synth-ihp-eco1 eco1-ihp handoff-views-ihp-eco1
 # The 250 MHz grade, built after the IHP release, whose floorplan gives it its pins
 .PHONY: layout-ihp-250
 layout-ihp-250: eco-source synth-ihp-250 final-ihp-250 handoff-views-ihp-250
+
+# The eight-bin derivative, built after the ASAP7 release, whose floorplan gives it its pin order, with the routing ECO
+.PHONY: layout-asap7-8bin
+layout-asap7-8bin: eight-bin-source synth-asap7-8bin final-asap7-8bin eco-asap7-8bin handoff-views-asap7-8bin
 .PHONY: signoff
 signoff:
 	@passed=0; failed=0; summary=(); \
@@ -125,12 +161,15 @@ signoff:
 	builds=(); \
 	for kit in $(SIGNOFF_KITS); do \
 	  echo "signoff: build pmcw_$$kit and its release 1.1 ECO to GDS, logs in build/pmcw_$$kit/layout.log and build/pmcw_$${kit}_eco1/layout.log"; \
-	  mkdir -p build/pmcw_$$kit build/pmcw_$${kit}_eco1 build/pmcw_ihp_250; \
+	  mkdir -p build/pmcw_$$kit build/pmcw_$${kit}_eco1 build/pmcw_ihp_250 build/pmcw_asap7_8bin; \
 	  { $(MAKE) --no-print-directory layout-$$kit > build/pmcw_$$kit/layout.log 2>&1 || exit 1; \
 	    $(MAKE) --no-print-directory layout-$$kit-eco1 > build/pmcw_$${kit}_eco1/layout.log 2>&1 || exit 2; \
 	    if [ $$kit = ihp ]; then \
 	      echo "signoff: build pmcw_ihp_250 to GDS, log in build/pmcw_ihp_250/layout.log"; \
 	      $(MAKE) --no-print-directory layout-ihp-250 > build/pmcw_ihp_250/layout.log 2>&1 || exit 3; \
+	    else \
+	      echo "signoff: build pmcw_asap7_8bin to GDS, log in build/pmcw_asap7_8bin/layout.log"; \
+	      $(MAKE) --no-print-directory layout-asap7-8bin > build/pmcw_asap7_8bin/layout.log 2>&1 || exit 4; \
 	    fi; } & \
 	  builds+=($$!); \
 	done; \
@@ -140,16 +179,27 @@ signoff:
 	  if [ $$status -eq 1 ]; then tail -20 build/pmcw_$$kit/layout.log; fi; \
 	  if [ $$status -eq 2 ]; then tail -20 build/pmcw_$${kit}_eco1/layout.log; fi; \
 	  if [ $$status -eq 3 ]; then tail -20 build/pmcw_ihp_250/layout.log; fi; \
+	  if [ $$status -eq 4 ]; then tail -20 build/pmcw_asap7_8bin/layout.log; fi; \
 	  record "build pmcw_$$kit to GDS" $$([ $$status -eq 1 ] && echo 1 || echo 0); \
 	  record "build pmcw_$${kit}_eco1 to GDS by the ECO stage" $$([ $$status -eq 1 -o $$status -eq 2 ] && echo 1 || echo 0); \
 	  if [ $$kit = ihp ]; then record "build pmcw_ihp_250 to GDS" $$([ $$status -ne 0 ] && echo 1 || echo 0); fi; \
+	  if [ $$kit = asap7 ]; then record "build pmcw_asap7_8bin to GDS" $$([ $$status -ne 0 ] && echo 1 || echo 0); fi; \
 	done; \
+	runs=(); \
+	for lane in $(SIGNOFF_LANES); do \
+	  { for level in $${lane//,/ }; do \
+	      echo "signoff: sign-off run of $$level, log in build/$$level/signoff.log"; \
+	      mkdir -p build/$$level; \
+	      signoff run signoff/$$level.toml $(SIGNOFF_ARGS) -j $(THREADS) --out build/$$level/signoff \
+	        > build/$$level/signoff.log 2>&1 || true; \
+	    done; } & \
+	  runs+=($$!); \
+	done; \
+	for run in "$${runs[@]}"; do wait $$run || true; done; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  echo "signoff: sign-off run of $$level"; \
-	  status=0; mkdir -p build/$$level; \
-	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) -j $(THREADS) --out build/$$level/signoff 2>&1 | tee build/$$level/signoff.log || status=1; \
+	  cat build/$$level/signoff.log; \
 	  verdict=$$(grep -E '^SIGNOFF ' build/$$level/signoff.log | tail -1 || true); \
-	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1;; esac; \
+	  status=0; case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1;; esac; \
 	  record "sign-off run of $$level: $${verdict:-no verdict}" $$status; \
 	done; \
 	for check in $(OWN_CHECKS); do \
@@ -179,6 +229,10 @@ check-topmetal2-ihp-250:
 # Own checks of the 250 MHz grade
 OWN_CHECKS += check-scan-ihp-250 check-reset-ihp-250 check-utilization-ihp-250 check-slice-ihp-250 check-topmetal2-ihp-250
 
+# Own checks of the eight-bin derivative
+OWN_CHECKS += check-scan-asap7-8bin check-reset-asap7-8bin check-utilization-asap7-8bin check-slice-asap7-8bin \
+  check-vt-share-asap7-8bin
+
 # Own checks of the release 1.1 ECO levels
 OWN_CHECKS += $(ECO1_CHECKS)
 
@@ -195,18 +249,19 @@ handoff-$(1): handoff-views-$(1)
 	echo "handoff: the views of $(1) pass $$$$(( $(words $(VIEW_CHECKS)) - failed )) of $(words $(VIEW_CHECKS)) checks"; \
 	test $$$$failed -eq 0
 endef
-$(foreach kit,asap7 ihp asap7-eco1 ihp-eco1 ihp-250,$(eval $(call handoff_checks,$(kit))))
+$(foreach kit,asap7 ihp asap7-eco1 ihp-eco1 ihp-250 asap7-8bin,$(eval $(call handoff_checks,$(kit))))
 
 .PHONY: handoff
-handoff: handoff-asap7-eco1 handoff-ihp-eco1 handoff-ihp-250
+handoff: handoff-asap7-eco1 handoff-ihp-eco1 handoff-ihp-250 handoff-asap7-8bin
 
 # The sign-off run builds the views with the layout and checks them with the project's own checks
-OWN_CHECKS += $(foreach check,$(VIEW_CHECKS),$(check)-asap7 $(check)-ihp $(check)-asap7-eco1 $(check)-ihp-eco1 $(check)-ihp-250)
+OWN_CHECKS += $(foreach check,$(VIEW_CHECKS),$(check)-asap7 $(check)-ihp $(check)-asap7-eco1 $(check)-ihp-eco1 $(check)-ihp-250 \
+  $(check)-asap7-8bin)
 check-faults: fault-view-parasitics fault-view-timing fault-view-abstract fault-view-pins fault-view-geometry fault-view-grid \
-  fault-release-views fault-lef-compare
+  fault-release-views fault-lef-compare fault-case-slack
 
-# Views of the released levels, which must equal those of release 1.1.1 (run K7) but for the dates in the GDS and SPEF
-RELEASED_LEVELS := pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1
+# Views of the released levels, which must equal those of release 1.2 (run K8) but for the dates in the GDS and SPEF
+RELEASED_LEVELS := pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1 pmcw_ihp_250
 OWN_CHECKS += check-release-views
 .PHONY: check-release-views
 check-release-views:
@@ -261,6 +316,7 @@ VIEW_CHECKS_ROOT ?= build/viewchecks
 SIGNOFF_FIGURES ?= runs/signoff_timing.csv
 SIGNOFF_FIGURES_ECO1 ?= runs/signoff_timing_eco1.csv
 SIGNOFF_FIGURES_250 ?= runs/signoff_timing_250.csv
+SIGNOFF_FIGURES_8BIN ?= runs/signoff_timing_8bin.csv
 
 # Geometry of the abstract: every pin free of the obstruction of its layer by a clearance that no wire fits in, every
 # wiring layer of the block closed elsewhere, and the chip's layers open
@@ -277,7 +333,7 @@ view-geometry-$($(1)_NAME):
 	mkdir -p $(VIEW_CHECKS_ROOT)/$(1)/geometry
 	$$(call view_geometry,$($(1)_KIT),$$($(1)_HANDOFF)/pmcw_top.lef) 2>&1 | tee $(VIEW_CHECKS_ROOT)/$(1)/geometry/check.log
 endef
-$(foreach level,pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1 pmcw_ihp_250,$(eval $(call view_geometry_level,$(level))))
+$(foreach level,pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1 pmcw_ihp_250 pmcw_asap7_8bin,$(eval $(call view_geometry_level,$(level))))
 
 # Damaged abstracts, on each of which the geometry check must fail with its own message
 GEOMETRY_FAULTS = $(CHECKS_ROOT)/faults/geometry
@@ -325,13 +381,13 @@ view-parasitics-$($(1)_NAME):
 	  done; \
 	done
 	python3 scripts/view_parasitics.py --level $(1) --unit $(VIEW_PARASITICS_UNIT_$($(1)_KIT)) \
-	  --tolerance $(VIEW_PARASITICS_TOLERANCE_$($(1)_KIT)) --figures $(if $(findstring _eco1,$(1)),$(SIGNOFF_FIGURES_ECO1),$(if $(findstring _250,$(1)),$(SIGNOFF_FIGURES_250),$(SIGNOFF_FIGURES))) \
+	  --tolerance $(VIEW_PARASITICS_TOLERANCE_$($(1)_KIT)) --figures $(if $(findstring _eco1,$(1)),$(SIGNOFF_FIGURES_ECO1),$(if $(findstring _250,$(1)),$(SIGNOFF_FIGURES_250),$(if $(findstring _8bin,$(1)),$(SIGNOFF_FIGURES_8BIN),$(SIGNOFF_FIGURES)))) \
 	  $$(foreach mode,func shift,$$(foreach corner,slow fast,--run $$(mode) $$(corner) \
 	    $$($(1)_VIEW_PARASITICS)/annotation_$$(mode)_$$(corner).tsv $$($(1)_VIEW_PARASITICS)/slacks_$$(mode)_$$(corner).tsv)) \
 	  2>&1 | tee $$($(1)_VIEW_PARASITICS)/compare.txt
 endef
 
-$(foreach level,pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1 pmcw_ihp_250,$(eval $(call view_parasitics_level,$(level))))
+$(foreach level,pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1 pmcw_ihp_250 pmcw_asap7_8bin,$(eval $(call view_parasitics_level,$(level))))
 
 # Views whose parasitics leave out one loaded net, which the check must fail on with its own message
 .PHONY: fault-view-parasitics
@@ -370,6 +426,50 @@ $(ECO_SOURCE)/source.md5: $(ECO_PATCHES) $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv 
 	done
 	python3 $(ECO_SOURCE)/model/make_cases.py
 	md5sum $^ > $@
+
+# Release 1.3: the eight-bin derivative, the patched copy of release 1.1 with the default of NUM_BINS in pmcw_top set to 8.
+# The rule stops when the copy differs from the patched RTL in anything else.
+EIGHT_BIN_SOURCE := build/8bin
+define eight_bin_difference
+diff -r $(ECO_SOURCE)/rtl/pmcw_top.sv $(EIGHT_BIN_SOURCE)/rtl/pmcw_top.sv
+4c4
+<   parameter int NUM_BINS = 6
+---
+>   parameter int NUM_BINS = 8
+endef
+export eight_bin_difference
+
+.PHONY: eight-bin-source
+eight-bin-source: $(EIGHT_BIN_SOURCE)/rtl.md5 $(EIGHT_BIN_SOURCE)/cases.md5
+$(EIGHT_BIN_SOURCE)/rtl.md5: $(ECO_SOURCE)/source.md5
+	@echo "8bin: derivative copy in $(EIGHT_BIN_SOURCE)/rtl"
+	rm -rf $(EIGHT_BIN_SOURCE)/rtl
+	mkdir -p $(EIGHT_BIN_SOURCE)
+	cp -r $(ECO_SOURCE)/rtl $(EIGHT_BIN_SOURCE)/rtl
+	sed -i 's/^  parameter int NUM_BINS = 6$$/  parameter int NUM_BINS = 8/' $(EIGHT_BIN_SOURCE)/rtl/pmcw_top.sv
+	diff -r $(ECO_SOURCE)/rtl $(EIGHT_BIN_SOURCE)/rtl > $(EIGHT_BIN_SOURCE)/rtl.diff || true
+	@if ! diff <(echo "$$eight_bin_difference") $(EIGHT_BIN_SOURCE)/rtl.diff; then \
+	  echo "8bin: the copy differs from the patched RTL in more than the default of NUM_BINS"; exit 1; fi
+	find $(EIGHT_BIN_SOURCE)/rtl -type f | sort | xargs md5sum > $@
+
+# Cases of the derivative, at eight bins from the patched case generator
+$(EIGHT_BIN_SOURCE)/cases.md5: $(ECO_SOURCE)/source.md5
+	@echo "8bin: cases at eight bins in $(EIGHT_BIN_SOURCE)/tests/cases"
+	rm -rf $(EIGHT_BIN_SOURCE)/tests
+	python3 $(ECO_SOURCE)/model/make_cases.py --bins 8 --output $(EIGHT_BIN_SOURCE)/tests/cases
+	find $(EIGHT_BIN_SOURCE)/tests -type f | sort | xargs md5sum > $@
+
+# Eight-bin cases without a tie of the two transmitters, on which the case generator must fail
+.PHONY: fault-case-slack
+fault-case-slack: eco-source
+	rm -rf $(FAULTS_DIR)/case_slack
+	mkdir -p $(FAULTS_DIR)/case_slack
+	cp -r $(ECO_SOURCE)/model $(FAULTS_DIR)/case_slack/model
+	python3 tests/faults/echo_taps_apart.py $(FAULTS_DIR)/case_slack/model/make_cases.py
+	if python3 $(FAULTS_DIR)/case_slack/model/make_cases.py --bins 8 --output $(FAULTS_DIR)/case_slack/cases \
+	  2>&1 | tee $(FAULTS_DIR)/case_slack/check.log; then echo "fault echo_taps_apart: missed"; exit 1; fi
+	grep -q '^make_cases: the cases at eight bins have a smallest readout slack of [1-9]' $(FAULTS_DIR)/case_slack/check.log
+	@echo "fault echo_taps_apart: caught"
 
 # Pictures of the ECO layouts, with the ECO's logic, repair cells and new flops marked
 ECO1_MARKED = eco1_[0-9]* eco1_tie_* eco1_repair_* u_ahb_regs.outer_length* u_ahb_regs.snapshot_outer_last* \

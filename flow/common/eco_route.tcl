@@ -312,6 +312,56 @@ foreach blockage [concat $stub_blockages $grid_blockages] {
 filler_placement $fill_cells
 global_connect
 
+# Route again the signal nets around each violation that the check still finds
+# A stub blockage can leave a net with a short on the stub layer that the router does not clear, and that net alone
+# then finds no free track beside its pins. Without the blockages, the signal nets of every cell within a few rows of
+# each violation are routed anew, and a net that then crosses a stub again stops the stage.
+set window [expr {round(1.5 * $dbu)}]
+for {set round 1} {1} {incr round} {
+  detailed_route -check_only -output_drc $reports/eco_check_drc.rpt
+  set channel [open $reports/eco_check_drc.rpt]
+  set boxes [regexp -all -inline {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} [read $channel]]
+  close $channel
+  set nearby {}
+  foreach {-> x1 y1 x2 y2} $boxes {
+    set x_min [expr {round($x1 * $dbu) - $window}]
+    set y_min [expr {round($y1 * $dbu) - $window}]
+    set x_max [expr {round($x2 * $dbu) + $window}]
+    set y_max [expr {round($y2 * $dbu) + $window}]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$box xMin] < $x_max && [$box xMax] > $x_min && [$box yMin] < $y_max && [$box yMax] > $y_min} {
+        foreach net [signal_nets $inst] {
+          if {[$net getSigType] eq "SIGNAL"} {
+            dict set nearby [$net getName] $net
+          }
+        }
+      }
+    }
+  }
+  puts "eco: check round $round finds [expr {[llength $boxes] / 5}] violations, [dict size $nearby] signal nets beside them"
+  if {[llength $boxes] == 0} {
+    break
+  }
+  if {$round > 3} {
+    puts "eco: FAIL violations are left after three rounds"
+    exit 1
+  }
+  global_route -start_incremental
+  dict for {name net} $nearby {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  route_changes $reports/eco_check_drc.rpt
+  lassign [find_crossed_stubs] stubs stub_nets
+  if {[dict size $stubs] > 0} {
+    puts "eco: FAIL [dict size $stubs] stubs are crossed again"
+    exit 1
+  }
+}
+
 # Save the layout
 write_db $output.odb
 write_def $output.def

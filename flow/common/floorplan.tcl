@@ -45,9 +45,11 @@ if {$start_utilization > $floorplan_utilization_limit} {
   exit 1
 }
 
-# Place the pins, or keep those of the layout that the level drops in for
+# Place the pins, keep those of the layout that the level drops in for, or spread them in that layout's order
 if {[info exists ::env(FLOW_PIN_DEF)]} {
   source $flow_dir/common/pins_kept.tcl
+} elseif {[info exists ::env(FLOW_PIN_ORDER_DEF)]} {
+  source $flow_dir/common/pins_spread.tcl
 } else {
   source $flow_dir/common/pins.tcl
 }
