@@ -18,6 +18,11 @@ VIEW_TOLERANCE_asap7 := 3.0
 VIEW_UNIT_asap7 := ps
 VIEW_TOLERANCE_ihp := 0.007
 VIEW_UNIT_ihp := ns
+# The eight-bin derivative's views were derived again on the models of its trial N3. Their largest bound is 3.05 ps, at
+# the same late chip_data arcs of the slow model (interpolation 2.01 ps, and 1.04 ps from the slew difference at the
+# pins), and the largest difference between flat and model timing is 1.4 ps, so its tolerance is 3.1 ps.
+VIEW_TOLERANCE_pmcw_asap7_8bin := 3.1
+view_tolerance = $(or $(VIEW_TOLERANCE_$(1)),$(VIEW_TOLERANCE_$($(1)_KIT)))
 
 # Files of the hand-off that the checks read
 view_inputs = $(addprefix $(1)/,pmcw_top.v $(foreach corner,$(VIEW_CORNERS),pmcw_top_$(corner).spef \
@@ -68,7 +73,7 @@ view-timing-$($(1)_NAME):
 	    | sed "s/^/view timing: on the $$$$corner model: /" | tee $$($(1)_VIEW_TIMING)/warnings_$$$$corner.txt; \
 	  echo "view timing: $$$$(wc -l < $$($(1)_VIEW_TIMING)/warnings_$$$$corner.txt) warnings of the timer and synthesis on the $$$$corner model"; \
 	done
-	python3 scripts/view_timing_compare.py --tolerance $(VIEW_TOLERANCE_$($(1)_KIT)) --unit $(VIEW_UNIT_$($(1)_KIT)) \
+	python3 scripts/view_timing_compare.py --tolerance $(call view_tolerance,$(1)) --unit $(VIEW_UNIT_$($(1)_KIT)) \
 	  $$(foreach corner,$(VIEW_CORNERS),--corner $$(corner) $$($(1)_VIEW_TIMING)/flat_$$(corner).tsv \
 	  $$($(1)_VIEW_TIMING)/model_$$(corner).tsv $$($(1)_VIEW_INPUT)/pmcw_top_$$(corner).lib) \
 	  --tsv $$($(1)_VIEW_TIMING)/compare.tsv 2>&1 | tee $$($(1)_VIEW_TIMING)/compare.txt
