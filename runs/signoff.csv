@@ -16,6 +16,23 @@ pmcw_asap7,setup_slack_ns,0.064381
 pmcw_asap7,synth_cells,24878
 pmcw_asap7,timed_endpoints,30222
 pmcw_asap7,wire_length_um,137602
+pmcw_asap7_8bin,bench_cycles,6287
+pmcw_asap7_8bin,bench_frame_to_chip_cycles,5
+pmcw_asap7_8bin,bench_results_per_period,1
+pmcw_asap7_8bin,bench_samples_per_cycle,2
+pmcw_asap7_8bin,cell_area_um2,6290.66
+pmcw_asap7_8bin,core_area_um2,10184.8
+pmcw_asap7_8bin,die_area_um2,10638
+pmcw_asap7_8bin,excepted_endpoints,928
+pmcw_asap7_8bin,exceptions,7
+pmcw_asap7_8bin,hold_slack_ns,0.010244
+pmcw_asap7_8bin,max_delays_ns,11
+pmcw_asap7_8bin,period_ns,1
+pmcw_asap7_8bin,power_mw,19.2465
+pmcw_asap7_8bin,setup_slack_ns,0.054804
+pmcw_asap7_8bin,synth_cells,31598
+pmcw_asap7_8bin,timed_endpoints,37578
+pmcw_asap7_8bin,wire_length_um,166010
 pmcw_asap7_eco1,bench_cycles,6287
 pmcw_asap7_eco1,bench_frame_to_chip_cycles,5
 pmcw_asap7_eco1,bench_results_per_period,1

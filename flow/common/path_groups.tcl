@@ -103,7 +103,11 @@ regsub {\.acc_i.*$} [get_full_name $correlator] {} correlator
 set depth [open $reports/accumulate_depth.tsv w]
 puts $depth "source\tbit\tcells\tarrival_ns"
 foreach source {acc_i[0] addend_i[0] start} {
-  set from [get_pins "$correlator.$source*/Q"]
+  set from [get_pins -quiet "$correlator.$source*/Q"]
+  # ASAP7's scan flops have QN alone
+  if {[llength $from] == 0} {
+    set from [get_pins -of_objects [get_cells "$correlator.$source*"] -filter "direction == output"]
+  }
   set row {}
   for {set bit 0} {$bit < 19} {incr bit} {
     set path [lindex [find_timing_paths -from $from -to [get_pins "$correlator.acc_i\[$bit\]*/D"] -path_delay max] 0]

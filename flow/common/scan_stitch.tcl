@@ -353,6 +353,35 @@ estimate_parasitics -placement
 report_wns
 report_tns
 
+# Buffer the inputs that the placement left bare
+# The timing-driven placement can leave one of its own buffers on an input, which the port buffering skips and the
+# incremental placement then takes out, so that the input meets its register directly.
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
+set bare_inputs {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_sources} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set cell [get_lib_cells -quiet */[[[[lindex $loads 0] getInst] getMaster] getName]]
+  if {[llength $loads] > 1 || [llength $cell] == 0 || ![get_property [lindex $cell 0] is_buffer]} {
+    lappend bare_inputs [$bterm getName]
+  }
+}
+if {[llength $bare_inputs] > 0} {
+  puts "scan stitch: buffering the bare inputs $bare_inputs"
+  buffer_ports -inputs
+}
+
 # Save the stage
 write_db $::env(FLOW_OUTPUT).odb
 write_def $::env(FLOW_OUTPUT).def
