@@ -424,3 +424,36 @@ Each run that decided something has a record beside this table. Setup is the wor
      - as K7, and 790,207 (grade)
      - as K7, and 39,572 (grade)
      - ``ihp_250.rst``
+   * - N1
+     - ASAP7 eight bins
+     - GDS at a trial outline of 295 rows and 2,384 sites with the release grid (flow's final figures, before the routing ECO); sets the outline, shows two rail stacks left out and the drop along the M9 straps
+     - +42.8 ps (flow)
+     - 0
+     - +2.9 ps (flow)
+     - none reported
+     - 0
+     - 6,295.5
+     - 35,342
+     - ``asap7_8bin.rst``
+   * - N2
+     - ASAP7 eight bins
+     - GDS and sign-off at the fixed outline with M9 straps of 2.4 um and four cuts a row: SIGNOFF FAIL on one item, ``core_rst_n`` without a port buffer; the routing ECO's check round cleared three shorts
+     - +55.3 ps
+     - 0
+     - +10.1 ps
+     - none reported
+     - 0
+     - 6,289.6
+     - 
+     - ``asap7_8bin.rst``
+   * - N3
+     - ASAP7 eight bins
+     - GDS and sign-off with the bare input buffered in the scan stitch stage: SIGNOFF PASS at 62.15%, IR drop 1.82%, the own checks and the six view checks passed
+     - +54.8 ps
+     - 0
+     - +10.2 ps
+     - none reported
+     - 0
+     - 6,290.7
+     - 35,288
+     - ``asap7_8bin.rst``
