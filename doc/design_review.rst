@@ -179,3 +179,45 @@ The change for release 1.2 (the IHP grade at 250 MHz) was reviewed once before i
      - minor
      - A position that the grade needs becomes an option of the generator whose default is the release's value. The grade needed none: its slot script is generated with the release positions from its own RTL copy.
      - ``make check-release-views`` in K8: the views of the four released levels, their slot scripts included, against those of release 1.1.1 (run K7), the GDS and SPEF apart from their dates
+
+The grade's accumulators are not full parallel-prefix adders, which the plan had asked for from the start. This is a decision that trials L1 to L4 support: at 4.000 ns the loop keeps +0.26 ns at placement with the adder that synthesis builds for the period (a prefix carry over the sign-extended bits and a ripple over the low bits), and every loop budget that forces a prefix network over the low bits ends at 63.38% to 64.30% of the core, at or above the utilization check's 63.5% in the outline that the chip asks for. The requirement is that each correlator accumulates in one cycle, which it does.
+
+Release 1.3
+-----------
+
+The change for release 1.3 (the eight-bin ASAP7 derivative) was reviewed once before its layout, by a reader who had no part in it and who had the requirements, the whole plan, the earlier reviews, the locked limits and the implemented project. The ids D1 to D5 are those of that review. The trials N1 to N3 are those of the run record of the eight-bin derivative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The kept-pin step copies the release coordinates, which on a die of about 130 x 82 um leave the east and north pins inside the new edges, and the pin placer orders pins from the netlist (131 order changes in the grade's trial A1). Either way sign-off's frozen check of the pin order fails.
+     - serious
+     - A pin step of the derivative's own (``flow/common/pins_spread.tcl``) takes each pin's edge and order from the release floorplan and scales its position along the new edge. The existing pin steps are unchanged.
+     - Sign-off's frozen check (ports, pin order against the release 1.1 ASAP7 layout) in N3, and the step's own check of edges and order at every floorplan
+   * - D2
+     - The frames case walks frame starts from -4 to the readout span plus 3 cycles, which is 66 at eight bins, and that needs L of at least 154 and about 12,500 cycles, above the case budget of 12,000.
+     - serious
+     - The case generator takes a bin count and an output folder. At eight bins the walk runs at L = 156 through offsets from -7 to 66, with a budget of 13,000 cycles for that case alone. The six-bin output of both generators is unchanged, and the generator stops when the eight-bin cases miss the readout's zero slack.
+     - The generator at eight bins (``echo`` reaches slack 0), ``make fault-case-slack``, the released cases unchanged under the lock and the patched ones equal to those of release 1.2 by checksum, and the twelve bench runs in 1.7 s against the command's limit of 40 s
+   * - D3
+     - At the release's strip shares the bands are 65.9% of the core. At eight bins their logic would need about 76% at a placement density of 0.62 with 26% locked by the slots, which pushes the addend and fan-out logic and its repeaters out of their columns.
+     - serious
+     - The strip shares are options of the slot generator whose defaults are the release's. The derivative takes 13% south and 6% north.
+     - Placed density by region in N1 and N2 (bands 67% to 70%), placed timing by path group, and ``make check-release-views`` on the released levels' slot scripts
+   * - D4
+     - Margins added to a 1.6:1 core give a 1.58:1 die, and rounding to rows and sites can put it beyond the floorplan check's 1%.
+     - minor
+     - The die is set at 1.6:1, as in the release, and the core fits inside the margins.
+     - The floorplan check (die of 130.464 x 81.540 um, 1.6000:1)
+   * - D5
+     - CI already takes about 21 minutes, and the derivative adds an ASAP7 chain on a netlist a quarter larger and a fourth bench level.
+     - minor
+     - The derivative's chain from synthesis to the early run is one step that runs beside the release's ASAP7 chain, and its bench, coverage and mutants run beside the other patched levels'.
+     - The clean-clone CI rehearsal given in the README

@@ -1,7 +1,28 @@
 Integration notes
 =================
 
-The block is delivered as a hard macro for each kit, placed flat from the same RTL. This page tells you what the surrounding chip must provide and what it gets back. The figures of the sections after Release 1.1 come from run K3, the clean-checkout ``make signoff`` of commit 340b38a (release 1.0.1), which builds the views, signs both levels off and then checks the views. Those of release 1.1 come from runs F2 and K6, those of the abstract of release 1.1.1 from runs V2 and K7, and those of release 1.2 from trial A5 and run K8.
+The block is delivered as a hard macro for each kit, placed flat from the same RTL. This page tells you what the surrounding chip must provide and what it gets back. The figures of the sections after Release 1.1 come from run K3, the clean-checkout ``make signoff`` of commit 340b38a (release 1.0.1), which builds the views, signs both levels off and then checks the views. Those of release 1.1 come from runs F2 and K6, those of the abstract of release 1.1.1 from runs V2 and K7, those of release 1.2 from trial A5 and run K8, and those of release 1.3 from trial N3 and run K9.
+
+Release 1.3: the eight-bin derivative
+-------------------------------------
+
+Release 1.3 adds the level ``pmcw_asap7_8bin``, the release 1.1 function on ASAP7 at 1.0 GHz with eight range bins per transmit-receive pair, for the corner-radar derivative of the SoC. Its registers and behaviour are those of release 1.1 (interface guide) with ``NUM_BINS = 8``: ``INFO`` reads 8 in ``NUM_BINS``, ``res_bin`` counts 0 to 7, and a dump of a transmitter gives 32 results (4 receivers, 8 bins) instead of 24, in the order of the interface guide. The clocks, port budgets and modes are those of ``pmcw_asap7``. ``make handoff-asap7-8bin`` builds and checks its views into ``build/pmcw_asap7_8bin/handoff/``, and the manifest names the level. The figures come from trial N3 of the run record of the eight-bin derivative.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Against the ASAP7 views of release 1.1.1
+   * - Abstract
+     - A new outline of 130.464 x 81.540 um (release: 116.694 x 72.900 um). The 250 signal pins stand on the same edges in the same order, with the same layers and sizes, spread along the longer edges in proportion (``core_clk`` at x = 65.196 um, the middle of the south edge). Sign-off's frozen check holds the ports and the pin order against release 1.1. The supply straps are on M9 at the release's pitch of 10.8 um, 2.4 um wide instead of 1.6 um, and run the height of the die.
+   * - Layout, netlist, parasitics, slot script, chain files
+     - New. The slot script is generated from the eight-bin RTL with the derivative's strip shares. The chains keep their ports and clocks.
+   * - Timing models
+     - New. At the slow corner, from ``core_clk`` at the block's pin, the chip bus leaves after 394.5 to 464.7 ps (release 1.1: 386.0 to 452.6 ps) and the results after 383.6 to 520.4 ps (376.7 to 458.0 ps), and the AHB-Lite inputs need 529.4 ps of setup (678.6 ps). The tables are in ``build/handoff-work/pmcw_asap7_8bin/port_timing.tsv``.
+   * - Stand-alone constraints
+     - Those of ``pmcw_asap7``, written for the derivative's layout.
+
+Feed the derivative as you feed release 1.1, at both ends of every M9 strap, continuing each strap from the die edge. At the workload's power of 19.25 mW (15.0 mW for release 1.1) the static drop inside the block is 1.82% of the supply on VDD and 1.37% on VSS, against 3%. The mean clock arrival at the registers is 325 ps at the slow corner (313 ps for release 1.1), so balance the chip's ``core_clk`` tree to the derivative with that figure.
 
 Release 1.2: the 250 MHz grade
 ------------------------------

@@ -30,6 +30,12 @@ The PMCW block generates the phase codes of two transmitters of a 77 GHz radar a
      - 50 MHz
      - 25 MHz
      - 1.2:1, the outline of ``pmcw_ihp``
+   * - ``pmcw_asap7_8bin``
+     - ASAP7, ``NUM_BINS = 8``
+     - 1.0 GHz
+     - 250 MHz
+     - 100 MHz
+     - 1.6:1, an outline of its own
 
 The top module is ``pmcw_top``. Its ports, registers and the behaviour that you see at them are given in the interface guide (Interface). This page gives the structure behind them, the pipeline, the sizes and the floorplan.
 
@@ -360,3 +366,67 @@ The accumulate loop has about 3.1 ns between the clock-to-output of ``start`` or
 
 The outline is that of ``pmcw_ihp`` (1,248.96 x 1,039.50 um). The scan-swapped netlist at 4.000 ns takes 744,274 um2, 59.57% of the core, against 58.88% for the release. The layout of the grade adds 5.7% to it, against 5.3% for the release, so the grade's floorplan stage stops a netlist above 0.63 / 1.057 = 59.6% of the core, and the final layout must hold at most 63.5% by the utilization check, whose target stays 62% +/- 1.5 points. The layout repairs setup at placement as well, to zero slack, and after the clock tree with a margin of 0.15 ns. Those are the grade's only settings beside the kit's (``flow/ihp/pmcw_ihp_250.tcl``).
 
+Eight-bin derivative
+--------------------
+
+``pmcw_asap7_8bin`` is the release 1.1 function on ASAP7 at 1.0 GHz with eight range bins per transmit-receive pair, for a corner-radar derivative of the ASAP7 SoC that needs more range coverage. Eight is the largest bin count that the architecture accepts. ``make eight-bin-source`` copies the patched RTL of release 1.1 (``make eco-source``) into ``build/8bin/rtl`` and sets the default of ``NUM_BINS`` in ``pmcw_top`` to 8. The rule compares the copy with the patched RTL and stops if anything else differs. The clocks, port budgets and constraint files are those of ``pmcw_asap7``, and no port depends on ``NUM_BINS`` (``res_bin`` has three bits at every bin count).
+
+The bench is the patched bench of release 1.1 with its twelve runs at the ASAP7 clocks. It reads the bin count from ``INFO``. The case generator writes the cases of these runs at eight bins (``model/make_cases.py --bins 8 --output build/8bin/tests/cases``), and its six-bin output is unchanged. At eight bins the readout of both transmitters takes 64 cycles, so the ``frames`` case walks its frame starts at L = 156 through offsets from -7 to 66 cycles around a readout, with a budget of 13,000 cycles of its own. The readout's zero slack (both transmitters dumping in one cycle at L = 128, the 64th result leaving on the edge of the next reload) occurs in the ``echo`` case, and the generator stops when no eight-bin case reaches it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - ``NUM_BINS = 6``
+     - ``NUM_BINS = 8``
+   * - Correlators, per band
+     - 48, 12
+     - 64, 16
+   * - Replica window
+     - 7 chips
+     - 9 chips
+   * - Results per dump
+     - 24
+     - 32
+   * - Sliced flops of the slot script
+     - 3,937
+     - 5,153
+   * - Synthesized cells, registers and area (patched copy)
+     - 25,220, 7,535, 4,165.2 um2
+     - 31,598, 9,343, 5,238.5 um2
+   * - Scan-swapped cells and taps at the floorplan
+     - 4,704.6 um2 (release 1.0)
+     - 5,958.4 um2
+
+Outline
+~~~~~~~
+
+The derivative's outline is sized as the release's was. A first pass to GDS at a trial outline of 295 rows and 2,384 sites (trial N1 of the run record) held 6,295.5 um2 of cells and 38.8 um2 of taps. Taps grow with the core, so ``6,295.5 / (0.62 - 38.8 / 10,253.8) = 10,217 um2`` of core gives 62%. The die keeps the ratio of 1.6:1, as the release's does, and the core fits inside margins of 1.08 um. The nearest outline on the row and site grid is fixed and never grows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - ``pmcw_asap7_8bin``
+   * - Rows and sites
+     - 294 rows of 0.27 um, 2,376 sites of 0.054 um
+   * - Core
+     - 128.304 x 79.380 um (10,184.8 um2)
+   * - Die
+     - 130.464 x 81.540 um (10,638.03 um2), 1.6000:1
+   * - Die-area goal of the level
+     - at most 10,638.1 um2
+
+The layout added 6.3% to the scan-swapped cells and taps in trial N1, so the floorplan stage stops a netlist above ``0.63 / 1.063 = 59.2%`` of the core. The fixed outline starts at 58.50%.
+
+Floorplan and pins
+~~~~~~~~~~~~~~~~~~
+
+The floorplan is the release's at eight bins: 16 correlator columns per band, the west sample column with two copies per band, the east readout column and the two strips. The slot script is generated again from the eight-bin RTL by the same generator. The strips are sized for the derivative (``--south-strip 0.13 --north-strip 0.06``, against 0.18 and 0.08 by default), because at the release's shares the bands would need about 76% at detailed placement, more than a density of 0.62 allows beside the 26% that the slots lock. With the derivative's shares the bands hold 67% to 70% at detailed placement.
+
+The pins stand on the edges and in the order of release 1.1's ASAP7 block. ``flow/common/pins_spread.tcl`` reads each pin's edge and position from the release floorplan and scales the position along the longer edge between the corner keep-outs of 2 um, so the order and the relative gaps stay and ``core_clk`` stays at the middle of the south edge (x = 65.196 um of 130.464 um). Each pin keeps its layer and size. Sign-off's frozen check holds the ports and the pin order against the release 1.1 layout.
+
+Power grid
+~~~~~~~~~~
+
+The M9 straps are 2.4 um wide at the release's pitch of 10.8 um, against 1.6 um in the release, and the stacks from the rails to M9 have up to four cuts a row instead of two. The straps run 79 um between their feed points, 12% longer than the release's, and in trial N1 with the release grid the drop rose from 12 mV at the strap ends to 30 mV in the middle of the core at the default activity. Two stacks also lost both of their cuts where cells crowded them, and their rails drew the worst drop of the core. The wider straps carry the same current with two thirds of the drop along them, and a stack keeps its rail where cells crowd two of its cuts. The M8 straps over every 21st rail are unchanged. At the workload's power (19.25 mW) the static drop of trial N3 is 1.82% on VDD and 1.37% on VSS, against 3% (2.27% with the release grid in trial N1).
