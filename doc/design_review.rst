@@ -205,7 +205,7 @@ The change for release 1.3 (the eight-bin ASAP7 derivative) was reviewed once be
      - The frames case walks frame starts from -4 to the readout span plus 3 cycles, which is 66 at eight bins, and that needs L of at least 154 and about 12,500 cycles, above the case budget of 12,000.
      - serious
      - The case generator takes a bin count and an output folder. At eight bins the walk runs at L = 156 through offsets from -7 to 66, with a budget of 13,000 cycles for that case alone. The six-bin output of both generators is unchanged, and the generator stops when the eight-bin cases miss the readout's zero slack.
-     - The generator at eight bins (``echo`` reaches slack 0), ``make fault-case-slack``, the released cases unchanged under the lock and the patched ones equal to those of release 1.2 by checksum, and the twelve bench runs in 1.7 s against the command's limit of 40 s
+     - The generator at eight bins (``echo`` reaches slack 0), ``make fault-case-slack``, the released cases unchanged under the lock and the patched ones equal to those of release 1.2 by checksum, and the twelve bench runs in 1.28 s of simulation against the command's limit of 40 s
    * - D3
      - At the release's strip shares the bands are 65.9% of the core. At eight bins their logic would need about 76% at a placement density of 0.62 with 26% locked by the slots, which pushes the addend and fan-out logic and its repeaters out of their columns.
      - serious
