@@ -371,7 +371,7 @@ Eight-bin derivative
 
 ``pmcw_asap7_8bin`` is the release 1.1 function on ASAP7 at 1.0 GHz with eight range bins per transmit-receive pair, for a corner-radar derivative of the ASAP7 SoC that needs more range coverage. Eight is the largest bin count that the architecture accepts. ``make eight-bin-source`` copies the patched RTL of release 1.1 (``make eco-source``) into ``build/8bin/rtl`` and sets the default of ``NUM_BINS`` in ``pmcw_top`` to 8. The rule compares the copy with the patched RTL and stops if anything else differs. The clocks, port budgets and constraint files are those of ``pmcw_asap7``, and no port depends on ``NUM_BINS`` (``res_bin`` has three bits at every bin count).
 
-The bench is the patched bench of release 1.1 with its twelve runs at the ASAP7 clocks. It reads the bin count from ``INFO``. The case generator writes the cases of these runs at eight bins (``model/make_cases.py --bins 8 --output build/8bin/tests/cases``), and its six-bin output is unchanged. At eight bins the readout of both transmitters takes 64 cycles, so the ``frames`` case walks its frame starts at L = 156 through offsets from -7 to 66 cycles around a readout, with a budget of 13,000 cycles of its own. The readout's zero slack (both transmitters dumping in one cycle at L = 128, the 64th result leaving on the edge of the next reload) occurs in the ``echo`` case, and the generator stops when no eight-bin case reaches it.
+The bench is the patched bench of release 1.1 with its twelve runs at the ASAP7 clocks. It reads the bin count from ``INFO``. The patched case generator writes the cases of these runs at eight bins (``build/eco1/model/make_cases.py --bins 8 --output build/8bin/tests/cases``), and the six-bin output of both generators is unchanged. At eight bins the readout of both transmitters takes 64 cycles, so the ``frames`` case walks its frame starts at L = 156 through offsets from -7 to 66 cycles around a readout, with a budget of 13,000 cycles of its own. The readout's zero slack (both transmitters dumping in one cycle at L = 128, the 64th result leaving on the edge of the next reload) occurs in the ``echo`` case, and the generator stops when no eight-bin case reaches it.
 
 .. list-table::
    :header-rows: 1
@@ -385,7 +385,7 @@ The bench is the patched bench of release 1.1 with its twelve runs at the ASAP7 
    * - Replica window
      - 7 chips
      - 9 chips
-   * - Results per dump
+   * - Results per dump of a transmitter
      - 24
      - 32
    * - Sliced flops of the slot script
