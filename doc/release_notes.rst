@@ -4,10 +4,11 @@ Release notes
 Release 1.3
 -----------
 
-Release 1.3 adds the level ``pmcw_asap7_8bin``, a derivative of the ASAP7 block with eight range bins per transmit-receive pair, for a corner-radar derivative of the SoC. The function and the registers are those of release 1.1 at ``NUM_BINS = 8``, and the five released levels and their views are unchanged.
+Release 1.3 is commit fc9d919. Later commits change only documents and run records. It adds the level ``pmcw_asap7_8bin``, a derivative of the ASAP7 block with eight range bins per transmit-receive pair, for a corner-radar derivative of the SoC. The function and the registers are those of release 1.1 at ``NUM_BINS = 8``, and the five released levels and their views are unchanged.
 
 * The derivative is built from synthesis to GDS from the patched copy of release 1.1 with the default of ``NUM_BINS`` set to 8, under the ASAP7 constraints. It has an outline of its own (130.464 x 81.540 um, 1.6:1), sized from a first routed pass for 62%, with the pins on the edges and in the order of release 1.1.
-* It gives SIGNOFF PASS (trial N3) with setup +54.8 ps at SS in the accumulate loop, hold +10.2 ps at FF, 62.15% of the core, 19.25 mW at the workload and a static drop of 1.82%. Its grid has M9 straps of 2.4 um instead of 1.6 um.
+* In the clean-checkout ``make signoff`` of run K9 all six levels gave SIGNOFF PASS, and all 80 steps passed (119 minutes), among them the own checks and the six view checks of the derivative and the comparison of the five released levels' views with release 1.2's, which are equal apart from the dates in the GDS and SPEF.
+* It gives SIGNOFF PASS (trial N3, equal in K9) with setup +54.8 ps at SS in the accumulate loop, hold +10.2 ps at FF, 62.15% of the core, 19.25 mW at the workload and a static drop of 1.82%. Its grid has M9 straps of 2.4 um instead of 1.6 um.
 * The bench's twelve runs pass on the eight-bin RTL with cases that the case generator writes at eight bins, the readout's zero slack and a walk through the 64-cycle readout included, and coverage and mutants pass. The six-bin cases are unchanged.
 * The layout takes settings of its own (``flow/asap7/pmcw_asap7_8bin.tcl``): the outline, the floorplan stop, the strip shares of the slot script and the grid. The shared scripts gained a pin step that spreads the release pin order along new edges, strip shares as options of the slot generator, a port buffer for an input left bare by placement, and a check round in the routing ECO. None of them changes a released level.
 

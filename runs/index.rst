@@ -457,3 +457,14 @@ Each run that decided something has a record beside this table. Setup is the wor
      - 6,290.7
      - 35,288
      - ``asap7_8bin.rst``
+   * - K9
+     - all six
+     - clean-checkout make signoff of fc9d919: SIGNOFF PASS on all six levels, 80 of 80 steps passed in 119 minutes (release 1.3); the released levels with the figures and views of K8, the derivative with the figures of N3
+     - as K8, and +54.8 ps (derivative)
+     - 0
+     - as K8, and +10.2 ps (derivative)
+     - 0
+     - 0
+     - as K8, and 6,290.7 (derivative)
+     - as K8, and 35,288 (derivative)
+     - ``asap7_8bin.rst``

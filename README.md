@@ -12,11 +12,11 @@ Release 1.3 adds that derivative, `pmcw_asap7_8bin`: the release 1.1 function on
 
 Release 1.1.1 changes only the abstract of every level: each pin and supply strap is cut out of the obstruction of its layer, so that a chip router reaches the pins and the chip's grid lands on the straps, as two routers and a chip grid show in the harness of the view checks ([Checks of the hand-off views](runs/view_checks.rst), Release 1.1.1). The layouts are those of release 1.1.
 
-**Release 1.2** is commit 625f115: its clean-checkout `make signoff` (run K8) gave SIGNOFF PASS on all five levels, and all 67 steps passed, every own check and view check of the grade included. The four released levels gave the figures of run K7 and views equal to release 1.1.1's. Later commits change only documents and run records. **Release 1.1.1** is commit 5516046: its clean-checkout `make signoff` (run K7) gave SIGNOFF PASS on all four levels, and every own check passed on each, the new checks of the abstract included. Later commits change only documents and run records. **Release 1.1** is commit fd3dffe (run K6). **Release 1.0.1** is commit 340b38a (run K3, [Checks of the hand-off views](runs/view_checks.rst)), and release 1.0 is commit 554ea53 (run K2, [Closure](runs/closure.rst)). The release note is [Release notes](doc/release_notes.rst). The release RTL and the outline are frozen from commit 18cfb8f.
+**Release 1.3** is commit fc9d919: its clean-checkout `make signoff` (run K9) gave SIGNOFF PASS on all six levels, and all 80 steps passed in 119 minutes, every own check and view check of the derivative included. The five released levels gave the figures of run K8 and views equal to release 1.2's, and the derivative the figures of trial N3. Later commits change only documents and run records. **Release 1.2** is commit 625f115: its clean-checkout `make signoff` (run K8) gave SIGNOFF PASS on all five levels, and all 67 steps passed, every own check and view check of the grade included. The four released levels gave the figures of run K7 and views equal to release 1.1.1's. Later commits change only documents and run records. **Release 1.1.1** is commit 5516046: its clean-checkout `make signoff` (run K7) gave SIGNOFF PASS on all four levels, and every own check passed on each, the new checks of the abstract included. Later commits change only documents and run records. **Release 1.1** is commit fd3dffe (run K6). **Release 1.0.1** is commit 340b38a (run K3, [Checks of the hand-off views](runs/view_checks.rst)), and release 1.0 is commit 554ea53 (run K2, [Closure](runs/closure.rst)). The release note is [Release notes](doc/release_notes.rst). The release RTL and the outline are frozen from commit 18cfb8f.
 
 ## Targets and results
 
-The ASAP7 and IHP figures are those of the ECO levels in run K7, the clean-checkout `make signoff` of release 1.1.1, which equal those of run K6 (release 1.1). The release levels gave SIGNOFF PASS again with the figures of release 1.0.1 (run K3, in brackets where they differ). Runs F2 and K4 gave the same figures. The figures of the 250 MHz grade are those of trial A5 (run record of the grade), which run K8 rebuilt from a clean checkout. Those of the eight-bin derivative are those of trial N3 (run record of the derivative).
+The ASAP7 and IHP figures are those of the ECO levels in run K7, the clean-checkout `make signoff` of release 1.1.1, which equal those of run K6 (release 1.1). The release levels gave SIGNOFF PASS again with the figures of release 1.0.1 (run K3, in brackets where they differ). Runs F2 and K4 gave the same figures. The figures of the 250 MHz grade are those of trial A5 (run record of the grade), which run K8 rebuilt from a clean checkout. Those of the eight-bin derivative are those of trial N3 (run record of the derivative), which run K9 rebuilt from a clean checkout.
 
 | Target | Specification | ASAP7 | IHP | IHP 250 MHz grade | ASAP7 eight bins |
 |---|---|---|---|---|---|
@@ -47,7 +47,7 @@ The test command is `bash .ci/run`, which installs what is missing and runs `mak
 
 `make eco-source` applies the patches in `eco/` (RTL, model, bench) to a copy of the release files in `build/eco1/` and writes the cases again with the patched generator. `make eight-bin-source` copies the patched RTL into `build/8bin/rtl` with the default of `NUM_BINS` set to 8, stops if the copy differs in anything else, and writes the eight-bin cases into `build/8bin/tests/cases`.
 
-`make signoff` rebuilds all six levels from a clean checkout to GDS: each release level with the ASAP7 routing ECO, then on its signed-off database the release 1.1 ECO stage (`make eco1-asap7`, `make eco1-ihp`), after the IHP levels the 250 MHz grade (`make layout-ihp-250`), whose floorplan takes its pins from the IHP release, and after the ASAP7 levels the eight-bin derivative (`make layout-asap7-8bin`), whose floorplan takes its pin order from the ASAP7 release. The sign-off runs go in three lanes side by side. It builds the hand-off views, runs the sign-off command whole on each level, and then the project's own checks on each level: the scan shift simulation through every chain, the four-state reset check, utilization, SLVT share, the slice report, the TopMetal2 spacing on IHP, and the six checks of the hand-off views, and two comparisons: the views of the five released levels against those of release 1.2 (`make check-release-views`, tables of run K8 in `runs/release_views/`), and the grade's abstract against release 1.1's (`make check-lef-ihp-250`). Flat timing across a hierarchy does not apply, because every level is a flat block. `make signoff SIGNOFF_ARGS=--record` also records the figures in `runs/signoff.csv`. It took 104 minutes for four levels in run K7 and 144 minutes for five in run K8.
+`make signoff` rebuilds all six levels from a clean checkout to GDS: each release level with the ASAP7 routing ECO, then on its signed-off database the release 1.1 ECO stage (`make eco1-asap7`, `make eco1-ihp`), after the IHP levels the 250 MHz grade (`make layout-ihp-250`), whose floorplan takes its pins from the IHP release, and after the ASAP7 levels the eight-bin derivative (`make layout-asap7-8bin`), whose floorplan takes its pin order from the ASAP7 release. The sign-off runs go in three lanes side by side. It builds the hand-off views, runs the sign-off command whole on each level, and then the project's own checks on each level: the scan shift simulation through every chain, the four-state reset check, utilization, SLVT share, the slice report, the TopMetal2 spacing on IHP, and the six checks of the hand-off views, and two comparisons: the views of the five released levels against those of release 1.2 (`make check-release-views`, tables of run K8 in `runs/release_views/`), and the grade's abstract against release 1.1's (`make check-lef-ihp-250`). Flat timing across a hierarchy does not apply, because every level is a flat block. `make signoff SIGNOFF_ARGS=--record` also records the figures in `runs/signoff.csv`. It took 104 minutes for four levels in run K7, 144 minutes for five in run K8, and 119 minutes for six in run K9 with the sign-off runs in lanes.
 
 `make handoff` writes the release 1.1 views for chip integration from the ECO database of each kit into `build/pmcw_asap7_eco1/handoff/` and `build/pmcw_ihp_eco1/handoff/`: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF of each RC corner, stand-alone SDC for each mode and corner, the slot script and the scan chain files, with a manifest. `make handoff-asap7` and `make handoff-ihp` write those of release 1.0.1. Each then checks the views as a chip flow reads them: the netlist, SPEF and SDC against the sign-off figures (`make view-parasitics-<level>`), the Liberty models against flat timing and in synthesis (`make view-timing-<level>`), the LEF's cut-outs against the kit's spacing (`make view-geometry-<level>`), the LEF in a harness die routed by the project's router with the pins of every view compared (`make view-abstract-<level>`), the same harness routed by OpenROAD's router (`make view-openroad-<level>`), and a harness that joins a chip grid to every strap, routed by both (`make view-grid-<level>`), where the level is `asap7`, `ihp`, `asap7-eco1`, `ihp-eco1`, `ihp-250` or `asap7-8bin`. `make handoff-ihp-250` writes the views of the 250 MHz grade into `build/pmcw_ihp_250/handoff/`, and `make handoff-asap7-8bin` those of the eight-bin derivative into `build/pmcw_asap7_8bin/handoff/`. `make check-faults` shows each own check failing on a damaged input. The [integration notes](doc/integration.rst) describe the views and what release 1.1 changes in them.
 
@@ -69,7 +69,7 @@ The project needs the installed `signoff` command, which is its sign-off. Only i
 
 Closed:
 
-- Release 1.3: the eight-bin derivative gives SIGNOFF PASS in its own outline of 62% at 1.6:1 (trial N3), with the ports and pin order of release 1.1 held by sign-off's frozen check, a static drop of 1.82% with its own grid, and every own check and the six view checks passing on it. The bench's twelve runs pass on the eight-bin RTL with eight-bin cases that reach the readout's zero slack, in 1.28 s of simulation against the command's 40 s, with coverage and mutants passing. The case generator's six-bin output is unchanged for both generators.
+- Release 1.3: in run K9 all 80 steps of `make signoff` passed on the six levels. The eight-bin derivative gives SIGNOFF PASS in its own outline of 62% at 1.6:1 (trial N3, equal in K9), with the ports and pin order of release 1.1 held by sign-off's frozen check, a static drop of 1.82% with its own grid, and every own check and the six view checks passing on it. The bench's twelve runs pass on the eight-bin RTL with eight-bin cases that reach the readout's zero slack, in 1.28 s of simulation against the command's 40 s, with coverage and mutants passing. The case generator's six-bin output is unchanged for both generators. The views of the five released levels equal release 1.2's (`make check-release-views`), so the derivative and the shared scripts changed none of them.
 - The grade's accumulators are the adders that synthesis builds at 4.000 ns, not full parallel-prefix adders. This is a decision that trials L1 to L4 support (design review, Release 1.2): the loop keeps +0.26 ns at placement, and every budget that forces a prefix network over the low bits ends at or above the utilization check's 63.5% in the outline that the chip asks for.
 - Release 1.2: the 250 MHz grade gives SIGNOFF PASS in the release 1.1 outline with the release's pins and straps (trial A5), the scan shift, reset, utilization, slice and TM2.bR checks and the six view checks pass on it, and its abstract equals release 1.1's but for antenna figures. The bench, coverage and mutants pass at its own clocks (5:1), with no item listed as failing. In run K8 all 67 steps of `make signoff` passed on the five levels, the grade's figures equal those of A5, and the views of the four released levels equal release 1.1.1's (`make check-release-views`), so the grade changed none of them.
 - Release 1.1.1: in run K7 all four levels give SIGNOFF PASS with the figures of release 1.1, and all 52 steps of `make signoff` pass, the new checks of the abstract included. The abstract of every level leaves each pin and strap free with a clearance of the layer's spacing, too narrow for a wire, and stays obstructed elsewhere on every wiring layer. In the harness of all four levels the project's router and OpenROAD's router reach every pin with no violation, the crossing nets of blocked layers stay outside the outline, the IHP TopMetal2 net crosses straight over the block, and a chip grid joins every strap (runs V2 and K7). The earlier TopMetal2 detour came from OpenROAD's global router and its routing-layer range, and the integration notes say what a chip flow on it must set. Apart from the abstract, the views of K7 equal those of release 1.1 (K6), the GDS and SPEF apart from their dates.
