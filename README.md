@@ -16,7 +16,7 @@ Release 1.1.1 changes only the abstract of every level: each pin and supply stra
 
 ## Targets and results
 
-The ASAP7 and IHP figures are those of the ECO levels in run K7, the clean-checkout `make signoff` of release 1.1.1, which equal those of run K6 (release 1.1). The release levels gave SIGNOFF PASS again with the figures of release 1.0.1 (run K3, in brackets where they differ). Runs F2 and K4 gave the same figures. The figures of the 250 MHz grade are those of trial A5 (run record of the grade), which run K8 rebuilt from a clean checkout. Those of the eight-bin derivative are those of trial N3 (run record of the derivative), which run K9 rebuilt from a clean checkout.
+The ASAP7 and IHP figures are those of the ECO levels in run K7, the clean-checkout `make signoff` of release 1.1.1, which equal those of run K6 (release 1.1) and were repeated by runs K8 and K9. The release levels gave SIGNOFF PASS again with the figures of release 1.0.1 (run K3, in brackets where they differ). Runs F2 and K4 gave the same figures. The figures of the 250 MHz grade are those of trial A5 (run record of the grade), which run K8 rebuilt from a clean checkout. Those of the eight-bin derivative are those of trial N3 (run record of the derivative), which run K9 rebuilt from a clean checkout.
 
 | Target | Specification | ASAP7 | IHP | IHP 250 MHz grade | ASAP7 eight bins |
 |---|---|---|---|---|---|
