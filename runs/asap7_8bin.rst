@@ -362,4 +362,4 @@ What was not run: the N1 and N2 layouts were not taken through the own checks or
 Clean-checkout run K9
 ---------------------
 
-Run K9 was ``make signoff`` in a fresh clone of fc9d919 with the locked limits beside it, started with an empty environment and HOME. All six levels gave SIGNOFF PASS, and all 80 steps passed in 119 minutes. The derivative's figures equal N3's (sign-off's record check compared them with ``runs/signoff.csv``), its own checks (scan shift through all 8 chains, the four-state reset check, utilization 62.15%, SLVT 0%, slice report) and its six view checks passed, and ``make check-release-views`` found the views of the five released levels equal to those of release 1.2 (run K8), slot scripts included, the GDS and SPEF apart from their dates.
+Run K9 was ``make signoff`` in a fresh clone of fc9d919 with the locked limits beside it, started with an empty environment and HOME. All six levels gave SIGNOFF PASS, and all 80 steps passed in 119 minutes. The derivative's figures equal N3's (sign-off's record check compared them with ``runs/signoff.csv``), its own checks (scan shift through all 8 chains, the four-state reset check, utilization 62.15%, SLVT 0%, slice report) and its six view checks passed, and ``make check-release-views`` found the views of the five released levels equal to those of release 1.2 (run K8), slot scripts included, the GDS and SPEF apart from their dates. ``make check-faults`` in the K9 clone afterwards caught all 15 faults, ``echo_taps_apart`` of the case generator among them.

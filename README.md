@@ -49,7 +49,7 @@ The test command is `bash .ci/run`, which installs what is missing and runs `mak
 
 `make signoff` rebuilds all six levels from a clean checkout to GDS: each release level with the ASAP7 routing ECO, then on its signed-off database the release 1.1 ECO stage (`make eco1-asap7`, `make eco1-ihp`), after the IHP levels the 250 MHz grade (`make layout-ihp-250`), whose floorplan takes its pins from the IHP release, and after the ASAP7 levels the eight-bin derivative (`make layout-asap7-8bin`), whose floorplan takes its pin order from the ASAP7 release. The sign-off runs go in three lanes side by side. It builds the hand-off views, runs the sign-off command whole on each level, and then the project's own checks on each level: the scan shift simulation through every chain, the four-state reset check, utilization, SLVT share, the slice report, the TopMetal2 spacing on IHP, and the six checks of the hand-off views, and two comparisons: the views of the five released levels against those of release 1.2 (`make check-release-views`, tables of run K8 in `runs/release_views/`), and the grade's abstract against release 1.1's (`make check-lef-ihp-250`). Flat timing across a hierarchy does not apply, because every level is a flat block. `make signoff SIGNOFF_ARGS=--record` also records the figures in `runs/signoff.csv`. It took 104 minutes for four levels in run K7, 144 minutes for five in run K8, and 119 minutes for six in run K9 with the sign-off runs in lanes.
 
-`make handoff` writes the release 1.1 views for chip integration from the ECO database of each kit into `build/pmcw_asap7_eco1/handoff/` and `build/pmcw_ihp_eco1/handoff/`: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF of each RC corner, stand-alone SDC for each mode and corner, the slot script and the scan chain files, with a manifest. `make handoff-asap7` and `make handoff-ihp` write those of release 1.0.1. Each then checks the views as a chip flow reads them: the netlist, SPEF and SDC against the sign-off figures (`make view-parasitics-<level>`), the Liberty models against flat timing and in synthesis (`make view-timing-<level>`), the LEF's cut-outs against the kit's spacing (`make view-geometry-<level>`), the LEF in a harness die routed by the project's router with the pins of every view compared (`make view-abstract-<level>`), the same harness routed by OpenROAD's router (`make view-openroad-<level>`), and a harness that joins a chip grid to every strap, routed by both (`make view-grid-<level>`), where the level is `asap7`, `ihp`, `asap7-eco1`, `ihp-eco1`, `ihp-250` or `asap7-8bin`. `make handoff-ihp-250` writes the views of the 250 MHz grade into `build/pmcw_ihp_250/handoff/`, and `make handoff-asap7-8bin` those of the eight-bin derivative into `build/pmcw_asap7_8bin/handoff/`. `make check-faults` shows each own check failing on a damaged input. The [integration notes](doc/integration.rst) describe the views and what release 1.1 changes in them.
+`make handoff` writes the release 1.1 views for chip integration from the ECO database of each kit into `build/pmcw_asap7_eco1/handoff/` and `build/pmcw_ihp_eco1/handoff/`: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF of each RC corner, stand-alone SDC for each mode and corner, the slot script and the scan chain files, with a manifest. `make handoff-asap7` and `make handoff-ihp` write those of release 1.0.1. Each then checks the views as a chip flow reads them: the netlist, SPEF and SDC against the sign-off figures (`make view-parasitics-<level>`), the Liberty models against flat timing and in synthesis (`make view-timing-<level>`), the LEF's cut-outs against the kit's spacing (`make view-geometry-<level>`), the LEF in a harness die routed by the project's router with the pins of every view compared (`make view-abstract-<level>`), the same harness routed by OpenROAD's router (`make view-openroad-<level>`), and a harness that joins a chip grid to every strap, routed by both (`make view-grid-<level>`), where the level is `asap7`, `ihp`, `asap7-eco1`, `ihp-eco1`, `ihp-250` or `asap7-8bin`. `make handoff-ihp-250` writes the views of the 250 MHz grade into `build/pmcw_ihp_250/handoff/`, and `make handoff-asap7-8bin` those of the eight-bin derivative into `build/pmcw_asap7_8bin/handoff/`. `make check-faults` shows each own check failing on a damaged input, the case generator's zero-slack check included, and in the clone of run K9 it caught all 15 faults. The [integration notes](doc/integration.rst) describe the views and what release 1.1 changes in them.
 
 The project needs the installed `signoff` command, which is its sign-off. Only its verdict SIGNOFF PASS signs a level off. The synthesis, layout, simulation and equivalence tools, their versions and the step that each runs are described in [tools/README.rst](tools/README.rst).
 
