@@ -297,3 +297,14 @@ eco-$($(1)_NAME): $$($(1)_ECO)/pmcw_top.def $$($(1)_ECO)/pmcw_top.v $$($(1)_ECO)
   $$($(1)_ECO)/parasitics/pmcw_top.spef $$($(1)_ECO)/reports/timing.rpt
 endef
 $(foreach level,pmcw_asap7 pmcw_asap7_8bin,$(eval $(call asap7_eco,$(level))))
+
+# Placement density by region and unit, with the strip shares of the level's slot script
+pmcw_asap7_8bin_REGION_SHARES := REGION_SOUTH=0.13 REGION_NORTH=0.06
+define region_density
+.PHONY: density-$($(1)_NAME)
+density-$($(1)_NAME): $$($(1)_PLACE)/5_detail_place.odb scripts/region_density.tcl
+	@mkdir -p $$($(1)_PLACE)/reports
+	FLOW_INPUT_DB=$$($(1)_PLACE)/5_detail_place.odb REGION_OUT=$$($(1)_PLACE)/reports/density.txt $($(1)_REGION_SHARES) \
+	  $(PNR_EXE) -exit scripts/region_density.tcl
+endef
+$(foreach level,pmcw_asap7 pmcw_ihp pmcw_ihp_250 pmcw_asap7_8bin,$(eval $(call region_density,$(level))))
