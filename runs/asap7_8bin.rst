@@ -109,7 +109,7 @@ N1 ran at a trial outline of 295 rows and 2,384 sites (128.736 x 79.650 um of co
 Placement density by region
 ---------------------------
 
-The strips are 13% (south) and 6% (north) of the core height. The density is the share of each region's area held by cells, the locked slots included, at detailed placement.
+The strips are 13% (south) and 6% (north) of the core height. The density is the share of each region's area held by cells, the locked slots included, at detailed placement, as ``make density-asap7-8bin`` (``scripts/region_density.tcl``) reports it.
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +136,9 @@ The strips are 13% (south) and 6% (north) of the core height. The density is the
      - 59.4%
      - 59.9%
 
-At the release's shares the six-bin bands held 70% to 74%. The eight-bin bands, a third larger in logic, stay below 70%, so the addend and fan-out logic and its repeaters stay in their columns. The strips are filled at 31% to 39% by their own logic and the band 0 and band 3 logic beside them.
+At the release's shares the six-bin bands held 70% to 74%, and 70 of the 220 band bins of 4.8 x 4.4 um stood at 80% or more. The eight-bin bands, a third larger in logic, hold 67% to 70%: in N3 the 240 band bins average 68.8%, the fullest is at 77.8%, and none reaches 80%, so the addend and fan-out logic and its repeaters stay in their columns.
+
+The strips are filled at 31% to 39% by their own logic and the band 0 and band 3 logic beside them. The south strip's own units (history 335.4 um2, core-side configuration 247.2 um2, code generators 44.7 um2, frame control 41.6 um2) would fill 10.6% of the core height at 62%, and the AHB slave (265.5 um2) 4.2%. The plan's 13% and 6% leave that logic room beside the band logic that the placer puts there.
 
 Placed timing by path group
 ---------------------------
