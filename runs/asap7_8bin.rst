@@ -136,7 +136,7 @@ The strips are 13% (south) and 6% (north) of the core height. The density is the
      - 59.4%
      - 59.9%
 
-At the release's shares the six-bin bands held 70% to 74%, and 70 of the 220 band bins of 4.8 x 4.4 um stood at 80% or more. The eight-bin bands, a third larger in logic, hold 67% to 70%: in N3 the 240 band bins average 68.8%, the fullest is at 77.8%, and none reaches 80%, so the addend and fan-out logic and its repeaters stay in their columns.
+At the release's shares the six-bin bands held 70% to 74%. The eight-bin bands, a third larger in logic, hold 67% to 70%: in N3 the 240 bins of the density map (24 x 16 over the core) that lie inside the bands average 68.8%, the fullest is at 77.8%, and none reaches 80%, so the addend and fan-out logic and its repeaters stay in their columns.
 
 The strips are filled at 31% to 39% by their own logic and the band 0 and band 3 logic beside them. The south strip's own units (history 335.4 um2, core-side configuration 247.2 um2, code generators 44.7 um2, frame control 41.6 um2) would fill 10.6% of the core height at 62%, and the AHB slave (265.5 um2) 4.2%. The plan's 13% and 6% leave that logic room beside the band logic that the placer puts there.
 
