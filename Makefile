@@ -98,9 +98,11 @@ chain-asap7-8bin:
 
 # Every step of CI, run to the end, with a count of passes and failures. A step named start-X runs X in the background,
 # with its log in build/ci, and wait-X counts it when it ends. The derivative's chain starts once the release's ASAP7
-# placement has written the floorplan whose pin order it takes.
-CI_STEPS = bench synth-asap7 synth-ihp place-asap7 start-chain-asap7-8bin place-ihp check-floorplan-asap7 check-floorplan-ihp \
-  equivalence-asap7 equivalence-ihp early-asap7 early-ihp params eco-source bench-patched synth-asap7-eco1 synth-ihp-eco1 \
+# placement has written the floorplan whose pin order it takes and the patched and eight-bin copies stand, so that no
+# two steps write the same files at once.
+CI_STEPS = bench synth-asap7 synth-ihp place-asap7 place-ihp check-floorplan-asap7 check-floorplan-ihp \
+  equivalence-asap7 equivalence-ihp early-asap7 early-ihp params eco-source eight-bin-source start-chain-asap7-8bin \
+  bench-patched synth-asap7-eco1 synth-ihp-eco1 \
   early-asap7-eco1 early-ihp-eco1 params-eco1 synth-ihp-250 place-ihp-250 check-floorplan-ihp-250 equivalence-ihp-250 \
   early-ihp-250 wait-chain-asap7-8bin
 ci:
