@@ -80,7 +80,7 @@ early-ihp-250: $(PLACED_DEF_pmcw_ihp_250)
 	signoff run signoff/pmcw_ihp_250.toml --early $(PLACED_DEF_pmcw_ihp_250) -j $(THREADS) --out build/pmcw_ihp_250/signoff_early
 
 # Eight-bin derivative: bench, coverage and mutants on its copy with the eight-bin cases, and in CI its chain from synthesis
-# to the early run on the placed layout as one step, beside the release's ASAP7 chain
+# to the early run on the placed layout as one step in the background
 PLACED_DEF_pmcw_asap7_8bin ?= build/pmcw_asap7_8bin/place/pmcw_top.def
 .PHONY: bench-8bin early-asap7-8bin chain-asap7-8bin
 bench-8bin: eight-bin-source

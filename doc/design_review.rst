@@ -219,5 +219,5 @@ The change for release 1.3 (the eight-bin ASAP7 derivative) was reviewed once be
    * - D5
      - CI already takes about 21 minutes, and the derivative adds an ASAP7 chain on a netlist a quarter larger and a fourth bench level.
      - minor
-     - The derivative's chain from synthesis to the early run is one step that runs beside the release's ASAP7 chain, and its bench, coverage and mutants run beside the other patched levels'.
+     - The derivative's chain from synthesis to the early run is one step that runs in the background beside the other CI steps, and its bench, coverage and mutants run beside the other patched levels'.
      - The clean-clone CI rehearsal given in the README

@@ -43,7 +43,7 @@ The cell counts of the requirements are estimates, not limits, and they turned o
 
 ## Using the repository
 
-The test command is `bash .ci/run`, which installs what is missing and runs `make ci`: the bench, coverage and mutants on the RTL of the release levels and on the patched copy of the ECO levels and the 250 MHz grade (the grade's at its own clocks), the NUM_BINS regression (`tests/run_params.sh`) on both copies, synthesis and placement of both kits, the floorplan check, equivalence of the placed netlists with the RTL, the early sign-off run on each placed layout, and the synthesis of the patched copy with the early run of each ECO level on it. For the grade CI runs its synthesis at 4.000 ns, its placement through detailed placement, the floorplan check, equivalence of the placed netlist and the early run on its placed layout. The eight-bin derivative's bench, coverage and mutants run beside those of the ECO levels and the grade, and its chain (synthesis, placement, floorplan check, equivalence and early run, `make chain-asap7-8bin`) runs in the background beside the release's ASAP7 chain. A clean-clone rehearsal of commit 2304c7a with an empty HOME passed all 26 steps in 23 minutes, and the derivative's chain took 2 minutes of that beside the bench of the patched levels (one of fc9d919 passed 25 steps in 22 minutes beside the layout builds of run K9, and one of 606d4b3, before the derivative, 24 steps in 21 minutes).
+The test command is `bash .ci/run`, which installs what is missing and runs `make ci`: the bench, coverage and mutants on the RTL of the release levels and on the patched copy of the ECO levels and the 250 MHz grade (the grade's at its own clocks), the NUM_BINS regression (`tests/run_params.sh`) on both copies, synthesis and placement of both kits, the floorplan check, equivalence of the placed netlists with the RTL, the early sign-off run on each placed layout, and the synthesis of the patched copy with the early run of each ECO level on it. For the grade CI runs its synthesis at 4.000 ns, its placement through detailed placement, the floorplan check, equivalence of the placed netlist and the early run on its placed layout. The eight-bin derivative's bench, coverage and mutants run beside those of the ECO levels and the grade, and its chain (synthesis, placement, floorplan check, equivalence and early run, `make chain-asap7-8bin`) runs in the background beside the other steps, from the patched copies on. A clean-clone rehearsal of commit 2304c7a with an empty HOME passed all 26 steps in 23 minutes, and the derivative's chain took 2 minutes of that beside the bench of the patched levels (one of fc9d919 passed 25 steps in 22 minutes beside the layout builds of run K9, and one of 606d4b3, before the derivative, 24 steps in 21 minutes).
 
 `make eco-source` applies the patches in `eco/` (RTL, model, bench) to a copy of the release files in `build/eco1/` and writes the cases again with the patched generator. `make eight-bin-source` copies the patched RTL into `build/8bin/rtl` with the default of `NUM_BINS` set to 8, stops if the copy differs in anything else, and writes the eight-bin cases into `build/8bin/tests/cases`.
 
