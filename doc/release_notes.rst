@@ -4,7 +4,7 @@ Release notes
 Release 1.3
 -----------
 
-Release 1.3 is commit fc9d919. Later commits change only documents and run records. It adds the level ``pmcw_asap7_8bin``, a derivative of the ASAP7 block with eight range bins per transmit-receive pair, for a corner-radar derivative of the SoC. The function and the registers are those of release 1.1 at ``NUM_BINS = 8``, and the five released levels and their views are unchanged.
+Release 1.3 is commit fc9d919. Later commits change documents and run records, add the density report (``make density-<level>``) and start the derivative's CI chain later, and none of them changes a build. It adds the level ``pmcw_asap7_8bin``, a derivative of the ASAP7 block with eight range bins per transmit-receive pair, for a corner-radar derivative of the SoC. The function and the registers are those of release 1.1 at ``NUM_BINS = 8``, and the five released levels and their views are unchanged.
 
 * The derivative is built from synthesis to GDS from the patched copy of release 1.1 with the default of ``NUM_BINS`` set to 8, under the ASAP7 constraints. It has an outline of its own (130.464 x 81.540 um, 1.6:1), sized from a first routed pass for 62%, with the pins on the edges and in the order of release 1.1.
 * In the clean-checkout ``make signoff`` of run K9 all six levels gave SIGNOFF PASS, and all 80 steps passed (119 minutes), among them the own checks and the six view checks of the derivative and the comparison of the five released levels' views with release 1.2's, which are equal apart from the dates in the GDS and SPEF.

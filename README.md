@@ -12,7 +12,7 @@ Release 1.3 adds that derivative, `pmcw_asap7_8bin`: the release 1.1 function on
 
 Release 1.1.1 changes only the abstract of every level: each pin and supply strap is cut out of the obstruction of its layer, so that a chip router reaches the pins and the chip's grid lands on the straps, as two routers and a chip grid show in the harness of the view checks ([Checks of the hand-off views](runs/view_checks.rst), Release 1.1.1). The layouts are those of release 1.1.
 
-**Release 1.3** is commit fc9d919: its clean-checkout `make signoff` (run K9) gave SIGNOFF PASS on all six levels, and all 80 steps passed in 119 minutes, every own check and view check of the derivative included. The five released levels gave the figures of run K8 and views equal to release 1.2's, and the derivative the figures of trial N3. Later commits change only documents and run records. **Release 1.2** is commit 625f115: its clean-checkout `make signoff` (run K8) gave SIGNOFF PASS on all five levels, and all 67 steps passed, every own check and view check of the grade included. The four released levels gave the figures of run K7 and views equal to release 1.1.1's. Later commits change only documents and run records. **Release 1.1.1** is commit 5516046: its clean-checkout `make signoff` (run K7) gave SIGNOFF PASS on all four levels, and every own check passed on each, the new checks of the abstract included. Later commits change only documents and run records. **Release 1.1** is commit fd3dffe (run K6). **Release 1.0.1** is commit 340b38a (run K3, [Checks of the hand-off views](runs/view_checks.rst)), and release 1.0 is commit 554ea53 (run K2, [Closure](runs/closure.rst)). The release note is [Release notes](doc/release_notes.rst). The release RTL and the outline are frozen from commit 18cfb8f.
+**Release 1.3** is commit fc9d919: its clean-checkout `make signoff` (run K9) gave SIGNOFF PASS on all six levels, and all 80 steps passed in 119 minutes, every own check and view check of the derivative included. The five released levels gave the figures of run K8 and views equal to release 1.2's, and the derivative the figures of trial N3. Later commits change documents and run records, add the density report (`make density-<level>`) and start the derivative's CI chain later, and none of them changes a build. **Release 1.2** is commit 625f115: its clean-checkout `make signoff` (run K8) gave SIGNOFF PASS on all five levels, and all 67 steps passed, every own check and view check of the grade included. The four released levels gave the figures of run K7 and views equal to release 1.1.1's. Later commits change only documents and run records. **Release 1.1.1** is commit 5516046: its clean-checkout `make signoff` (run K7) gave SIGNOFF PASS on all four levels, and every own check passed on each, the new checks of the abstract included. Later commits change only documents and run records. **Release 1.1** is commit fd3dffe (run K6). **Release 1.0.1** is commit 340b38a (run K3, [Checks of the hand-off views](runs/view_checks.rst)), and release 1.0 is commit 554ea53 (run K2, [Closure](runs/closure.rst)). The release note is [Release notes](doc/release_notes.rst). The release RTL and the outline are frozen from commit 18cfb8f.
 
 ## Targets and results
 
