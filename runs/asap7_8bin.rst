@@ -323,7 +323,7 @@ N3 gave SIGNOFF PASS, 28 checks passed:
 * Power at the workload: 19.25 mW (``+test=workload``, TT), against the plan's 18.8 mW.
 * IR drop: ``1.8157 % (at most 3), 12.7 mV at input1491 (1.323, 52.11)`` on VDD and ``1.3716 % (at most 3), 9.6 mV`` on VSS.
 * Frozen: ``0 changes`` to the ports and to the pin order of release 1.1. Size: 31,589 cells, buffers and ties aside, against 72,000 planned.
-* DRC: the deck ran on 36 of the die's 126 windows, with the classes that stock blocks break too left unjudged.
+* DRC: the deck ran on 36 of the die's 126 windows, with the classes that stock blocks break too left unjudged. Three more draws of the DRC check alone on the same layout (``--only drc --seed 2``, 3 and 4) passed too, each on 36 windows. How many windows the four draws share was not counted.
 
 Derivative against the six-bin release
 --------------------------------------

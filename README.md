@@ -82,7 +82,7 @@ Open:
 
 - The derivative's timing-model check has a tolerance of 3.1 ps instead of the kit's 3.0 ps, derived again from its own views by the rule that set the kit's (largest bound 3.05 ps at the late chip_data arcs, largest difference 1.4 ps).
 - The derivative's strips are the plan's 13% and 6% of the core height, and hold 39% and 32% of their area at detailed placement. Their own logic would fill about 10% and 4% at 62%, so the bands could be larger still. The bands reach at most 70% at detailed placement, which the plan aimed at.
-- The derivative's hold margin at FF is +10.2 ps, on a scan path into a shadow register, like the release's +10.1 ps. Sign-off's DRC ran on 36 of its 126 windows.
+- The derivative's hold margin at FF is +10.2 ps, on a scan path into a shadow register, like the release's +10.1 ps. Sign-off's DRC ran on 36 of its 126 windows, and three more draws of 36 (`--seed 2`, 3 and 4) passed too, with their overlap not counted.
 - The grade's setup margin at sign-off is 39 ps (1% of the period), in the replica fan-out into the addend stage. Sign-off reads 68 ps below the flow's final figure, and larger repair margins, which would cover that, end above 63.5% (trials A4 and A6). Its utilization of 63.24% leaves 0.26 points below the check's bound.
 - The ECO costs setup margin where its last select follows an old next state: +58.6 ps on ASAP7 (the core reset's path into `period_index`) and +0.773 ns on IHP (the outer select into `outer_chips[0]`), against +64.4 ps and +1.099 ns in release 1.0.1.
 - The ECO logic has 290 cells on ASAP7 and 349 on IHP, against the plan's few tens of gates, mostly the two 64-way selects of the outer bit that the registered next index needs.
