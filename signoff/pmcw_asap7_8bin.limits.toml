@@ -89,3 +89,8 @@ min = 1.0
 [[goal]]
 figure = "bench_frame_to_chip_cycles"
 max = 8
+
+# Outline fixed for 62% utilization at eight bins (130.464 x 81.540 um); it never grows
+[[goal]]
+figure = "die_area_um2"
+max = 10638.1
