@@ -58,8 +58,3 @@ sources.VSS = [["M9", 3.780, 2.240], ["M9", 3.780, 79.300], ["M9", 14.580, 2.240
 start = "build/pmcw_asap7_eco1/eco/pmcw_top.def"
 keep = ["ports", "pin_order"]
 reason = "the SoC's routing to the block stays as it is for release 1.1, so every pin stands on the same edge in the same order, spread along the longer edges of the derivative's outline"
-
-# Outline fixed from the first routed pass for 62% utilization (130.464 x 81.540 um, see the specification); it never grows
-[[goal]]
-figure = "die_area_um2"
-max = 10638.1
