@@ -461,6 +461,24 @@ $(EIGHT_BIN_SOURCE)/cases.md5: $(ECO_SOURCE)/source.md5
 	python3 $(ECO_SOURCE)/model/make_cases.py --bins 8 --output $(EIGHT_BIN_SOURCE)/tests/cases
 	find $(EIGHT_BIN_SOURCE)/tests -type f | sort | xargs md5sum > $@
 
+# Release 1.4: ECO 2, the BUS_ERROR bit of STATUS, patched into a copy of the derivative's RTL and of the release 1.1
+# bench. The derivative's eight-bin cases serve it unchanged.
+ECO2_SOURCE := build/eco2
+ECO2_RTL_PATCH := eco/eco2_rtl.patch
+ECO2_BENCH_PATCH := eco/eco2_bench.patch
+
+.PHONY: eco2-source
+eco2-source: $(ECO2_SOURCE)/source.md5
+$(ECO2_SOURCE)/source.md5: $(EIGHT_BIN_SOURCE)/rtl.md5 $(ECO_SOURCE)/source.md5 $(ECO2_RTL_PATCH) $(wildcard $(ECO2_BENCH_PATCH))
+	@echo "eco2: patched copy in $(ECO2_SOURCE)"
+	rm -rf $(ECO2_SOURCE)/rtl $(ECO2_SOURCE)/tb
+	mkdir -p $(ECO2_SOURCE)
+	cp -r $(EIGHT_BIN_SOURCE)/rtl $(ECO2_SOURCE)/rtl
+	cp -r $(ECO_SOURCE)/tb $(ECO2_SOURCE)/tb
+	patch -p1 --no-backup-if-mismatch -d $(ECO2_SOURCE) < $(ECO2_RTL_PATCH)
+	if [ -f $(ECO2_BENCH_PATCH) ]; then patch -p1 --no-backup-if-mismatch -d $(ECO2_SOURCE) < $(ECO2_BENCH_PATCH); fi
+	find $(ECO2_SOURCE)/rtl $(ECO2_SOURCE)/tb -type f | sort | xargs md5sum > $@
+
 # Eight-bin cases without a tie of the two transmitters, on which the case generator must fail
 .PHONY: fault-case-slack
 fault-case-slack: eco-source
