@@ -262,7 +262,7 @@ OWN_CHECKS += $(foreach check,$(VIEW_CHECKS),$(check)-asap7 $(check)-ihp $(check
 check-faults: fault-view-parasitics fault-view-timing fault-view-abstract fault-view-pins fault-view-geometry fault-view-grid \
   fault-release-views fault-lef-compare fault-case-slack
 
-# Views of the released levels, which must equal those of release 1.2 (run K8) but for the dates in the GDS and SPEF
+# Views of the released levels, which must equal those of release 1.3 (run K9) but for the dates in the GDS and SPEF
 RELEASED_LEVELS := pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1 pmcw_ihp_250
 OWN_CHECKS += check-release-views
 .PHONY: check-release-views
