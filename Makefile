@@ -138,6 +138,8 @@ SIGNOFF_LEVELS = pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1 pmcw_ihp_250 
 # Sign-off runs side by side in three lanes, each lane's levels in turn
 SIGNOFF_LANES = pmcw_asap7,pmcw_asap7_eco1,pmcw_asap7_8bin pmcw_ihp,pmcw_ihp_eco1 pmcw_ihp_250
 SIGNOFF_ARGS ?=
+# Own checks run four at a time, each with its log in build/own_checks
+CHECK_LANES ?= 4
 
 # Layout of each level, with the DRC ECO on the routed ASAP7 database, then the release 1.1 ECO on the signed-off one
 .PHONY: layout-asap7 layout-ihp layout-asap7-eco1 layout-ihp-eco1
@@ -204,10 +206,19 @@ signoff:
 	  status=0; case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1;; esac; \
 	  record "sign-off run of $$level: $${verdict:-no verdict}" $$status; \
 	done; \
-	for check in $(OWN_CHECKS); do \
-	  echo "signoff: $$check"; \
-	  status=0; $(MAKE) --no-print-directory $$check || status=1; \
-	  record "$$check" $$status; \
+	rm -rf build/own_checks; mkdir -p build/own_checks; \
+	checks=($(OWN_CHECKS)); \
+	for index in "$${!checks[@]}"; do \
+	  check=$${checks[$$index]}; \
+	  while [ $$(jobs -rp | wc -l) -ge $(CHECK_LANES) ]; do wait -n || true; done; \
+	  echo "signoff: $$check, log in build/own_checks/$$check.log"; \
+	  { status=0; $(MAKE) --no-print-directory $$check > build/own_checks/$$check.log 2>&1 || status=1; \
+	    echo $$status > build/own_checks/$$check.status; } & \
+	done; \
+	wait; \
+	for check in "$${checks[@]}"; do \
+	  cat build/own_checks/$$check.log; \
+	  record "$$check" $$(cat build/own_checks/$$check.status 2>/dev/null || echo 1); \
 	done; \
 	echo "signoff: summary"; \
 	printf '  %s\n' "$${summary[@]}"; \
