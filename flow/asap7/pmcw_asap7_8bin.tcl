@@ -25,3 +25,53 @@ set grid_straps {
 set grid_connects {
   {M1 M9 {-max_columns 4 -cut_pitch {0.114 0.114}}}
 }
+
+# Spare cells
+# A group holds the cells that small changes of this block take, with the drive strengths that synthesis and repair
+# use most in this layout, since synthesis keeps off the xp cells. XOR2x2 is one site narrower than XOR2x1. The
+# AOI22 and OAI22 are the xp5 cells (6 sites against 10), because a band row leaves at most 53 free sites between
+# the slot columns and the grid's via stacks, and a group must fit two such rows. Every hold-delay cell of the kit is
+# an xp cell, so the group takes the smallest, HB1xp67. The first input of each cell takes the tie named here and
+# its other inputs alternate, because two inputs of one cell on one tie let the router join them by an M1 patch across
+# a pin stub, which the routing ECO could not clear (NOR2x1 A and XOR2x2 B were seen). The flops take their data
+# from the high tie: a spare flop that holds 0 resembles the configuration bits that stay at 0 through random runs,
+# and the equivalence proof left two such pairs on snapshot_clk undecided.
+set spare_group_cells {
+  {flop_0 SDFHx1_ASAP7_75t_R high}
+  {flop_1 SDFHx1_ASAP7_75t_R high}
+  {inv_0 INVx1_ASAP7_75t_R low}
+  {inv_1 INVx1_ASAP7_75t_R high}
+  {buffer BUFx2_ASAP7_75t_R low}
+  {delay HB1xp67_ASAP7_75t_R low}
+  {nand2 NAND2x1_ASAP7_75t_R high}
+  {nor2 NOR2x1_ASAP7_75t_R low}
+  {aoi22 AOI22xp5_ASAP7_75t_R low}
+  {oai22 OAI22xp5_ASAP7_75t_R high}
+  {xor2 XOR2x2_ASAP7_75t_R low}
+}
+set spare_tie_cells {low TIELOx1_ASAP7_75t_R high TIEHIx1_ASAP7_75t_R}
+
+# Group grid
+# The groups stand on a grid of the core's area over the group count (15.6 um), one row of groups to each band and
+# strip, so that every cell has a group within about 15 um. Each region first takes the groups that the reach needs,
+# and the rest go where the logic outweighs its groups, which is the bands.
+set spare_group_count 42
+set spare_reach 15.0
+# A row of a group stays within the 92 sites between two via stacks of the grid.
+set spare_row_sites 92
+set spare_region_units {
+  north_strip {u_ahb_regs.*}
+  south_strip {u_frame_ctrl.* u_cfg_cdc.* u_chip_history.* g_tx*}
+  west_column {u_sample_pipe.input_*}
+  east_column {u_readout.*}
+}
+
+# Spare flop clocks
+# The strips hold the configuration registers, where changes of this block have landed, so they carry at least the
+# flops that release 1.1's change took, shared out over their groups and their gated clocks in turn.
+set spare_default_clock core_clk
+set spare_region_clocks {
+  north_strip {hclk u_ahb_regs.u_snapshot_gate}
+  south_strip {core_clk u_cfg_cdc.u_pending_gate u_cfg_cdc.u_active_gate}
+}
+set spare_region_flops {north_strip 16 south_strip 24}

@@ -270,6 +270,21 @@ proc find_crossed_stubs {} {
 # stub's cut from a via above or below it. It stops one cut spacing short of the bar, which keeps vias on the bar.
 # A round can move other patches, so the search runs again after each round.
 set spacing [$cut_layer getSpacing]
+proc block_stubs {stubs} {
+  set blockages {}
+  dict for {key stub} $stubs {
+    lassign $stub x_min y_min x_max y_max bar_x_min bar_x_max row_y_min row_y_max
+    if {$x_min >= $bar_x_max} {
+      set block_x_min [expr {$bar_x_max + $::spacing}]
+      set block_x_max [expr {$x_max + $::grow}]
+    } else {
+      set block_x_min [expr {$x_min - $::grow}]
+      set block_x_max [expr {$bar_x_min - $::spacing}]
+    }
+    lappend blockages [odb::dbObstruction_create $::block $::cut_layer $block_x_min $row_y_min $block_x_max $row_y_max]
+  }
+  return $blockages
+}
 set stub_blockages {}
 set stub_total 0
 for {set round 1} {1} {incr round} {
@@ -283,17 +298,7 @@ for {set round 1} {1} {incr round} {
     exit 1
   }
   incr stub_total [dict size $stubs]
-  dict for {key stub} $stubs {
-    lassign $stub x_min y_min x_max y_max bar_x_min bar_x_max row_y_min row_y_max
-    if {$x_min >= $bar_x_max} {
-      set block_x_min [expr {$bar_x_max + $spacing}]
-      set block_x_max [expr {$x_max + $grow}]
-    } else {
-      set block_x_min [expr {$x_min - $grow}]
-      set block_x_max [expr {$bar_x_min - $spacing}]
-    }
-    lappend stub_blockages [odb::dbObstruction_create $block $cut_layer $block_x_min $row_y_min $block_x_max $row_y_max]
-  }
+  lappend stub_blockages {*}[block_stubs $stubs]
   global_route -start_incremental
   dict for {name net} $stub_nets {
     odb::dbWire_destroy [$net getWire]
@@ -355,10 +360,26 @@ for {set round 1} {1} {incr round} {
   }
   global_route -end_incremental
   route_changes $reports/eco_check_drc.rpt
+
+  # Route the nets of stubs that the round crossed again, with those stubs blocked for the time of it
   lassign [find_crossed_stubs] stubs stub_nets
   if {[dict size $stubs] > 0} {
-    puts "eco: FAIL [dict size $stubs] stubs are crossed again"
-    exit 1
+    puts "eco: check round $round crosses [dict size $stubs] stubs again on [dict size $stub_nets] nets"
+    set blockages [block_stubs $stubs]
+    global_route -start_incremental
+    dict for {name net} $stub_nets {
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    route_changes $reports/eco_stub_drc.rpt
+    foreach blockage $blockages {
+      odb::dbObstruction_destroy $blockage
+    }
+    lassign [find_crossed_stubs] stubs stub_nets
+    if {[dict size $stubs] > 0} {
+      puts "eco: FAIL [dict size $stubs] stubs are crossed again"
+      exit 1
+    }
   }
 }
 

@@ -60,6 +60,11 @@ source $flow_dir/common/grid.tcl
 # Lock the sliced flops at their slots
 source $::env(FLOW_SLOTS)
 
+# Place the spare cell groups where the level carries them
+if {[info exists spare_group_cells]} {
+  source $flow_dir/common/spare_cells.tcl
+}
+
 # Save the stage
 write_db $::env(FLOW_OUTPUT).odb
 write_def $::env(FLOW_OUTPUT).def

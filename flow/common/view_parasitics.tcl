@@ -40,7 +40,8 @@ foreach line [split $text \n] {
     set cell port
   } else {
     set pin [get_pins $name]
-    set net [get_nets -quiet -of_objects $pin]
+    # An open output, such as a spare cell's, has no net
+    set net [lsearch -all -inline -not -exact [get_nets -quiet -of_objects $pin] NULL]
     set cell [get_property [get_cells -of_objects $pin] ref_name]/[get_property $pin lib_pin_name]
   }
   set loads 0

@@ -69,8 +69,12 @@ foreach line [split [read_file $place_dir/scan_order.txt] \n] {
 set netlist_text [read_file $netlist]
 proc output_pin {flop} {
   global netlist_text
-  set escaped "\\[string map {\\ {}} $flop]"
-  set start [string first "$escaped " $netlist_text]
+  set name [string map {\\ {}} $flop]
+  set start [string first "\\$name " $netlist_text]
+  # A name of plain characters, such as a spare flop's, stands without the escape
+  if {$start < 0} {
+    set start [string first " $name (" $netlist_text]
+  }
   if {$start < 0} {
     fail "flop $flop is not in the netlist"
   }
