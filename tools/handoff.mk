@@ -150,6 +150,17 @@ handoff-views-$($(1)_NAME): $$($(1)_HANDOFF)/pmcw_top.lef $$($(1)_HANDOFF_SPEF) 
 	rm -f $$($(1)_HANDOFF)/pmcw_top_*.sdc $$($(1)_HANDOFF)/pmcw_top.spef
 	cp $$($(1)_HANDOFF_SDC) $$($(1)_HANDOFF)/
 	python3 scripts/handoff_manifest.py $$($(1)_HANDOFF) --level $(1)
+
+# Spare-cell list of a level that carries spare cells, from the signed-off database
+ifneq ($($(1)_SPARES),)
+$$($(1)_HANDOFF)/spares.tsv: $$($(1)_SIGNED)/pmcw_top.odb flow/common/spare_list.tcl
+	@echo "handoff: $(1) spare cells"
+	@mkdir -p $$($(1)_HANDOFF) $$($(1)_HANDOFF_WORK)
+	$(call pnr_env,$(1)) FLOW_INPUT_DB=$$($(1)_SIGNED)/pmcw_top.odb FLOW_SPARE_LIST=$$@.new \
+	  $(PNR_EXE) -exit flow/common/spare_list.tcl 2>&1 | tee $$($(1)_HANDOFF_WORK)/spares.log
+	mv $$@.new $$@
+handoff-views-$($(1)_NAME): $$($(1)_HANDOFF)/spares.tsv
+endif
 endef
 
 # The release 1.1 views come from the ECO databases, with the release's slot script and the chain files after the ECO

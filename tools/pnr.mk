@@ -43,6 +43,9 @@ pmcw_asap7_8bin_SOURCE := build/8bin/rtl.md5
 pmcw_asap7_8bin_LEVEL_SETTINGS := flow/asap7/pmcw_asap7_8bin.tcl
 pmcw_asap7_8bin_SLOT_OPTIONS := --south-strip 0.13 --north-strip 0.06
 
+# Levels that carry spare cells, placed by their settings on the region bounds of the slot generator
+pmcw_asap7_8bin_SPARES := yes
+
 # Pins that a level keeps from another layout: the grade drops in where the release stands
 pmcw_ihp_250_PIN_DEF := build/pmcw_ihp/place/1_floorplan.def
 
@@ -76,21 +79,25 @@ $(1)_MODES := constraints/$(call level_constraints,$(1))_func.sdc constraints/$(
 # Slot script
 $$($(1)_PLACE)/slots.md5: scripts/gen_slots.py $($(1)_SOURCE) FORCE
 	$$(content_stamp)
-$$($(1)_PLACE)/slots.md5: STAMP_EXTRA = $(if $($(1)_SLOT_OPTIONS),options $($(1)_SLOT_OPTIONS))
+$$($(1)_PLACE)/slots.md5: STAMP_EXTRA = $(if $($(1)_SLOT_OPTIONS),options $($(1)_SLOT_OPTIONS))$(if $($(1)_SPARES), regions)
 $$($(1)_PLACE)/slots.tcl: $$($(1)_PLACE)/slots.md5
-	python3 scripts/gen_slots.py --rtl $($(1)_RTL) $($(1)_SLOT_OPTIONS) --output $$@
+	python3 scripts/gen_slots.py --rtl $($(1)_RTL) $($(1)_SLOT_OPTIONS) $(if $($(1)_SPARES),--regions $$($(1)_PLACE)/regions.tcl) \
+	  --output $$@
+$$($(1)_PLACE)/regions.tcl: $$($(1)_PLACE)/slots.tcl ;
 
 # Floorplan: outline, pins, taps, grid, scan swap and slots
 $$($(1)_PLACE)/1_floorplan.md5: build/$(1)/synth/pmcw_top.v constraints/$(call level_constraints,$(1))_func.sdc \
   constraints/pmcw_block.sdc $$($(1)_PLACE)/slots.tcl $$($(1)_SETUP) flow/common/floorplan.tcl flow/common/scan_swap.tcl \
   flow/common/pins.tcl flow/common/grid.tcl flow/$($(1)_KIT)/floorplan.tcl \
   $(if $($(1)_PIN_DEF),flow/common/pins_kept.tcl $($(1)_PIN_DEF)) \
-  $(if $($(1)_PIN_ORDER_DEF),flow/common/pins_spread.tcl $($(1)_PIN_ORDER_DEF)) FORCE
+  $(if $($(1)_PIN_ORDER_DEF),flow/common/pins_spread.tcl $($(1)_PIN_ORDER_DEF)) \
+  $(if $($(1)_SPARES),flow/common/spare_cells.tcl $$($(1)_PLACE)/regions.tcl) FORCE
 	$$(content_stamp)
 $$($(1)_PLACE)/1_floorplan.odb: $$($(1)_PLACE)/1_floorplan.md5
 	@echo "place: $(1) floorplan"
 	$(call pnr_env,$(1)) FLOW_NETLIST=build/$(1)/synth/pmcw_top.v FLOW_SLOTS=$$($(1)_PLACE)/slots.tcl \
 	  $(if $($(1)_PIN_DEF),FLOW_PIN_DEF=$($(1)_PIN_DEF)) $(if $($(1)_PIN_ORDER_DEF),FLOW_PIN_ORDER_DEF=$($(1)_PIN_ORDER_DEF)) \
+	  $(if $($(1)_SPARES),FLOW_REGIONS=$$($(1)_PLACE)/regions.tcl) \
 	  FLOW_OUTPUT=$$($(1)_PLACE)/1_floorplan $(PNR_EXE) -exit flow/common/floorplan.tcl 2>&1 | tee $$($(1)_PLACE)/1_floorplan.log
 	@if grep -E '^\[WARNING STA-(036[0-9]|0473)\]' $$($(1)_PLACE)/1_floorplan.log; then \
 	  echo "place: $(1) has constraints that match nothing"; rm -f $$@; exit 1; fi
