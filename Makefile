@@ -17,6 +17,7 @@ include tools/view_abstract.mk
 include tools/checks.mk
 include tools/records.mk
 include tools/eco1.mk
+include tools/eco2.mk
 
 # Placed layouts for the early sign-off runs
 PLACED_DEF_pmcw_asap7 ?= build/pmcw_asap7/place/pmcw_top.def
@@ -246,6 +247,10 @@ OWN_CHECKS += check-scan-ihp-250 check-reset-ihp-250 check-utilization-ihp-250 c
 OWN_CHECKS += check-scan-asap7-8bin check-reset-asap7-8bin check-utilization-asap7-8bin check-slice-asap7-8bin \
   check-vt-share-asap7-8bin
 
+# Own checks of the metal-only ECO of the derivative
+OWN_CHECKS += check-scan-asap7-8bin-eco2 check-reset-asap7-8bin-eco2 check-utilization-asap7-8bin-eco2 \
+  check-slice-asap7-8bin-eco2 check-vt-share-asap7-8bin-eco2
+
 # Own checks of the release 1.1 ECO levels
 OWN_CHECKS += $(ECO1_CHECKS)
 
@@ -262,14 +267,14 @@ handoff-$(1): handoff-views-$(1)
 	echo "handoff: the views of $(1) pass $$$$(( $(words $(VIEW_CHECKS)) - failed )) of $(words $(VIEW_CHECKS)) checks"; \
 	test $$$$failed -eq 0
 endef
-$(foreach kit,asap7 ihp asap7-eco1 ihp-eco1 ihp-250 asap7-8bin,$(eval $(call handoff_checks,$(kit))))
+$(foreach kit,asap7 ihp asap7-eco1 ihp-eco1 ihp-250 asap7-8bin asap7-8bin-eco2,$(eval $(call handoff_checks,$(kit))))
 
 .PHONY: handoff
-handoff: handoff-asap7-eco1 handoff-ihp-eco1 handoff-ihp-250 handoff-asap7-8bin
+handoff: handoff-asap7-eco1 handoff-ihp-eco1 handoff-ihp-250 handoff-asap7-8bin handoff-asap7-8bin-eco2
 
 # The sign-off run builds the views with the layout and checks them with the project's own checks
 OWN_CHECKS += $(foreach check,$(VIEW_CHECKS),$(check)-asap7 $(check)-ihp $(check)-asap7-eco1 $(check)-ihp-eco1 $(check)-ihp-250 \
-  $(check)-asap7-8bin)
+  $(check)-asap7-8bin $(check)-asap7-8bin-eco2)
 check-faults: fault-view-parasitics fault-view-timing fault-view-abstract fault-view-pins fault-view-geometry fault-view-grid \
   fault-release-views fault-lef-compare fault-case-slack
 
@@ -330,6 +335,7 @@ SIGNOFF_FIGURES ?= runs/signoff_timing.csv
 SIGNOFF_FIGURES_ECO1 ?= runs/signoff_timing_eco1.csv
 SIGNOFF_FIGURES_250 ?= runs/signoff_timing_250.csv
 SIGNOFF_FIGURES_8BIN ?= runs/signoff_timing_8bin.csv
+SIGNOFF_FIGURES_8BIN_ECO2 ?= runs/signoff_timing_8bin_eco2.csv
 
 # Geometry of the abstract: every pin free of the obstruction of its layer by a clearance that no wire fits in, every
 # wiring layer of the block closed elsewhere, and the chip's layers open
@@ -346,7 +352,7 @@ view-geometry-$($(1)_NAME):
 	mkdir -p $(VIEW_CHECKS_ROOT)/$(1)/geometry
 	$$(call view_geometry,$($(1)_KIT),$$($(1)_HANDOFF)/pmcw_top.lef) 2>&1 | tee $(VIEW_CHECKS_ROOT)/$(1)/geometry/check.log
 endef
-$(foreach level,pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1 pmcw_ihp_250 pmcw_asap7_8bin,$(eval $(call view_geometry_level,$(level))))
+$(foreach level,pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1 pmcw_ihp_250 pmcw_asap7_8bin pmcw_asap7_8bin_eco2,$(eval $(call view_geometry_level,$(level))))
 
 # Damaged abstracts, on each of which the geometry check must fail with its own message
 GEOMETRY_FAULTS = $(CHECKS_ROOT)/faults/geometry
@@ -394,13 +400,13 @@ view-parasitics-$($(1)_NAME):
 	  done; \
 	done
 	python3 scripts/view_parasitics.py --level $(1) --unit $(VIEW_PARASITICS_UNIT_$($(1)_KIT)) \
-	  --tolerance $(VIEW_PARASITICS_TOLERANCE_$($(1)_KIT)) --figures $(if $(findstring _eco1,$(1)),$(SIGNOFF_FIGURES_ECO1),$(if $(findstring _250,$(1)),$(SIGNOFF_FIGURES_250),$(if $(findstring _8bin,$(1)),$(SIGNOFF_FIGURES_8BIN),$(SIGNOFF_FIGURES)))) \
+	  --tolerance $(VIEW_PARASITICS_TOLERANCE_$($(1)_KIT)) --figures $(if $(findstring _eco1,$(1)),$(SIGNOFF_FIGURES_ECO1),$(if $(findstring _250,$(1)),$(SIGNOFF_FIGURES_250),$(if $(findstring _eco2,$(1)),$(SIGNOFF_FIGURES_8BIN_ECO2),$(if $(findstring _8bin,$(1)),$(SIGNOFF_FIGURES_8BIN),$(SIGNOFF_FIGURES))))) \
 	  $$(foreach mode,func shift,$$(foreach corner,slow fast,--run $$(mode) $$(corner) \
 	    $$($(1)_VIEW_PARASITICS)/annotation_$$(mode)_$$(corner).tsv $$($(1)_VIEW_PARASITICS)/slacks_$$(mode)_$$(corner).tsv)) \
 	  2>&1 | tee $$($(1)_VIEW_PARASITICS)/compare.txt
 endef
 
-$(foreach level,pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1 pmcw_ihp_250 pmcw_asap7_8bin,$(eval $(call view_parasitics_level,$(level))))
+$(foreach level,pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1 pmcw_ihp_250 pmcw_asap7_8bin pmcw_asap7_8bin_eco2,$(eval $(call view_parasitics_level,$(level))))
 
 # Views whose parasitics leave out one loaded net, which the check must fail on with its own message
 .PHONY: fault-view-parasitics

@@ -22,7 +22,7 @@ check-scan-$($(1)_NAME):
 	$$(call need_file,$$($(1)_FINAL_DIR)/pmcw_top.v,scan shift)
 	rm -rf $$($(1)_CHECKS)/scan_shift
 	@mkdir -p $$($(1)_CHECKS)
-	tclsh scripts/scan_shift/scan_shift.tcl $($(1)_KIT) $$($(1)_FINAL_DIR)/pmcw_top.v build/$(1)/place \
+	tclsh scripts/scan_shift/scan_shift.tcl $($(1)_KIT) $$($(1)_FINAL_DIR)/pmcw_top.v $(or $($(1)_SCAN_DIR),build/$(1)/place) \
 	  $$($(1)_CHECKS)/scan_shift 2>&1 | tee $$($(1)_CHECKS)/scan_shift.log
 	grep -q '^SCAN SHIFT PASS' $$($(1)_CHECKS)/scan_shift.log
 
@@ -64,7 +64,9 @@ check-slice-$($(1)_NAME):
 	grep -q '^slice report: PASS' $$($(1)_CHECKS)/slice.rpt
 endef
 
-$(foreach level,pmcw_asap7 pmcw_ihp pmcw_ihp_250 pmcw_asap7_8bin,$(eval $(call own_checks,$(level))))
+# The metal-only ECO changes no scan connection, so its chains are the derivative's
+pmcw_asap7_8bin_eco2_SCAN_DIR := build/pmcw_asap7_8bin/place
+$(foreach level,pmcw_asap7 pmcw_ihp pmcw_ihp_250 pmcw_asap7_8bin pmcw_asap7_8bin_eco2,$(eval $(call own_checks,$(level))))
 
 # SLVT share of a signed-off ASAP7 layout
 define vt_share_check
@@ -76,7 +78,7 @@ check-vt-share-$($(1)_NAME):
 	  $(PNR_EXE) -exit scripts/check_vt_share.tcl 2>&1 | tee $$($(1)_CHECKS)/vt_share.rpt
 	grep -q '^check_vt_share: PASS' $$($(1)_CHECKS)/vt_share.rpt
 endef
-$(foreach level,pmcw_asap7 pmcw_asap7_8bin,$(eval $(call vt_share_check,$(level))))
+$(foreach level,pmcw_asap7 pmcw_asap7_8bin pmcw_asap7_8bin_eco2,$(eval $(call vt_share_check,$(level))))
 
 OWN_CHECKS = check-scan-asap7 check-scan-ihp check-reset-asap7 check-reset-ihp check-utilization-asap7 check-utilization-ihp \
   check-vt-share-asap7 check-slice-asap7 check-slice-ihp

@@ -176,8 +176,12 @@ pmcw_ihp_250_HANDOFF_PLACE := build/pmcw_ihp_250/place
 pmcw_ihp_250_HANDOFF_SCAN := build/pmcw_ihp_250/place
 pmcw_asap7_8bin_HANDOFF_PLACE := build/pmcw_asap7_8bin/place
 pmcw_asap7_8bin_HANDOFF_SCAN := build/pmcw_asap7_8bin/place
+# The metal-only ECO changes no cell and no scan connection, so its views take the derivative's slot script and chains
+pmcw_asap7_8bin_eco2_HANDOFF_PLACE := build/pmcw_asap7_8bin/place
+pmcw_asap7_8bin_eco2_HANDOFF_SCAN := build/pmcw_asap7_8bin/place
+pmcw_asap7_8bin_eco2_SPARES = $(pmcw_asap7_8bin_SPARES)
 pmcw_asap7_eco1_MODES = $(pmcw_asap7_MODES)
 pmcw_ihp_eco1_MODES = $(pmcw_ihp_MODES)
 pmcw_asap7_eco1_SETUP = $(pmcw_asap7_SETUP)
 pmcw_ihp_eco1_SETUP = $(pmcw_ihp_SETUP)
-$(foreach level,pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1 pmcw_ihp_250 pmcw_asap7_8bin,$(eval $(call handoff_level,$(level))))
+$(foreach level,pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1 pmcw_ihp_250 pmcw_asap7_8bin pmcw_asap7_8bin_eco2,$(eval $(call handoff_level,$(level))))

@@ -13,6 +13,7 @@ pmcw_asap7_eco1_KIT := asap7
 pmcw_ihp_eco1_KIT := ihp
 pmcw_ihp_250_KIT := ihp
 pmcw_asap7_8bin_KIT := asap7
+pmcw_asap7_8bin_eco2_KIT := asap7
 
 # Target suffix, constraints and placement files of each level; a release 1.1 ECO level keeps its release level's
 pmcw_asap7_NAME := asap7
@@ -22,6 +23,8 @@ pmcw_ihp_eco1_NAME := ihp-eco1
 pmcw_ihp_250_NAME := ihp-250
 pmcw_asap7_8bin_NAME := asap7-8bin
 pmcw_asap7_8bin_CONSTRAINTS := pmcw_asap7
+pmcw_asap7_8bin_eco2_NAME := asap7-8bin-eco2
+pmcw_asap7_8bin_eco2_CONSTRAINTS := pmcw_asap7
 level_constraints = $(or $($(1)_CONSTRAINTS),$(patsubst %_eco1,%,$(1)))
 level_settings = $(or $($(1)_LEVEL_SETTINGS),$($(call level_constraints,$(1))_LEVEL_SETTINGS))
 
@@ -255,6 +258,12 @@ pmcw_asap7_eco1_SIGNED := build/pmcw_asap7_eco1/eco
 pmcw_ihp_eco1_SIGNED := build/pmcw_ihp_eco1/eco
 pmcw_ihp_250_SIGNED := build/pmcw_ihp_250/final
 pmcw_asap7_8bin_SIGNED := build/pmcw_asap7_8bin/eco
+pmcw_asap7_8bin_eco2_SIGNED := build/pmcw_asap7_8bin_eco2/eco
+
+# The metal-only ECO of the derivative takes the derivative's settings, stages and modes
+pmcw_asap7_8bin_eco2_LEVEL_SETTINGS = $(pmcw_asap7_8bin_LEVEL_SETTINGS)
+pmcw_asap7_8bin_eco2_SETUP = $(pmcw_asap7_8bin_SETUP)
+pmcw_asap7_8bin_eco2_MODES = $(pmcw_asap7_8bin_MODES)
 
 # Routing ECO on the final ASAP7 layout: hold repair on the routed wires, then the nets whose M1 patches cross a pin
 # stub are routed again. The parasitics come from OpenROAD's extraction, which reads the DEF.

@@ -57,6 +57,7 @@ mkdir -p build/$(1)/eqcheck/$(EQUIVALENCE_STAGE)
 gatesyn ref --top pmcw_top $(addprefix --lib ,$($(1)_LIBERTY)) --remove-port scan_out \
   --findings build/$(1)/eqcheck/$(EQUIVALENCE_STAGE)/ref.findings -o build/$(1)/eqcheck/$(EQUIVALENCE_STAGE)/ref.v $(call design_files,$(1))
 tclsh tools/eqcheck/drop_ports.tcl $(call equivalence_netlist,$(1)) build/$(1)/eqcheck/$(EQUIVALENCE_STAGE)/net.v scan_out
+$(if $(filter final,$(EQUIVALENCE_STAGE)),$(EQUIVALENCE_FINAL_EDIT_$(1)))
 sed -e 's#@STAGE@#$(EQUIVALENCE_STAGE)#g' -e "s#@LIBERTY@#$(call yaml_list,$($(1)_LIBERTY))#" -e 's#@THREADS@#$(EQCHECK_THREADS)#' \
   tools/eqcheck/job.yaml > build/$(1)/eqcheck/$(EQUIVALENCE_STAGE)/job.yaml
 cd "$$(realpath build/$(1))" && eqcheck --config eqcheck/$(EQUIVALENCE_STAGE)/job.yaml
@@ -132,3 +133,31 @@ build/pmcw_asap7_8bin/synth/pmcw_top.v: build/8bin/rtl.md5 designs/pmcw_asap7_8b
 	@grep -h '\[FLOW-040\]' $(@D)/synth.log
 equivalence-asap7-8bin: $$(call equivalence_netlist,pmcw_asap7_8bin)
 	$(call equivalence_recipe,pmcw_asap7_8bin)
+
+# Synthesis of the ECO 2 copy: the derivative's RTL with the ECO 2 patch, with the derivative's settings and constraints.
+# It is the resynthesized RTL that sign-off's equivalence check compares the ECO netlist with.
+pmcw_asap7_8bin_eco2_LIBERTY = $(pmcw_asap7_LIBERTY)
+pmcw_asap7_8bin_eco2_LEF = $(pmcw_asap7_LEF)
+pmcw_asap7_8bin_eco2_CLOCK_GATE = $(pmcw_asap7_CLOCK_GATE)
+pmcw_asap7_8bin_eco2_DONT_USE = $(pmcw_asap7_DONT_USE)
+
+.PHONY: synth-asap7-8bin-eco2 equivalence-asap7-8bin-eco2
+synth-asap7-8bin-eco2: build/pmcw_asap7_8bin_eco2/synth/pmcw_top.v
+build/pmcw_asap7_8bin_eco2/synth/pmcw_top.v: build/eco2/source.md5 designs/pmcw_asap7_8bin_eco2.json \
+  constraints/pmcw_asap7_func.sdc constraints/pmcw_block.sdc tools/synth.tcl
+	@echo "synthesis: pmcw_asap7_8bin_eco2 from the ECO 2 copy"
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	SYNTH_LIBERTY='$(pmcw_asap7_8bin_eco2_LIBERTY)' SYNTH_LEF='$(pmcw_asap7_8bin_eco2_LEF)' \
+	  SYNTH_DONT_USE='$(pmcw_asap7_8bin_eco2_DONT_USE)' SYNTH_CLOCK_GATE='$(pmcw_asap7_8bin_eco2_CLOCK_GATE)' \
+	  gatesyn --run-record $(@D)/run.json tools/synth.tcl $(@D) constraints/pmcw_asap7_func.sdc $(SYNTH_THREADS) \
+	  $(call design_files,pmcw_asap7_8bin_eco2) 2>&1 | tee $(@D)/synth.log
+	@grep -h -E '^(cells|registers|area|worst slack|total negative slack)' $(@D)/results.txt
+	@grep -h '\[FLOW-040\]' $(@D)/synth.log
+# The spare flop that holds a new register keeps its spare name in the layout, so the proof of the ECO netlist reads a
+# copy in which it carries the register's name from the resynthesis.
+EQUIVALENCE_FINAL_EDIT_pmcw_asap7_8bin_eco2 = tclsh tools/eqcheck/rename_spares.tcl \
+  build/pmcw_asap7_8bin_eco2/eqcheck/final/net.v build/pmcw_asap7_8bin_eco2/eco/reports/eco2_spares.tsv \
+  build/pmcw_asap7_8bin_eco2/synth/pmcw_top.v
+equivalence-asap7-8bin-eco2: $$(call equivalence_netlist,pmcw_asap7_8bin_eco2)
+	$(call equivalence_recipe,pmcw_asap7_8bin_eco2)

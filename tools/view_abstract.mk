@@ -127,7 +127,7 @@ view-grid-$($(1)_NAME):
 	exit $$$$status
 endef
 
-$(foreach level,pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1 pmcw_ihp_250 pmcw_asap7_8bin,$(eval $(call view_abstract_level,$(level))))
+$(foreach level,pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1 pmcw_ihp_250 pmcw_asap7_8bin pmcw_asap7_8bin_eco2,$(eval $(call view_abstract_level,$(level))))
 
 # Damaged views, on each of which the check must fail with its own message
 VIEW_FAULTS = $(CHECKS_ROOT)/faults/views

@@ -22,6 +22,8 @@ VIEW_UNIT_ihp := ns
 # the same late chip_data arcs of the slow model (interpolation 2.01 ps, and 1.04 ps from the slew difference at the
 # pins), and the largest difference between flat and model timing is 1.4 ps, so its tolerance is 3.1 ps.
 VIEW_TOLERANCE_pmcw_asap7_8bin := 3.1
+# The metal-only ECO keeps every cell and port of the derivative, so its models take the derivative's tolerance.
+VIEW_TOLERANCE_pmcw_asap7_8bin_eco2 := $(VIEW_TOLERANCE_pmcw_asap7_8bin)
 view_tolerance = $(or $(VIEW_TOLERANCE_$(1)),$(VIEW_TOLERANCE_$($(1)_KIT)))
 
 # Files of the hand-off that the checks read
@@ -79,7 +81,7 @@ view-timing-$($(1)_NAME):
 	  --tsv $$($(1)_VIEW_TIMING)/compare.tsv 2>&1 | tee $$($(1)_VIEW_TIMING)/compare.txt
 endef
 
-$(foreach level,pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1 pmcw_ihp_250 pmcw_asap7_8bin,$(eval $(call view_timing_level,$(level))))
+$(foreach level,pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1 pmcw_ihp_250 pmcw_asap7_8bin pmcw_asap7_8bin_eco2,$(eval $(call view_timing_level,$(level))))
 
 # Views with one late arc of the model, which the comparison must fail on with its own message
 VIEW_FAULT = $(FAULTS_DIR)/view_timing
