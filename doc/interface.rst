@@ -1,7 +1,7 @@
 Interface
 =========
 
-The block has two clock domains. The core domain (``core_clk``) generates the chips and correlates the samples. The fabric domain (``hclk``) holds the AHB-Lite slave and the configuration that software writes. This page gives every port and register, the timing that you see at them, and the outcome wherever two requests meet. It describes release 1.1, whose one addition to release 1.0.1 is the outer code length (``OUTER_LENGTH``). Each place where release 1.0.1 differs says so.
+The block has two clock domains. The core domain (``core_clk``) generates the chips and correlates the samples. The fabric domain (``hclk``) holds the AHB-Lite slave and the configuration that software writes. This page gives every port and register, the timing that you see at them, and the outcome wherever two requests meet. It describes release 1.1, whose one addition to release 1.0.1 is the outer code length (``OUTER_LENGTH``). Each place where release 1.0.1 differs says so. Release 1.4 adds the bus error flag (``BUS_ERROR`` in ``STATUS``) on the level ``pmcw_asap7_8bin_eco2`` alone, and each place that it changes says so.
 
 Ports
 -----
@@ -217,9 +217,9 @@ Software writes the staged registers and then writes ``COMMIT``. A legal commit 
      - Any write commits, whatever its data. Reads return 0.
    * - 0x10
      - ``STATUS``
-     - R
+     - R, W (release 1.4)
      - see below
-     - [0] ``BUSY``, [1] ``REFUSED``, [2] ``CUT``
+     - [0] ``BUSY``, [1] ``REFUSED``, [2] ``CUT``, [3] ``BUS_ERROR`` (release 1.4)
    * - 0x14
      - ``INFO``
      - R
@@ -273,6 +273,9 @@ Software writes the staged registers and then writes ``COMMIT``. A legal commit 
    * - 2
      - ``CUT``
      - ``hresetn`` was asserted during a commit, from the data phase of its ``COMMIT`` write until ``BUSY`` cleared, so the commit may or may not have taken effect. Cleared by an accepted commit. It is not cleared by ``hresetn`` and is undefined after power-up until the first accepted commit.
+   * - 3
+     - ``BUS_ERROR``
+     - Release 1.4 only. The slave has answered a transfer with ERROR since the bit was last cleared. It is set at the edge that ends the first cycle of the ERROR response, and cleared only by ``hresetn`` and by a write of 1 to this bit. An accepted commit leaves it as it is. On every other level the bit reads as 0.
 
 Bus responses
 ~~~~~~~~~~~~~
@@ -281,13 +284,25 @@ Every transfer completes with no wait state. The slave answers with the two-cycl
 
 * a transfer whose ``hsize`` is not a word (``3'b010``), or whose address is not a multiple of 4;
 * a read or write of an address that the table does not list;
-* a write to ``STATUS`` or ``INFO``;
+* a write to ``INFO``, and before release 1.4 a write to ``STATUS``;
 * a write to ``COMMIT`` while ``BUSY`` is set;
 * a write to ``COMMIT`` when the staged registers hold an illegal set: ``L`` below 128 or above 4096, ``M`` of 0 or above 64, or ``TXn_DELAY + RANGE_GATE`` above 63 for either transmitter.
 
 In release 1.0.1, address 0x18 is not listed and gets ERROR like any other unlisted address.
 
+In release 1.4 every ERROR response above sets ``BUS_ERROR``, whatever the transfer. A write to ``STATUS`` gets OKAY. Its bit 3 clears ``BUS_ERROR`` when it is 1 and leaves it when it is 0, and its other bits are ignored, so ``BUSY``, ``REFUSED`` and ``CUT`` never change by a write.
+
 The legality of a commit is judged in its data phase, from the staged registers, which by then hold every earlier write, including one in the data phase just before. IDLE and BUSY transfers, and cycles with ``hsel`` or ``hready`` low, get OKAY with no effect. A read returns the register's value including any earlier write.
+
+Using the bus error flag
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``REFUSED`` reports only the last write to ``COMMIT``, so a staging write that gets ERROR (a halfword write of a polynomial, for example) is no longer visible once a legal ``COMMIT`` follows it. The commit is then accepted with the old value of that register. On release 1.4 ``BUS_ERROR`` shows such a write:
+
+#. Write ``0x8`` to ``STATUS`` to clear ``BUS_ERROR`` before you stage a configuration.
+#. Write the staged registers.
+#. Read ``STATUS`` before you write ``COMMIT``. If ``BUS_ERROR`` is set, a transfer since step 1 got ERROR, so clear the bit and stage the configuration again.
+#. Write ``COMMIT`` and read ``STATUS`` once ``BUSY`` is clear. ``REFUSED`` tells you whether the commit was accepted, and ``BUS_ERROR`` whether any transfer since step 1 got ERROR, including a refused ``COMMIT``.
 
 Configuration crossing
 ----------------------
@@ -326,6 +341,16 @@ Races
      - The frame keeps the ``M`` with which it started to its end, like every other value of its set. The next frame start makes the new ``M`` active, and that frame's period 0 carries bit 0.
    * - A commit of a new ``M`` racing a frame start
      - As for any commit racing a frame start (first row): a copy into the pending set on the activation edge leaves the frame on the old ``M``, and a copy one edge earlier gives the frame the new ``M`` from its period 0.
+   * - An ERROR response and a ``STATUS`` read next to it (release 1.4)
+     - A read in the transfer right behind the ERROR, whose address phase is in the second ERROR cycle, sees ``BUS_ERROR`` set. A read in the transfer just ahead of it does not, because its data phase ends before the ERROR response starts.
+   * - A write of 1 to ``STATUS[3]`` with an ERROR in the transfer right behind it (release 1.4)
+     - ``BUS_ERROR`` is set. The write clears it at the end of its data phase, and the ERROR sets it one cycle later. A read right behind the write, with no ERROR between, sees the bit clear.
+   * - An ERROR with a write of 1 to ``STATUS[3]`` in the transfer right behind it (release 1.4)
+     - ``BUS_ERROR`` is clear. The ERROR sets it before the write's data phase, which clears it.
+   * - A set and a clear of ``BUS_ERROR`` at one edge (release 1.4)
+     - The set wins. One master cannot give them together, because the first ERROR cycle and the data phase of a write are never the same cycle.
+   * - A staged write that gets ERROR followed at once by a legal ``COMMIT`` (release 1.4)
+     - The commit is accepted with the old value of the register, ``REFUSED`` is clear and ``BUS_ERROR`` stays set.
 
 Resets
 ------
@@ -348,6 +373,6 @@ Resets
 
 A core reset alone clears the pending and active configuration (disabled, with ``M`` of 64), the chip history, every flag, the frame control and the readout. ``chip_data`` is 0 and ``res_valid`` is low from the third edge of the reset until an enabled frame produces chips or results. Sums that were open are discarded. The staged registers, the snapshot and the fabric side keep running. A commit in flight when the core reset arrives may or may not take effect, so software commits again after every core reset.
 
-An hclk reset alone returns the staged registers to their reset values (``OUTER_LENGTH`` to 64), clears ``REFUSED`` and lowers the request. The core keeps running on its active and pending configuration. A commit that the reset cuts off takes effect whole or not at all, because the snapshot is not written while ``hresetn`` is low, and ``CUT`` is set. ``hreadyout`` is high and ``hresp`` is OKAY during the reset.
+An hclk reset alone returns the staged registers to their reset values (``OUTER_LENGTH`` to 64), clears ``REFUSED`` and ``BUS_ERROR`` and lowers the request. A ``STATUS`` read in the first transfer after the reset returns ``BUS_ERROR`` at 0. A core reset leaves ``BUS_ERROR`` as it is. The core keeps running on its active and pending configuration. A commit that the reset cuts off takes effect whole or not at all, because the snapshot is not written while ``hresetn`` is low, and ``CUT`` is set. ``hreadyout`` is high and ``hresp`` is OKAY during the reset.
 
 Both resets may be asserted in any order and at any time, including every cycle of a commit. The block needs both at power-up.
