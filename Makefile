@@ -97,15 +97,29 @@ chain-asap7-8bin:
 	done; \
 	test $$failed -eq 0
 
+# ECO 2 level in CI: its bench, coverage and mutants on the patched copy, the synthesis of that copy and the early run
+# on it, as one lane beside the other steps
+.PHONY: early-asap7-8bin-eco2 lane-asap7-8bin-eco2
+early-asap7-8bin-eco2: synth-asap7-8bin-eco2
+	signoff run signoff/pmcw_asap7_8bin_eco2.toml --early build/pmcw_asap7_8bin_eco2/synth/pmcw_top.v -j $(THREADS) \
+	  --out build/pmcw_asap7_8bin_eco2/signoff_early
+lane-asap7-8bin-eco2:
+	@failed=0; \
+	for step in bench-eco2 synth-asap7-8bin-eco2 early-asap7-8bin-eco2; do \
+	  echo "lane: $$step at $$(date -u +%H:%M:%S)"; \
+	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "lane: $$step failed"; }; \
+	done; \
+	test $$failed -eq 0
+
 # Every step of CI, run to the end, with a count of passes and failures. A step named start-X runs X in the background,
-# with its log in build/ci, and wait-X counts it when it ends. The derivative's chain starts once the release's ASAP7
-# placement has written the floorplan whose pin order it takes and the patched and eight-bin copies stand, so that no
-# two steps write the same files at once.
-CI_STEPS = bench synth-asap7 synth-ihp place-asap7 place-ihp check-floorplan-asap7 check-floorplan-ihp \
-  equivalence-asap7 equivalence-ihp early-asap7 early-ihp params eco-source eight-bin-source start-chain-asap7-8bin \
-  bench-patched synth-asap7-eco1 synth-ihp-eco1 \
-  early-asap7-eco1 early-ihp-eco1 params-eco1 synth-ihp-250 place-ihp-250 check-floorplan-ihp-250 equivalence-ihp-250 \
-  early-ihp-250 wait-chain-asap7-8bin
+# with its log in build/ci, and wait-X counts it when it ends. The patched, eight-bin and ECO 2 copies are written
+# first, so that no two steps write them at once. The ECO 2 lane then starts, and the derivative's chain starts once
+# the release's ASAP7 placement has written the floorplan whose pin order it takes.
+CI_STEPS = eco-source eight-bin-source eco2-source start-lane-asap7-8bin-eco2 bench synth-asap7 synth-ihp place-asap7 \
+  start-chain-asap7-8bin place-ihp check-floorplan-asap7 check-floorplan-ihp equivalence-asap7 equivalence-ihp \
+  early-asap7 early-ihp params bench-patched start-params-eco1 synth-asap7-eco1 synth-ihp-eco1 early-asap7-eco1 \
+  early-ihp-eco1 synth-ihp-250 place-ihp-250 check-floorplan-ihp-250 equivalence-ihp-250 early-ihp-250 \
+  wait-chain-asap7-8bin wait-params-eco1 wait-lane-asap7-8bin-eco2
 ci:
 	@passed=0; failed=0; declare -A background; mkdir -p build/ci; \
 	for step in $(CI_STEPS); do \
@@ -135,9 +149,9 @@ ci:
 # the project's own checks. Every step runs to the end. A sign-off run counts as passed only with the verdict SIGNOFF PASS, since an open or partial
 # verdict does not sign the level off.
 SIGNOFF_KITS = asap7 ihp
-SIGNOFF_LEVELS = pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1 pmcw_ihp_250 pmcw_asap7_8bin
+SIGNOFF_LEVELS = pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1 pmcw_ihp_250 pmcw_asap7_8bin pmcw_asap7_8bin_eco2
 # Sign-off runs side by side in three lanes, each lane's levels in turn
-SIGNOFF_LANES = pmcw_asap7,pmcw_asap7_eco1,pmcw_asap7_8bin pmcw_ihp,pmcw_ihp_eco1 pmcw_ihp_250
+SIGNOFF_LANES = pmcw_asap7,pmcw_asap7_eco1,pmcw_asap7_8bin pmcw_ihp,pmcw_ihp_eco1 pmcw_ihp_250,pmcw_asap7_8bin_eco2
 SIGNOFF_ARGS ?=
 # Own checks run four at a time, each with its log in build/own_checks
 CHECK_LANES ?= 4
@@ -153,7 +167,8 @@ layout-ihp-eco1: eco-source synth-ihp-eco1 eco1-ihp handoff-views-ihp-eco1
 .PHONY: layout-ihp-250
 layout-ihp-250: eco-source synth-ihp-250 final-ihp-250 handoff-views-ihp-250
 
-# The eight-bin derivative, built after the ASAP7 release, whose floorplan gives it its pin order, with the routing ECO
+# The eight-bin derivative with its spare cells, built after the ASAP7 release, whose floorplan gives it its pin order,
+# with the routing ECO. ECO 2 follows on its signed layout (layout-asap7-8bin-eco2).
 .PHONY: layout-asap7-8bin
 layout-asap7-8bin: eight-bin-source synth-asap7-8bin final-asap7-8bin eco-asap7-8bin handoff-views-asap7-8bin
 .PHONY: signoff
@@ -166,7 +181,7 @@ signoff:
 	builds=(); \
 	for kit in $(SIGNOFF_KITS); do \
 	  echo "signoff: build pmcw_$$kit and its release 1.1 ECO to GDS, logs in build/pmcw_$$kit/layout.log and build/pmcw_$${kit}_eco1/layout.log"; \
-	  mkdir -p build/pmcw_$$kit build/pmcw_$${kit}_eco1 build/pmcw_ihp_250 build/pmcw_asap7_8bin; \
+	  mkdir -p build/pmcw_$$kit build/pmcw_$${kit}_eco1 build/pmcw_ihp_250 build/pmcw_asap7_8bin build/pmcw_asap7_8bin_eco2; \
 	  { $(MAKE) --no-print-directory layout-$$kit > build/pmcw_$$kit/layout.log 2>&1 || exit 1; \
 	    $(MAKE) --no-print-directory layout-$$kit-eco1 > build/pmcw_$${kit}_eco1/layout.log 2>&1 || exit 2; \
 	    if [ $$kit = ihp ]; then \
@@ -175,6 +190,8 @@ signoff:
 	    else \
 	      echo "signoff: build pmcw_asap7_8bin to GDS, log in build/pmcw_asap7_8bin/layout.log"; \
 	      $(MAKE) --no-print-directory layout-asap7-8bin > build/pmcw_asap7_8bin/layout.log 2>&1 || exit 4; \
+	      echo "signoff: build pmcw_asap7_8bin_eco2 by the ECO 2 stage, log in build/pmcw_asap7_8bin_eco2/layout.log"; \
+	      $(MAKE) --no-print-directory layout-asap7-8bin-eco2 > build/pmcw_asap7_8bin_eco2/layout.log 2>&1 || exit 5; \
 	    fi; } & \
 	  builds+=($$!); \
 	done; \
@@ -185,10 +202,14 @@ signoff:
 	  if [ $$status -eq 2 ]; then tail -20 build/pmcw_$${kit}_eco1/layout.log; fi; \
 	  if [ $$status -eq 3 ]; then tail -20 build/pmcw_ihp_250/layout.log; fi; \
 	  if [ $$status -eq 4 ]; then tail -20 build/pmcw_asap7_8bin/layout.log; fi; \
+	  if [ $$status -eq 5 ]; then tail -20 build/pmcw_asap7_8bin_eco2/layout.log; fi; \
 	  record "build pmcw_$$kit to GDS" $$([ $$status -eq 1 ] && echo 1 || echo 0); \
 	  record "build pmcw_$${kit}_eco1 to GDS by the ECO stage" $$([ $$status -eq 1 -o $$status -eq 2 ] && echo 1 || echo 0); \
 	  if [ $$kit = ihp ]; then record "build pmcw_ihp_250 to GDS" $$([ $$status -ne 0 ] && echo 1 || echo 0); fi; \
-	  if [ $$kit = asap7 ]; then record "build pmcw_asap7_8bin to GDS" $$([ $$status -ne 0 ] && echo 1 || echo 0); fi; \
+	  if [ $$kit = asap7 ]; then \
+	    record "build pmcw_asap7_8bin to GDS" $$([ $$status -ne 0 -a $$status -ne 5 ] && echo 1 || echo 0); \
+	    record "build pmcw_asap7_8bin_eco2 to GDS by the ECO 2 stage" $$([ $$status -ne 0 ] && echo 1 || echo 0); \
+	  fi; \
 	done; \
 	runs=(); \
 	for lane in $(SIGNOFF_LANES); do \
@@ -276,7 +297,7 @@ handoff: handoff-asap7-eco1 handoff-ihp-eco1 handoff-ihp-250 handoff-asap7-8bin 
 OWN_CHECKS += $(foreach check,$(VIEW_CHECKS),$(check)-asap7 $(check)-ihp $(check)-asap7-eco1 $(check)-ihp-eco1 $(check)-ihp-250 \
   $(check)-asap7-8bin $(check)-asap7-8bin-eco2)
 check-faults: fault-view-parasitics fault-view-timing fault-view-abstract fault-view-pins fault-view-geometry fault-view-grid \
-  fault-release-views fault-lef-compare fault-case-slack
+  fault-release-views fault-lef-compare fault-case-slack fault-eco2-unpatched fault-eco2-commit-clears
 
 # Views of the released levels, which must equal those of release 1.3 (run K9) but for the dates in the GDS and SPEF
 RELEASED_LEVELS := pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1 pmcw_ihp_250
@@ -289,6 +310,26 @@ check-release-views:
 	    || failed=$$((failed + 1)); \
 	done; \
 	test $$failed -eq 0
+
+# Abstract of the derivative, which must equal release 1.3's (run K9) now that it carries spare cells, and that of
+# the ECO 2 level, which must equal the derivative's
+OWN_CHECKS += check-lef-asap7-8bin check-lef-asap7-8bin-eco2
+.PHONY: check-lef-asap7-8bin check-lef-asap7-8bin-eco2
+check-lef-asap7-8bin:
+	rm -rf build/pmcw_asap7_8bin/lef_check
+	mkdir -p build/pmcw_asap7_8bin/lef_check
+	cp $(pmcw_asap7_8bin_HANDOFF)/pmcw_top.lef build/pmcw_asap7_8bin/lef_check/
+	python3 scripts/view_compare.py --reference-table runs/release_views/pmcw_asap7_8bin_lef.tsv \
+	  --views build/pmcw_asap7_8bin/lef_check
+check-lef-asap7-8bin-eco2:
+	python3 scripts/lef_compare.py --reference $(pmcw_asap7_8bin_HANDOFF)/pmcw_top.lef \
+	  --lef $(pmcw_asap7_8bin_eco2_HANDOFF)/pmcw_top.lef
+
+# Equivalence of the ECO 2 netlist with the ECO 2 RTL
+OWN_CHECKS += equivalence-final-asap7-8bin-eco2
+.PHONY: equivalence-final-asap7-8bin-eco2
+equivalence-final-asap7-8bin-eco2:
+	$(MAKE) --no-print-directory equivalence-asap7-8bin-eco2 EQUIVALENCE_STAGE=final
 
 # Abstract of the grade, which must equal the release 1.1 IHP abstract but for its antenna figures
 OWN_CHECKS += check-lef-ihp-250
@@ -496,6 +537,11 @@ $(ECO2_SOURCE)/source.md5: $(EIGHT_BIN_SOURCE)/rtl.md5 $(ECO_SOURCE)/source.md5 
 	if [ -f $(ECO2_BENCH_PATCH) ]; then patch -p1 --no-backup-if-mismatch -d $(ECO2_SOURCE) < $(ECO2_BENCH_PATCH); fi
 	find $(ECO2_SOURCE)/rtl $(ECO2_SOURCE)/tb -type f | sort | xargs md5sum > $@
 
+# ECO 2 level: bench, coverage and mutants on its copy with the derivative's eight-bin cases
+.PHONY: bench-eco2
+bench-eco2: eco2-source eight-bin-source
+	$(call bench_set,pmcw_asap7_8bin_eco2)
+
 # Eight-bin cases without a tie of the two transmitters, on which the case generator must fail
 .PHONY: fault-case-slack
 fault-case-slack: eco-source
@@ -508,6 +554,46 @@ fault-case-slack: eco-source
 	grep -q '^make_cases: the cases at eight bins have a smallest readout slack of [1-9]' $(FAULTS_DIR)/case_slack/check.log
 	@echo "fault echo_taps_apart: caught"
 
+# The ECO 2 bench against a faulty copy of the RTL in $(FAULTS_DIR)/NAME/rtl, built as the testbench runs are, in the
+# runs that hold the BUS_ERROR tests. Every one of these runs must fail and print the fault's own message.
+ECO2_FAULT_RUNS = ahb resets
+define eco2_fault_bench
+cp -r $(ECO2_SOURCE)/tb $(FAULTS_DIR)/$(1)/tb
+@echo "fault $(1): build the bench"
+verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module pmcw_tb -Mdir $(FAULTS_DIR)/$(1)/bench -j $(THREADS) \
+  tb/kit_cells.sv $(patsubst $(ECO2_SOURCE)/%,$(FAULTS_DIR)/$(1)/%,$(call design_files,pmcw_asap7_8bin_eco2)) \
+  $(FAULTS_DIR)/$(1)/tb/pmcw_tb.sv > $(FAULTS_DIR)/$(1)/build.log 2>&1
+missed=0; \
+for run in $(ECO2_FAULT_RUNS); do \
+  echo "fault $(1): run $$run"; \
+  $(FAULTS_DIR)/$(1)/bench/Vpmcw_tb +test=$$run +hclk_ns=$(call design_period,pmcw_asap7_8bin_eco2,hclk) \
+    +case_dir=$(EIGHT_BIN_SOURCE)/tests/cases +period_ns=$(call design_period,pmcw_asap7_8bin_eco2,core_clk) \
+    > $(FAULTS_DIR)/$(1)/$$run.log 2>&1 || true; \
+  grep -m 3 'BENCH FAIL' $(FAULTS_DIR)/$(1)/$$run.log || true; \
+  if ! grep -q '^BENCH FAIL: ' $(FAULTS_DIR)/$(1)/$$run.log || ! grep -q '$(2)' $(FAULTS_DIR)/$(1)/$$run.log; then \
+    echo "fault $(1): run $$run passed or failed without the expected message"; missed=1; \
+  fi; \
+done; \
+if [ $$missed -ne 0 ]; then echo "fault $(1): missed"; exit 1; fi
+@echo "fault $(1): caught"
+endef
+
+# ECO 2 bench on the derivative's RTL without the patch, where a write to STATUS still gets ERROR and bit 3 reads 0
+.PHONY: fault-eco2-unpatched fault-eco2-commit-clears
+fault-eco2-unpatched: eco2-source eight-bin-source
+	rm -rf $(FAULTS_DIR)/eco2_unpatched
+	mkdir -p $(FAULTS_DIR)/eco2_unpatched
+	cp -r $(EIGHT_BIN_SOURCE)/rtl $(FAULTS_DIR)/eco2_unpatched/rtl
+	$(call eco2_fault_bench,eco2_unpatched,^BENCH FAIL at .*: write 0x10 .*: got ERROR$(comma) expected OKAY)
+
+# ECO 2 bench on a copy whose accepted commit clears BUS_ERROR
+fault-eco2-commit-clears: eco2-source
+	rm -rf $(FAULTS_DIR)/eco2_commit_clears
+	mkdir -p $(FAULTS_DIR)/eco2_commit_clears
+	cp -r $(ECO2_SOURCE)/rtl $(FAULTS_DIR)/eco2_commit_clears/rtl
+	cd $(FAULTS_DIR)/eco2_commit_clears && patch -p1 < $(CURDIR)/tests/faults/eco2_commit_clears.patch
+	$(call eco2_fault_bench,eco2_commit_clears,^BENCH FAIL at .*: BUS_ERROR is 0 after .*an accepted COMMIT$(comma) expected 1)
+
 # Pictures of the ECO layouts, with the ECO's logic, repair cells and new flops marked
 ECO1_MARKED = eco1_[0-9]* eco1_tie_* eco1_repair_* u_ahb_regs.outer_length* u_ahb_regs.snapshot_outer_last* \
   u_cfg_cdc.pending_outer_last* u_cfg_cdc.active_outer_last* u_frame_ctrl.period_next*
@@ -519,3 +605,16 @@ runs/$(1)_eco1_cells.png: build/$(1)_eco1/eco/pmcw_top.def scripts/eco_image.tcl
 	$(GDS_EXE) -zz -r scripts/index_image.py -rd picture=$$@
 endef
 $(foreach level,pmcw_asap7 pmcw_ihp,$(eval $(call eco1_picture,$(level))))
+
+# Pictures of the derivative's spare groups and of ECO 2, with the spares in use and the wires routed again marked
+runs/pmcw_asap7_8bin_spares.png: build/pmcw_asap7_8bin/eco/pmcw_top.def scripts/eco_image.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) FLOW_KIT=asap7 FLOW_DEF=build/pmcw_asap7_8bin/eco/pmcw_top.def \
+	  FLOW_ECO_CELLS='spare_*' FLOW_IMAGE=$(abspath $@) FLOW_IMAGE_WIDTH=$(IMAGE_WIDTH) \
+	  $(IMAGE_EXE) -gui -no_init scripts/eco_image.tcl
+	$(GDS_EXE) -zz -r scripts/index_image.py -rd picture=$@
+runs/pmcw_asap7_8bin_eco2_cells.png: build/pmcw_asap7_8bin_eco2/eco/pmcw_top.def scripts/eco2_image.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) FLOW_KIT=asap7 FLOW_DEF=build/pmcw_asap7_8bin_eco2/eco/pmcw_top.def \
+	  FLOW_SPARES=build/pmcw_asap7_8bin_eco2/eco/reports/eco2_spares.tsv \
+	  FLOW_NETS=build/pmcw_asap7_8bin_eco2/eco/reports/eco2_nets.tsv FLOW_IMAGE=$(abspath $@) \
+	  FLOW_IMAGE_WIDTH=$(IMAGE_WIDTH) $(IMAGE_EXE) -gui -no_init scripts/eco2_image.tcl
+	$(GDS_EXE) -zz -r scripts/index_image.py -rd picture=$@
