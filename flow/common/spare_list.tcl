@@ -5,6 +5,20 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set faults {}
 
+# Read the spares that a metal-only ECO took, with the patch node that each serves
+set uses {}
+if {[info exists ::env(FLOW_SPARE_USES)]} {
+  set channel [open $::env(FLOW_SPARE_USES)]
+  foreach line [split [read $channel] \n] {
+    lassign [split $line \t] node function spare
+    if {$line ne "" && [string index $line 0] ne "#" && [string match spare_* $spare]} {
+      dict set uses $spare $node
+    }
+  }
+  close $channel
+  puts "spare list: [dict size $uses] spares taken by the ECO"
+}
+
 # Find the spare cells by their group
 set spares {}
 foreach inst [$block getInsts] {
@@ -61,6 +75,7 @@ set group_boxes {}
 set summary {}
 foreach inst $spares {
   set name [$inst getName]
+  set use [expr {[dict exists $uses $name] ? [dict get $uses $name] : "free"}]
   set group [[odb::dbStringProperty_find $inst spare_group] getValue]
   set region [[odb::dbStringProperty_find $inst spare_region] getValue]
   set master [[$inst getMaster] getName]
@@ -104,12 +119,12 @@ foreach inst $spares {
         lappend faults "$name has no clock from a port"
       }
       dict incr summary "$region flops $root $gate"
-    } elseif {$pin ni {SE SI} && ($net eq "NULL" || ![string match "spare_${group}_*" [$net getName]])} {
+    } elseif {$use eq "free" && $pin ni {SE SI} && ($net eq "NULL" || ![string match "spare_${group}_*" [$net getName]])} {
       lappend faults "$name pin $pin is not on a tie of its group"
     }
   }
   lappend rows [list [string map {\\ {}} $name] $master [format %.3f [expr {$x / double($dbu)}]] \
-    [format %.3f [expr {$y / double($dbu)}]] $root $leaf $gate $group $region]
+    [format %.3f [expr {$y / double($dbu)}]] $root $leaf $gate $group $region $use]
 }
 
 # Measure the distance from every placed cell to the nearest group
@@ -165,12 +180,19 @@ dict for {key count} $summary {
 # Write the list
 set channel [open $::env(FLOW_SPARE_LIST) w]
 puts $channel "# Spare cells of the signed-off layout, written by flow/common/spare_list.tcl. Places are the lower left corners in um."
-puts $channel [join {name cell x y clock_root clock_leaf clock_gate group region} \t]
+puts $channel [join {name cell x y clock_root clock_leaf clock_gate group region use} \t]
 foreach row [lsort -dictionary -index 0 $rows] {
   puts $channel [join $row \t]
 }
 close $channel
 puts "spare list: [llength $rows] spare cells in [dict size $group_boxes] groups written to $::env(FLOW_SPARE_LIST)"
+
+# Check that every spare that the ECO took is a spare of this layout
+dict for {spare node} $uses {
+  if {[lsearch -exact [lmap row $rows {lindex $row 0}] $spare] < 0} {
+    lappend faults "$spare, taken by the ECO for $node, is not a spare cell of the layout"
+  }
+}
 
 # Fail on any spare cell that a step changed
 foreach fault $faults {
