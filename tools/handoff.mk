@@ -157,6 +157,7 @@ $$($(1)_HANDOFF)/spares.tsv: $$($(1)_SIGNED)/pmcw_top.odb flow/common/spare_list
 	@echo "handoff: $(1) spare cells"
 	@mkdir -p $$($(1)_HANDOFF) $$($(1)_HANDOFF_WORK)
 	$(call pnr_env,$(1)) FLOW_INPUT_DB=$$($(1)_SIGNED)/pmcw_top.odb FLOW_SPARE_LIST=$$@.new \
+	  $(if $($(1)_SPARE_USES),FLOW_SPARE_USES=$($(1)_SPARE_USES)) \
 	  $(PNR_EXE) -exit flow/common/spare_list.tcl 2>&1 | tee $$($(1)_HANDOFF_WORK)/spares.log
 	mv $$@.new $$@
 handoff-views-$($(1)_NAME): $$($(1)_HANDOFF)/spares.tsv
@@ -180,6 +181,8 @@ pmcw_asap7_8bin_HANDOFF_SCAN := build/pmcw_asap7_8bin/place
 pmcw_asap7_8bin_eco2_HANDOFF_PLACE := build/pmcw_asap7_8bin/place
 pmcw_asap7_8bin_eco2_HANDOFF_SCAN := build/pmcw_asap7_8bin/place
 pmcw_asap7_8bin_eco2_SPARES = $(pmcw_asap7_8bin_SPARES)
+# Its spare list marks the spares that ECO 2 took, whose inputs have left their ties
+pmcw_asap7_8bin_eco2_SPARE_USES := build/pmcw_asap7_8bin_eco2/eco/reports/eco2_spares.tsv
 pmcw_asap7_eco1_MODES = $(pmcw_asap7_MODES)
 pmcw_ihp_eco1_MODES = $(pmcw_ihp_MODES)
 pmcw_asap7_eco1_SETUP = $(pmcw_asap7_SETUP)
