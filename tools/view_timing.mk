@@ -18,10 +18,11 @@ VIEW_TOLERANCE_asap7 := 3.0
 VIEW_UNIT_asap7 := ps
 VIEW_TOLERANCE_ihp := 0.007
 VIEW_UNIT_ihp := ns
-# The eight-bin derivative's views were derived again on the models of its trial N3. Their largest bound is 3.05 ps, at
-# the same late chip_data arcs of the slow model (interpolation 2.01 ps, and 1.04 ps from the slew difference at the
-# pins), and the largest difference between flat and model timing is 1.4 ps, so its tolerance is 3.1 ps.
-VIEW_TOLERANCE_pmcw_asap7_8bin := 3.1
+# The eight-bin derivative's views were derived again on the models of its layout with spare cells (trial R2). Their
+# largest bound is 3.28 ps, at the same late chip_data arcs of the slow model (interpolation 2.10 ps, and 1.18 ps from
+# the slew difference at the pins), and the largest difference between flat and model timing is 1.5 ps, so its
+# tolerance is 3.3 ps. Release 1.3's layout without spares read 3.05 ps and took 3.1 ps.
+VIEW_TOLERANCE_pmcw_asap7_8bin := 3.3
 # The metal-only ECO keeps every cell and port of the derivative, so its models take the derivative's tolerance.
 VIEW_TOLERANCE_pmcw_asap7_8bin_eco2 := $(VIEW_TOLERANCE_pmcw_asap7_8bin)
 view_tolerance = $(or $(VIEW_TOLERANCE_$(1)),$(VIEW_TOLERANCE_$($(1)_KIT)))
