@@ -20,19 +20,36 @@ pmcw_asap7_8bin,bench_cycles,6287
 pmcw_asap7_8bin,bench_frame_to_chip_cycles,5
 pmcw_asap7_8bin,bench_results_per_period,1
 pmcw_asap7_8bin,bench_samples_per_cycle,2
-pmcw_asap7_8bin,cell_area_um2,6290.66
+pmcw_asap7_8bin,cell_area_um2,6401.99
 pmcw_asap7_8bin,core_area_um2,10184.8
 pmcw_asap7_8bin,die_area_um2,10638
 pmcw_asap7_8bin,excepted_endpoints,928
 pmcw_asap7_8bin,exceptions,7
-pmcw_asap7_8bin,hold_slack_ns,0.010244
+pmcw_asap7_8bin,hold_slack_ns,0.010072
 pmcw_asap7_8bin,max_delays_ns,11
 pmcw_asap7_8bin,period_ns,1
-pmcw_asap7_8bin,power_mw,19.2465
-pmcw_asap7_8bin,setup_slack_ns,0.054804
+pmcw_asap7_8bin,power_mw,19.318
+pmcw_asap7_8bin,setup_slack_ns,0.052495
 pmcw_asap7_8bin,synth_cells,31598
-pmcw_asap7_8bin,timed_endpoints,37578
-pmcw_asap7_8bin,wire_length_um,166010
+pmcw_asap7_8bin,timed_endpoints,37796
+pmcw_asap7_8bin,wire_length_um,171045
+pmcw_asap7_8bin_eco2,bench_cycles,6287
+pmcw_asap7_8bin_eco2,bench_frame_to_chip_cycles,5
+pmcw_asap7_8bin_eco2,bench_results_per_period,1
+pmcw_asap7_8bin_eco2,bench_samples_per_cycle,2
+pmcw_asap7_8bin_eco2,cell_area_um2,6401.99
+pmcw_asap7_8bin_eco2,core_area_um2,10184.8
+pmcw_asap7_8bin_eco2,die_area_um2,10638
+pmcw_asap7_8bin_eco2,excepted_endpoints,928
+pmcw_asap7_8bin_eco2,exceptions,7
+pmcw_asap7_8bin_eco2,hold_slack_ns,0.010072
+pmcw_asap7_8bin_eco2,max_delays_ns,11
+pmcw_asap7_8bin_eco2,period_ns,1
+pmcw_asap7_8bin_eco2,power_mw,19.3208
+pmcw_asap7_8bin_eco2,setup_slack_ns,0.051982
+pmcw_asap7_8bin_eco2,synth_cells,31476
+pmcw_asap7_8bin_eco2,timed_endpoints,37798
+pmcw_asap7_8bin_eco2,wire_length_um,172036
 pmcw_asap7_eco1,bench_cycles,6287
 pmcw_asap7_eco1,bench_frame_to_chip_cycles,5
 pmcw_asap7_eco1,bench_results_per_period,1
