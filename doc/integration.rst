@@ -1,7 +1,42 @@
 Integration notes
 =================
 
-The block is delivered as a hard macro for each kit, placed flat from the same RTL. This page tells you what the surrounding chip must provide and what it gets back. The figures of the sections after Release 1.1 come from run K3, the clean-checkout ``make signoff`` of commit 340b38a (release 1.0.1), which builds the views, signs both levels off and then checks the views. Those of release 1.1 come from runs F2 and K6, those of the abstract of release 1.1.1 from runs V2 and K7, those of release 1.2 from trial A5 and run K8, and those of release 1.3 from trial N3 and run K9.
+The block is delivered as a hard macro for each kit, placed flat from the same RTL. This page tells you what the surrounding chip must provide and what it gets back. The figures of the sections after Release 1.1 come from run K3, the clean-checkout ``make signoff`` of commit 340b38a (release 1.0.1), which builds the views, signs both levels off and then checks the views. Those of release 1.1 come from runs F2 and K6, those of the abstract of release 1.1.1 from runs V2 and K7, those of release 1.2 from trial A5 and run K8, those of release 1.3 from trial N3 and run K9, and those of release 1.4 from trials R2 and M2 and run K10.
+
+Release 1.4: spare cells and ECO 2
+----------------------------------
+
+Release 1.4 changes the derivative ``pmcw_asap7_8bin`` and adds ``pmcw_asap7_8bin_eco2``. The derivative keeps the function, registers, outline, pins and straps of release 1.3 and gains 42 groups of spare cells, which a later change can use in metal alone. ``pmcw_asap7_8bin_eco2`` is the first such change: ``STATUS[3]`` reads ``BUS_ERROR`` and a write to ``STATUS`` gets OKAY (interface guide, Registers and Bus responses). Every other register and result is unchanged. ``make handoff-asap7-8bin`` and ``make handoff-asap7-8bin-eco2`` build and check their views. The figures come from trials R2 and M2 of the run record of release 1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``pmcw_asap7_8bin`` against release 1.3
+     - ``pmcw_asap7_8bin_eco2`` against the derivative
+   * - Abstract
+     - Byte-identical.
+     - Byte-identical.
+   * - Layout (GDS)
+     - New base layers. The spares stand in every region, and the spare flops are on the clock trees and in the scan chains.
+     - The base layers, M8, M9, V7 and V8 are those of the derivative. M1 to M7 and V1 to V6 change on 90 nets.
+   * - Netlist, parasitics
+     - New, with the spare cells (``spare_*``).
+     - The derivative's cells, with 43 spares joined to the change.
+   * - Spare-cell list (``spares.tsv``)
+     - New. Each spare's cell, place, clock at the root and the leaf, clock gate, group and region, all free.
+     - The same list, with the 43 spares that ECO 2 took marked by the patch node that each serves.
+   * - Slot script, chain files
+     - The slot script is unchanged. The chains hold the spare flops (9,452 flops in eight chains).
+     - Those of the derivative.
+   * - Timing models
+     - New. At the slow corner, from ``core_clk`` at the block's pin, the chip bus leaves after 398.0 to 467.1 ps (release 1.3: 394.5 to 464.7 ps) and the results after 383.5 to 464.8 ps (383.6 to 520.4 ps). The AHB-Lite inputs need 494.0 ps of setup (529.4 ps), because ``hclk`` reaches its registers about 30 ps later with the spare flops on its tree.
+     - The AHB-Lite inputs need 618.4 ps of setup and the AHB-Lite outputs leave after 294.4 to 815.4 ps, through the spare gates of the change. The core ports are those of the derivative.
+   * - Stand-alone constraints
+     - Those of ``pmcw_asap7``, written for the layout.
+     - The same, written for the ECO layout.
+
+The spare flops take clock power, and the workload draws 19.32 mW (19.25 mW in release 1.3), and the static drop is 1.68% on VDD and 1.33% on VSS. The mean clock arrival at the core registers is 328 ps at the slow corner (325 ps in release 1.3). A chip that takes ECO 2 changes only the masks of M1 to M7 and V1 to V6 of the block, and its routing to the block stays as it is.
 
 Release 1.3: the eight-bin derivative
 -------------------------------------

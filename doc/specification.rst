@@ -430,3 +430,120 @@ Power grid
 ~~~~~~~~~~
 
 The M9 straps are 2.4 um wide at the release's pitch of 10.8 um, against 1.6 um in the release, and the stacks from the rails to M9 have up to four cuts a row instead of two. The straps run 79 um between their feed points, 12% longer than the release's, and in trial N1 with the release grid the drop rose from 12 mV at the strap ends to 30 mV in the middle of the core at the default activity. Two stacks also lost both of their cuts where cells crowded them, and their rails drew the worst drop of the core. The wider straps carry the same current with two thirds of the drop along them, and a stack keeps its rail where cells crowd two of its cuts. The M8 straps over every 21st rail are unchanged. At the workload's power (19.25 mW) the static drop of trial N3 is 1.82% on VDD and 1.37% on VSS, against 3% (2.27% with the release grid in trial N1).
+
+Spare cells and ECO 2
+---------------------
+
+From release 1.4 the eight-bin derivative carries spare cells, so that a change after its tape-out can be made in metal alone. ``pmcw_asap7_8bin_eco2`` is the first such change (ECO 2, the ``BUS_ERROR`` bit of ``STATUS``), made on the derivative's signed layout. The derivative keeps its RTL, constraints, outline, pins and frozen table, and its layout before release 1.4 stays buildable from commit fc9d919 (release 1.3).
+
+Spare groups
+~~~~~~~~~~~~
+
+A group holds the cells that a small change of this block takes, each input tied by the group's own tie cells and each output left open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cell
+     - Count
+   * - Inverter
+     - ``INVx1_ASAP7_75t_R``
+     - 2
+   * - Buffer
+     - ``BUFx2_ASAP7_75t_R``
+     - 1
+   * - Hold delay
+     - ``HB1xp67_ASAP7_75t_R``
+     - 1
+   * - NAND2, NOR2
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 1 each
+   * - AOI22, OAI22
+     - ``AOI22xp5_ASAP7_75t_R``, ``OAI22xp5_ASAP7_75t_R``
+     - 1 each
+   * - XOR2
+     - ``XOR2x2_ASAP7_75t_R``
+     - 1
+   * - Scan flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 2
+   * - Ties
+     - ``TIELOx1_ASAP7_75t_R``, ``TIEHIx1_ASAP7_75t_R``
+     - 1 each
+
+The inverters, buffer, NAND2, NOR2 and XOR2 are the drive strengths that synthesis and repair use most in this layout, and the XOR2x2 is one site narrower than the XOR2x1. The AOI22 and OAI22 are the xp5 cells, because a band row leaves at most 53 free sites between the slot columns and the grid's via stacks and a group must fit two such rows. Every hold-delay cell of the kit is an xp cell, which synthesis does not use, so the group takes the smallest. A group takes 106 sites (1.55 um2) in two abutting rows. The inputs of each gate alternate between the two ties, because with both inputs of a cell on one tie the routing ECO crossed pin stubs of the NOR2 and XOR2. The flops' data inputs are tied high, because with data tied low sign-off's ``equiv`` left two of them undecided.
+
+The groups are placed by ``flow/common/spare_cells.tcl`` after the floorplan and before global placement, as fixed cells named ``spare_<region>_<index>_<function>``, and every later step finds them by that name. The grid pitch is the square root of the core area over 42 groups (15.6 um). Each region of the slot generator first takes enough groups that every point of it lies within 15 um of one, and the remaining groups go where the logic, weighed by cell area, most outweighs its groups, which is the bands. The spare flops join the clock of their region before the tree is built, and the scan stitch takes them into the chains of that clock like any other flop. Repair never resizes or moves a spare cell.
+
+The strips hold the configuration registers, where this block's changes have landed. Release 1.1's change took 13 ``hclk`` flops and 18 ``core_clk`` flops, each in a gated set, and its logic took 290 cells on ASAP7, so the strips carry more flops than their logic would give them: the north strip at least 16 on ``hclk``, half of them on ``snapshot_clk``, and the south strip at least 24 on ``core_clk``, shared over the plain clock and the pending and active gated clocks, so that a new bit of a gated set needs no enable gate. A change of release 1.1's logic size is beyond the spares of one region, and would take new base layers.
+
+.. list-table:: Spare groups of the derivative (trial R2, equal in K10)
+   :header-rows: 1
+
+   * - Region
+     - Groups
+     - Cells
+     - Area
+     - Spare flops and their clocks
+   * - South strip
+     - 5
+     - 80
+     - 13.19 um2
+     - 25: ``core_clk`` 9, pending clock 8, active clock 8
+   * - North strip
+     - 5
+     - 75
+     - 11.37 um2
+     - 20: ``hclk`` 10, ``snapshot_clk`` 10
+   * - West column
+     - 4
+     - 52
+     - 6.18 um2
+     - 8 on ``core_clk``
+   * - East column
+     - 4
+     - 52
+     - 6.18 um2
+     - 8 on ``core_clk``
+   * - Each of the four bands
+     - 6
+     - 78
+     - 9.27 um2
+     - 12 on ``core_clk``
+   * - Block
+     - 42
+     - 571
+     - 74.0 um2
+     - 117
+
+The spares add 0.73% of the core. The farthest placed cell lies 16.3 um from a group, and 116 of the 35,761 other placed cells lie beyond 15 um.
+
+The spare-cell list (``spares.tsv`` in the hand-off) gives each spare's name, cell, place, clock at the root and at the leaf, clock gate, group and region.
+
+ECO 2
+~~~~~
+
+``make layout-asap7-8bin-eco2`` derives the change from the ECO 2 patch and makes it on the derivative's signed database. ``scripts/eco2_derive.py`` cuts ``pmcw_ahb_regs`` of the derivative's copy and of the ECO 2 copy at their registers, proves every common endpoint unchanged or changed, and takes the new register's next state whole. For each changed endpoint the difference of the old and new next states is swept by SAT to its real support and mapped to the spare functions, so the new endpoint is the old net through an XOR2 with that difference, and the large unchanged cones (the commit's legality and the staged-value sums) stay as they are. ``flow/common/eco2_spares.tcl`` then takes the nearest free spare of each function, with an AOI22, OAI22 or XOR2 standing in for a scarcer gate where its extra inputs are tied off, and the free spare flop nearest to the register's logic on the register's own clock net, matched by cell and clock. It stops when no such spare lies within 40 um. It frees the spares' inputs from their ties, joins the signals and routes only the changed nets. It adds no cell and moves none.
+
+.. list-table:: ECO 2 on the derivative (trial M2, equal in K10)
+   :header-rows: 1
+
+   * - Item
+     - ``pmcw_asap7_8bin_eco2``
+   * - Endpoints compared, changed
+     - 739, 4 (``hrdata[3]`` and the next states of ``write_phase``, ``hresp`` and ``hreadyout``)
+   * - New register
+     - ``bus_error``, next state over 12 inputs
+   * - Patch gates
+     - 44 (16 NOR, 11 NAND, 11 NOT, 4 XOR, 1 AOI3, 1 OAI3), of which 2 inverters of the base are read at their outputs
+   * - Spares taken
+     - 42 gates from 8 groups and 1 flop (``spare_north_strip_4_flop_0`` on the ``hclk`` tree), 1.0 to 28.0 um from their pins
+   * - Nets routed again
+     - 90, on M1 to M7 and V1 to V6
+   * - Worst new path, setup at SS and hold at FF
+     - +1,059 ps and +22.4 ps
+   * - Frozen table
+     - 0 changes of base layers, ports, pins, pin order, outline and clock trees
+
+The change needs new masks of M1 to M7 and their vias, and none of the base layers, M8, M9, V7 or V8. The netlist is proved equal to the ECO 2 RTL by the equivalence checker, on a copy in which the spare flop carries its register's name, and by sign-off's ``equiv`` and ``rtl`` checks.

@@ -468,3 +468,58 @@ Each run that decided something has a record beside this table. Setup is the wor
      - as K8, and 6,290.7 (derivative)
      - as K8, and 35,288 (derivative)
      - ``asap7_8bin.rst``
+   * - R1
+     - ASAP7 eight bins
+     - GDS and sign-off with 42 spare groups, flop data tied low: SIGNOFF FAIL on ``equiv`` (2 spare flops undecided) and ``record``
+     - 
+     - 0
+     - 
+     - none reported
+     - 0
+     - 
+     - 
+     - ``asap7_8bin_eco2.rst``
+   * - R2
+     - ASAP7 eight bins
+     - GDS and sign-off with the spare flops' data tied high: SIGNOFF PASS at 63.24% (recorded), IR drop 1.68%, own checks passed, the shift mode of the parasitics check failed
+     - +52.5 ps
+     - 0
+     - +10.1 ps
+     - none reported
+     - 0
+     - 6,402.0
+     - 36,332
+     - ``asap7_8bin_eco2.rst``
+   * - M1
+     - ASAP7 eight bins, ECO 2
+     - ECO 2 on R1's spares: structure, crossings, frozen and ``rtl`` passed; the equivalence checker gave no answer on the ECO netlist
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``asap7_8bin_eco2.rst``
+   * - M2
+     - ASAP7 eight bins, ECO 2
+     - ECO 2 on R2's spares, 43 spares and 90 nets on M1 to M7: SIGNOFF PASS (recorded), frozen table unchanged, equivalence proved, own checks passed, the shift mode of the parasitics check failed
+     - +52.0 ps
+     - 0
+     - +10.1 ps
+     - none reported
+     - 0
+     - 6,402.0
+     - 36,332
+     - ``asap7_8bin_eco2.rst``
+   * - K10
+     - all seven
+     - clean-checkout make signoff of 50a55bd (release 1.4)
+     - as K9 for the released levels, +52.5 ps (derivative), +52.0 ps (ECO 2)
+     - 0
+     - as K9 for the released levels, +10.1 ps (derivative and ECO 2)
+     - 0
+     - 0
+     - as K9, and 6,402.0 (derivative and ECO 2)
+     - as K9, and 36,332 (derivative and ECO 2)
+     - ``asap7_8bin_eco2.rst``

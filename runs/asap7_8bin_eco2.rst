@@ -1,0 +1,236 @@
+Spare cells and ECO 2
+=====================
+
+Release 1.4 gives the eight-bin derivative (``pmcw_asap7_8bin``) spare cells and makes ECO 2 (``BUS_ERROR`` in ``STATUS``) in metal on them, as the level ``pmcw_asap7_8bin_eco2``. The trials R1 and R2 are layouts of the derivative with spare groups, and M1 and M2 are runs of the ECO stage. Run K10 is the clean-checkout ``make signoff`` of the release.
+
+Spare groups
+------------
+
+R1 placed 42 groups by ``flow/common/spare_cells.tcl`` on the region bounds that the slot generator writes (``--regions``), with each flop's data input tied low. The layout routed and passed every sign-off check but ``equiv`` and ``record``:
+
+.. code-block:: text
+
+   ERROR equiv        4 of 5 items passed, 205 s
+           error registers: 2 of 9402 registers' next states are undecided: spare_north_strip_3_flop_3, spare_north_strip_4_flop_2
+
+Both flops sit on ``snapshot_clk``. With the data inputs tied high (R2) every spare flop is decided. The scan shift check also failed on R1, because it looked only for escaped instance names and the spares have plain ones, and the parasitics check of the views stopped on the open outputs of the spares (``net 'NULL' not found``). Both checks now take such names and outputs. A check round of the routing ECO crossed pin stubs again once. That round now routes the crossed nets a second time with the stubs blocked before it fails, which the released levels never reach.
+
+R2 is the derivative of release 1.4. Its groups are those of the specification (Spare cells and ECO 2): 571 cells and 74.0 um2 in 42 groups, with 20 spare flops in the north strip (10 on ``hclk``, 10 on ``snapshot_clk``) and 25 in the south strip (9 on ``core_clk``, 8 on each of the pending and active clocks). The farthest placed cell lies 16.3 um from a group, and 116 of the 35,761 other placed cells lie beyond 15 um. Every spare keeps its cell, place, fixed status and ties to the signed database (``spare_list.tcl``), and the abstract is byte-identical to release 1.3's.
+
+.. list-table:: The derivative before and after the spares
+   :header-rows: 1
+
+   * -
+     - Release 1.3 (N3, K9)
+     - With spares (R2)
+   * - Utilization (check)
+     - 62.15% (6,290.7 um2)
+     - 63.24% (6,402.0 um2)
+   * - Placed cells without fill and taps
+     - 35,288
+     - 36,332, the 571 spares included
+   * - Hold buffers
+     - 1,641
+     - 1,863
+   * - Density at detailed placement: south, north, west, east
+     - 39.3%, 31.7%, 23.1%, 52.3%
+     - 41.5%, 35.5%, 25.2%, 53.2%
+   * - Density at detailed placement: bands 0 to 3
+     - 66.9%, 69.4%, 70.0%, 67.7%
+     - 66.9%, 69.2%, 70.0%, 68.5%
+   * - Placed worst slack: accumulate, addend, sample fan-out, replica fan-out
+     - +65, +75, +75, +83 ps
+     - +37, +66, +66, +74 ps
+   * - Placed worst slack: outer select, readout, ports, core reset
+     - +147, +337, at least +316, +515 ps
+     - +152, +325, at least +318, +489 ps
+   * - Sign-off setup at SS, hold at FF
+     - +54.8 ps, +10.2 ps
+     - +52.5 ps, +10.1 ps
+   * - Workload power, static drop on VDD
+     - 19.25 mW, 1.82%
+     - 19.32 mW, 1.68%
+   * - SLVT share, sliced flops within two rows
+     - 0%, 5,153 of 5,153
+     - 0%, 5,153 of 5,153
+   * - Wire length (sign-off)
+     - 166,010 um
+     - 171,040 um
+
+The plan expected about 62.9%. The spares add 74.0 um2, and hold repair adds 222 buffers more than in release 1.3, 56 of them on the scan outputs of spare flops, which are chain links like any other. The placed accumulate loop lost 28 ps at ``g_band[1]`` bin 0, where the legalizer moved loop cells round a group, and the slack after routing lost 2.3 ps. The record check of sign-off failed on the wire length (+3%, against 2%), so the derivative's row of ``runs/signoff.csv`` was written again from R2 with ``--record``.
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 47 s
+   PASS  frozen       2 of 2 items passed, 101 s
+   PASS  equiv        5 of 5 items passed, 397 s
+   PASS  slack        30 of 30 items passed, 777 s
+   PASS  ir           2 of 2 items passed, 782 s
+   PASS  drc          3 of 3 items passed, 1102 s
+   PASS  gatesim      24 of 24 items passed, 1120 s
+   PASS  mutants      2 of 2 items passed, 1183 s
+   SIGNOFF PASS pmcw_asap7_8bin: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+The frozen check holds the ports and the pin order against release 1.1 (0 changes each), structure and equivalence asked for no entry about the spare cells, and sign-off's DRC ran on 36 of the die's 126 windows.
+
+.. image:: pmcw_asap7_8bin_spares.png
+   :alt: The derivative with its 42 spare groups marked
+
+ECO 2
+-----
+
+``scripts/eco2_derive.py`` cut ``pmcw_ahb_regs`` of both copies at their registers (527 inputs and 741 endpoints in the derivative's copy, one more of each in the ECO copy) and proved 735 of the 739 common endpoints unchanged. The changed endpoints and the new register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Structural support
+     - Support after SAT sweeping
+     - Patch
+   * - ``hrdata[3]``
+     - 21
+     - 8 (``read_phase``, ``data_index``, ``bus_error``)
+     - old xor 1 product
+   * - ``write_phase`` next state
+     - 77
+     - 16 (the address phase and ``hresetn``)
+     - old xor 1 product
+   * - ``hresp`` and ``hreadyout`` next states
+     - 79
+     - 18 (the address phase, ``hresetn``, ``hresp``, ``hreadyout``)
+     - old xor 2 products, shared
+   * - ``bus_error`` next state (new)
+     - 12
+     - 12
+     - 9 products
+
+Mapped to the spare functions the patch has 44 gates (16 NOR, 11 NAND, 11 NOT, 4 XOR, 1 AOI3, 1 OAI3), which a SAT proof holds equal to the ECO copy at every changed endpoint. That is more than the plan's dozen gates, because the patch rebuilds the address decode from the ports instead of reusing decode nets of the base. Two of its inverters are existing inverters of the base, read at their outputs.
+
+M1 ran the stage on R1. The ECO level passed structure, crossings, frozen and ``rtl``, and the equivalence checker gave no answer on the ECO netlist ("no relation between the registers was found"), while the base with spares and a scratch layout with few spares were proved. The flop that holds ``bus_error`` keeps its spare name in the layout, so the checker had no name to pair it by. The proof now reads a copy of the netlist in which that flop carries the register's name from the resynthesized ECO copy (``tools/eqcheck/rename_spares.tcl``). On that copy the checker proved the ECO netlist equal to the ECO 2 RTL in under a minute.
+
+M2 ran the stage on R2. It took 42 spare gates from 8 groups (north strip 3 and 4, band 3 groups 4 and 5, band 2 group 5, band 1 group 5, east column groups 2 and 3) and the spare flop ``spare_north_strip_4_flop_0`` on ``clknet_leaf_7_hclk``, whose net is that of ``u_ahb_regs.code_length[0]``, 19.9 um from its pins. The gates stand 1.0 to 28.0 um from their pins (mean 12.1 um), within the limit of 40 um. Where a group had no free gate of a function, an AOI22, OAI22 or XOR2 stood in with its extra inputs tied off.
+
+The spares that M2 took, with the patch node, its function, the cell and the distance to the pins that it joins, in um (``build/pmcw_asap7_8bin_eco2/eco/reports/eco2_spares.tsv``):
+
+.. code-block:: text
+
+   g0                         NOT   _34680_                      INVx1_ASAP7_75t_R      base inverter
+   g2                         NOT   _56232_                      INVx1_ASAP7_75t_R      base inverter
+   flop:u_ahb_regs.bus_error  flop  spare_north_strip_4_flop_0   SDFHx1_ASAP7_75t_R     19.92
+   g1                         NOT   spare_north_strip_3_inv_1    INVx1_ASAP7_75t_R      6.82
+   g3                         NOT   spare_north_strip_3_inv_0    INVx1_ASAP7_75t_R      7.06
+   g4                         NOT   spare_north_strip_3_xor2     XOR2x2_ASAP7_75t_R     7.90
+   g5                         NOT   spare_band_3_4_inv_1         INVx1_ASAP7_75t_R      12.24
+   g6                         NOT   spare_band_3_5_inv_0         INVx1_ASAP7_75t_R      4.06
+   g7                         NOT   spare_band_3_5_inv_1         INVx1_ASAP7_75t_R      3.35
+   g8                         NOR   spare_band_3_5_nor2          NOR2x1_ASAP7_75t_R     9.99
+   g9                         NOR   spare_north_strip_4_nor2     NOR2x1_ASAP7_75t_R     9.50
+   g10                        NOR   spare_north_strip_3_oai22    OAI22xp5_ASAP7_75t_R   15.89
+   g11                        NAND  spare_north_strip_3_nand2    NAND2x1_ASAP7_75t_R    12.85
+   g12                        NOR   spare_north_strip_3_nor2     NOR2x1_ASAP7_75t_R     14.60
+   g13                        NOR   spare_north_strip_3_aoi22    AOI22xp5_ASAP7_75t_R   12.75
+   g14                        NAND  spare_band_3_4_aoi22         AOI22xp5_ASAP7_75t_R   11.74
+   g15                        NOR   spare_band_3_4_nor2          NOR2x1_ASAP7_75t_R     10.26
+   g16                        NOR   spare_north_strip_4_aoi22    AOI22xp5_ASAP7_75t_R   9.28
+   g17                        NAND  spare_north_strip_4_nand2    NAND2x1_ASAP7_75t_R    4.85
+   g18                        NOT   spare_north_strip_4_inv_0    INVx1_ASAP7_75t_R      8.18
+   g19                        NAND  spare_east_column_3_nand2    NAND2x1_ASAP7_75t_R    18.17
+   g20                        NOR   spare_band_3_4_oai22         OAI22xp5_ASAP7_75t_R   24.38
+   g21                        NOR   spare_band_3_5_oai22         OAI22xp5_ASAP7_75t_R   10.40
+   g22                        NAND  spare_band_3_4_nand2         NAND2x1_ASAP7_75t_R    14.72
+   g23                        NOR   spare_east_column_3_oai22    OAI22xp5_ASAP7_75t_R   16.05
+   g24                        NAND  spare_east_column_3_aoi22    AOI22xp5_ASAP7_75t_R   11.62
+   g25                        NOR   spare_east_column_2_oai22    OAI22xp5_ASAP7_75t_R   28.03
+   g26                        XOR   spare_band_3_5_xor2          XOR2x2_ASAP7_75t_R     13.25
+   g27                        XOR   spare_east_column_3_xor2     XOR2x2_ASAP7_75t_R     20.77
+   g28                        XOR   spare_band_3_4_xor2          XOR2x2_ASAP7_75t_R     18.54
+   g29                        NAND  spare_band_2_5_nand2         NAND2x1_ASAP7_75t_R    11.42
+   g30                        NOR   spare_band_2_5_nor2          NOR2x1_ASAP7_75t_R     9.55
+   g31                        NAND  spare_band_2_5_oai22         OAI22xp5_ASAP7_75t_R   13.52
+   g32                        NAND  spare_band_2_5_aoi22         AOI22xp5_ASAP7_75t_R   13.64
+   g33                        NOR   spare_east_column_2_nor2     NOR2x1_ASAP7_75t_R     16.49
+   g34                        NAND  spare_east_column_2_nand2    NAND2x1_ASAP7_75t_R    11.08
+   g35                        NOR   spare_east_column_2_aoi22    AOI22xp5_ASAP7_75t_R   7.03
+   g36                        XOR   spare_band_2_5_xor2          XOR2x2_ASAP7_75t_R     10.25
+   g37                        NAND  spare_band_3_5_nand2         NAND2x1_ASAP7_75t_R    9.93
+   g38                        NOR   spare_east_column_3_nor2     NOR2x1_ASAP7_75t_R     19.05
+   g39                        NOT   spare_band_2_5_inv_1         INVx1_ASAP7_75t_R      4.46
+   g40                        NOR   spare_band_1_5_oai22         OAI22xp5_ASAP7_75t_R   26.88
+   g41                        AOI3  spare_band_3_5_aoi22         AOI22xp5_ASAP7_75t_R   4.19
+   g42                        OAI3  spare_north_strip_4_oai22    OAI22xp5_ASAP7_75t_R   10.48
+   g43                        NOT   spare_north_strip_4_xor2     XOR2x2_ASAP7_75t_R     1.04
+
+
+.. code-block:: text
+
+   eco2: 90 nets routed again, on layers M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+   eco2 paths: slow func setup worst slack 1059.0 ps from hwdata[2] to u_ahb_regs.write_phase$_SDFF_PP0_/D
+   eco2 paths: slow func hold worst slack 57.3 ps from hwrite to u_ahb_regs.read_phase$_SDFF_PP0_/D
+   eco2 paths: fast func setup worst slack 1480.8 ps from hwdata[2] to u_ahb_regs.write_phase$_SDFF_PP0_/D
+   eco2 paths: fast func hold worst slack 22.4 ps from hwrite to u_ahb_regs.read_phase$_SDFF_PP0_/D
+
+All 90 nets use M1 and M2, 82 use M3, 59 M4, 39 M5, 22 M6 and 9 M7, so the change needs new masks of M1 to M7 and V1 to V6, and none of the base layers, M8, M9 or V7 and V8. No hold repair was needed, so no spare buffer or delay cell was taken. The new paths keep more than 1 ns of setup at SS and 22 ps of hold at FF.
+
+.. image:: pmcw_asap7_8bin_eco2_cells.png
+   :alt: ECO 2 on the derivative, with the spare groups, the spares in use and the wires routed again marked
+
+The ECO level gave SIGNOFF PASS in M2, with the figures of the derivative but for the new paths:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 134 s
+   PASS  equiv        5 of 5 items passed
+   PASS  rtl          5 of 5 items passed, 1068 s
+   SIGNOFF PASS pmcw_asap7_8bin_eco2: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+The frozen table reports 0 changes on each of ``base_layers``, ``ports``, ``pins``, ``pin_order``, ``outline`` and ``clock_tree``, so every cell, fill included, stands where the base has it and only wires and vias changed. Structure and equivalence asked for no entry about the spare cells on either level.
+
+.. list-table:: The derivative and the ECO level at sign-off
+   :header-rows: 1
+
+   * -
+     - ``pmcw_asap7_8bin`` (R2)
+     - ``pmcw_asap7_8bin_eco2`` (M2)
+   * - Setup at SS, hold at FF
+     - +52.5 ps, +10.1 ps
+     - +52.0 ps, +10.1 ps
+   * - Hold at SS
+     - +28.4 ps
+     - +28.6 ps
+   * - Utilization, placed cells without fill and taps
+     - 63.24%, 36,332
+     - 63.24%, the same cells
+   * - Wire length
+     - 171,040 um
+     - 172,040 um
+   * - Workload power, static drop on VDD and VSS
+     - 19.32 mW, 1.68% and 1.33%
+     - 19.32 mW, 1.68% and 1.33%
+   * - Bench, coverage, mutants
+     - 12 runs, 99.76% and 99.34%, 30 of 30
+     - 12 runs, 100% and 100%, 30 of 30
+
+The scan shift check shifts through all eight chains of the ECO netlist with the derivative's chain files, since the ECO changes no scan connection, and the four-state reset check, utilization, SLVT share and slice report pass on it. The equivalence checker proves the ECO netlist equal to the ECO 2 RTL (``make equivalence-final-asap7-8bin-eco2``).
+
+Checks of the views
+-------------------
+
+The derivative's and the ECO level's abstracts pass the geometry, harness, OpenROAD and grid checks, and the ECO level's abstract equals the derivative's. The timing-model check's tolerance for both was derived again on R2's models, as for release 1.3: the largest bound is 3.28 ps (interpolation 2.10 ps and 1.18 ps from the slew difference at the pins, at the late ``chip_data`` arcs of the slow model), and the largest difference 1.5 ps, so the tolerance is 3.3 ps instead of 3.1 ps.
+
+The check of the hand-off parasitics passes the functional mode exactly on both levels and fails the shift mode:
+
+.. code-block:: text
+
+   view parasitics: shift slow setup 4018.097 4015.889 +2.208 1.0 FAIL
+   view parasitics: shift slow hold 32.660 28.407 +4.253 1.0 FAIL
+   view parasitics: shift fast setup 4365.556 4363.597 +1.959 1.0 FAIL
+   view parasitics: shift fast hold 9.658 10.072 -0.414 1.0 PASS
+
+In release 1.3 the same check passed, with differences below 1 ps. OpenSTA passes no clock through ``ICGx1`` while its test enable is held at 1, which the shift files do through ``scan_en``, so it leaves the registers behind the 12 clock gates untimed, and the hand-off step picks the reference register of the port budgets among the other registers (integration notes, Scan). The spare flops changed the chains' order, and the worst shift hold of sign-off is now ``scan_in[6]`` into ``u_cfg_cdc.pending_outer[115]``, a register behind the pending clock gate whose clock pin OpenSTA leaves without a clock. Three ways of timing those registers in OpenSTA from the same views were tried, and none gave sign-off's figures:
+
+* a case of 0 on each gate's test enable, which the constant from ``scan_en`` overrides (hold at SS +28.62 ps);
+* a combinational generated clock at each gate's output, which loses the latency of the tree above it (hold misses of 176 ps);
+* the case moved from ``scan_en`` to the scan enables of the flops, which times the gated registers but keeps the reference register of the shift files and adds the paths into the gates' test enables (setup at SS +3,461.7 ps, hold +28.62 ps).
+
+The item is listed as open. Sign-off times the registers behind the gates, and its worst shift hold at FF (+10.1 ps) is also the worst of the functional mode.
