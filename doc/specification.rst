@@ -414,7 +414,7 @@ The derivative's outline is sized as the release's was. A first pass to GDS at a
      - 128.304 x 79.380 um (10,184.8 um2)
    * - Die
      - 130.464 x 81.540 um (10,638.03 um2), 1.6000:1
-   * - Die-area goal of the level
+   * - Die area, a limit of the specification since release 1.4
      - at most 10,638.1 um2
 
 The layout added 6.3% to the scan-swapped cells and taps in trial N1, so the floorplan stage stops a netlist above ``0.63 / 1.063 = 59.2%`` of the core. The fixed outline starts at 58.50%.

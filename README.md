@@ -47,7 +47,7 @@ The cell counts of the requirements are estimates, not limits, and they turned o
 
 ## Using the repository
 
-The test command is `bash .ci/run`, which installs what is missing and runs `make ci`. CI runs the bench, coverage and mutants on the RTL of the release levels, on the patched copies of the release 1.1 ECO levels, the 250 MHz grade (at its own clocks) and the eight-bin derivative, and the NUM_BINS regression (`tests/run_params.sh`) on the release and patched copies. For each kit it runs synthesis and placement, the floorplan check, equivalence of the placed netlist with the RTL and the early sign-off run on the placed layout, and it runs the synthesis of the patched copy with the early run of each release 1.1 ECO level on it, and the grade's chain. The derivative's chain (synthesis, placement with its spare groups, floorplan check, equivalence and early run, `make chain-asap7-8bin`) runs in the background from the release's ASAP7 placement on. The ECO 2 level's lane (its bench, coverage and mutants, the synthesis of its copy and its early run on that netlist, `make lane-asap7-8bin-eco2`) runs in the background from the start.
+The test command is `bash .ci/run`, which installs what is missing and runs `make ci`. CI runs the bench, coverage and mutants on the RTL of the release levels, on the patched copies of the release 1.1 ECO levels, the 250 MHz grade (at its own clocks) and the eight-bin derivative, and the NUM_BINS regression (`tests/run_params.sh`) on the release and patched copies. For each kit it runs synthesis and placement, the floorplan check, equivalence of the placed netlist with the RTL and the early sign-off run on the placed layout, and it runs the synthesis of the patched copy with the early run of each release 1.1 ECO level on it, and the grade's chain. The derivative's chain (synthesis, placement with its spare groups, floorplan check, equivalence and early run, `make chain-asap7-8bin`) runs in the background from the release's ASAP7 placement on. The ECO 2 level's lane (its bench, coverage and mutants, the synthesis of its copy and its early run on that netlist, `make lane-asap7-8bin-eco2`) runs in the background from the start. A clean-clone rehearsal of commit 50a55bd with an empty HOME passed all 28 steps in 22 minutes beside the layout builds of run K10. Its longest step was the bench of the patched levels (6 minutes), the ECO 2 lane ended after 8 minutes and the derivative's chain after 3, and the patched NUM_BINS regression in the background ended last, 14 seconds after the other steps. CI took 23 minutes at release 1.3 (rehearsal of 2304c7a).
 
 `make eco-source` applies the release 1.1 patches in `eco/` (RTL, model, bench) to a copy of the release files in `build/eco1/` and writes the cases again with the patched generator. `make eight-bin-source` copies the patched RTL into `build/8bin/rtl` with the default of `NUM_BINS` set to 8, stops if the copy differs in anything else, and writes the eight-bin cases. `make eco2-source` applies the ECO 2 patches (`eco/eco2_rtl.patch` to the derivative's RTL and `eco/eco2_bench.patch` to the release 1.1 bench) to a copy in `build/eco2/`.
 
