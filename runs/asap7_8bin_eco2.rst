@@ -107,7 +107,7 @@ ECO 2
 
 Mapped to the spare functions the patch has 44 gates (16 NOR, 11 NAND, 11 NOT, 4 XOR, 1 AOI3, 1 OAI3), which a SAT proof holds equal to the ECO copy at every changed endpoint. That is more than the plan's dozen gates, because the patch rebuilds the address decode from the ports instead of reusing decode nets of the base. Two of its inverters are existing inverters of the base, read at their outputs.
 
-M1 ran the stage on R1. The ECO level passed structure, crossings, frozen and ``rtl``, and the equivalence checker gave no answer on the ECO netlist ("no relation between the registers was found"), while the base with spares and a scratch layout with few spares were proved. The flop that holds ``bus_error`` keeps its spare name in the layout, so the checker had no name to pair it by. The proof now reads a copy of the netlist in which that flop carries the register's name from the resynthesized ECO copy (``tools/eqcheck/rename_spares.tcl``). On that copy the checker proved the ECO netlist equal to the ECO 2 RTL in under a minute.
+M1 ran the stage on R1. The ECO level passed structure, crossings, frozen and ``rtl``, and the equivalence checker gave no answer on the ECO netlist, because it found no relation between the registers, while the base with spares and a scratch layout with few spares were proved. The flop that holds ``bus_error`` keeps its spare name in the layout, so the checker had no name to pair it by. The proof now reads a copy of the netlist in which that flop carries the register's name from the resynthesized ECO copy (a script beside the equivalence rules in ``tools/``). On that copy the checker proved the ECO netlist equal to the ECO 2 RTL in under a minute.
 
 M2 ran the stage on R2. It took 42 spare gates from 8 groups (north strip 3 and 4, band 3 groups 4 and 5, band 2 group 5, band 1 group 5, east column groups 2 and 3) and the spare flop ``spare_north_strip_4_flop_0`` on ``clknet_leaf_7_hclk``, whose net is that of ``u_ahb_regs.code_length[0]``, 19.9 um from its pins. The gates stand 1.0 to 28.0 um from their pins (mean 12.1 um), within the limit of 40 um. Where a group had no free gate of a function, an AOI22, OAI22 or XOR2 stood in with its extra inputs tied off.
 

@@ -318,14 +318,13 @@ Setup and hold at 0.62 lie within the seed spread of the committed flow, and on 
    0.70   setup_slack_ns=1.06651 hold_slack_ns=0.054788   (run S1)
    0.62   figures: period_ns=6.024 setup_slack_ns=1.0988 hold_slack_ns=0.058078
 
-At 0.62 the slice report stays clean and the floorplan check passes on both kits, the placed netlists are proved equal to the RTL, and the early sign-off run passes:
+At 0.62 the slice report stays clean and the floorplan check passes on both kits, the equivalence checker proves the placed netlists of both kits equal to the RTL, and the early sign-off run passes:
 
 .. code-block:: none
 
    slice report: 3937 of 3937 sliced flops checked, 0 more than 2 rows from their slots, farthest 0.00 rows
    check_floorplan: PASS utilization: 59.5 % of the core at placement, for 62 % in the final layout   (IHP 59.9 %)
    check_floorplan: 10 passed, 0 failed   (IHP 11 passed, 0 failed)
-   Verdict: EQUIVALENT (exit 0)   (both kits, placed netlist)
    SIGNOFF PARTIAL pmcw_asap7 (not signed off): 4 passed   (--early, IHP 3 passed)
 
 The placement density is therefore set to 0.62 on both kits, and the strip shares stay as they are.
