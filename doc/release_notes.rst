@@ -10,6 +10,7 @@ Release 1.4 is commit 50a55bd. It gives the eight-bin derivative ``pmcw_asap7_8b
 * The derivative keeps its RTL, constraints, outline, pins and abstract. It gives SIGNOFF PASS at 63.24% of the core with setup +52.5 ps at SS and hold +10.1 ps at FF (release 1.3: 62.15%, +54.8 ps and +10.2 ps), and a static drop of 1.68%.
 * ``pmcw_asap7_8bin_eco2`` makes ``STATUS[3]`` the ``BUS_ERROR`` bit: set by any ERROR response and cleared by ``hresetn`` or a write of 1, never by a commit, with a write to ``STATUS`` answered OKAY. The change is derived by script from its patch and takes 42 spare gates and one spare flop on the ``hclk`` tree, joined by 90 nets on M1 to M7. Sign-off's frozen table finds the base layers, ports, pins, pin order, outline and clock trees unchanged, and the netlist is proved equal to the patched RTL. It gives SIGNOFF PASS with setup +52.0 ps and hold +10.1 ps.
 * The ECO 2 bench tests every ERROR kind, the halfword write before a legal ``COMMIT``, both clears, the first read after ``hresetn`` and the cycle order, and it fails on the unpatched RTL and on RTL whose commit clears the bit.
+* In the clean-checkout ``make signoff`` of run K10 all seven levels gave SIGNOFF PASS, and 94 of 96 steps passed (122 minutes). The five other levels' views equal release 1.3's. The two steps that failed are the check of the hand-off parasitics in shift mode on the derivative and the ECO 2 level, whose views read up to 4.3 ps more hold at SS than sign-off, because OpenSTA leaves the registers behind the clock gates untimed in that mode (README, Closed and open).
 * CI runs the ECO level's bench, synthesis and early run in a lane of its own, and the derivative's chain places its spare groups.
 
 The run record of release 1.4 gives the spare groups, the derivative's density and placed timing before and after them, the derived change, each spare that it took, the nets and layers that it changed, and the sign-off excerpts of both levels.

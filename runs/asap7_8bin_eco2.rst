@@ -234,3 +234,22 @@ In release 1.3 the same check passed, with differences below 1 ps. OpenSTA passe
 * the case moved from ``scan_en`` to the scan enables of the flops, which times the gated registers but keeps the reference register of the shift files and adds the paths into the gates' test enables (setup at SS +3,461.7 ps, hold +28.62 ps).
 
 The item is listed as open. Sign-off times the registers behind the gates, and its worst shift hold at FF (+10.1 ps) is also the worst of the functional mode.
+
+Run K10
+-------
+
+K10 was ``make signoff`` in a fresh clone of commit 50a55bd with the locked limits beside it, started with an empty HOME. It built all seven levels in 52 minutes, signed them off in three lanes and ran the own checks four at a time, in 122 minutes in all. The derivative's and the ECO level's routed DEFs, the derivative's abstract and the ECO's spare table are byte-identical to those of R2 and M2, and the views of the five other levels equal those of release 1.3 (K9).
+
+.. code-block:: text
+
+   PASS  sign-off run of pmcw_asap7_8bin: SIGNOFF PASS pmcw_asap7_8bin: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   PASS  sign-off run of pmcw_asap7_8bin_eco2: SIGNOFF PASS pmcw_asap7_8bin_eco2: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   PASS  check-release-views
+   PASS  check-lef-asap7-8bin
+   PASS  check-lef-asap7-8bin-eco2
+   PASS  equivalence-final-asap7-8bin-eco2
+   FAIL  view-parasitics-asap7-8bin
+   FAIL  view-parasitics-asap7-8bin-eco2
+   signoff: 94 passed, 2 failed
+
+The record check passed on both levels against the rows that R2 and M2 wrote. The two failures are those of the shift mode described above, with the same figures.

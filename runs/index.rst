@@ -514,7 +514,7 @@ Each run that decided something has a record beside this table. Setup is the wor
      - ``asap7_8bin_eco2.rst``
    * - K10
      - all seven
-     - clean-checkout make signoff of 50a55bd (release 1.4)
+     - clean-checkout make signoff of 50a55bd: SIGNOFF PASS on all seven levels, 94 of 96 steps passed in 122 minutes (release 1.4); the released levels with the views of K9, the derivative and the ECO 2 level equal to R2 and M2; the shift mode of the parasitics check failed on both
      - as K9 for the released levels, +52.5 ps (derivative), +52.0 ps (ECO 2)
      - 0
      - as K9 for the released levels, +10.1 ps (derivative and ECO 2)

@@ -16,7 +16,7 @@ This block generates the phase codes of two transmitters of a 77 GHz PMCW radar 
 | 1.3 | fc9d919 | K9 ([Eight-bin ASAP7 derivative](runs/asap7_8bin.rst)) | adds `pmcw_asap7_8bin` | ASAP7 at eight range bins in an outline of its own; this spare-free derivative still builds from its commit |
 | 1.4 | 50a55bd | K10 ([Spare cells and ECO 2](runs/asap7_8bin_eco2.rst)) | adds `pmcw_asap7_8bin_eco2`, the derivative gains spare cells | 42 spare groups in the derivative, and `BUS_ERROR` in metal on them |
 
-Each clean-checkout run is `make signoff` in a fresh clone with the locked limits beside it, started with an empty HOME. Each gave SIGNOFF PASS on every level of its release and passed every own check, and the views of the levels that a release leaves as they are equalled those of the release before, the GDS and SPEF apart from their dates. Commits after a release's commit change documents and run records only, unless the release notes say otherwise. The [release notes](doc/release_notes.rst) give each release. The release RTL and the outline are frozen from commit 18cfb8f.
+Each clean-checkout run is `make signoff` in a fresh clone with the locked limits beside it, started with an empty HOME. Each gave SIGNOFF PASS on every level of its release and passed every own check, but for K10's two failed checks of the hand-off parasitics in shift mode (Closed and open), and the views of the levels that a release leaves as they are equalled those of the release before, the GDS and SPEF apart from their dates. Commits after a release's commit change documents and run records only, unless the release notes say otherwise. The [release notes](doc/release_notes.rst) give each release. The release RTL and the outline are frozen from commit 18cfb8f.
 
 ## Targets and results
 
@@ -51,7 +51,7 @@ The test command is `bash .ci/run`, which installs what is missing and runs `mak
 
 `make eco-source` applies the release 1.1 patches in `eco/` (RTL, model, bench) to a copy of the release files in `build/eco1/` and writes the cases again with the patched generator. `make eight-bin-source` copies the patched RTL into `build/8bin/rtl` with the default of `NUM_BINS` set to 8, stops if the copy differs in anything else, and writes the eight-bin cases. `make eco2-source` applies the ECO 2 patches (`eco/eco2_rtl.patch` to the derivative's RTL and `eco/eco2_bench.patch` to the release 1.1 bench) to a copy in `build/eco2/`.
 
-`make signoff` rebuilds all seven levels from a clean checkout to GDS: each release level with the ASAP7 routing ECO, then on its signed-off database the release 1.1 ECO stage (`make eco1-asap7`, `make eco1-ihp`), after the IHP levels the 250 MHz grade (`make layout-ihp-250`), and after the ASAP7 levels the eight-bin derivative with its spare cells (`make layout-asap7-8bin`) and then ECO 2 on its signed layout (`make layout-asap7-8bin-eco2`). It builds the hand-off views, runs the sign-off command whole on each level in three lanes side by side, and then the project's own checks, four at a time: the scan shift simulation through every chain, the four-state reset check, utilization, SLVT share, the slice report, the TopMetal2 spacing on IHP, the six checks of the hand-off views, the views of the five released levels against those of release 1.3 (`make check-release-views`, tables of run K9 in `runs/release_views/`), the grade's abstract against release 1.1's, the derivative's abstract against release 1.3's, the ECO level's against the derivative's, and the equivalence proof of the ECO 2 netlist. Flat timing across a hierarchy does not apply, because every level is a flat block. `make signoff SIGNOFF_ARGS=--record` also records the figures in `runs/signoff.csv`. It took 119 minutes for six levels in run K9, and run K10 rebuilds seven.
+`make signoff` rebuilds all seven levels from a clean checkout to GDS: each release level with the ASAP7 routing ECO, then on its signed-off database the release 1.1 ECO stage (`make eco1-asap7`, `make eco1-ihp`), after the IHP levels the 250 MHz grade (`make layout-ihp-250`), and after the ASAP7 levels the eight-bin derivative with its spare cells (`make layout-asap7-8bin`) and then ECO 2 on its signed layout (`make layout-asap7-8bin-eco2`). It builds the hand-off views, runs the sign-off command whole on each level in three lanes side by side, and then the project's own checks, four at a time: the scan shift simulation through every chain, the four-state reset check, utilization, SLVT share, the slice report, the TopMetal2 spacing on IHP, the six checks of the hand-off views, the views of the five released levels against those of release 1.3 (`make check-release-views`, tables of run K9 in `runs/release_views/`), the grade's abstract against release 1.1's, the derivative's abstract against release 1.3's, the ECO level's against the derivative's, and the equivalence proof of the ECO 2 netlist. Flat timing across a hierarchy does not apply, because every level is a flat block. `make signoff SIGNOFF_ARGS=--record` also records the figures in `runs/signoff.csv`. It took 119 minutes for six levels in run K9, and 122 minutes for seven in run K10.
 
 `make handoff` writes the views for chip integration of the release 1.1 ECO levels, the grade, the derivative and the ECO 2 level, each from its signed database into `build/<level>/handoff/`: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF of each RC corner, stand-alone SDC for each mode and corner, the slot script and the scan chain files, the spare-cell list of the derivative and the ECO 2 level, and a manifest. `make handoff-asap7` and `make handoff-ihp` write those of release 1.0.1. Each then checks the views as a chip flow reads them: the netlist, SPEF and SDC against the sign-off figures (`make view-parasitics-<level>`), the Liberty models against flat timing and in synthesis (`make view-timing-<level>`), the LEF's cut-outs against the kit's spacing (`make view-geometry-<level>`), the LEF in a harness die routed by the project's router with the pins of every view compared (`make view-abstract-<level>`), the same harness routed by OpenROAD's router (`make view-openroad-<level>`), and a harness that joins a chip grid to every strap, routed by both (`make view-grid-<level>`), where the level is `asap7`, `ihp`, `asap7-eco1`, `ihp-eco1`, `ihp-250`, `asap7-8bin` or `asap7-8bin-eco2`. `make check-faults` shows each own check failing on a damaged input, the ECO 2 bench on the unpatched RTL and on RTL whose commit clears the bit included. In the development build of commit 50a55bd it caught all 17 faults. The [integration notes](doc/integration.rst) describe the views and what each release changes in them.
 
@@ -71,11 +71,11 @@ The project needs the installed `signoff` command, which is its sign-off. Only i
 
 ## Closed and open
 
-The figures below come from the development build of commit 50a55bd (trials R2 and M2).
+The figures below come from commit 50a55bd and its clean-checkout `make signoff`, run K10.
 
 Closed:
 
-- Release 1.4: the derivative with spare cells (trial R2) and the ECO 2 level (trial M2) give SIGNOFF PASS in the development build, with every own check passing but the shift mode of the parasitics check (below).
+- Release 1.4: in run K10 all seven levels give SIGNOFF PASS, and 94 of the 96 steps of `make signoff` pass in 122 minutes. The two that fail are the shift mode of the parasitics check of the hand-off views on the derivative and the ECO 2 level (below). The derivative and the ECO level equal trials R2 and M2, their layouts byte for byte.
 - The derivative carries 42 spare groups (571 cells, 74.0 um2) in every region by its logic, with every placed cell within 16.3 um of a group, 20 spare flops in the north strip (half on `snapshot_clk`) and 25 in the south strip (on `core_clk` and the pending and active clocks). Its RTL, constraints, outline, pins and frozen table are unchanged, its abstract equals release 1.3's, and it signs off with every own check (trial R2, equal in K10). The spare-cell list is a hand-off view.
 - ECO 2 is derived by script from its patch and made in metal alone on the derivative's spares (trial M2): 42 spare gates and one spare flop on the `hclk` tree, joined by 90 nets on M1 to M7. Sign-off's frozen table reports no change of base layers, ports, pins, pin order, outline or clock trees, and the netlist is proved equal to the ECO 2 RTL by the equivalence checker and by sign-off's `equiv` and `rtl` checks. The ECO level's abstract equals the derivative's.
 - The ECO 2 bench tests every ERROR kind, the halfword write before a legal `COMMIT` (design review, C1), the clears by a write and by `hresetn`, a read in the first cycle after `hresetn` and the cycle order, with 40 expectations amended. Its twelve runs pass with 100% line and branch coverage and 30 of 30 mutants caught, and it fails on the unpatched RTL and on RTL whose commit clears the bit (`make check-faults`).
