@@ -53,7 +53,7 @@ The test command is `bash .ci/run`, which installs what is missing and runs `mak
 
 `make signoff` rebuilds all seven levels from a clean checkout to GDS: each release level with the ASAP7 routing ECO, then on its signed-off database the release 1.1 ECO stage (`make eco1-asap7`, `make eco1-ihp`), after the IHP levels the 250 MHz grade (`make layout-ihp-250`), and after the ASAP7 levels the eight-bin derivative with its spare cells (`make layout-asap7-8bin`) and then ECO 2 on its signed layout (`make layout-asap7-8bin-eco2`). It builds the hand-off views, runs the sign-off command whole on each level in three lanes side by side, and then the project's own checks, four at a time: the scan shift simulation through every chain, the four-state reset check, utilization, SLVT share, the slice report, the TopMetal2 spacing on IHP, the six checks of the hand-off views, the views of the five released levels against those of release 1.3 (`make check-release-views`, tables of run K9 in `runs/release_views/`), the grade's abstract against release 1.1's, the derivative's abstract against release 1.3's, the ECO level's against the derivative's, and the equivalence proof of the ECO 2 netlist. Flat timing across a hierarchy does not apply, because every level is a flat block. `make signoff SIGNOFF_ARGS=--record` also records the figures in `runs/signoff.csv`. It took 119 minutes for six levels in run K9, and 122 minutes for seven in run K10.
 
-`make handoff` writes the views for chip integration of the release 1.1 ECO levels, the grade, the derivative and the ECO 2 level, each from its signed database into `build/<level>/handoff/`: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF of each RC corner, stand-alone SDC for each mode and corner, the slot script and the scan chain files, the spare-cell list of the derivative and the ECO 2 level, and a manifest. `make handoff-asap7` and `make handoff-ihp` write those of release 1.0.1. Each then checks the views as a chip flow reads them: the netlist, SPEF and SDC against the sign-off figures (`make view-parasitics-<level>`), the Liberty models against flat timing and in synthesis (`make view-timing-<level>`), the LEF's cut-outs against the kit's spacing (`make view-geometry-<level>`), the LEF in a harness die routed by the project's router with the pins of every view compared (`make view-abstract-<level>`), the same harness routed by OpenROAD's router (`make view-openroad-<level>`), and a harness that joins a chip grid to every strap, routed by both (`make view-grid-<level>`), where the level is `asap7`, `ihp`, `asap7-eco1`, `ihp-eco1`, `ihp-250`, `asap7-8bin` or `asap7-8bin-eco2`. `make check-faults` shows each own check failing on a damaged input, the ECO 2 bench on the unpatched RTL and on RTL whose commit clears the bit included. In the development build of commit 50a55bd it caught all 17 faults. The [integration notes](doc/integration.rst) describe the views and what each release changes in them.
+`make handoff` writes the views for chip integration of the release 1.1 ECO levels, the grade, the derivative and the ECO 2 level, each from its signed database into `build/<level>/handoff/`: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF of each RC corner, stand-alone SDC for each mode and corner, the slot script and the scan chain files, the spare-cell list of the derivative and the ECO 2 level, and a manifest. `make handoff-asap7` and `make handoff-ihp` write those of release 1.0.1. Each then checks the views as a chip flow reads them: the netlist, SPEF and SDC against the sign-off figures (`make view-parasitics-<level>`), the Liberty models against flat timing and in synthesis (`make view-timing-<level>`), the LEF's cut-outs against the kit's spacing (`make view-geometry-<level>`), the LEF in a harness die routed by the project's router with the pins of every view compared (`make view-abstract-<level>`), the same harness routed by OpenROAD's router (`make view-openroad-<level>`), and a harness that joins a chip grid to every strap, routed by both (`make view-grid-<level>`), where the level is `asap7`, `ihp`, `asap7-eco1`, `ihp-eco1`, `ihp-250`, `asap7-8bin` or `asap7-8bin-eco2`. `make check-faults` shows each own check failing on a damaged input, the ECO 2 bench on the unpatched RTL and on RTL whose commit clears the bit included. In the clone of run K10 it caught all 17 faults, as it did in the development build of commit 50a55bd. The [integration notes](doc/integration.rst) describe the views and what each release changes in them.
 
 The project needs the installed `signoff` command, which is its sign-off. Only its verdict SIGNOFF PASS signs a level off. The synthesis, layout, simulation and equivalence tools, their versions and the step that each runs are described in [tools/README.rst](tools/README.rst).
 
