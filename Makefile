@@ -297,7 +297,8 @@ handoff: handoff-asap7-eco1 handoff-ihp-eco1 handoff-ihp-250 handoff-asap7-8bin 
 OWN_CHECKS += $(foreach check,$(VIEW_CHECKS),$(check)-asap7 $(check)-ihp $(check)-asap7-eco1 $(check)-ihp-eco1 $(check)-ihp-250 \
   $(check)-asap7-8bin $(check)-asap7-8bin-eco2)
 check-faults: fault-view-parasitics fault-view-timing fault-view-abstract fault-view-pins fault-view-geometry fault-view-grid \
-  fault-release-views fault-lef-compare fault-case-slack fault-eco2-unpatched fault-eco2-commit-clears
+  fault-release-views fault-lef-compare fault-case-slack fault-eco2-unpatched fault-eco2-commit-clears \
+  fault-view-unconstrained
 
 # Views of the released levels, which must equal those of release 1.3 (run K9) but for the dates in the GDS and SPEF
 RELEASED_LEVELS := pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1 pmcw_ihp_250
@@ -464,6 +465,23 @@ fault-view-parasitics:
 	grep -q '^view parasitics: .* drives [0-9]* loads without parasitics FAIL$$' $(FAULTS_DIR)/view_parasitics/check.log
 	grep -q '^view parasitics: FAIL$$' $(FAULTS_DIR)/view_parasitics/check.log
 	@echo "fault spef_drop_net: caught"
+
+# Shift views that hold scan_en at the port, on which the check must fail with its own message
+.PHONY: fault-view-unconstrained
+fault-view-unconstrained:
+	rm -rf $(FAULTS_DIR)/view_unconstrained
+	mkdir -p $(FAULTS_DIR)/view_unconstrained/handoff
+	cp $(addprefix $(pmcw_asap7_HANDOFF)/,pmcw_top.v pmcw_top_slow.spef pmcw_top_fast.spef pmcw_top_func_slow.sdc \
+	  pmcw_top_func_fast.sdc pmcw_top_shift_slow.sdc pmcw_top_shift_fast.sdc) $(FAULTS_DIR)/view_unconstrained/handoff/
+	python3 tests/faults/view_case_at_port.py $(FAULTS_DIR)/view_unconstrained/handoff/pmcw_top_shift_slow.sdc \
+	  $(FAULTS_DIR)/view_unconstrained/handoff/pmcw_top_shift_fast.sdc
+	if $(MAKE) --no-print-directory view-parasitics-asap7 pmcw_asap7_VIEW_INPUT=$(FAULTS_DIR)/view_unconstrained/handoff \
+	  pmcw_asap7_VIEW_PARASITICS=$(FAULTS_DIR)/view_unconstrained/check 2>&1 | tee $(FAULTS_DIR)/view_unconstrained/check.log; then \
+	  echo "fault view_case_at_port: missed"; exit 1; fi
+	grep -q '^view parasitics: shift slow: [1-9][0-9]* endpoints unconstrained, which sign-off constrains (must be 0) FAIL$$' \
+	  $(FAULTS_DIR)/view_unconstrained/check.log
+	grep -q '^view parasitics: FAIL$$' $(FAULTS_DIR)/view_unconstrained/check.log
+	@echo "fault view_case_at_port: caught"
 
 # Release 1.1: the outer code length, as a functional ECO on the signed-off layouts. The release RTL, bench and model stay
 # as they are. Their patched copies live under build/eco1, where the patched case generator writes the cases again.

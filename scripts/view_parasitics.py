@@ -52,8 +52,22 @@ def main():
     # Compare the worst slacks with those of the sign-off run
     print(f"view parasitics: mode corner check views signoff difference tolerance ({arguments.unit})")
     seen = set()
+    counted = set()
     for mode, corner, _, slacks in arguments.run:
         for row in read_table(slacks):
+            # Sign-off's constrained item passes only with no unconstrained endpoint in any mode or corner
+            if row["check"] == "unconstrained":
+                counted.add((mode, corner))
+                count = int(row["slack"])
+                verdict = "PASS" if count == 0 else "FAIL"
+                failures += verdict == "FAIL"
+                print(f"view parasitics: {mode} {corner}: {count} endpoints unconstrained, which sign-off constrains "
+                      f"(must be 0) {verdict}")
+                continue
+            if row["check"] == "extra":
+                print(f"view parasitics: {mode} {corner}: {row['slack']} extra endpoints that sign-off holds at a "
+                      "constant, left out of the worst slacks")
+                continue
             key = (mode, corner, row["check"])
             seen.add(key)
             if key not in figures:
@@ -67,6 +81,10 @@ def main():
             digits = 3 if arguments.unit == "ps" else 6
             print(f"view parasitics: {mode} {corner} {row['check']} {views:.{digits}f} {figures[key]:.{digits}f} "
                   f"{difference:+.{digits}f} {arguments.tolerance} {verdict}")
+    for mode, corner, _, _ in arguments.run:
+        if (mode, corner) not in counted:
+            print(f"view parasitics: {arguments.level} {mode} {corner} has no count of unconstrained endpoints FAIL")
+            failures += 1
     for key in sorted(set(figures) - seen):
         print(f"view parasitics: {arguments.level} was not timed for the sign-off figure {' '.join(key)} FAIL")
         failures += 1

@@ -16,7 +16,11 @@ read_verilog $::env(FLOW_NETLIST)
 link_design pmcw_top
 
 # Read the parasitics before the constraints, which measure the clock arrival as they are read
+# A held scan enable is placed short of the clock gates here as in the written file, so that the reference registers
+# are picked among all registers, as sign-off picks them.
 read_spef $::env(FLOW_SPEF)
+source [file join [file dirname [info script]] handoff_scan_enable.tcl]
+hold_port_loads
 set ::clock_tree_built 1
 read_sdc $constraints
 set_propagated_clock [all_clocks]
@@ -53,11 +57,23 @@ proc clock_arrival {clock} {
   dict get $::arrivals $clock
 }
 
+# List the loads that take a port's constant in the written file, and the test enables left free
+proc case_loads {value text} {
+  set objects [uplevel #0 [list subst $text]]
+  set split [held_loads $value $objects]
+  if {![llength $split]} {
+    return {}
+  }
+  lassign $split held free
+  list [get_full_name $objects] [lsort [lmap pin $held {get_full_name $pin}]] [lsort [lmap pin $free {get_full_name $pin}]]
+}
+
 # Run the committed constraints in the recorder
 set recorder [interp create]
 $recorder eval [list set ::constraints_dir [file dirname $constraints]]
 $recorder eval [list set ::corner $corner]
 interp alias $recorder clock_arrival {} clock_arrival
+interp alias $recorder case_loads {} case_loads
 $recorder eval [list source [file join [file dirname [info script]] handoff_sdc_record.tcl]]
 $recorder eval [list source $constraints]
 set lines [$recorder eval {set ::lines}]

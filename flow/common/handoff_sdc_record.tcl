@@ -94,6 +94,23 @@ foreach command {create_clock create_generated_clock set_clock_uncertainty set_c
   proc $command {args} "emit $command \$args"
 }
 
+# Write a held port's constant on its loads where the timer would stop a clock at a gate's test enable
+proc set_case_analysis {value objects} {
+  set split [case_loads $value $objects]
+  if {![llength $split]} {
+    emit set_case_analysis [list $value $objects]
+    return
+  }
+  lassign $split port held free
+  emit set_case_analysis [list $value "\[get_pins \{\n  [join $held "\n  "]\n\}\]"]
+  set line [lindex $::lines end]
+  set ::lines [lrange $::lines 0 end-1]
+  comment "The constant of $port is placed on its [llength $held] loads and not on the test enables of the\
+    [llength $free] clock gates. With a gate's test enable held at 1, the timer disables the cell's arc that carries\
+    the rising clock edge, and the registers behind the gate would lose their clock."
+  lappend ::lines $line
+}
+
 # Wrap a comment at 120 characters
 proc comment {text} {
   set line "#"

@@ -16,9 +16,12 @@ link_design pmcw_top
 # Read the parasitics, then the constraints
 # The committed constraints count the port budgets from the clock tree only when they are told that it is built. The
 # stand-alone file must not need that, so the flag is set for the committed files alone.
+# A held scan enable of the committed files is placed short of the clock gates, as the stand-alone files place it.
 read_spef $::env(FLOW_SPEF)
 if {$::env(FLOW_CONSTRAINTS) eq "committed"} {
   set ::clock_tree_built 1
+  source [file join [file dirname [info script]] handoff_scan_enable.tcl]
+  hold_port_loads
 }
 read_sdc $constraints
 set_propagated_clock [all_clocks]

@@ -58,15 +58,65 @@ if {$listed != $unannotated + $partial} {
 }
 puts "view parasitics: $corner $mode: $unannotated drivers without parasitics, $partial in part"
 
-# Count the endpoints that this timer leaves unconstrained
-with_output_to_variable text {check_setup -unconstrained_endpoints}
+# Count the endpoints that this timer leaves unconstrained, and name the first ones
+with_output_to_variable text {check_setup -verbose -unconstrained_endpoints}
 set unconstrained 0
-regexp {There are (\d+) unconstrained endpoints} $text -> unconstrained
+if {[string trim $text] ne "" && ![regexp {There (?:are|is) (\d+) unconstrained endpoints?} $text -> unconstrained]} {
+  error "view parasitics: unparsed report of unconstrained endpoints: [string range $text 0 200]"
+}
 puts "view parasitics: $corner $mode: $unconstrained unconstrained endpoints"
+set listed 0
+foreach line [split $text \n] {
+  if {[regexp {^\s+(\S+)$} $line -> name] && [incr listed] <= 5} {
+    puts "view parasitics: $corner $mode: unconstrained $name"
+  }
+}
 
-# Report the worst setup and hold slack
+# Find the test enables of clock gates that these views time and sign-off holds at a constant
+# The stand-alone files hold a port's loads short of such enables (handoff_scan_enable.tcl), so a port without a
+# constant whose other loads all hold 1 marks them. Paths into them are reported and then left out of the worst
+# slacks below, which sign-off cannot time.
+source [file join [file dirname [info script]] handoff_scan_enable.tcl]
+set extra {}
+foreach port [all_inputs] {
+  if {[sta::pin_sim_logic_value [sta::get_port_pin $port]] ne "X"} {
+    continue
+  }
+  set free {}
+  set held 0
+  set other 0
+  foreach pin [tree_loads $port] {
+    if {[is_free_test_enable $pin]} {
+      lappend free $pin
+    } elseif {[sta::pin_case_logic_value $pin] eq "1"} {
+      incr held
+    } else {
+      incr other
+    }
+  }
+  if {[llength $free] && $held && !$other} {
+    foreach pin $free {
+      lappend extra $pin
+      set slacks [lmap side {max min} {
+        set slack [get_property $pin slack_$side]
+        expr {[string is double -strict $slack] ? [format %.3f $slack] : $slack}
+      }]
+      puts "view parasitics: $corner $mode: extra path [get_full_name $port] to [get_full_name $pin], setup slack\
+        [lindex $slacks 0], hold slack [lindex $slacks 1]"
+    }
+  }
+}
+puts "view parasitics: $corner $mode: [llength $extra] extra endpoints"
+if {[llength $extra]} {
+  lassign $free_test_enables pattern enable clock
+  set_disable_timing -from $clock -to $enable [get_cells -of_objects $extra]
+}
+
+# Report the endpoint counts and the worst setup and hold slack
 set channel [open $::env(FLOW_SLACKS) w]
 puts $channel "check\tslack"
+puts $channel "unconstrained\t$unconstrained"
+puts $channel "extra\t[llength $extra]"
 foreach {check side} {setup max hold min} {
   set slack [worst_slack -$side]
   if {![string is double -strict $slack]} {
