@@ -78,7 +78,7 @@ $$($(1)_HANDOFF_SPEF) &: $$($(1)_HANDOFF_WORK)/spef.md5
 # Stand-alone constraints of each mode, written at each corner in a session of its own
 $$($(1)_HANDOFF_WORK)/sdc.md5: $$($(1)_HANDOFF_SPEF) $$($(1)_SIGNED)/pmcw_top.v flow/$($(1)_KIT)/settings.tcl $$($(1)_MODES) \
   flow/common/handoff_sdc.tcl \
-  flow/common/handoff_sdc_record.tcl FORCE
+  flow/common/handoff_sdc_record.tcl flow/common/handoff_scan_enable.tcl FORCE
 	$$(content_stamp)
 $$($(1)_HANDOFF_SDC) &: $$($(1)_HANDOFF_WORK)/sdc.md5
 	for mode in $(HANDOFF_MODES); do \
@@ -94,7 +94,8 @@ $$($(1)_HANDOFF_SDC) &: $$($(1)_HANDOFF_WORK)/sdc.md5
 # Read the stand-alone constraints back and compare the slacks with those of the committed ones, in each mode and at
 # each corner. The file of each corner is judged there. The committed constraints pick the reference register in each
 # session anew, so the slow file is also timed at the fast corner and reported, to show what the other pick changes.
-$$($(1)_HANDOFF_WORK)/compare.md5: $$($(1)_HANDOFF_SDC) $$($(1)_MODES) flow/common/handoff_slacks.tcl scripts/handoff_compare.py FORCE
+$$($(1)_HANDOFF_WORK)/compare.md5: $$($(1)_HANDOFF_SDC) $$($(1)_MODES) flow/common/handoff_slacks.tcl \
+  flow/common/handoff_scan_enable.tcl scripts/handoff_compare.py FORCE
 	$$(content_stamp)
 $$($(1)_HANDOFF_WORK)/compare.txt: $$($(1)_HANDOFF_WORK)/compare.md5
 	rm -f $$@
