@@ -173,80 +173,9 @@ layout-ihp-250: eco-source synth-ihp-250 final-ihp-250 handoff-views-ihp-250
 layout-asap7-8bin: eight-bin-source synth-asap7-8bin final-asap7-8bin eco-asap7-8bin handoff-views-asap7-8bin
 .PHONY: signoff
 signoff:
-	@passed=0; failed=0; summary=(); \
-	record() { \
-	  if [ "$$2" = 0 ]; then passed=$$((passed + 1)); summary+=("PASS  $$1"); \
-	  else failed=$$((failed + 1)); summary+=("FAIL  $$1"); fi; \
-	}; \
-	builds=(); \
-	for kit in $(SIGNOFF_KITS); do \
-	  echo "signoff: build pmcw_$$kit and its release 1.1 ECO to GDS, logs in build/pmcw_$$kit/layout.log and build/pmcw_$${kit}_eco1/layout.log"; \
-	  mkdir -p build/pmcw_$$kit build/pmcw_$${kit}_eco1 build/pmcw_ihp_250 build/pmcw_asap7_8bin build/pmcw_asap7_8bin_eco2; \
-	  { $(MAKE) --no-print-directory layout-$$kit > build/pmcw_$$kit/layout.log 2>&1 || exit 1; \
-	    $(MAKE) --no-print-directory layout-$$kit-eco1 > build/pmcw_$${kit}_eco1/layout.log 2>&1 || exit 2; \
-	    if [ $$kit = ihp ]; then \
-	      echo "signoff: build pmcw_ihp_250 to GDS, log in build/pmcw_ihp_250/layout.log"; \
-	      $(MAKE) --no-print-directory layout-ihp-250 > build/pmcw_ihp_250/layout.log 2>&1 || exit 3; \
-	    else \
-	      echo "signoff: build pmcw_asap7_8bin to GDS, log in build/pmcw_asap7_8bin/layout.log"; \
-	      $(MAKE) --no-print-directory layout-asap7-8bin > build/pmcw_asap7_8bin/layout.log 2>&1 || exit 4; \
-	      echo "signoff: build pmcw_asap7_8bin_eco2 by the ECO 2 stage, log in build/pmcw_asap7_8bin_eco2/layout.log"; \
-	      $(MAKE) --no-print-directory layout-asap7-8bin-eco2 > build/pmcw_asap7_8bin_eco2/layout.log 2>&1 || exit 5; \
-	    fi; } & \
-	  builds+=($$!); \
-	done; \
-	index=0; \
-	for kit in $(SIGNOFF_KITS); do \
-	  status=0; wait $${builds[$$index]} || status=$$?; index=$$((index + 1)); \
-	  if [ $$status -eq 1 ]; then tail -20 build/pmcw_$$kit/layout.log; fi; \
-	  if [ $$status -eq 2 ]; then tail -20 build/pmcw_$${kit}_eco1/layout.log; fi; \
-	  if [ $$status -eq 3 ]; then tail -20 build/pmcw_ihp_250/layout.log; fi; \
-	  if [ $$status -eq 4 ]; then tail -20 build/pmcw_asap7_8bin/layout.log; fi; \
-	  if [ $$status -eq 5 ]; then tail -20 build/pmcw_asap7_8bin_eco2/layout.log; fi; \
-	  record "build pmcw_$$kit to GDS" $$([ $$status -eq 1 ] && echo 1 || echo 0); \
-	  record "build pmcw_$${kit}_eco1 to GDS by the ECO stage" $$([ $$status -eq 1 -o $$status -eq 2 ] && echo 1 || echo 0); \
-	  if [ $$kit = ihp ]; then record "build pmcw_ihp_250 to GDS" $$([ $$status -ne 0 ] && echo 1 || echo 0); fi; \
-	  if [ $$kit = asap7 ]; then \
-	    record "build pmcw_asap7_8bin to GDS" $$([ $$status -ne 0 -a $$status -ne 5 ] && echo 1 || echo 0); \
-	    record "build pmcw_asap7_8bin_eco2 to GDS by the ECO 2 stage" $$([ $$status -ne 0 ] && echo 1 || echo 0); \
-	  fi; \
-	done; \
-	runs=(); \
-	for lane in $(SIGNOFF_LANES); do \
-	  { for level in $${lane//,/ }; do \
-	      echo "signoff: sign-off run of $$level, log in build/$$level/signoff.log"; \
-	      mkdir -p build/$$level; \
-	      signoff run signoff/$$level.toml $(SIGNOFF_ARGS) -j $(THREADS) --out build/$$level/signoff \
-	        > build/$$level/signoff.log 2>&1 || true; \
-	    done; } & \
-	  runs+=($$!); \
-	done; \
-	for run in "$${runs[@]}"; do wait $$run || true; done; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  cat build/$$level/signoff.log; \
-	  verdict=$$(grep -E '^SIGNOFF ' build/$$level/signoff.log | tail -1 || true); \
-	  status=0; case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1;; esac; \
-	  record "sign-off run of $$level: $${verdict:-no verdict}" $$status; \
-	done; \
-	rm -rf build/own_checks; mkdir -p build/own_checks; \
-	checks=($(OWN_CHECKS)); \
-	for index in "$${!checks[@]}"; do \
-	  check=$${checks[$$index]}; \
-	  while [ $$(jobs -rp | wc -l) -ge $(CHECK_LANES) ]; do wait -n || true; done; \
-	  echo "signoff: $$check, log in build/own_checks/$$check.log"; \
-	  { status=0; $(MAKE) --no-print-directory $$check > build/own_checks/$$check.log 2>&1 || status=1; \
-	    echo $$status > build/own_checks/$$check.status; } & \
-	done; \
-	wait; \
-	for check in "$${checks[@]}"; do \
-	  cat build/own_checks/$$check.log; \
-	  record "$$check" $$(cat build/own_checks/$$check.status 2>/dev/null || echo 1); \
-	done; \
-	echo "signoff: summary"; \
-	printf '  %s\n' "$${summary[@]}"; \
-	echo "  N/A   flat timing across a hierarchy: every level is a flat block with no partitions"; \
-	echo "signoff: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@SIGNOFF_KITS="$(SIGNOFF_KITS)" SIGNOFF_LEVELS="$(SIGNOFF_LEVELS)" SIGNOFF_LANES="$(SIGNOFF_LANES)" \
+	  SIGNOFF_ARGS="$(SIGNOFF_ARGS)" THREADS="$(THREADS)" CHECK_LANES="$(CHECK_LANES)" OWN_CHECKS="$(OWN_CHECKS)" \
+	  MAKE="$(MAKE)" bash flow/signoff.sh
 
 # TopMetal2 spacing of the IHP layout, the kit's TM2.bR
 PYTHON_EXE ?= /opt/eda/bin/python3
