@@ -229,17 +229,28 @@ check-faults: fault-view-parasitics fault-view-timing fault-view-abstract fault-
   fault-release-views fault-lef-compare fault-case-slack fault-eco2-unpatched fault-eco2-commit-clears \
   fault-view-unconstrained
 
-# Views of the released levels, which must equal those of release 1.3 (run K9) but for the dates in the GDS and SPEF
-RELEASED_LEVELS := pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1 pmcw_ihp_250
+# Views of the released levels, which must equal those of release 1.4 but for the dates in the GDS and SPEF
+# Since release 1.4.1 the ASAP7 shift files place the scan_en constant on its loads short of the clock gates, so those
+# two files must differ on every ASAP7 level.
+RELEASED_LEVELS := pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1 pmcw_ihp_250 pmcw_asap7_8bin
+RELEASE_CHANGED_asap7 := pmcw_top_shift_slow.sdc pmcw_top_shift_fast.sdc
+RELEASE_CHANGED_ihp :=
 OWN_CHECKS += check-release-views
 .PHONY: check-release-views
 check-release-views:
 	@failed=0; \
-	for level in $(RELEASED_LEVELS); do \
-	  python3 scripts/view_compare.py --reference-table runs/release_views/$$level.tsv --views build/$$level/handoff \
-	    || failed=$$((failed + 1)); \
-	done; \
+	$(foreach level,$(RELEASED_LEVELS),python3 scripts/view_compare.py --reference-table runs/release_views/$(level).tsv \
+	  --views build/$(level)/handoff --changed $(RELEASE_CHANGED_$($(level)_KIT)) || failed=$$((failed + 1));) \
 	test $$failed -eq 0
+
+# Write the tables of the released levels' views from this build, for the check of a later release
+# Name the run and release in RELEASE_VIEWS_FROM, for example RELEASE_VIEWS_FROM="from run K9, release 1.3"
+.PHONY: release-view-tables
+release-view-tables:
+	@test -n "$(RELEASE_VIEWS_FROM)" || { echo "release-view-tables: set RELEASE_VIEWS_FROM"; exit 1; }
+	$(foreach level,$(RELEASED_LEVELS),python3 scripts/view_compare.py --reference build/$(level)/handoff \
+	  --views build/$(level)/handoff --write-table runs/release_views/$(level).tsv \
+	  --title "Hand-off views of $(level) $(RELEASE_VIEWS_FROM)" &&) true
 
 # Abstract of the derivative, which must equal release 1.3's (run K9) now that it carries spare cells, and that of
 # the ECO 2 level, which must equal the derivative's
