@@ -92,7 +92,7 @@
      checked = echo_checked;
      note($sformatf("ahb: %0d echo results checked, %0d readouts timed", checked, readouts_timed));
      if (checked < 8) begin
-@@ -1668,6 +1690,194 @@
+@@ -1668,6 +1690,224 @@
      end
    endtask
  
@@ -102,6 +102,13 @@
 +    if (transfer_rdata[index][3] !== expected) begin
 +      fail($sformatf("%s: BUS_ERROR is %b %s, expected %b", transfer_text(index), transfer_rdata[index][3], what,
 +                     expected));
++    end
++  endfunction
++
++  // Fail unless a transfer followed directly the one right behind an ERROR, whose address phase spans both ERROR cycles
++  function automatic void check_back_to_back_after_error(input int index);
++    if (transfer_cycle[index] != transfer_cycle[index - 1] + 2) begin
++      fail($sformatf("%s did not follow %s directly", transfer_text(index), transfer_text(index - 1)));
 +    end
 +  endfunction
 +
@@ -138,6 +145,8 @@
 +  task automatic run_bus_error();
 +    int          index;
 +    int          first;
++    int          last;
++    int          commit_index;
 +    longint      cycle;
 +    logic [7:0]  unmapped [9] = '{8'h1c, 8'h2c, 8'h3c, 8'h4c, 8'h5c, 8'h60, 8'h64, 8'h80, 8'hfc};
 +    logic [7:0]  unaligned [6] = '{8'h01, 8'h0d, 8'h12, 8'h17, 8'h1a, 8'h53};
@@ -242,19 +251,27 @@
 +    ahb_write(ADDR_STATUS, 32'h0000_0008, EXPECT_OKAY);
 +    check_bus_error(1'b0, "after a write of 1 to the clear bit");
 +
-+    // A STATUS read just ahead of an ERROR misses it, and one right behind sees it
++    // A STATUS read just ahead of an ERROR misses it, one right behind sees it, and a commit behind them keeps it
++    // Each read right behind an accepted COMMIT expects BUSY set, REFUSED clear and bit 3 as the bench's record has it.
 +    note("bus_error: cycle order of an ERROR and the STATUS transfers next to it");
 +    clear_bus_error();
 +    first = push_read(ADDR_STATUS, 32'h0, 32'h0, EXPECT_OKAY);
 +    void'(push_read(8'h1c, 32'h0, 32'h0, EXPECT_ERROR));
 +    index = push_read(ADDR_STATUS, 32'h0, 32'h0, EXPECT_OKAY);
-+    wait_transfer(index);
++    commit_index = push_write(ADDR_COMMIT, next_random(), EXPECT_OKAY);
++    last = push_read(ADDR_STATUS, 32'h1, 32'hb, EXPECT_OKAY);
++    wait_transfer(last);
 +    check_back_to_back(first + 1);
 +    check_back_to_back(index);
++    check_back_to_back_after_error(commit_index);
++    check_back_to_back(last);
 +    check_bus_error_read(first, 1'b0, "in the transfer just ahead of an ERROR");
 +    check_bus_error_read(index, 1'b1, "in the transfer right behind an ERROR");
++    check_bus_error_read(last, 1'b1, "behind an accepted COMMIT that follows an ERROR and a STATUS read");
++    wait_not_busy(40);
++    pending_slot = SLOT_A;
 +
-+    // A clearing write acts on the transfer right behind it, and an ERROR there sets the bit again
++    // A clearing write acts on the transfer right behind it, and an ERROR there sets the bit, which a commit keeps
 +    void'(push_write(ADDR_STATUS, 32'h0000_0008, EXPECT_OKAY));
 +    index = push_read(ADDR_STATUS, 32'h0, 32'h0, EXPECT_OKAY);
 +    wait_transfer(index);
@@ -263,31 +280,44 @@
 +    ahb_read(8'h1c, 32'h0, 32'h0, EXPECT_ERROR);
 +    first = push_write(ADDR_STATUS, 32'h0000_0008, EXPECT_OKAY);
 +    void'(push_sized(1'b1, ADDR_TX0_SEED, SIZE_HALFWORD, EXPECT_ERROR));
-+    index = push_read(ADDR_STATUS, 32'h0, 32'h0, EXPECT_OKAY);
++    commit_index = push_write(ADDR_COMMIT, next_random(), EXPECT_OKAY);
++    index = push_read(ADDR_STATUS, 32'h1, 32'hb, EXPECT_OKAY);
 +    wait_transfer(index);
 +    check_back_to_back(first + 1);
-+    check_back_to_back(index);
-+    check_bus_error_read(index, 1'b1, "after an ERROR right behind a write of 1");
++    check_back_to_back(commit_index);
++    check_back_to_back_after_error(index);
++    check_bus_error_read(index, 1'b1, "behind an accepted COMMIT that follows an ERROR right behind a write of 1");
++    wait_not_busy(40);
++    pending_slot = SLOT_A;
 +
-+    // A clearing write right behind an ERROR clears the bit
++    // A clearing write right behind an ERROR clears the bit, after an earlier ERROR has set it across a commit
 +    clear_bus_error();
++    void'(push_write(ADDR_INFO, next_random(), EXPECT_ERROR));
++    commit_index = push_write(ADDR_COMMIT, next_random(), EXPECT_OKAY);
++    last = push_read(ADDR_STATUS, 32'h1, 32'hb, EXPECT_OKAY);
 +    first = push_read(8'h1c, 32'h0, 32'h0, EXPECT_ERROR);
 +    void'(push_write(ADDR_STATUS, 32'h0000_0008, EXPECT_OKAY));
 +    index = push_read(ADDR_STATUS, 32'h0, 32'h0, EXPECT_OKAY);
 +    wait_transfer(index);
++    check_back_to_back(commit_index);
++    check_back_to_back_after_error(last);
++    check_back_to_back(first);
 +    check_back_to_back(first + 1);
++    check_bus_error_read(last, 1'b1, "behind an accepted COMMIT right behind an ERROR");
 +
 +    // The write's address phase lasts through both ERROR cycles, so the read starts three cycles after the ERROR
 +    if (transfer_cycle[index] != transfer_cycle[first] + 3) begin
 +      fail($sformatf("%s did not follow %s directly", transfer_text(index), transfer_text(index - 1)));
 +    end
 +    check_bus_error_read(index, 1'b0, "after a write of 1 right behind an ERROR");
++    wait_not_busy(40);
++    pending_slot = SLOT_A;
 +  endtask
 +
    // Directed run: resets
  
    task automatic wait_mid_readout();
-@@ -1687,6 +1897,7 @@
+@@ -1687,6 +1927,7 @@
    task automatic run_resets();
      longint cycle;
      int     index;
@@ -295,7 +325,7 @@
      int     seen;
  
      watchdog_limit = 60000;
-@@ -1803,6 +2014,46 @@
+@@ -1803,6 +2044,46 @@
      quiet_on = 0;
      frame_checked(SLOT_C, 1'b1, cycle);
      run_traffic(2 * slot_length[SLOT_C] + 60);
