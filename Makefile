@@ -555,7 +555,8 @@ fault-case-slack: eco-source
 	@echo "fault echo_taps_apart: caught"
 
 # The ECO 2 bench against a faulty copy of the RTL in $(FAULTS_DIR)/NAME/rtl, built as the testbench runs are, in the
-# runs that hold the BUS_ERROR tests. Every one of these runs must fail and print the fault's own message.
+# runs that hold the BUS_ERROR tests. Every one of these runs must fail and print the fault's own message, and the ahb
+# run must also fail with each message of the optional third argument, a list of quoted messages.
 ECO2_FAULT_RUNS = ahb resets
 define eco2_fault_bench
 cp -r $(ECO2_SOURCE)/tb $(FAULTS_DIR)/$(1)/tb
@@ -574,6 +575,13 @@ for run in $(ECO2_FAULT_RUNS); do \
     echo "fault $(1): run $$run passed or failed without the expected message"; missed=1; \
   fi; \
 done; \
+for message in $(3); do \
+  if grep -q "^BENCH FAIL at .*: $$message$$" $(FAULTS_DIR)/$(1)/ahb.log; then \
+    echo "fault $(1): run ahb failed with $$message"; \
+  else \
+    echo "fault $(1): run ahb did not fail with $$message"; missed=1; \
+  fi; \
+done; \
 if [ $$missed -ne 0 ]; then echo "fault $(1): missed"; exit 1; fi
 @echo "fault $(1): caught"
 endef
@@ -586,13 +594,20 @@ fault-eco2-unpatched: eco2-source eight-bin-source
 	cp -r $(EIGHT_BIN_SOURCE)/rtl $(FAULTS_DIR)/eco2_unpatched/rtl
 	$(call eco2_fault_bench,eco2_unpatched,^BENCH FAIL at .*: write 0x10 .*: got ERROR$(comma) expected OKAY)
 
-# ECO 2 bench on a copy whose accepted commit clears BUS_ERROR
+# ECO 2 bench on a copy whose accepted commit clears BUS_ERROR, where each of the three cycle-order tests of the ahb run
+# must fail on the read behind its commit. The bench prints only its first 20 failures, so more failures ahead of these
+# tests would hide their messages and the fault would count as missed.
+ECO2_ORDER_MESSAGES = \
+  'BUS_ERROR is 0 behind an accepted COMMIT that follows an ERROR and a STATUS read, expected 1' \
+  'BUS_ERROR is 0 behind an accepted COMMIT that follows an ERROR right behind a write of 1, expected 1' \
+  'BUS_ERROR is 0 behind an accepted COMMIT right behind an ERROR, expected 1'
+
 fault-eco2-commit-clears: eco2-source
 	rm -rf $(FAULTS_DIR)/eco2_commit_clears
 	mkdir -p $(FAULTS_DIR)/eco2_commit_clears
 	cp -r $(ECO2_SOURCE)/rtl $(FAULTS_DIR)/eco2_commit_clears/rtl
 	cd $(FAULTS_DIR)/eco2_commit_clears && patch -p1 < $(CURDIR)/tests/faults/eco2_commit_clears.patch
-	$(call eco2_fault_bench,eco2_commit_clears,^BENCH FAIL at .*: BUS_ERROR is 0 after .*an accepted COMMIT$(comma) expected 1)
+	$(call eco2_fault_bench,eco2_commit_clears,^BENCH FAIL at .*: BUS_ERROR is 0 after .*an accepted COMMIT$(comma) expected 1,$(ECO2_ORDER_MESSAGES))
 
 # Pictures of the ECO layouts, with the ECO's logic, repair cells and new flops marked
 ECO1_MARKED = eco1_[0-9]* eco1_tie_* eco1_repair_* u_ahb_regs.outer_length* u_ahb_regs.snapshot_outer_last* \
