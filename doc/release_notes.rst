@@ -4,7 +4,7 @@ Release notes
 Release 1.4
 -----------
 
-Release 1.4 is commit 50a55bd. It gives the eight-bin derivative ``pmcw_asap7_8bin`` spare cells and adds the level ``pmcw_asap7_8bin_eco2``, the first change made in metal alone on them. The five other levels and their views are unchanged, and release 1.3's derivative without spares still builds from commit fc9d919.
+Release 1.4 is commit 50a55bd. Later commits change documents and run records, give the ECO 2 bench's cycle-order tests an accepted commit and have ``make fault-eco2-commit-clears`` see each of them fail (run Q1). None of them changes a build. It gives the eight-bin derivative ``pmcw_asap7_8bin`` spare cells and adds the level ``pmcw_asap7_8bin_eco2``, the first change made in metal alone on them. The five other levels and their views are unchanged, and release 1.3's derivative without spares still builds from commit fc9d919.
 
 * The derivative carries 42 groups of spare cells (571 cells, 74.0 um2), placed after the floorplan in every region by its logic, so that every placed cell has a group within 16.3 um. A group holds two inverters, a buffer, a hold-delay cell, NAND2, NOR2, AOI22, OAI22, XOR2, two scan flops and its tie cells. The strips carry more flops for the configuration registers: 20 on ``hclk`` and ``snapshot_clk`` in the north strip, 25 on ``core_clk`` and the pending and active clocks in the south strip. The spare flops are on the clock trees and in the scan chains, and the spare-cell list is a hand-off view.
 * The derivative keeps its RTL, constraints, outline, pins and abstract. It gives SIGNOFF PASS at 63.24% of the core with setup +52.5 ps at SS and hold +10.1 ps at FF (release 1.3: 62.15%, +54.8 ps and +10.2 ps), and a static drop of 1.68%.

@@ -253,3 +253,72 @@ K10 was ``make signoff`` in a fresh clone of commit 50a55bd with the locked limi
    signoff: 94 passed, 2 failed
 
 The record check passed on both levels against the rows that R2 and M2 wrote. The two failures are those of the shift mode described above, with the same figures.
+
+Run Q1
+------
+
+In K10 the three cycle-order tests of the ECO 2 bench (``ahb`` run) held no commit, so they passed on the copy whose accepted commit clears ``BUS_ERROR`` (``tests/faults/eco2_commit_clears.patch``), and only the other tests caught that fault. Each test now has an accepted ``COMMIT`` between its ERROR and a ``STATUS`` read in the same back-to-back stream, and it expects the bit still set in the read right behind the commit, because a commit never clears it (interface guide, Registers). The races of the interface guide (Races) are tested as before. The read behind each commit also expects ``BUSY`` set and ``REFUSED`` clear, so the commit is seen to be accepted, and it judges bit 3 against the bench's own record of the bit as well, which a commit leaves as it is.
+
+.. list-table:: The cycle-order tests, each stream back to back
+   :header-rows: 1
+
+   * - Test
+     - Transfers, with the bit that each ``STATUS`` read expects
+   * - An ERROR and the ``STATUS`` reads next to it
+     - ``STATUS`` read (0), ERROR, ``STATUS`` read (1), ``COMMIT``, ``STATUS`` read (1)
+   * - A write of 1 with an ERROR right behind it
+     - write of 1 to ``STATUS``, halfword write (ERROR), ``COMMIT``, ``STATUS`` read (1)
+   * - An ERROR with a write of 1 right behind it
+     - write to ``INFO`` (ERROR), ``COMMIT``, ``STATUS`` read (1), ERROR, write of 1 to ``STATUS``, ``STATUS`` read (0)
+
+The third race ends with the bit clear whatever a commit does, so its test gains an earlier ERROR with the commit behind it. A transfer that follows the one right behind an ERROR starts two cycles after it, because that one's address phase spans both ERROR cycles, and the bench checks this distance instead of one cycle.
+
+``make fault-eco2-commit-clears`` now also fails unless the ``ahb`` run on the faulty copy fails with the message of each cycle-order test. Q1 ran it once with the bench of commit 950d30b, where it reported the fault as missed, and then with the new bench:
+
+.. code-block:: text
+
+   fault eco2_commit_clears: run ahb failed with BUS_ERROR is 0 behind an accepted COMMIT that follows an ERROR and a STATUS read, expected 1
+   fault eco2_commit_clears: run ahb failed with BUS_ERROR is 0 behind an accepted COMMIT that follows an ERROR right behind a write of 1, expected 1
+   fault eco2_commit_clears: run ahb failed with BUS_ERROR is 0 behind an accepted COMMIT right behind an ERROR, expected 1
+   fault eco2_commit_clears: caught
+
+``make bench-eco2`` with the new bench took 259 s with four threads, and the sign-off command ran its bench item beside coverage and mutants:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 190 s
+   PASS  coverage     3 of 3 items passed, 190 s
+   PASS  mutants      2 of 2 items passed, 257 s
+
+.. list-table:: The ECO 2 bench before and after the commits (Q1)
+   :header-rows: 1
+
+   * -
+     - Bench of 950d30b
+     - New bench
+   * - Runs passed on the ECO 2 copy
+     - 12 of 12
+     - 12 of 12
+   * - Line and branch coverage
+     - 100% (426 of 426), 100% (156 of 156)
+     - 100% (426 of 426), 100% (156 of 156)
+   * - Mutants caught
+     - 30 of 30, control mutants 20 of 20
+     - 30 of 30, control mutants 20 of 20
+   * - Core cycles of the ``ahb`` run
+     - 16,806
+     - 16,894
+   * - Cycle-order tests that fail on the commit-clears copy
+     - 0 of 3
+     - 3 of 3
+   * - Failed checks of the ``ahb`` run on that copy
+     - 8
+     - 14
+   * - ``make fault-eco2-commit-clears``
+     - missed
+     - caught
+   * - ``make fault-eco2-unpatched``
+     - caught (K10)
+     - caught
+
+The bench of 950d30b ran with two threads beside a fault target, so its time is not compared. Each failing read behind a commit gives two messages on the faulty copy, one from the bench's record and one from the test. The bench prints only its first 20 failures, so six more failures ahead of the cycle-order tests on that copy would hide a message, and the fault target would then report a miss. On the unpatched copy the ``ahb`` run fails 148 checks, and its cycle-order failures fall beyond the first 20, so that target does not show them. The ECO level was not signed off again, and ``make check-faults`` was not run whole, because the view faults need hand-off views that Q1's build lacks.

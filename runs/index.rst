@@ -523,3 +523,14 @@ Each run that decided something has a record beside this table. Setup is the wor
      - as K9, and 6,402.0 (derivative and ECO 2)
      - as K9, and 36,332 (derivative and ECO 2)
      - ``asap7_8bin_eco2.rst``
+   * - Q1
+     - ASAP7 eight bins, ECO 2
+     - bench, coverage and mutants of the ECO 2 copy with a commit in each cycle-order test: 12 of 12 runs passed, 100% of lines and branches, 30 of 30 mutants, 259 s; the three cycle-order tests fail on RTL whose commit clears the bit, and both ECO 2 fault targets caught their faults
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``asap7_8bin_eco2.rst``
