@@ -78,7 +78,7 @@ Closed:
 - Release 1.4: in run K10 all seven levels give SIGNOFF PASS, and 94 of the 96 steps of `make signoff` pass in 122 minutes. The two that fail are the shift mode of the parasitics check of the hand-off views on the derivative and the ECO 2 level (below). The derivative and the ECO level equal trials R2 and M2, their layouts byte for byte.
 - The derivative carries 42 spare groups (571 cells, 74.0 um2) in every region by its logic, with every placed cell within 16.3 um of a group, 20 spare flops in the north strip (half on `snapshot_clk`) and 25 in the south strip (on `core_clk` and the pending and active clocks). Its RTL, constraints, outline, pins and frozen table are unchanged, its abstract equals release 1.3's, and it signs off with every own check (trial R2, equal in K10). The spare-cell list is a hand-off view.
 - ECO 2 is derived by script from its patch and made in metal alone on the derivative's spares (trial M2): 42 spare gates and one spare flop on the `hclk` tree, joined by 90 nets on M1 to M7. Sign-off's frozen table reports no change of base layers, ports, pins, pin order, outline or clock trees, and the netlist is proved equal to the ECO 2 RTL by the equivalence checker and by sign-off's `equiv` and `rtl` checks. The ECO level's abstract equals the derivative's.
-- The ECO 2 bench tests every ERROR kind, the halfword write before a legal `COMMIT` (design review, C1), the clears by a write and by `hresetn`, a read in the first cycle after `hresetn` and the cycle order, with 40 expectations amended. Its twelve runs pass with 100% line and branch coverage and 30 of 30 mutants caught, and it fails on the unpatched RTL and on RTL whose commit clears the bit (`make check-faults`).
+- The ECO 2 bench tests every ERROR kind, the halfword write before a legal `COMMIT` (design review, C1), the clears by a write and by `hresetn`, a read in the first cycle after `hresetn` and the cycle order, with 40 expectations amended. Its twelve runs pass with 100% line and branch coverage and 30 of 30 mutants caught, and it fails on the unpatched RTL and on RTL whose commit clears the bit (`make check-faults`). Since run Q1 each of its three cycle-order tests reads `STATUS` right behind an accepted `COMMIT` and fails on that RTL, with coverage and mutants unchanged (run record of release 1.4).
 - The views of the five released levels equal those of release 1.3 (`make check-release-views`, K10), so the spare cells, the ECO stage and the shared scripts changed none of them. Releases 1.0 to 1.3 remain as their rows in the release table give them.
 - The grade's accumulators are the adders that synthesis builds at 4.000 ns, not full parallel-prefix adders, a decision that trials L1 to L4 support (design review, Release 1.2).
 
@@ -88,7 +88,7 @@ Open:
 - The derivative's utilization is 63.24% with the spares, 0.26 points below the check's bound, against the plan's 62.9%, because hold repair added 222 buffers more than in release 1.3.
 - The derivative's timing-model check has a tolerance of 3.3 ps, derived again on the spare layout's views (largest bound 3.28 ps, 3.29 ps on the ECO level), against the kit's 3.0 ps.
 - ECO 2 took 44 gates against the plan's dozen, because the derivation rebuilds the address decode from the ports instead of reusing decode nets of the base. The ECO stage counts a spare flop whose output drives a hold buffer of its scan chain as taken, so it sees 52 of the 117 spare flops as free. Hold repair with spare buffers and delay cells was not needed and so is untried. The stage does not repeat the routing ECO's check of crossed pin stubs, and sign-off's DRC on the ECO level found none.
-- The ECO 2 bench's cycle-order tests hold no commit, so they pass on RTL whose commit clears the bit. Every other new test fails on both faulty copies.
+- The ECO 2 bench prints only its first 20 failures. On RTL whose commit clears the bit the `ahb` run fails 14 checks (Q1), so six more failures ahead of the cycle-order tests would hide their messages and the fault target would report a miss, and on the unpatched RTL their failures are not printed.
 - The derivative's hold margin at FF is +10.1 ps, on a scan path, like the release's. Sign-off's DRC runs on 36 of its 126 windows.
 - The grade's setup margin at sign-off is 39 ps (1% of the period) and its utilization 63.24%.
 - Release 1.1's ECO costs setup margin (+58.6 ps on ASAP7 and +0.773 ns on IHP against +64.4 ps and +1.099 ns), its logic has 290 and 349 cells against the plan's few tens of gates, and three mutants of its reset values survive, which the block reloads before any output shows them.
