@@ -282,7 +282,7 @@ The third race ends with the bit clear whatever a commit does, so its test gains
    fault eco2_commit_clears: run ahb failed with BUS_ERROR is 0 behind an accepted COMMIT right behind an ERROR, expected 1
    fault eco2_commit_clears: caught
 
-``make bench-eco2`` with the new bench took 259 s with four threads, and the sign-off command ran its bench item beside coverage and mutants:
+``make bench-eco2`` with the new bench took 259 s with four threads, and 277 s with the same results when it was repeated on commit f80eaea. The sign-off command ran its bench item beside coverage and mutants:
 
 .. code-block:: text
 
