@@ -41,6 +41,10 @@ set eco2_flop_output QN
 # Inverters of the base whose outputs the patch may read
 set eco2_base_inverters {^INVx}
 
+# Cells that hold repair puts on a scan chain between two flops, and the ports at the chains' ends
+set eco2_chain_buffers {^(BUFx|HB[0-9])}
+set eco2_scan_outputs {^scan_out\[}
+
 # Cells that a clock net passes on its way from the root
 set eco2_clock_buffers {^(BUFx|INVx|CKINV|HB[0-9])}
 

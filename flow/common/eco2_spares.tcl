@@ -89,8 +89,67 @@ proc net_loads {net} {
   return $loads
 }
 
+# Follow a net through buffers and delay cells to its loads
+# A spare flop stays on its scan chain, and hold repair may have put buffers between it and the next scan input, so a
+# net counts as a chain link when every load that it reaches that way is a scan data input or a scan output port.
+proc chain_link {net {depth 0}} {
+  if {$depth > 16} {
+    return 0
+  }
+  foreach bterm [$net getBTerms] {
+    if {![regexp $::eco2_scan_outputs [$bterm getName]]} {
+      return 0
+    }
+  }
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq $::scan_data_pin} {
+      continue
+    }
+    if {![regexp $::eco2_chain_buffers [[$inst getMaster] getName]] || [string match $::eco2_spare_pattern [$inst getName]]
+        || [llength [input_iterms $inst]] != 1} {
+      return 0
+    }
+    set next [[output_iterm $inst] getNet]
+    if {$next ne "NULL" && ![chain_link $next [expr {$depth + 1}]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Trace a clock net back through the tree's buffers to its root net, at a port or a gate's output
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$net getName]
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return "undriven [$net getName]"
+    }
+    set inst [$driver getInst]
+    if {![regexp $::eco2_clock_buffers [[$inst getMaster] getName]] || [llength [input_iterms $inst]] != 1} {
+      return [$net getName]
+    }
+    set net [[lindex [input_iterms $inst] 0] getNet]
+  }
+  return "deep [$net getName]"
+}
+
 # Find the spare cells, free ones only, and the tie cells
+# A gate is free while its output drives nothing, a flop while its output is open or only a chain link.
 set spares {}
+set spare_classes {}
+set spare_count {}
+set spare_busy {}
 set ties {LO {} HI {}}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
@@ -112,18 +171,19 @@ foreach inst [$block getInsts] {
   if {$function eq ""} {
     continue
   }
-  # A spare flop's output stays on its scan chain, so only loads other than scan inputs make it used
-  set net [[output_iterm $inst] getNet]
-  set used 0
-  if {$net ne "NULL"} {
-    set used [llength [$net getBTerms]]
-    foreach iterm [net_loads $net] {
-      if {$function ne "flop" || [[$iterm getMTerm] getName] ne $scan_data_pin} {
-        incr used
-      }
-    }
+  set region [odb::dbStringProperty_find $inst spare_region]
+  set region [expr {$region eq "NULL" ? "-" : [$region getValue]}]
+  set clock -
+  if {$function eq "flop"} {
+    set clock_net [[$inst findITerm $eco2_flop_clock] getNet]
+    set clock [expr {$clock_net eq "NULL" ? "none" : [clock_root $clock_net]}]
   }
-  if {$used > 0} {
+  set class [list $region $function $clock]
+  dict set spare_classes [$inst getName] $class
+  dict incr spare_count $class
+  set net [[output_iterm $inst] getNet]
+  if {$net ne "NULL" && ($function eq "flop" ? ![chain_link $net] : [llength [$net getBTerms]] + [llength [net_loads $net]] > 0)} {
+    dict incr spare_busy $class
     continue
   }
   dict lappend spares $function $inst
@@ -248,32 +308,6 @@ dict for {key net} $patch_nets {
   if {$net eq "NULL"} {
     stop "cut point $key has no net in the layout"
   }
-}
-
-# Trace a clock net back through the tree's buffers to its root, a port or a gate's output
-proc clock_root {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return "port [$bterm getName]"
-      }
-    }
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "NULL"} {
-      return "undriven [$net getName]"
-    }
-    set inst [$driver getInst]
-    if {![regexp $::eco2_clock_buffers [[$inst getMaster] getName]] || [llength [input_iterms $inst]] != 1} {
-      return "[$inst getName]/[[$driver getMTerm] getName]"
-    }
-    set net [[lindex [input_iterms $inst] 0] getNet]
-  }
-  return "deep [$net getName]"
 }
 
 # Anchor each patch net: the driver of a base net, or the pin that takes a patch output
@@ -436,8 +470,7 @@ foreach name $order {
         continue
       }
       if {$function eq "flop"} {
-        set clock [[$inst findITerm $eco2_flop_clock] getNet]
-        if {$clock eq "NULL" || [clock_root $clock] ne $root} {
+        if {[lindex [dict get $spare_classes [$inst getName]] 2] ne $root} {
           continue
         }
       }
@@ -460,6 +493,53 @@ foreach name $order {
   dict set fixed $name 1
   relax 10
 }
+
+# Report the spares by region, function and clock: free before the ECO, taken by it and free after
+set spare_taken {}
+foreach name [dict keys $used] {
+  dict incr spare_taken [dict get $spare_classes $name]
+}
+set table [open $reports/eco2_spare_use.tsv w]
+puts $table "# region\tfunction\tclock\tclock_source\tspares\tin_use\tfree\ttaken\tleft"
+puts [format "eco2 spares: %-12s %-8s %-8s %-36s %6s %6s %4s %5s %4s" region function clock source spares in_use free taken \
+  left]
+set totals {0 0 0 0}
+foreach class [lsort -dictionary [dict keys $spare_count]] {
+  set row {}
+  foreach figures [list $spare_count $spare_busy $spare_taken] {
+    lappend row [expr {[dict exists $figures $class] ? [dict get $figures $class] : 0}]
+  }
+  lassign $row count busy taken
+  set free [expr {$count - $busy}]
+  set left [expr {$free - $taken}]
+
+  # Name the port or gate that drives a clock root
+  set source -
+  set clock_net [$block findNet [lindex $class 2]]
+  if {$clock_net ne "NULL"} {
+    set source [expr {[llength [$clock_net getBTerms]] > 0 ? "port" : "?"}]
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source [[$iterm getInst] getName]
+      }
+    }
+  }
+  puts $table [join [concat $class [list $source] $count $busy $free $taken $left] \t]
+  puts [format "eco2 spares: %-12s %-8s %-8s %-36s %6d %6d %4d %5d %4d" {*}$class $source $count $busy $free $taken $left]
+  set totals [lmap total $totals value [list $count $busy $free $taken] {expr {$total + $value}}]
+}
+close $table
+lassign $totals count busy free taken
+puts "eco2: $count spares, $busy in use before the ECO, $free free, $taken taken, [expr {$free - $taken}] left"
+set flops 0
+set free_flops 0
+dict for {class figure} $spare_count {
+  if {[lindex $class 1] eq "flop"} {
+    incr flops $figure
+    incr free_flops [expr {$figure - ([dict exists $spare_busy $class] ? [dict get $spare_busy $class] : 0)}]
+  }
+}
+puts "eco2: $free_flops of $flops spare flops free before the ECO"
 
 # Find a tie net of a value, the nearest tie cell's
 proc tie_net {value point} {
@@ -503,12 +583,16 @@ dict for {name record} $reused {
 dict for {register record} $new_registers {
   lassign [dict get $choices flop:$register] inst form gap
   attach [$inst findITerm $eco2_flop_data] [patch_net [dict get $record data]]
+  # Keep the scan chain on the flop's output net, whose loads the patch joins
   set flop_output [$inst findITerm $eco2_flop_output]
   if {[$flop_output getNet] eq "NULL"} {
     attach $flop_output [patch_net [dict get $record output]]
   } else {
-    dict set patch_nets [dict get $record output] [$flop_output getNet]
-    touch [$flop_output getNet]
+    set chain_net [$flop_output getNet]
+    dict set patch_nets [dict get $record output] $chain_net
+    touch $chain_net
+    puts "eco2: $register reads [$chain_net getName], which keeps its [llength [net_loads $chain_net]] chain loads\
+      ([join [lmap iterm [net_loads $chain_net] {string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] {, }])"
   }
   lassign [center $inst] x y
   puts "eco2: $register on [$inst getName] ([[$inst getMaster] getName]), [microns $gap] um from its pins, clock\
