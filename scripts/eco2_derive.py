@@ -10,6 +10,8 @@ import subprocess
 import sys
 from collections import Counter
 
+import numpy
+
 
 def fail(message):
     print(f"eco2 derive: FAIL {message}")
@@ -364,6 +366,197 @@ def truth_table(parts, support):
     return combine(parts, values, full), masks, full
 
 
+# Cells that hold state or serve the layout, whose outputs no patch input may be traced through
+SEQUENTIAL_CELLS = re.compile(r"^(SDF|DFF|DHL|DLL|ICG|FILLER|TAP|DECAP)")
+
+
+# Logic of the base netlist that the patch inputs alone compute, as an and-inverter graph over those inputs
+class BaseLogic:
+    def __init__(self, args, sources):
+        folder = args.output
+        netlist_json = os.path.join(folder, "netlist.json")
+        libraries = [f"read_liberty -lib {path}" for path in args.liberty]
+        run_yosys(libraries + [f"read_verilog {args.netlist}", f"hierarchy -top {args.top}", f"write_json {netlist_json}"],
+                  os.path.join(folder, "netlist_read.log"))
+        with open(netlist_json) as channel:
+            module = json.load(channel)["modules"][args.top]
+        cells = module["cells"]
+        self.names = {}
+        for name, net in sorted(module["netnames"].items()):
+            for bit in net["bits"]:
+                if isinstance(bit, int):
+                    self.names.setdefault(bit, []).append(name if len(net["bits"]) == 1 else f"{name}[{net['bits'].index(bit)}]")
+        ports = {}
+        for name, port in module["ports"].items():
+            for index, bit in enumerate(port["bits"]):
+                ports[name if len(port["bits"]) == 1 else f"{name}[{index}]"] = bit
+
+        # Find the net of each patch input in the netlist
+        self.sources = {}
+        for variable, (kind, name, pin, inverted) in sources.items():
+            if kind == "register":
+                if name not in cells or pin not in cells[name]["connections"]:
+                    fail(f"the netlist has no pin {pin} on {name}")
+                bit = cells[name]["connections"][pin][0]
+            else:
+                if name not in ports:
+                    fail(f"the netlist has no port {name}")
+                bit = ports[name]
+            self.sources[variable] = (bit, inverted)
+
+        # Follow the combinational cells whose every input is known, from the patch inputs on
+        known = {bit for bit, _ in self.sources.values()}
+        loads = {}
+        outputs = {}
+        for name, cell in cells.items():
+            if SEQUENTIAL_CELLS.match(cell["type"]) or name.startswith("spare_"):
+                continue
+            directions = cell.get("port_directions", {})
+            if not directions:
+                fail(f"the netlist cell {name} has no pin directions")
+            for pin, bits in cell["connections"].items():
+                for bit in bits:
+                    if directions[pin] == "input" and isinstance(bit, int):
+                        loads.setdefault(bit, set()).add(name)
+            outputs[name] = [bit for pin, bits in cell["connections"].items() if directions[pin] == "output" for bit in bits]
+        waiting = {name: sum(1 for pin, bits in cells[name]["connections"].items()
+                             if cells[name]["port_directions"][pin] == "input" for bit in bits
+                             if isinstance(bit, int)) for name in outputs}
+        self.cells = []
+        ready = [name for name, count in waiting.items() if count == 0]
+        for bit in known:
+            for name in loads.get(bit, ()):
+                waiting[name] -= 1
+                if waiting[name] == 0:
+                    ready.append(name)
+        while ready:
+            name = ready.pop()
+            self.cells.append(name)
+            for bit in outputs[name]:
+                if not isinstance(bit, int) or bit in known:
+                    continue
+                known.add(bit)
+                for load in loads.get(bit, ()):
+                    waiting[load] -= 1
+                    if waiting[load] == 0:
+                        ready.append(load)
+        self.load_counts = {bit: len(names) for bit, names in loads.items()}
+        self.drivers = {bit: cells[name]["type"] for name in self.cells for bit in outputs[name] if isinstance(bit, int)}
+
+        # Write the traced cells as a module and read it back through the kit's cell functions
+        inputs = sorted({bit for bit, _ in self.sources.values()})
+        nets = sorted(self.drivers)
+        source = [f"module base_logic({', '.join([f'input c{bit}' for bit in inputs] + [f'output n{bit}' for bit in nets])});"]
+        source.extend(f"  wire w{bit};" for bit in inputs + nets)
+        source.extend(f"  assign w{bit} = c{bit};" for bit in inputs)
+        source.extend(f"  assign n{bit} = w{bit};" for bit in nets)
+        for name in self.cells:
+            cell = cells[name]
+            connections = []
+            for pin, bits in cell["connections"].items():
+                value = bits[0]
+                if isinstance(value, str):
+                    value = f"1'b{value}" if value in ("0", "1") else "1'bx"
+                else:
+                    value = f"w{value}"
+                connections.append(f".{pin}({value})")
+            source.append(f"  {cell['type']} {identifier(name)}({', '.join(connections)});")
+        source.append("endmodule")
+        self.verilog = os.path.join(folder, "base_logic.v")
+        with open(self.verilog, "w") as channel:
+            channel.write("// generated by scripts/eco2_derive.py\n" + "\n".join(source) + "\n")
+        logic_json = os.path.join(folder, "base_logic.json")
+        self.cell_models = [f"read_liberty -ignore_miss_func -ignore_miss_dir -ignore_miss_data_latch {path}"
+                            for path in args.liberty]
+        run_yosys(self.cell_models + [f"read_verilog {self.verilog}", "hierarchy -top base_logic", "flatten", "techmap",
+                                      "aigmap", "opt_clean", f"write_json {logic_json}"],
+                  os.path.join(folder, "base_logic.log"))
+        with open(logic_json) as channel:
+            self.model = Model(json.load(channel)["modules"]["base_logic"])
+        self.input_variables = {f"c{bit}": variable for variable, (bit, _) in self.sources.items()}
+
+    def net_name(self, bit):
+        names = self.names.get(bit, [f"bit{bit}"])
+        return sorted(names, key=lambda name: (not re.fullmatch(r"\w+", name), name))[0]
+
+    # Truth tables over a support of every traced net that depends on no other input
+    def tables(self, support):
+        masks, full = variable_masks(len(support))
+        position = {name: index for index, name in enumerate(support)}
+        values = {}
+        for port, variable in self.input_variables.items():
+            if variable in position:
+                bit, inverted = self.sources[variable]
+                values[port] = ~masks[position[variable]] & full if inverted else masks[position[variable]]
+        found = {}
+        for bit in sorted(self.drivers):
+            output = self.model.outputs[f"n{bit}"]
+            if any(self.input_variables[port] not in position for port in self.model.support(output)):
+                continue
+            found[bit] = self.model.evaluate(output, values, full, {})
+        return found
+
+
+# Truth tables as arrays of one value per minterm
+def table_array(table, count):
+    size = 1 << count
+    data = table.to_bytes(max(1, size // 8), "little")
+    return numpy.unpackbits(numpy.frombuffer(data, dtype=numpy.uint8), bitorder="little")[:size].astype(bool)
+
+
+def array_table(values):
+    return int.from_bytes(numpy.packbits(values, bitorder="little").tobytes(), "little") & ((1 << len(values)) - 1)
+
+
+# A function over a set of terms, each itself a function of the original inputs, with the unreachable term values left
+# free; None when the terms do not determine the function
+def over_terms(target, terms):
+    code = numpy.zeros(len(target), dtype=numpy.int64)
+    for index, term in enumerate(terms):
+        code |= term.astype(numpy.int64) << index
+    size = 1 << len(terms)
+    counts = numpy.bincount(code, minlength=size)
+    ones = numpy.bincount(code, weights=target, minlength=size)
+    if not numpy.all((ones == 0) | (ones == counts)):
+        return None
+    return array_table(ones > 0), array_table(counts == 0)
+
+
+def cover_cost(target, terms):
+    found = over_terms(target, terms)
+    if found is None:
+        return None
+    onset, free = found
+    masks, full = variable_masks(len(terms))
+    cover, _ = isop(onset, onset | free, len(terms), masks, full)
+    return sum(len(cube) for cube in cover) + len(cover), cover
+
+
+# Terms for one function: its inputs, with base nets taken in where they make the cover smaller
+def choose_terms(table, support, candidates):
+    count = len(support)
+    masks, full = variable_masks(count)
+    target = table_array(table, count)
+    terms = [("input", name, table_array(masks[index], count)) for index, name in enumerate(support)]
+    best, cover = cover_cost(target, [term[2] for term in terms])
+    improved = True
+    while improved:
+        improved = False
+        for bit, candidate, candidate_support in candidates:
+            if any(term[1] == bit for term in terms):
+                continue
+            trial = terms + [("net", bit, table_array(candidate, count))]
+            for term in sorted(terms, key=lambda term: term[1] not in candidate_support):
+                rest = [other for other in trial if other is not term]
+                if over_terms(target, [other[2] for other in rest]) is not None:
+                    trial = rest
+            found = cover_cost(target, [term[2] for term in trial])
+            if found[0] < best:
+                terms, (best, cover) = trial, found
+                improved = True
+    return terms, cover
+
+
 def sop_verilog(cover, support, names):
     if not cover:
         return "1'b0"
@@ -384,6 +577,7 @@ def main():
     parser.add_argument("--new-register-pin", default="QN")
     parser.add_argument("--new-register-polarity", default="inverted")
     parser.add_argument("--liberty", nargs="*", default=[], help="kit libraries, whose cells the RTL may instantiate")
+    parser.add_argument("--netlist", help="signed netlist of the base, whose nets the patch may read")
     parser.add_argument("--gates", default="NAND,NOR,AOI4,OAI4,XOR")
     parser.add_argument("--max-support", type=int, default=20)
     parser.add_argument("--output", required=True)
@@ -542,26 +736,14 @@ def main():
     if not functions:
         fail("the patch changes no endpoint")
 
-    # Write each function as a sum of products over the patch inputs
-    assigns = []
-    note()
-    note("patch functions")
+    # Classify the patch inputs and name the patched endpoints
+    tables = {}
+    keys = {}
     for kind, name, parts, support in functions:
-        table, masks, full = truth_table(parts, support)
-        cover, function = isop(table, table, len(support), masks, full)
-        if function != table:
-            fail(f"the cover of {name} differs from its table")
-        values = {variable: f"({points[variable]['value']})" for variable in support
-                  for _ in [input_point(variable)]}
-        expression = sop_verilog(cover, support, values)
-        if kind == "difference":
-            key = output_point(name, old=True)
-            assigns.append(f"  assign {key}_new = {key}_old ^ ({expression});")
-            note(f"{name}: new = old xor ({len(cover)} products over {len(support)} inputs)")
-        else:
-            key = output_point(name, old=None)
-            assigns.append(f"  assign {key}_new = {expression};")
-            note(f"{name}: {len(cover)} products over {len(support)} inputs")
+        for variable in support:
+            input_point(variable)
+        tables[name] = truth_table(parts, support)[0]
+        keys[name] = output_point(name, old=True if kind == "difference" else None)
 
     # Name for each new register a base register on the same clock, whose clock net the new flop must join
     clocks = {}
@@ -581,60 +763,181 @@ def main():
                                         "value": "-"}
         note(f"{register} takes the clock of {points[f'clock:{register}']['pin']}")
 
-    # Write the patch module
-    inputs = sorted({point["net"] for point in points.values() if point["direction"] == "input"})
-    outputs = sorted({point["net"] for point in points.values() if point["direction"] == "output"})
-    patch_path = os.path.join(args.output, "patch.v")
-    with open(patch_path, "w") as channel:
-        channel.write("// generated by scripts/eco2_derive.py\n")
-        channel.write("module eco2_patch(\n" + ",\n".join([f"  input {net}" for net in inputs] +
-                                                       [f"  output {net}" for net in outputs]) + "\n);\n")
-        channel.write("\n".join(assigns) + "\nendmodule\n")
+    # Trace the logic of the base netlist that the patch inputs compute, for nets that the patch can read
+    base_logic = None
+    if args.netlist:
+        sources = {}
+        for variable, point in points.items():
+            if point["kind"] == "register_output":
+                instance, pin, polarity = registers[point["object"]]
+                sources[variable] = ("register", instance, pin, polarity == "inverted")
+            elif point["kind"] == "port_input":
+                sources[variable] = ("port", point["object"], "-", False)
+        base_logic = BaseLogic(args, sources)
+        note()
+        note(f"base netlist: {len(base_logic.cells)} cells computed from the patch inputs alone, "
+             f"{len(base_logic.drivers)} nets")
+
+    # Candidate base nets of a function: one net for each function of its inputs that is no input or constant, and the
+    # net of its complement where the base has one
+    complements = {}
+
+    def candidates(support):
+        count = len(support)
+        masks, full = variable_masks(count)
+        trivial = {0, full} | set(masks) | {~mask & full for mask in masks}
+        best = {}
+        for bit, table in base_logic.tables(support).items():
+            if table in trivial:
+                continue
+            rank = (re.match(r"^HB", base_logic.drivers[bit]) is not None,
+                    not re.fullmatch(r"\w+", base_logic.net_name(bit)), base_logic.load_counts.get(bit, 0), bit)
+            if table not in best or rank < best[table][0]:
+                best[table] = (rank, bit)
+        found = []
+        for table, (rank, bit) in best.items():
+            complement = best.get(~table & full)
+            if complement is not None:
+                complements[bit] = complement[1]
+                if complement[0] < rank:
+                    continue
+            dependent = {support[index] for index in range(count) if len(set(cofactors(table, index, masks))) > 1}
+            found.append((rank, bit, table, dependent))
+        found.sort(key=lambda entry: (-len(entry[3]), entry[0]))
+        return [(bit, table, dependent) for rank, bit, table, dependent in found]
+
+    # Write each function as a sum of products over its terms, the patch inputs alone or with base nets
+    def patch_assigns(reuse):
+        assigns = []
+        nets = {}
+        for kind, name, parts, support in functions:
+            table = tables[name]
+            masks, full = variable_masks(len(support))
+            cover, function = isop(table, table, len(support), masks, full)
+            if function != table:
+                fail(f"the cover of {name} differs from its table")
+            terms = [("input", variable, None) for variable in support]
+            if reuse:
+                terms, cover = choose_terms(table, support, candidates(support))
+
+                # Read the complement net where the cover takes a net only inverted
+                for index, (term_kind, term, values) in enumerate(terms):
+                    inverted_only = all(cube[index] == 0 for cube in cover if index in cube)
+                    if term_kind == "net" and term in complements and inverted_only:
+                        terms[index] = ("net", complements[term], ~values)
+                        cover = [{**cube, index: 1} if index in cube else cube for cube in cover]
+            values = {}
+            for index, (term_kind, term, _) in enumerate(terms):
+                if term_kind == "input":
+                    values[index] = f"({points[term]['value']})"
+                else:
+                    net = "b_" + re.sub(r"[^A-Za-z0-9]", "_", base_logic.net_name(term)).strip("_")
+                    values[index] = net
+                    readers = nets[net][3] + [name] if net in nets else [name]
+                    nets[net] = (term, base_logic.tables(support)[term], support, readers)
+            expression = sop_verilog(cover, list(range(len(terms))), values)
+            key = keys[name]
+            if kind == "difference":
+                assigns.append(f"  assign {key}_new = {key}_old ^ ({expression});")
+                shape = f"new = old xor ({len(cover)} products over {len(terms)} terms)"
+            else:
+                assigns.append(f"  assign {key}_new = {expression};")
+                shape = f"{len(cover)} products over {len(terms)} terms"
+            read = [base_logic.net_name(term) for term_kind, term, _ in terms if term_kind == "net"]
+            if reuse:
+                note(f"{name}: {shape}" + (f", base nets {' '.join(read)}" if read else ", no base net"))
+            else:
+                note(f"{name}: {shape}")
+        return assigns, nets
+
+    # Map a patch onto the spare functions, logic shared between endpoints
+    def map_patch(label, assigns, nets):
+        text = "\n".join(assigns)
+        inputs = sorted({point["net"] for point in points.values() if point["direction"] == "input"
+                         if re.search(rf"\b{re.escape(point['net'])}\b", text)} | set(nets))
+        outputs = sorted({point["net"] for point in points.values() if point["direction"] == "output"})
+        patch_path = os.path.join(args.output, f"patch_{label}.v")
+        with open(patch_path, "w") as channel:
+            channel.write("// generated by scripts/eco2_derive.py\n")
+            channel.write("module eco2_patch(\n" + ",\n".join([f"  input {net}" for net in inputs] +
+                                                           [f"  output {net}" for net in outputs]) + "\n);\n")
+            channel.write(text + "\nendmodule\n")
+        mapped_path = os.path.join(args.output, f"patch_{label}_mapped.json")
+        run_yosys([f"read_verilog {patch_path}", "synth -top eco2_patch -flatten", f"abc -g {args.gates}", "opt_clean -purge",
+                   f"tee -q -o {os.path.join(args.output, f'patch_{label}_stat.txt')} stat",
+                   f"write_verilog -noattr {os.path.join(args.output, f'patch_{label}_mapped.v')}",
+                   f"write_json {mapped_path}"], os.path.join(args.output, f"patch_{label}_map.log"))
+        with open(mapped_path) as channel:
+            mapped = json.load(channel)["modules"]["eco2_patch"]
+        bit_names = {}
+        for name, port in mapped["ports"].items():
+            if len(port["bits"]) != 1:
+                fail(f"patch port {name} is a bus")
+            bit_names[port["bits"][0]] = name
+        pin_order = {"$_NOT_": ["A"], "$_NAND_": ["A", "B"], "$_NOR_": ["A", "B"], "$_XOR_": ["A", "B"],
+                     "$_AOI3_": ["A", "B", "C"], "$_OAI3_": ["A", "B", "C"], "$_AOI4_": ["A", "B", "C", "D"],
+                     "$_OAI4_": ["A", "B", "C", "D"]}
+        rows = []
+        inner = {}
+
+        def net_of(bit):
+            if isinstance(bit, str):
+                fail(f"the mapped patch ties a gate input to the constant {bit}")
+            if bit in bit_names:
+                return bit_names[bit]
+            if bit not in inner:
+                inner[bit] = f"w{len(inner)}"
+            return inner[bit]
+
+        driven = set()
+        for number, (cell_name, cell) in enumerate(sorted(mapped["cells"].items())):
+            if cell["type"] not in pin_order:
+                fail(f"the mapped patch holds a {cell['type']} cell")
+            connections = cell["connections"]
+            output = net_of(connections["Y"][0])
+            driven.add(output)
+            rows.append((f"g{number}", cell["type"].strip("$_"), output,
+                         [net_of(connections[pin][0]) for pin in pin_order[cell["type"]]]))
+        for net in outputs:
+            if net not in driven:
+                fail(f"the patch output {net} is driven by no gate (a wire or a constant)")
+        return rows, inputs, outputs
+
+    def gate_counts(rows):
+        counts = Counter(function for _, function, _, _ in rows)
+        return f"{len(rows)} ({', '.join(f'{count} {function}' for function, count in sorted(counts.items()))})"
+
+    note()
+    note("patch functions over the patch inputs")
+    plain_assigns, _ = patch_assigns(reuse=False)
+    rows, inputs, outputs = map_patch("inputs", plain_assigns, {})
+    label = "inputs"
+    reused = {}
+    note(f"patch cells over the patch inputs: {gate_counts(rows)}")
+    if base_logic is not None:
+        note()
+        note("patch functions with base nets")
+        reuse_assigns, nets = patch_assigns(reuse=True)
+        reuse_rows, reuse_inputs, reuse_outputs = map_patch("nets", reuse_assigns, nets)
+        note(f"patch cells with base nets: {gate_counts(reuse_rows)}")
+        if len(reuse_rows) < len(rows):
+            rows, inputs, outputs, label, reused = reuse_rows, reuse_inputs, reuse_outputs, "nets", nets
+        else:
+            note("the base nets make the patch no smaller, so it reads the patch inputs alone")
+    for net, (bit, table, support, readers) in reused.items():
+        points[f"base:{net}"] = {"net": net, "kind": "base_net", "object": base_logic.net_name(bit), "pin": "-",
+                                 "direction": "input", "value": net}
+    used_inputs = set(inputs) | set(outputs)
+    for key in [key for key, point in points.items() if point["direction"] == "input" and point["net"] not in used_inputs]:
+        del points[key]
+    for suffix in (".v", "_mapped.v", "_mapped.json", "_stat.txt"):
+        with open(os.path.join(args.output, f"patch_{label}{suffix}")) as source, \
+                open(os.path.join(args.output, f"patch{suffix}"), "w") as target:
+            target.write(source.read())
     with open(os.path.join(args.output, "points.tsv"), "w") as channel:
         channel.write("# generated by scripts/eco2_derive.py\n# net\tdirection\tkind\tobject\tpin\n")
         for point in sorted(points.values(), key=lambda p: (p["direction"], p["net"])):
             channel.write(f"{point['net']}\t{point['direction']}\t{point['kind']}\t{point['object']}\t{point['pin']}\n")
-
-    # Map the patch onto the spare functions, logic shared between endpoints
-    mapped_path = os.path.join(args.output, "patch_mapped.json")
-    stat_path = os.path.join(args.output, "patch_stat.txt")
-    run_yosys([f"read_verilog {patch_path}", "synth -top eco2_patch -flatten", f"abc -g {args.gates}", "opt_clean -purge",
-               f"tee -q -o {stat_path} stat", f"write_verilog -noattr {os.path.join(args.output, 'patch_mapped.v')}",
-               f"write_json {mapped_path}"], os.path.join(args.output, "patch_map.log"))
-    with open(mapped_path) as channel:
-        mapped = json.load(channel)["modules"]["eco2_patch"]
-    bit_names = {}
-    for name, port in mapped["ports"].items():
-        if len(port["bits"]) != 1:
-            fail(f"patch port {name} is a bus")
-        bit_names[port["bits"][0]] = name
-    pin_order = {"$_NOT_": ["A"], "$_NAND_": ["A", "B"], "$_NOR_": ["A", "B"], "$_XOR_": ["A", "B"],
-                 "$_AOI3_": ["A", "B", "C"], "$_OAI3_": ["A", "B", "C"], "$_AOI4_": ["A", "B", "C", "D"],
-                 "$_OAI4_": ["A", "B", "C", "D"]}
-    rows = []
-    inner = {}
-
-    def net_of(bit):
-        if isinstance(bit, str):
-            fail(f"the mapped patch ties a gate input to the constant {bit}")
-        if bit in bit_names:
-            return bit_names[bit]
-        if bit not in inner:
-            inner[bit] = f"w{len(inner)}"
-        return inner[bit]
-
-    driven = set()
-    for number, (cell_name, cell) in enumerate(sorted(mapped["cells"].items())):
-        if cell["type"] not in pin_order:
-            fail(f"the mapped patch holds a {cell['type']} cell")
-        connections = cell["connections"]
-        output = net_of(connections["Y"][0])
-        driven.add(output)
-        rows.append((f"g{number}", cell["type"].strip("$_"), output,
-                     [net_of(connections[pin][0]) for pin in pin_order[cell["type"]]]))
-    for net in outputs:
-        if net not in driven:
-            fail(f"the patch output {net} is driven by no gate (a wire or a constant)")
     with open(os.path.join(args.output, "patch_cells.tsv"), "w") as channel:
         channel.write("# generated by scripts/eco2_derive.py\n# gate\tfunction\toutput\tinputs\n")
         for name, function, output, pins in rows:
@@ -659,23 +962,60 @@ def main():
             source.append(f"  wire patch_{net};")
             patch_connections.append(f".{net}(patch_{net})")
             checks.append(f"(patch_{net} ^ {result})")
+        elif point["kind"] == "base_net":
+            patch_connections.append(f".{net}(base_n{reused[net][0]})")
         else:
             inverted = point["value"].startswith("~")
             patch_connections.append(f".{net}({'~' if inverted else ''}{names[key]})")
     source.append(f"  eco2_patch patch({', '.join(patch_connections)});")
+    cell_files = []
+    if reused:
+        # Take the base nets from the netlist's own cells, fed by the patch inputs as the RTL names them
+        bits = sorted({bit for bit, _, _, _ in reused.values()})
+        source.extend(f"  wire base_n{bit};" for bit in bits)
+        connections = [f".c{bit}({'~' if inverted else ''}{names[variable]})"
+                       for variable, (bit, inverted) in sorted(base_logic.sources.items())]
+        connections += [f".n{bit}(base_n{bit})" for bit in bits]
+        source.append(f"  base_logic base({', '.join(connections)});")
+        cell_files = base_logic.cell_models + [f"read_verilog {base_logic.verilog}"]
     source.append(f"  assign y = {' | '.join(checks)};")
     source.append("endmodule")
+
+    # Hold each base net that the patch reads to its function of the patch inputs
+    for number, (net, (bit, table, support, readers)) in enumerate(sorted(reused.items())):
+        masks, full = variable_masks(len(support))
+        cover, _ = isop(table, table, len(support), masks, full)
+        source.append(f"module net_{number}({', '.join(f'input {names[n]}' for n in sorted(eco.inputs))}, output y);")
+        source.append(f"  wire base_n{bit};")
+        connections = [f".c{source_bit}({'~' if inverted else ''}{names[variable]})"
+                       for variable, (source_bit, inverted) in sorted(base_logic.sources.items())]
+        source.append(f"  base_logic base({', '.join(connections + [f'.n{bit}(base_n{bit})'])});")
+        source.append(f"  assign y = base_n{bit} ^ ({sop_verilog(cover, support, names)});")
+        source.append("endmodule")
     verify_path = os.path.join(args.output, "verify.v")
     with open(verify_path, "w") as channel:
         channel.write("\n".join(source) + "\n")
     verify_result = os.path.join(args.output, "verify.txt")
-    run_yosys([f"read_verilog {os.path.join(args.output, 'patch_mapped.v')}", f"read_verilog {verify_path}",
-               "hierarchy -top verify", "flatten", f"tee -q -o {verify_result} sat -prove y 0 verify"],
+    run_yosys(cell_files + [f"read_verilog {os.path.join(args.output, 'patch_mapped.v')}", f"read_verilog {verify_path}",
+                            "hierarchy -top verify", "flatten", f"tee -q -o {verify_result} sat -prove y 0 verify"],
               os.path.join(args.output, "verify.log"))
     with open(verify_result) as channel:
         if "SUCCESS!" not in channel.read():
             fail(f"the mapped patch does not give the ECO copy's endpoints, see {verify_result}")
+    note()
     note(f"the mapped patch gives every changed endpoint and new register of the ECO copy (SAT proof)")
+    for number, (net, (bit, table, support, readers)) in enumerate(sorted(reused.items())):
+        net_result = os.path.join(args.output, f"net_{number}.txt")
+        run_yosys(cell_files + [f"read_verilog {verify_path}", f"hierarchy -top net_{number}", "flatten",
+                                f"tee -q -o {net_result} sat -prove y 0 net_{number}"],
+                  os.path.join(args.output, f"net_{number}.log"))
+        with open(net_result) as channel:
+            if "SUCCESS!" not in channel.read():
+                fail(f"the base net {base_logic.net_name(bit)} is not the function that {' '.join(readers)} read, see {net_result}")
+        dependent = [variable for index, variable in enumerate(support)
+                     if len(set(cofactors(table, index, variable_masks(len(support))[0]))) > 1]
+        note(f"base net {base_logic.net_name(bit)} ({base_logic.drivers[bit]}) equals its function of {len(dependent)} "
+             f"patch inputs (SAT proof), read by {', '.join(readers)}: {' '.join(dependent)}")
 
     # Report the derivation
     counts = Counter(function for _, function, _, _ in rows)

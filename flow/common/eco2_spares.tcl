@@ -284,6 +284,14 @@ foreach row $points {
     input/port_output {
       dict set patch_nets $key [[port_buffer_input $object] getNet]
     }
+    input/base_net {
+      set net [$block findNet $object]
+      if {$net eq "NULL"} {
+        stop "the base net $object that the patch reads is not in the layout"
+      }
+      dict set patch_nets $key $net
+      puts "eco2: the patch reads the base net $object"
+    }
     output/register_data {
       dict set sinks $key [register_iterm $object $eco2_flop_data]
     }
