@@ -5,6 +5,7 @@ ECO2_BASE := pmcw_asap7_8bin
 ECO2_DIR := build/$(ECO2_LEVEL)/eco
 ECO2_LOGIC := build/$(ECO2_LEVEL)/logic
 ECO2_BASE_DB := $(pmcw_asap7_8bin_SIGNED)/pmcw_top.odb
+ECO2_BASE_NETLIST := $(pmcw_asap7_8bin_SIGNED)/pmcw_top.v
 ECO2_MAX_SUPPORT ?= 20
 ECO2_GATES ?= NAND,NOR,AOI3,OAI3,AOI4,OAI4,XOR
 
@@ -14,11 +15,11 @@ eco2_files = $(call design_files,$(ECO2_LEVEL))
 
 # Patch logic: the endpoints that ECO 2 changes, their differences and the new register, mapped to the spare functions
 $(ECO2_LOGIC)/patch_cells.tsv $(ECO2_LOGIC)/points.tsv &: build/8bin/rtl.md5 build/eco2/source.md5 \
-  build/$(ECO2_BASE)/synth/registers.tsv scripts/eco2_derive.py
+  build/$(ECO2_BASE)/synth/registers.tsv $(ECO2_BASE_NETLIST) scripts/eco2_derive.py
 	@echo "eco2: patch logic of u_ahb_regs"
 	rm -rf $(ECO2_LOGIC)
 	python3 scripts/eco2_derive.py --base $(eco2_base_files) --eco $(eco2_files) --instance u_ahb_regs \
-	  --registers build/$(ECO2_BASE)/synth/registers.tsv --liberty $(pmcw_asap7_8bin_LIBERTY) \
+	  --registers build/$(ECO2_BASE)/synth/registers.tsv --netlist $(ECO2_BASE_NETLIST) --liberty $(pmcw_asap7_8bin_LIBERTY) \
 	  --gates $(ECO2_GATES) --max-support $(ECO2_MAX_SUPPORT) --output $(ECO2_LOGIC) 2>&1 | tee build/$(ECO2_LEVEL)/logic.log
 
 # Spares joined to the patch, and the changed nets routed, on the derivative's signed database
