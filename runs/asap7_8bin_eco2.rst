@@ -253,3 +253,104 @@ K10 was ``make signoff`` in a fresh clone of commit 50a55bd with the locked limi
    signoff: 94 passed, 2 failed
 
 The record check passed on both levels against the rows that R2 and M2 wrote. The two failures are those of the shift mode described above, with the same figures.
+
+Free spares and net reuse (M3)
+------------------------------
+
+M2 left two things on the table. The stage counted a spare flop as taken as soon as its output reached anything but a scan input, so the 56 spare flops whose scan outputs hold repair had buffered, and the last flop of chain 2, which drives ``scan_out[2]`` through its port buffer, looked used, and it saw 52 of the 109 spare flops as free. The specification's group table gave 117 spare flops for the block, which is not the sum of its rows. The derivation rebuilt every part of the patch from the ports and registers, the address decode included, because it never looked at the base's logic.
+
+The stage now follows a spare flop's output through buffers and delay cells, and counts the flop as free when every load found that way is a scan input or a scan output port. It lists the spares by region, function and clock root before and after the ECO, in its log and in ``eco2_spare_use.tsv``. When it takes such a flop, the patch joins the flop's output net as new loads and the chain keeps its links, and the scan shift check passes through all eight chains with the derivative's chain files.
+
+``scripts/eco2_derive.py`` now reads the derivative's signed netlist as well. It traces the cells that the patch inputs alone drive (139 cells), works out the function of each of their nets over a function's support, and writes a net into the cover wherever the cover gets smaller. Every net that the patch reads is proved equal to its function of the patch inputs by SAT on the netlist's own cells, and the mapped patch is proved equal to the ECO copy at every changed endpoint with those cells in place. Only the registers of the netlist carry RTL names, so the nets were found by their functions:
+
+.. code-block:: text
+
+   eco2 derive: patch cells over the patch inputs: 44 (1 AOI3, 11 NAND, 16 NOR, 11 NOT, 1 OAI3, 4 XOR)
+   eco2 derive: write_phase.d: new = old xor (1 products over 8 terms), base nets _33992_ _33981_ _33535_
+   eco2 derive: bus_error.d: 4 products over 7 terms, base nets _09387_
+   eco2 derive: patch cells with base nets: 27 (1 AOI3, 4 NAND, 8 NOR, 9 NOT, 1 OAI3, 4 XOR)
+   eco2 derive: base net _09387_ (OR2x2_ASAP7_75t_R) equals its function of 6 patch inputs (SAT proof), read by hrdata[3], bus_error.d: data_index.q[0] data_index.q[1] data_index.q[2] data_index.q[3] data_index.q[4] data_index.q[5]
+   eco2 derive: base net _33535_ (AND3x2_ASAP7_75t_R) equals its function of 3 patch inputs (SAT proof), read by write_phase.d, hresp.d, hreadyout.d: hready hsel htrans[1]
+   eco2 derive: base net _33981_ (AO21x1_ASAP7_75t_R) equals its function of 4 patch inputs (SAT proof), read by write_phase.d, hresp.d, hreadyout.d: haddr[2] haddr[4] haddr[5] haddr[6]
+   eco2 derive: base net _33992_ (OR5x1_ASAP7_75t_R) equals its function of 5 patch inputs (SAT proof), read by write_phase.d, hresp.d, hreadyout.d: haddr[0] haddr[1] hsize[0] hsize[1] hsize[2]
+
+The data index decode (``_09387_``) serves the read of ``STATUS`` and the clear of ``bus_error``, and the address phase and the address and size decodes serve the three write-phase endpoints. The address bits ``haddr[3]``, ``haddr[4]`` and ``haddr[7]`` still enter as ports, because no net of the base made the cover smaller with them. Two of the nine NOT gates are again inverters of the base, read at their outputs. The patch is 27 gates instead of 44, which is still above the plan's dozen: the new register's next state takes 4 products, and each changed endpoint keeps its XOR2.
+
+M3 is the stage with both changes on the derivative of the development build (its routed DEF equal to the main build's, md5 ``7808e8729cf740679d34e606f7034e6b``), and the sign-off run of the ECO level on it. It took 25 spare gates from 5 groups (north strip 4, band 3 groups 4 and 5, band 2 group 5, east column 3) and again ``spare_north_strip_4_flop_0`` on the ``hclk`` tree, 19.4 um from its pins. Its output net keeps the scan input of ``spare_north_strip_4_flop_1`` beside the new loads. The gates stand 2.0 to 19.7 um from their pins (mean 9.7 um). Every spare of the derivative was free before the ECO:
+
+.. code-block:: text
+
+   eco2 spares: region       function clock    source                               spares in_use free taken left
+   eco2 spares: north_strip  flop     _09346_  u_ahb_regs.u_snapshot_gate.u_cell        10      0   10     0   10
+   eco2 spares: north_strip  flop     hclk     port                                     10      0   10     1    9
+   eco2 spares: south_strip  flop     _09344_  u_cfg_cdc.u_active_gate.u_cell            8      0    8     0    8
+   eco2 spares: south_strip  flop     _09345_  u_cfg_cdc.u_pending_gate.u_cell           8      0    8     0    8
+   eco2: 487 spares, 0 in use before the ECO, 487 free, 26 taken, 461 left
+   eco2: 109 of 109 spare flops free before the ECO
+   eco2: u_ahb_regs.bus_error reads spare_north_strip_4_flop_0_q, which keeps its 1 chain loads (spare_north_strip_4_flop_1/SI)
+   eco2: 54 nets routed again, on layers M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+   eco2 paths: slow func setup worst slack 1059.2 ps from hwdata[2] to u_ahb_regs.write_phase$_SDFF_PP0_/D
+   eco2 paths: slow func hold worst slack 31.9 ps from hresetn to spare_north_strip_4_flop_0/D
+   eco2 paths: fast func setup worst slack 1480.8 ps from hwdata[2] to u_ahb_regs.write_phase$_SDFF_PP0_/D
+   eco2 paths: fast func hold worst slack 11.0 ps from hresetn to spare_north_strip_4_flop_0/D
+
+All 54 nets use M1 and M2, 48 use M3, 40 M4, 28 M5, 20 M6 and 10 M7, so the change still needs new masks of M1 to M7 and V1 to V6 and none of the base layers, M8, M9, V7 or V8. The 54 nets are the 25 outputs of the spare gates, the flop's output net, the tie nets of the 5 groups, the 4 base nets and 14 other nets of the base that the patch reads or whose pins it moved. The worst new setup path is the base's write-phase logic in front of its XOR2 and stays at +1,059 ps. The worst new hold path at FF is shorter than in M2 (+11.0 ps against +22.4 ps), because the next state of ``bus_error`` now passes only an OAI22 and an inverter from ``hresetn`` to the flop. It is still above the level's worst hold.
+
+.. list-table:: ECO 2 before and after, on the same derivative
+   :header-rows: 1
+
+   * -
+     - Release 1.4 (M2)
+     - Rebuilt (M3)
+   * - Patch gates
+     - 44 (16 NOR, 11 NAND, 11 NOT, 4 XOR, 1 AOI3, 1 OAI3)
+     - 27 (8 NOR, 4 NAND, 9 NOT, 4 XOR, 1 AOI3, 1 OAI3)
+   * - Nets of the base read
+     - 2 inverter outputs
+     - 4 decode nets and 2 inverter outputs
+   * - Spare flops free before the ECO
+     - 52 of 109
+     - 109 of 109
+   * - Spares taken
+     - 42 gates from 8 groups, 1 flop
+     - 25 gates from 5 groups, 1 flop
+   * - Distance of the gates to their pins
+     - 1.0 to 28.0 um, mean 12.1 um
+     - 2.0 to 19.7 um, mean 9.7 um
+   * - Nets routed again, layers
+     - 90, M1 to M7
+     - 54, M1 to M7
+   * - New paths: setup at SS, hold at FF
+     - +1,059.0 ps, +22.4 ps
+     - +1,059.2 ps, +11.0 ps
+   * - Level: setup at SS, hold at FF, hold at SS
+     - +52.0 ps, +10.1 ps, +28.6 ps
+     - +52.5 ps, +9.7 ps, +27.0 ps
+   * - Wire length, nets rerouted (sign-off)
+     - 172,036 um, 1,200
+     - 171,591 um, 1,056
+   * - Workload power, static drop on VDD
+     - 19.32 mW, 1.68%
+     - 19.32 mW, 1.68%
+
+The level's worst hold at FF is still the scan path from ``scan_in[6]`` into ``u_cfg_cdc.pending_outer[115]``, which the ECO does not touch. It lost 0.4 ps because sign-off took ``addend_i[0]`` of ``g_band[1]`` bin 1 as the reference register of the ``core_clk`` port budgets instead of ``addend_i[1]``, whose clock arrives a little later. The wire length fell by 0.3%, within the record check's 2%, and the rows of ``runs/signoff.csv`` and ``runs/signoff_timing_8bin_eco2.csv`` were written again from M3.
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 122 s
+   PASS  slack        30 of 30 items passed, 685 s
+   PASS  equiv        5 of 5 items passed, 722 s
+   PASS  rtl          5 of 5 items passed, 733 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS pmcw_asap7_8bin_eco2: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+The frozen table again reports 0 changes on each of ``base_layers``, ``ports``, ``pins``, ``pin_order``, ``outline`` and ``clock_tree``, and 0 cells added, removed, resized or moved. The bench passed with 100% line and branch coverage and 30 of 30 mutants caught. The scan shift check, the four-state reset check, utilization (63.24%), SLVT share (0%), the slice report (5,153 of 5,153), the comparison of the abstract with the derivative's and the equivalence checker's proof of the ECO netlist against the ECO 2 RTL passed. Five of the six checks of the views passed. The parasitics check matches the functional mode exactly and fails the shift mode as before, for the cause given above:
+
+.. code-block:: text
+
+   view parasitics: shift slow setup 3893.277 3891.375 +1.902 1.0 FAIL
+   view parasitics: shift slow hold 29.866 27.020 +2.846 1.0 FAIL
+   view parasitics: shift fast setup 4308.178 4306.285 +1.893 1.0 FAIL
+   view parasitics: shift fast hold 9.382 9.706 -0.324 1.0 PASS
+
+The ECO level's routed DEF of M3 has the md5 ``613b88fc1c65f7c1a3321e264b0049bc``. The picture ``pmcw_asap7_8bin_eco2_cells.png`` shows M3. Hold repair with spare buffers and delay cells was again not needed, and so is still untried, and the stage still does not repeat the routing ECO's check of crossed pin stubs (sign-off's DRC found none).

@@ -512,6 +512,17 @@ Each run that decided something has a record beside this table. Setup is the wor
      - 6,402.0
      - 36,332
      - ``asap7_8bin_eco2.rst``
+   * - M3
+     - ASAP7 eight bins, ECO 2
+     - ECO 2 again with free spare flops behind hold buffers and 4 decode nets of the base read: 27 gates, 26 spares from 5 groups and 54 nets on M1 to M7; SIGNOFF PASS, frozen table unchanged, equivalence proved, own checks passed, the shift mode of the parasitics check failed
+     - +52.5 ps
+     - 0
+     - +9.7 ps
+     - none reported
+     - 0
+     - 6,402.0
+     - 36,332
+     - ``asap7_8bin_eco2.rst``
    * - K10
      - all seven
      - clean-checkout make signoff of 50a55bd: SIGNOFF PASS on all seven levels, 94 of 96 steps passed in 122 minutes (release 1.4); the released levels with the views of K9, the derivative and the ECO 2 level equal to R2 and M2; the shift mode of the parasitics check failed on both

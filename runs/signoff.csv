@@ -42,14 +42,14 @@ pmcw_asap7_8bin_eco2,core_area_um2,10184.8
 pmcw_asap7_8bin_eco2,die_area_um2,10638
 pmcw_asap7_8bin_eco2,excepted_endpoints,928
 pmcw_asap7_8bin_eco2,exceptions,7
-pmcw_asap7_8bin_eco2,hold_slack_ns,0.010072
+pmcw_asap7_8bin_eco2,hold_slack_ns,0.009706
 pmcw_asap7_8bin_eco2,max_delays_ns,11
 pmcw_asap7_8bin_eco2,period_ns,1
-pmcw_asap7_8bin_eco2,power_mw,19.3208
-pmcw_asap7_8bin_eco2,setup_slack_ns,0.051982
+pmcw_asap7_8bin_eco2,power_mw,19.3192
+pmcw_asap7_8bin_eco2,setup_slack_ns,0.052473
 pmcw_asap7_8bin_eco2,synth_cells,31476
 pmcw_asap7_8bin_eco2,timed_endpoints,37798
-pmcw_asap7_8bin_eco2,wire_length_um,172036
+pmcw_asap7_8bin_eco2,wire_length_um,171591
 pmcw_asap7_eco1,bench_cycles,6287
 pmcw_asap7_eco1,bench_frame_to_chip_cycles,5
 pmcw_asap7_eco1,bench_results_per_period,1
