@@ -515,7 +515,7 @@ The strips hold the configuration registers, where this block's changes have lan
      - 42
      - 571
      - 74.0 um2
-     - 117
+     - 109
 
 The spares add 0.73% of the core. The farthest placed cell lies 16.3 um from a group, and 116 of the 35,761 other placed cells lie beyond 15 um.
 
@@ -526,7 +526,11 @@ ECO 2
 
 ``make layout-asap7-8bin-eco2`` derives the change from the ECO 2 patch and makes it on the derivative's signed database. ``scripts/eco2_derive.py`` cuts ``pmcw_ahb_regs`` of the derivative's copy and of the ECO 2 copy at their registers, proves every common endpoint unchanged or changed, and takes the new register's next state whole. For each changed endpoint the difference of the old and new next states is swept by SAT to its real support and mapped to the spare functions, so the new endpoint is the old net through an XOR2 with that difference, and the large unchanged cones (the commit's legality and the staged-value sums) stay as they are. ``flow/common/eco2_spares.tcl`` then takes the nearest free spare of each function, with an AOI22, OAI22 or XOR2 standing in for a scarcer gate where its extra inputs are tied off, and the free spare flop nearest to the register's logic on the register's own clock net, matched by cell and clock. It stops when no such spare lies within 40 um. It frees the spares' inputs from their ties, joins the signals and routes only the changed nets. It adds no cell and moves none.
 
-.. list-table:: ECO 2 on the derivative (trial M2, equal in K10)
+The patch reads nets of the base where they already compute part of it, such as the address decode. The derivation traces the cells of the derivative's signed netlist that the patch inputs alone drive, takes the function of each of their nets, and writes a net into a function's cover wherever the cover gets smaller. Each net that the patch reads is proved equal to its function of the patch inputs by SAT on the netlist's own cells, and the mapped patch is proved against the ECO copy with those cells in place. Only the registers of the netlist carry RTL names, so a net is chosen by its function and never by its name. If the nets make the patch no smaller, it reads the patch inputs alone.
+
+A spare gate is free while its output drives nothing. A spare flop is free while its output is open or only continues its scan chain, into the next scan input or to a scan output, directly or through the buffers and delay cells that hold repair put there. When the stage takes such a flop, the patch joins its output net as new loads and the chain stays as it was, so the scan shift check runs on the ECO netlist with the derivative's chain files. The stage lists the free and taken spares by region, function and clock root in its log and in ``eco2_spare_use.tsv`` beside its other reports.
+
+.. list-table:: ECO 2 on the derivative (run M3)
    :header-rows: 1
 
    * - Item
@@ -536,14 +540,18 @@ ECO 2
    * - New register
      - ``bus_error``, next state over 12 inputs
    * - Patch gates
-     - 44 (16 NOR, 11 NAND, 11 NOT, 4 XOR, 1 AOI3, 1 OAI3), of which 2 inverters of the base are read at their outputs
+     - 27 (8 NOR, 4 NAND, 9 NOT, 4 XOR, 1 AOI3, 1 OAI3), reading 4 nets of the base, and 2 of the NOT gates are inverters of the base read at their outputs
+   * - Spares free before the ECO
+     - 378 gates and 109 flops, every spare of the derivative
    * - Spares taken
-     - 42 gates from 8 groups and 1 flop (``spare_north_strip_4_flop_0`` on the ``hclk`` tree), 1.0 to 28.0 um from their pins
+     - 25 gates from 5 groups and 1 flop (``spare_north_strip_4_flop_0`` on the ``hclk`` tree), 2.0 to 19.7 um from their pins
    * - Nets routed again
-     - 90, on M1 to M7 and V1 to V6
+     - 54, on M1 to M7 and V1 to V6
    * - Worst new path, setup at SS and hold at FF
-     - +1,059 ps and +22.4 ps
+     - +1,059 ps and +11.0 ps
    * - Frozen table
      - 0 changes of base layers, ports, pins, pin order, outline and clock trees
+
+Release 1.4's derivation (trial M2) rebuilt the decode from the ports. It took 44 gates and 42 spare gates from 8 groups, and its stage saw 52 of the 109 spare flops as free.
 
 The change needs new masks of M1 to M7 and their vias, and none of the base layers, M8, M9, V7 or V8. The netlist is proved equal to the ECO 2 RTL by the equivalence checker, on a copy in which the spare flop carries its register's name, and by sign-off's ``equiv`` and ``rtl`` checks.

@@ -87,7 +87,7 @@ Open:
 - The check of the hand-off parasitics fails on the shift mode of the derivative and of the ECO 2 level: the views read up to +2.2 ps (setup at SS), +4.3 ps (hold at SS) and +2.0 ps (setup at FF) against sign-off, above the check's 1 ps, while the functional mode matches exactly. OpenSTA passes no clock through the kit's clock gate while its test enable is held at 1, so with the shift files it leaves the registers behind the 12 clock gates untimed and picks the reference register of the port budgets among the other registers (integration notes, Scan). With the spare flops stitched in, the worst shift paths now end behind the pending clock gate (`scan_in[6]` into `u_cfg_cdc.pending_outer[115]`). A pin case on the gates' test enables, generated clocks at their outputs and the case moved from `scan_en` to the flops' scan enables did not give sign-off's figures (run record of release 1.4). Sign-off itself times those registers, and its hold at FF is the worst figure of either mode.
 - The derivative's utilization is 63.24% with the spares, 0.26 points below the check's bound, against the plan's 62.9%, because hold repair added 222 buffers more than in release 1.3.
 - The derivative's timing-model check has a tolerance of 3.3 ps, derived again on the spare layout's views (largest bound 3.28 ps, 3.29 ps on the ECO level), against the kit's 3.0 ps.
-- ECO 2 took 44 gates against the plan's dozen, because the derivation rebuilds the address decode from the ports instead of reusing decode nets of the base. The ECO stage counts a spare flop whose output drives a hold buffer of its scan chain as taken, so it sees 52 of the 117 spare flops as free. Hold repair with spare buffers and delay cells was not needed and so is untried. The stage does not repeat the routing ECO's check of crossed pin stubs, and sign-off's DRC on the ECO level found none.
+- ECO 2 took 44 gates against the plan's dozen in release 1.4, because the derivation rebuilt the address decode from the ports, and its stage counted a spare flop behind a hold buffer of its scan chain as taken, so it saw 52 of the 109 spare flops as free. Rebuilt with decode nets of the base and every such flop free (run M3), it takes 27 gates and 26 spares from 5 groups, and the worst hold of its new paths at FF is +11.0 ps instead of +22.4 ps. Hold repair with spare buffers and delay cells was not needed and so is untried. The stage does not repeat the routing ECO's check of crossed pin stubs, and sign-off's DRC on the ECO level found none.
 - The ECO 2 bench's cycle-order tests hold no commit, so they pass on RTL whose commit clears the bit. Every other new test fails on both faulty copies.
 - The derivative's hold margin at FF is +10.1 ps, on a scan path, like the release's. Sign-off's DRC runs on 36 of its 126 windows.
 - The grade's setup margin at sign-off is 39 ps (1% of the period) and its utilization 63.24%.
