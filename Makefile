@@ -297,7 +297,7 @@ handoff: handoff-asap7-eco1 handoff-ihp-eco1 handoff-ihp-250 handoff-asap7-8bin 
 OWN_CHECKS += $(foreach check,$(VIEW_CHECKS),$(check)-asap7 $(check)-ihp $(check)-asap7-eco1 $(check)-ihp-eco1 $(check)-ihp-250 \
   $(check)-asap7-8bin $(check)-asap7-8bin-eco2)
 check-faults: fault-view-parasitics fault-view-timing fault-view-abstract fault-view-pins fault-view-geometry fault-view-grid \
-  fault-release-views fault-lef-compare fault-case-slack fault-eco2-unpatched fault-eco2-commit-clears
+  fault-release-views fault-lef-compare fault-case-slack fault-eco2-unpatched fault-eco2-commit-clears fault-eco2-net-complement
 
 # Views of the released levels, which must equal those of release 1.3 (run K9) but for the dates in the GDS and SPEF
 RELEASED_LEVELS := pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1 pmcw_ihp_250
@@ -593,6 +593,22 @@ fault-eco2-commit-clears: eco2-source
 	cp -r $(ECO2_SOURCE)/rtl $(FAULTS_DIR)/eco2_commit_clears/rtl
 	cd $(FAULTS_DIR)/eco2_commit_clears && patch -p1 < $(CURDIR)/tests/faults/eco2_commit_clears.patch
 	$(call eco2_fault_bench,eco2_commit_clears,^BENCH FAIL at .*: BUS_ERROR is 0 after .*an accepted COMMIT$(comma) expected 1)
+
+# ECO 2 derivation whose record of each base net that the patch reads holds the complement of the net's function, on
+# which the proof of those nets must fail
+.PHONY: fault-eco2-net-complement
+fault-eco2-net-complement: eco2-source eight-bin-source
+	rm -rf $(FAULTS_DIR)/eco2_net_complement
+	mkdir -p $(FAULTS_DIR)/eco2_net_complement
+	cp scripts/eco2_derive.py $(FAULTS_DIR)/eco2_net_complement/eco2_derive.py
+	python3 tests/faults/eco2_net_complement.py $(FAULTS_DIR)/eco2_net_complement/eco2_derive.py
+	if python3 $(FAULTS_DIR)/eco2_net_complement/eco2_derive.py --base $(eco2_base_files) --eco $(eco2_files) \
+	  --instance u_ahb_regs --registers build/$(ECO2_BASE)/synth/registers.tsv --netlist $(ECO2_BASE_NETLIST) \
+	  --liberty $(pmcw_asap7_8bin_LIBERTY) --gates $(ECO2_GATES) --max-support $(ECO2_MAX_SUPPORT) \
+	  --output $(FAULTS_DIR)/eco2_net_complement/logic 2>&1 | tee $(FAULTS_DIR)/eco2_net_complement/check.log; then \
+	  echo "fault eco2_net_complement: missed"; exit 1; fi
+	grep -q '^eco2 derive: FAIL the base net .* is not the function that .* read' $(FAULTS_DIR)/eco2_net_complement/check.log
+	@echo "fault eco2_net_complement: caught"
 
 # Pictures of the ECO layouts, with the ECO's logic, repair cells and new flops marked
 ECO1_MARKED = eco1_[0-9]* eco1_tie_* eco1_repair_* u_ahb_regs.outer_length* u_ahb_regs.snapshot_outer_last* \
