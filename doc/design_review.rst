@@ -225,7 +225,7 @@ The change for release 1.3 (the eight-bin ASAP7 derivative) was reviewed once be
 Release 1.4
 -----------
 
-The change for release 1.4 (spare cells in the eight-bin derivative and a metal-only ECO on it) was reviewed once before its layout, by a reader who had no part in it and who had the requirements, the plan's section on the change and the sign-off command's help on frozen tables, structure and equivalence. The ids C1 to C5 are those of that review. The trials R1 and R2 (spare cells) and M1 and M2 (ECO 2) are those of the run record of release 1.4, K10 is its clean-checkout ``make signoff``, and Q1 is the later run of the ECO 2 bench and its fault targets in the same record.
+The change for release 1.4 (spare cells in the eight-bin derivative and a metal-only ECO on it) was reviewed once before its layout, by a reader who had no part in it and who had the requirements, the plan's section on the change and the sign-off command's help on frozen tables, structure and equivalence. The ids C1 to C5 are those of that review. The trials R1 and R2 (spare cells) and M1 and M2 (ECO 2) are those of the run record of release 1.4, K10 is its clean-checkout ``make signoff``, Q1 is the later run of the ECO 2 bench and its fault targets, M3 the change made again with free spares and nets of the base, both in the same record, and K11 the clean-checkout ``make signoff`` of release 1.4.1.
 
 .. list-table::
    :header-rows: 1
@@ -240,17 +240,17 @@ The change for release 1.4 (spare cells in the eight-bin derivative and a metal-
      - Software writes a polynomial as a halfword, which gets ERROR, and then writes ``COMMIT``, which is legal and accepted. If an accepted commit cleared ``BUS_ERROR``, a later ``STATUS`` read would show neither the bus error nor a refused commit while the next frame runs the old polynomial.
      - serious
      - ``BUS_ERROR`` is cleared only by ``hresetn`` and by a write of 1 to ``STATUS[3]``, and a write to ``STATUS`` gets OKAY. Software clears the bit before it stages and reads it before ``COMMIT``.
-     - The ``ahb`` run of the ECO 2 bench (the halfword write to ``TX0_POLY`` and the legal ``COMMIT`` behind it, the clear by a write of 1, and the cycle order, in which each of the three tests reads ``STATUS`` right behind an accepted ``COMMIT`` after its ERROR, Q1), the ``resets`` run (the clear by ``hresetn`` and a read in the first cycle after it), ``make fault-eco2-commit-clears``, which sees each of the three cycle-order tests fail on its own message (Q1), and the ECO level's sign-off in M2 and K10
+     - The ``ahb`` run of the ECO 2 bench (the halfword write to ``TX0_POLY`` and the legal ``COMMIT`` behind it, the clear by a write of 1, and the cycle order, in which each of the three tests reads ``STATUS`` right behind an accepted ``COMMIT`` after its ERROR, Q1), the ``resets`` run (the clear by ``hresetn`` and a read in the first cycle after it), ``make fault-eco2-commit-clears``, which sees each of the three cycle-order tests fail on its own message (Q1), and the ECO level's sign-off in M2, K10 and K11
    * - C2
      - Groups in proportion to the logic give the north strip 4 to 6 spare ``hclk`` flops and the south strip 10 to 12 ``core_clk`` flops, while release 1.1's change took 13 ``hclk`` and 18 ``core_clk`` flops, each in a gated set.
      - serious
      - The north strip carries at least 16 spare ``hclk`` flops, some on ``snapshot_clk``, and the south strip at least 24 ``core_clk`` flops, some on the pending and active gated clocks.
-     - The spare-cell list by region and clock (run record, R2): 20 spare flops in the north strip (10 on ``hclk``, 10 on ``snapshot_clk``) and 25 in the south strip (9 on ``core_clk``, 8 each on the pending and active clocks), and the utilization check on the derivative
+     - The spare-cell list by region and clock (run record, R2): 20 spare flops in the north strip (10 on ``hclk``, 10 on ``snapshot_clk``) and 25 in the south strip (9 on ``core_clk``, 8 each on the pending and active clocks), and the utilization check on the derivative. The stage's table of free and taken spares by region, function and clock (M3) finds every spare flop free before the ECO
    * - C3
      - The north strip is 4.76 um tall and its groups stand far apart, while the top band's groups lie just below it, so the nearest spare flop to the slave is often on ``core_clk``. Taking it fails sign-off's ``equiv`` check on the register's clock and adds an unlisted crossing.
      - minor
      - Flops are matched by cell and by clock net, and the ECO stops when no free flop on the register's own clock lies within its set distance.
-     - ``bus_error`` takes the free spare flop on the ``hclk`` tree whose clock net matches that of ``u_ahb_regs.code_length[0]``, and sign-off's ``equiv`` and ``crossings`` checks pass on the ECO level (M2, K10)
+     - ``bus_error`` takes the free spare flop on the ``hclk`` tree whose clock net matches that of ``u_ahb_regs.code_length[0]``, and sign-off's ``equiv`` and ``crossings`` checks pass on the ECO level (M2, K10, and on the change made again in M3 and K11)
    * - C4
      - CI took 23 minutes against 20, and release 1.4 adds a second eight-bin synthesis, a bench with coverage and mutants, an early run and the spare placement.
      - minor

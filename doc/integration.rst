@@ -1,7 +1,24 @@
 Integration notes
 =================
 
-The block is delivered as a hard macro for each kit, placed flat from the same RTL. This page tells you what the surrounding chip must provide and what it gets back. The figures of the sections after Release 1.1 come from run K3, the clean-checkout ``make signoff`` of commit 340b38a (release 1.0.1), which builds the views, signs both levels off and then checks the views. Those of release 1.1 come from runs F2 and K6, those of the abstract of release 1.1.1 from runs V2 and K7, those of release 1.2 from trial A5 and run K8, those of release 1.3 from trial N3 and run K9, and those of release 1.4 from trials R2 and M2 and run K10.
+The block is delivered as a hard macro for each kit, placed flat from the same RTL. This page tells you what the surrounding chip must provide and what it gets back. The figures of the sections after Release 1.1 come from run K3, the clean-checkout ``make signoff`` of commit 340b38a (release 1.0.1), which builds the views, signs both levels off and then checks the views. Those of release 1.1 come from runs F2 and K6, those of the abstract of release 1.1.1 from runs V2 and K7, those of release 1.2 from trial A5 and run K8, those of release 1.3 from trial N3 and run K9, those of release 1.4 from trials R2 and M2 and run K10, and those of release 1.4.1 from runs H2, M3 and K11.
+
+Release 1.4.1: shift files and ECO 2 made again
+-----------------------------------------------
+
+Release 1.4.1 changes the two shift files of every ASAP7 level and makes ``pmcw_asap7_8bin_eco2`` again on the derivative's spares. The IHP levels and every other view of the ASAP7 levels are those of release 1.4. Read the ASAP7 shift files as they stand: they place the constant of ``scan_en`` on the scan enables of the flops and leave the clock gates' test enables free, so OpenSTA times every register with the kit's Liberty (Scan). The figures come from runs H2 and M3 of the run records of the shift views and of release 1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - What changes
+   * - ``pmcw_asap7``, ``pmcw_asap7_eco1``
+     - ``pmcw_top_shift_slow.sdc`` and ``pmcw_top_shift_fast.sdc`` hold the 7,504 scan enables of the flops, and their port budgets count from the registers that sign-off picks (on ``pmcw_asap7`` at SS, ``g_band[3].u_band.g_bin[4].g_tx[0].u_corr.acc_q[3]`` for ``core_clk`` and ``u_ahb_regs.commit_phase`` for ``hclk``). Nothing else changes.
+   * - ``pmcw_asap7_8bin``
+     - The same two files, with the 9,452 scan enables of the derivative. Nothing else changes.
+   * - ``pmcw_asap7_8bin_eco2``
+     - The layout, netlist, parasitics, spare-cell list, timing models and stand-alone constraints of the change made again (run M3). It takes 25 spare gates from 5 groups and the same spare flop, joined by 54 nets on M1 to M7, and reads four decode nets of the base. The abstract, the chain files, the slot script and the registers are unchanged. At the slow corner the AHB-Lite inputs need 618.3 ps of setup (release 1.4: 618.4 ps) and the AHB-Lite outputs leave after 294.4 to 781.7 ps (294.4 to 815.4 ps). A chip that took release 1.4's ECO 2 changes the masks of M1 to M7 and V1 to V6 of the block again, and nothing of its own routing.
 
 Release 1.4: spare cells and ECO 2
 ----------------------------------
@@ -506,7 +523,9 @@ The block has eight chains. The functional mode holds ``scan_en`` at 0, and the 
 
 No chain mixes the clocks, so no lockup latch is needed. The chains are stitched by location, so a new layout gives a new order, and you take the order from the files of the same hand-off.
 
-Time the shift mode and the scan ports flat, from the netlist, the SPEF of each corner and the shift files (``pmcw_top_shift_slow.sdc`` and ``pmcw_top_shift_fast.sdc``), which hold ``scan_en`` at 1 and both clocks at the shift frequency. On IHP this gives exactly the shift figures of sign-off (run K3). On ASAP7 OpenSTA passes no rising edge through the kit's clock gate ``ICGx1`` when its test enable is held at 1, so with the shift files as written it leaves the 10,189 endpoints behind the 12 clock gates unconstrained, and the procedure that picks the reference register sees only the free registers (the ASAP7 shift files therefore name other registers than sign-off, and the worst setup differs from sign-off's by 0.3 and 0.5 ps). Sign-off times those registers. In OpenSTA, time the ASAP7 shift mode with the ``set_case_analysis`` line of ``scan_en`` deleted: every endpoint is then timed, functional paths at the shift clocks included, which is pessimistic, and the worst slacks were +3,435 ps setup at SS and +10.09 ps hold at FF (run V1).
+Time the shift mode and the scan ports flat, from the netlist, the SPEF of each corner and the shift files (``pmcw_top_shift_slow.sdc`` and ``pmcw_top_shift_fast.sdc``), read as they stand with the kit's Liberty as it ships. The files hold the scan enables at 1 and run both clocks at the shift frequency, and every register and port is timed. On IHP they hold ``scan_en`` itself. On ASAP7 they hold the scan enable pin ``SE`` of each scan flop of the block (every load of the ``scan_en`` buffer tree but the clock gates) and leave the test enables of the 12 clock gates free. The kit's ``ICGx1`` carries the rising edge of ``GCLK`` on an arc without a ``when`` condition, beside two fall arcs that have one, and OpenSTA takes the arc without a condition for the default arc, which it disables once ``SE`` is held at 1. With the constant on ``scan_en`` itself, the rising edge would stop at each gate and the registers behind the gates would stay untimed. If you write shift constraints of your own for the chip, hold the block's scan enable beyond its clock gates in the same way.
+
+The committed constraints, which sign-off reads, hold ``scan_en`` at its port. Sign-off's copy of the Liberty gives the gate's first fall arc no condition, so sign-off times the registers behind the gates with the port held. The shift files therefore differ from the committed constraints in that one line, and the hand-off step places the constant as the files give it before it picks the reference register of each port budget, so the registers are those that sign-off picks. Your timer also times ``scan_en`` into the 12 test enables, which sign-off holds at a constant. Those paths have more than 3.4 ns of setup and 0.18 ns of hold slack on every ASAP7 level (run record of the shift views). With the files as they stand, OpenSTA gives exactly the shift figures of sign-off on every level.
 
 Resets and start-up
 -------------------

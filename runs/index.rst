@@ -545,3 +545,25 @@ Each run that decided something has a record beside this table. Setup is the wor
      - 
      - 
      - ``asap7_8bin_eco2.rst``
+   * - H1
+     - all seven
+     - development make signoff of 950d30b (the flow of release 1.4), stopped once the sign-off runs of pmcw_asap7 and of the ECO 2 level had passed; its derivative's views give K10's failing shift figures and the table of the derivative's views for check-release-views
+     - as K10
+     - 0
+     - as K10
+     - 
+     - 
+     - as K10
+     - as K10
+     - ``shift_views.rst``
+   * - H2
+     - ASAP7, four levels
+     - shift files written on H1's layouts with the scan enable held at the flops, read by the new parasitics check: 0 unconstrained endpoints (before 10,189 to 13,241), shift setup and hold equal to sign-off's on every level
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``shift_views.rst``
