@@ -32,7 +32,7 @@ Only the third group, which has no ``when``, carries the rising edge. OpenSTA ta
 
 The registers behind the gates are clocked on the rising edge, so they get no clock, and ``check_setup`` finds 10,189 endpoints unconstrained on ``pmcw_asap7``. The procedure that picks the reference register of the port budgets then averages the other registers alone and picks another register than sign-off. In release 1.3 the worst shift paths of every level ended at free registers, so the worst slacks agreed within 1 ps. With the spare flops stitched into the chains of release 1.4, the worst shift hold ends at ``u_cfg_cdc.pending_outer[115]``, behind the pending gate, and the check failed.
 
-Sign-off reads a copy of the kit's sequential Liberty in its work folder, and that copy has no ``when`` on the first fall group (``diff`` of the copy against the kit's file shows only that line, once for each gate cell). No condition of the copy is true with ``SE`` at 1, so the default arc stays enabled and sign-off times every register behind the gates. A chip team reads the kit's Liberty as it ships, so the views must work with it unchanged.
+Sign-off reads a copy of the kit's sequential Liberty in its work folder, and that copy has no ``when`` on the first fall group (a ``diff`` of the copy of the RVT library at SS against the kit's file shows that line alone, taken out of each of the library's ten clock gate cells). No condition of the copy is true with ``SE`` at 1, so the default arc stays enabled and sign-off times every register behind the gates. A chip team reads the kit's Liberty as it ships, so the views must work with it unchanged.
 
 Change
 ------
