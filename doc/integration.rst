@@ -525,7 +525,7 @@ No chain mixes the clocks, so no lockup latch is needed. The chains are stitched
 
 Time the shift mode and the scan ports flat, from the netlist, the SPEF of each corner and the shift files (``pmcw_top_shift_slow.sdc`` and ``pmcw_top_shift_fast.sdc``), read as they stand with the kit's Liberty as it ships. The files hold the scan enables at 1 and run both clocks at the shift frequency, and every register and port is timed. On IHP they hold ``scan_en`` itself. On ASAP7 they hold the scan enable pin ``SE`` of each scan flop of the block (every load of the ``scan_en`` buffer tree but the clock gates) and leave the test enables of the 12 clock gates free. The kit's ``ICGx1`` carries the rising edge of ``GCLK`` on an arc without a ``when`` condition, beside two fall arcs that have one, and OpenSTA takes the arc without a condition for the default arc, which it disables once ``SE`` is held at 1. With the constant on ``scan_en`` itself, the rising edge would stop at each gate and the registers behind the gates would stay untimed. If you write shift constraints of your own for the chip, hold the block's scan enable beyond its clock gates in the same way.
 
-The committed constraints, which sign-off reads, hold ``scan_en`` at its port. Sign-off's copy of the Liberty gives the gate's first fall arc no condition, so sign-off times the registers behind the gates with the port held. The shift files therefore differ from the committed constraints in that one line, and the hand-off step places the constant as the files give it before it picks the reference register of each port budget, so the registers are those that sign-off picks. Your timer also times ``scan_en`` into the 12 test enables, which sign-off holds at a constant. Those paths have more than 3.4 ns of setup and 0.18 ns of hold slack on every ASAP7 level (run record of the shift views). With the files as they stand, OpenSTA gives exactly the shift figures of sign-off on every level.
+The committed constraints, which sign-off reads, hold ``scan_en`` at its port. Sign-off's copy of the Liberty gives the gate's first fall arc no condition, so sign-off times the registers behind the gates with the port held. The shift files differ from the committed constraints in that one statement alone, and the hand-off step places the constant as the files give it before it picks the reference register of each port budget, so the registers are those that sign-off picks. Your timer also times ``scan_en`` into the 12 test enables, which sign-off holds at a constant. Those paths have more than 3.4 ns of setup and 0.18 ns of hold slack on every ASAP7 level (run record of the shift views). With the files as they stand, OpenSTA gives exactly the shift figures of sign-off on every level.
 
 Resets and start-up
 -------------------

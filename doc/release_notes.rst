@@ -1,10 +1,36 @@
 Release notes
 =============
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 is commit 1477f88. Later commits change documents and run records only. It makes the ASAP7 shift files time every register in OpenSTA, and it makes ECO 2 again with a stage that counts its free spares correctly and reuses nets of the base. It changes no RTL, constraint, outline or layout but that of ``pmcw_asap7_8bin_eco2``.
+
+* The stand-alone shift files of the four ASAP7 levels place the constant of ``scan_en`` on the scan enables of its flops (7,504 on ``pmcw_asap7`` and ``pmcw_asap7_eco1``, 9,452 on the derivative and the ECO 2 level) and leave the test enables of the 12 clock gates free, because OpenSTA disables the rising arc of the kit's ``ICGx1`` once its test enable is held at 1. Read as they stand, with the kit's Liberty, they leave no endpoint unconstrained (release 1.4: 10,189 to 13,241) and give exactly the shift figures of sign-off, and their port budgets count from the registers that sign-off picks. The integration notes no longer ask you to edit them (Scan).
+* The check of the hand-off parasitics fails on any unconstrained endpoint, prints the paths into the free test enables with their slack, and compares the other paths with sign-off. ``make check-faults`` shows it failing on shift files that hold the port.
+* ECO 2 is made again on the derivative's spares (run M3). The stage counts a spare flop whose output only continues its scan chain, directly or through hold buffers, as free, so it sees all 109 spare flops as free where release 1.4 saw 52, and it reports the free and taken spares by region, function and clock. The derivation reads nets of the base wherever they make the patch smaller, each proved equal to its function by SAT: the change takes 27 gates instead of 44, 25 spare gates from 5 groups instead of 42 from 8, and 54 nets on M1 to M7 instead of 90. The frozen table again finds no change, the netlist is proved equal to the ECO 2 RTL, and the level gives SIGNOFF PASS with setup +52.5 ps and hold +9.7 ps at FF.
+* Each of the ECO 2 bench's three cycle-order tests now reads ``STATUS`` right behind an accepted ``COMMIT``, so each fails on RTL whose commit clears the bit, and ``make fault-eco2-commit-clears`` sees all three fail (run Q1). A derivation that records a base net with the complement of its function is caught by ``make fault-eco2-net-complement``.
+* ``make check-release-views`` holds the IHP levels and the derivative to release 1.4's views, and the other ASAP7 levels too but for their two shift files, which must differ. Every view of the IHP levels is unchanged. The views that change are listed below.
+* ``make signoff`` runs ``flow/signoff.sh``, which builds the levels, runs sign-off by lane, runs the own checks and prints the summary with the same steps, logs and lines as before.
+* In the clean-checkout ``make signoff`` of run K11 all seven levels gave SIGNOFF PASS, and all 96 steps passed (101 minutes), the checks of the hand-off parasitics in both modes on every level among them. The derivative's routed DEF equals release 1.4's, and the ECO 2 level's equals run M3's.
+
+.. list-table:: Views that change in release 1.4.1
+   :header-rows: 1
+
+   * - Level
+     - Views
+     - Reason
+   * - ``pmcw_asap7``, ``pmcw_asap7_eco1``, ``pmcw_asap7_8bin``
+     - ``pmcw_top_shift_slow.sdc``, ``pmcw_top_shift_fast.sdc``
+     - The constant of ``scan_en`` stands on its flop loads, and the port budgets count from sign-off's reference registers.
+   * - ``pmcw_asap7_8bin_eco2``
+     - Every view but the abstract, the chain files and the slot script.
+     - ECO 2 made again with the free spares and nets of the base (run M3), and the two shift files as above.
+
 Release 1.4
 -----------
 
-Release 1.4 is commit 50a55bd. Later commits change documents and run records, give the ECO 2 bench's cycle-order tests an accepted commit and have ``make fault-eco2-commit-clears`` see each of them fail (run Q1). None of them changes a build. It gives the eight-bin derivative ``pmcw_asap7_8bin`` spare cells and adds the level ``pmcw_asap7_8bin_eco2``, the first change made in metal alone on them. The five other levels and their views are unchanged, and release 1.3's derivative without spares still builds from commit fc9d919.
+Release 1.4 is commit 50a55bd, and release 1.4.1 changes its ASAP7 shift files and its ECO 2 level. It gives the eight-bin derivative ``pmcw_asap7_8bin`` spare cells and adds the level ``pmcw_asap7_8bin_eco2``, the first change made in metal alone on them. The five other levels and their views are unchanged, and release 1.3's derivative without spares still builds from commit fc9d919.
 
 * The derivative carries 42 groups of spare cells (571 cells, 74.0 um2), placed after the floorplan in every region by its logic, so that every placed cell has a group within 16.3 um. A group holds two inverters, a buffer, a hold-delay cell, NAND2, NOR2, AOI22, OAI22, XOR2, two scan flops and its tie cells. The strips carry more flops for the configuration registers: 20 on ``hclk`` and ``snapshot_clk`` in the north strip, 25 on ``core_clk`` and the pending and active clocks in the south strip. The spare flops are on the clock trees and in the scan chains, and the spare-cell list is a hand-off view.
 * The derivative keeps its RTL, constraints, outline, pins and abstract. It gives SIGNOFF PASS at 63.24% of the core with setup +52.5 ps at SS and hold +10.1 ps at FF (release 1.3: 62.15%, +54.8 ps and +10.2 ps), and a static drop of 1.68%.

@@ -423,3 +423,5 @@ The frozen table again reports 0 changes on each of ``base_layers``, ``ports``, 
    view parasitics: shift fast hold 9.382 9.706 -0.324 1.0 PASS
 
 The ECO level's routed DEF of M3 has the md5 ``613b88fc1c65f7c1a3321e264b0049bc``. The picture ``pmcw_asap7_8bin_eco2_cells.png`` shows M3. Hold repair with spare buffers and delay cells was again not needed, and so is still untried, and the stage still does not repeat the routing ECO's check of crossed pin stubs (sign-off's DRC found none).
+
+In run K11, the clean-checkout ``make signoff`` of release 1.4.1 (run record of the shift views), the stage made the ECO level again with a routed DEF equal to M3's, and the level gave SIGNOFF PASS with the bench of Q1. With the new shift files of that release the parasitics check passes both modes on the ECO level and on the derivative.

@@ -567,3 +567,14 @@ Each run that decided something has a record beside this table. Setup is the wor
      - 
      - 
      - ``shift_views.rst``
+   * - K11
+     - all seven
+     - clean-checkout make signoff of 1477f88: SIGNOFF PASS on all seven levels, 96 of 96 steps passed in 101 minutes (release 1.4.1); the view checks pass both modes on every level, the ASAP7 shift files with no endpoint unconstrained and sign-off's reference registers; the derivative equal to H1, the ECO 2 level to M3
+     - as K10 for the other levels, +52.5 ps (ECO 2)
+     - 0
+     - as K10 for the other levels, +9.7 ps (ECO 2)
+     - 0
+     - 0
+     - as K10
+     - as K10
+     - ``shift_views.rst``

@@ -119,6 +119,24 @@ Every difference after the change is below 0.001 ps. On the ECO 2 layout of run 
 
 The reference registers of the shift files now equal sign-off's: on ``pmcw_asap7`` at SS, sign-off's constraints as read (``effective.sdc`` of its shift run in H1) count the ``core_clk`` budgets from ``g_band[3].u_band.g_bin[4].g_tx[0].u_corr.acc_q[3]$_DFF_P_/CLK`` and the ``hclk`` budgets from ``u_ahb_regs.commit_phase$_SDFF_PP0_/CLK``, as the new file does, where release 1.4's file named ``u_chip_history.g_tx[0].code_chips[63]$_SDFF_PP0_/CLK`` and ``u_ahb_regs.outer[31]$_SDFFE_PP0P_/CLK``. The readback of the stand-alone files against the committed constraints (``compare.txt`` of the hand-off) passes with differences of 0.000 ps.
 
+Run K11
+-------
+
+K11 was ``make signoff`` in a fresh clone of commit 1477f88 with the locked limits beside it, started with an empty HOME. It built the seven levels in 48 minutes, signed them off in three lanes, and ran the own checks four at a time, in 101 minutes in all. All seven levels gave SIGNOFF PASS, and all 96 steps passed:
+
+.. code-block:: text
+
+   PASS  view-parasitics-asap7
+   PASS  view-parasitics-asap7-eco1
+   PASS  view-parasitics-asap7-8bin
+   PASS  view-parasitics-asap7-8bin-eco2
+   PASS  check-release-views
+   signoff: 96 passed, 0 failed
+
+The shift figures of the views equal the H2 figures above on the first three ASAP7 levels, and those of the ECO 2 layout of M3 on the fourth, with no endpoint unconstrained at either corner. ``make check-release-views`` found the two shift files of each of ``pmcw_asap7``, ``pmcw_asap7_eco1`` and ``pmcw_asap7_8bin`` changed and every other view of those levels and of the three IHP levels equal to release 1.4's tables. For all four ASAP7 levels at both corners, the reference registers of the stand-alone shift files are those of sign-off's constraints as read in K11. The derivative's routed DEF equals H1's, and the ECO 2 level's equals M3's.
+
+The hand-off manifest of ``pmcw_ihp_250`` records one uncommitted change, ``runs/pmcw_asap7_8bin_routed.png``, which the derivative's build was writing again in the other lane at that moment. The picture came out equal to the committed one, and the manifest is not one of the compared views.
+
 Not done
 --------
 
