@@ -135,6 +135,8 @@ K11 was ``make signoff`` in a fresh clone of commit 1477f88 with the locked limi
 
 The shift figures of the views equal the H2 figures above on the first three ASAP7 levels, and those of the ECO 2 layout of M3 on the fourth, with no endpoint unconstrained at either corner. ``make check-release-views`` found the two shift files of each of ``pmcw_asap7``, ``pmcw_asap7_eco1`` and ``pmcw_asap7_8bin`` changed and every other view of those levels and of the three IHP levels equal to release 1.4's tables. For all four ASAP7 levels at both corners, the reference registers of the stand-alone shift files are those of sign-off's constraints as read in K11. The derivative's routed DEF equals H1's, and the ECO 2 level's equals M3's.
 
+``make check-faults`` in the K11 clone afterwards caught all 19 faults, ``view_case_at_port`` among them.
+
 The hand-off manifest of ``pmcw_ihp_250`` records one uncommitted change, ``runs/pmcw_asap7_8bin_routed.png``, which the derivative's build was writing again in the other lane at that moment. The picture came out equal to the committed one, and the manifest is not one of the compared views.
 
 Not done
