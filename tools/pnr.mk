@@ -75,6 +75,7 @@ define layout_level
 $(1)_PLACE := build/$(1)/place
 $(1)_ROUTE := build/$(1)/route
 $(1)_FINAL := build/$(1)/final
+$(1)_SIGNOFF := signoff/$(1).toml
 $(1)_SETUP := flow/common/setup.tcl flow/$($(1)_KIT)/settings.tcl $($(1)_LEVEL_SETTINGS)
 $(1)_MODES := constraints/$(call level_constraints,$(1))_func.sdc constraints/$(call level_constraints,$(1))_shift.sdc \
   constraints/pmcw_block.sdc $($(1)_MODES_SOURCED)
@@ -198,13 +199,17 @@ $$($(1)_ROUTE)/8_detail_route.odb: $$($(1)_ROUTE)/8_detail_route.md5
 	  $(PNR_EXE) -exit flow/common/detail_route.tcl 2>&1 | tee $$($(1)_ROUTE)/8_detail_route.log
 
 # Final database, DEF and netlist, with timing after extraction and the static drop
-$$($(1)_FINAL)/final.md5: $$($(1)_ROUTE)/8_detail_route.odb $$($(1)_SETUP) $$($(1)_MODES) signoff/$(1).toml flow/common/final.tcl FORCE
+# A failed stage leaves no database, DEF or netlist behind, so that the next make runs it again instead of taking a
+# partly written layout.
+$$($(1)_FINAL)/final.md5: $$($(1)_ROUTE)/8_detail_route.odb $$($(1)_SETUP) $$($(1)_MODES) $$($(1)_SIGNOFF) flow/common/final.tcl FORCE
 	$$(content_stamp)
 $$($(1)_FINAL)/pmcw_top.def $$($(1)_FINAL)/pmcw_top.v &: $$($(1)_FINAL)/final.md5
 	@echo "route: $(1) final reports"
 	@mkdir -p $$($(1)_FINAL)/reports
 	$(call pnr_env,$(1)) FLOW_CORNERS=slow,fast FLOW_INPUT_DB=$$($(1)_ROUTE)/8_detail_route.odb FLOW_FINAL=$$($(1)_FINAL)/pmcw_top \
-	  FLOW_REPORTS=$$($(1)_FINAL)/reports FLOW_SIGNOFF=signoff/$(1).toml $(PNR_EXE) -exit flow/common/final.tcl 2>&1 | tee $$($(1)_FINAL)/final.log
+	  FLOW_REPORTS=$$($(1)_FINAL)/reports FLOW_SIGNOFF=$$($(1)_SIGNOFF) $(PNR_EXE) -exit flow/common/final.tcl 2>&1 \
+	  | tee $$($(1)_FINAL)/final.log || { rm -f $$(addprefix $$($(1)_FINAL)/pmcw_top.,odb def v); \
+	  echo "route: $(1) final stage failed, no final layout kept"; exit 1; }
 
 # GDS, merged from the DEF and the kit's cell layouts
 $$($(1)_FINAL)/pmcw_top.gds: $$($(1)_FINAL)/pmcw_top.def scripts/merge_gds.py
