@@ -227,7 +227,7 @@ OWN_CHECKS += $(foreach check,$(VIEW_CHECKS),$(check)-asap7 $(check)-ihp $(check
   $(check)-asap7-8bin $(check)-asap7-8bin-eco2)
 check-faults: fault-view-parasitics fault-view-timing fault-view-abstract fault-view-pins fault-view-geometry fault-view-grid \
   fault-release-views fault-lef-compare fault-case-slack fault-eco2-unpatched fault-eco2-commit-clears \
-  fault-view-unconstrained fault-eco2-net-complement
+  fault-view-unconstrained fault-eco2-net-complement fault-feed-points
 
 # Views of the released levels, which must equal those of release 1.4 but for the dates in the GDS and SPEF
 # Since release 1.4.1 the ASAP7 shift files place the scan_en constant on its loads short of the clock gates, so those
@@ -300,6 +300,29 @@ fault-lef-compare:
 	  echo "fault lef_pin_moved: missed"; exit 1; fi
 	grep -q '^lef compare: line .* was .RECT' $(FAULTS_DIR)/lef_compare/check.log
 	@echo "fault lef_pin_moved: caught"
+
+# The IHP final stage rerun from its routed database on a sign-off configuration whose first VDD source is moved 1 um,
+# which must stop with its own message and leave no final layout. The routed database is taken as it stands.
+FEED_FAULT := $(FAULTS_DIR)/feed_points
+.PHONY: fault-feed-points
+fault-feed-points:
+	$(call need_file,$(pmcw_ihp_ROUTE)/8_detail_route.odb,fault feed_point_moved)
+	rm -rf $(FEED_FAULT)
+	mkdir -p $(FEED_FAULT)
+	cp signoff/pmcw_ihp.toml $(FEED_FAULT)/pmcw_ihp.toml
+	python3 tests/faults/feed_point_moved.py $(FEED_FAULT)/pmcw_ihp.toml
+	if $(MAKE) --no-print-directory $(FEED_FAULT)/final/pmcw_top.def -o $(pmcw_ihp_ROUTE)/8_detail_route.odb \
+	  pmcw_ihp_FINAL=$(FEED_FAULT)/final pmcw_ihp_SIGNOFF=$(FEED_FAULT)/pmcw_ihp.toml 2>&1 | tee $(FEED_FAULT)/check.log; then \
+	  echo "fault feed_point_moved: missed"; exit 1; fi
+	grep -q '^final: FAIL the VDD sources of $(FEED_FAULT)/pmcw_ihp.toml differ from the strap ends' $(FEED_FAULT)/check.log
+	grep -q '^final: VDD sources off the strap ends 1 of [0-9]*, strap ends without a source 1 of [0-9]*$$' $(FEED_FAULT)/check.log
+	grep -q '^final: VDD source TopMetal1 [0-9.]* [0-9.]* is no strap end$$' $(FEED_FAULT)/check.log
+	grep -q '^final: PASS the VSS sources of $(FEED_FAULT)/pmcw_ihp.toml are the strap ends$$' $(FEED_FAULT)/check.log
+	grep -q '^final: FAIL no final layout is written' $(FEED_FAULT)/check.log
+	@for file in $(addprefix $(FEED_FAULT)/final/pmcw_top.,odb def v); do \
+	  if [ -e $$file ]; then echo "fault feed_point_moved: the failed stage left $$file"; exit 1; fi; \
+	done
+	@echo "fault feed_point_moved: caught"
 
 # Parasitics of the hand-off views, read with the netlist and the stand-alone constraints in the timer that sign-off
 # runs, each mode and corner in a session of its own. Every loaded net must have parasitics, and the worst slacks must

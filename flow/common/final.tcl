@@ -7,6 +7,89 @@ set_propagated_clock [all_clocks]
 set reports $::env(FLOW_REPORTS)
 set final $::env(FLOW_FINAL)
 
+# Find the feed points at the ends of the top straps
+# The chip's grid continues the block's top straps, so each strap is fed where it meets the die edge.
+set pin_layer [[ord::get_db_tech] findLayer [lindex $grid_pin_layers 0]]
+set signoff_text [read [open $::env(FLOW_SIGNOFF)]]
+set mismatches 0
+foreach net_name {VDD VSS} {
+  set sources $reports/${net_name}_sources.csv
+  set channel [open $sources w]
+  set count 0
+  set feed_points {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $pin_layer} {
+        continue
+      }
+      set width [expr {min([$box getDX], [$box getDY]) / double($dbu)}]
+      if {[$box getDX] > [$box getDY]} {
+        set ends [list [list [$box xMin] [expr {([$box yMin] + [$box yMax]) / 2}]] [list [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]]]
+      } else {
+        set ends [list [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]] [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMax]]]
+      }
+      foreach end $ends {
+        lassign $end x y
+        set x [expr {min(max($x, [$box xMin] + $width * $dbu / 2), [$box xMax] - $width * $dbu / 2) / double($dbu)}]
+        set y [expr {min(max($y, [$box yMin] + $width * $dbu / 2), [$box yMax] - $width * $dbu / 2) / double($dbu)}]
+        puts $channel [format "%.3f,%.3f,%.3f,%.3f" $x $y $width [expr {$net_name eq "VDD" ? $supply_voltage : 0.0}]]
+        lappend feed_points [format "%s %.3f %.3f" [$pin_layer getName] $x $y]
+        incr count
+      }
+    }
+  }
+  close $channel
+  puts "final: $count feed points on [$pin_layer getName] for $net_name"
+  if {$count == 0} {
+    puts "final: FAIL $net_name has no strap on [$pin_layer getName] to feed"
+    incr mismatches
+    continue
+  }
+
+  # Compare the feed points with the sources that sign-off is given
+  # The points follow the outline, so they must be written anew into the sign-off configuration when the outline changes.
+  if {![regexp "(?n)^sources\\.$net_name = \\\[(.*)\\\]$" $signoff_text -> list_text]} {
+    puts "final: FAIL $::env(FLOW_SIGNOFF) has no sources.$net_name list on one line"
+    incr mismatches
+    continue
+  }
+  set source_pattern {\["([^"]+)", (-?[0-9]+\.?[0-9]*), (-?[0-9]+\.?[0-9]*)\]}
+  set given {}
+  foreach {-> layer x y} [regexp -all -inline $source_pattern $list_text] {
+    lappend given [format "%s %.3f %.3f" $layer $x $y]
+  }
+  regsub -all $source_pattern $list_text {} rest
+  if {[string trim $rest ", "] ne ""} {
+    puts "final: FAIL the sources.$net_name list of $::env(FLOW_SIGNOFF) holds entries other than \[\"layer\", x, y\]: [string range [string trim $rest ", "] 0 80]"
+    incr mismatches
+    continue
+  }
+  if {[lsort $given] eq [lsort $feed_points]} {
+    puts "final: PASS the $net_name sources of $::env(FLOW_SIGNOFF) are the strap ends"
+    continue
+  }
+  set extra [lmap point $given {expr {$point ni $feed_points ? $point : [continue]}}]
+  set missing [lmap point $feed_points {expr {$point ni $given ? $point : [continue]}}]
+  puts "final: FAIL the $net_name sources of $::env(FLOW_SIGNOFF) differ from the strap ends in $sources"
+  puts "final: $net_name sources off the strap ends [llength $extra] of [llength $given],\
+    strap ends without a source [llength $missing] of $count"
+  foreach point [lrange $extra 0 9] {
+    puts "final: $net_name source $point is no strap end"
+  }
+  foreach point [lrange $missing 0 9] {
+    puts "final: $net_name strap end $point is no source"
+  }
+  incr mismatches
+}
+
+# Stop ahead of the outputs on any difference
+# Sign-off feeds the grid at the configured sources, and a drop it passes at other points says nothing of this layout.
+# Stopping before the database is written leaves the stage to run again at the next make.
+if {$mismatches > 0} {
+  puts "final: FAIL no final layout is written while the sign-off sources differ from the strap ends"
+  exit 1
+}
+
 # Write the layout before extraction, which drops the router's patches
 write_db $final.odb
 write_def $final.def
@@ -50,54 +133,10 @@ report_mode shift $reports
 # Go back to the functional mode, whose clocks set the power for the drop
 read_sdc $::env(FLOW_SDC)
 
-# Estimate the static drop from the feed points at the ends of the top straps
-# The chip's grid continues the block's top straps, so each strap is fed where it meets the die edge.
-set die [$block getDieArea]
-set pin_layer [[ord::get_db_tech] findLayer [lindex $grid_pin_layers 0]]
-set signoff_text [read [open $::env(FLOW_SIGNOFF)]]
+# Estimate the static drop from the feed points
 foreach net_name {VDD VSS} {
-  set sources $reports/${net_name}_sources.csv
-  set channel [open $sources w]
-  set count 0
-  set feed_points {}
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [$box getTechLayer] ne $pin_layer} {
-        continue
-      }
-      set width [expr {min([$box getDX], [$box getDY]) / double($dbu)}]
-      if {[$box getDX] > [$box getDY]} {
-        set ends [list [list [$box xMin] [expr {([$box yMin] + [$box yMax]) / 2}]] [list [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]]]
-      } else {
-        set ends [list [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]] [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMax]]]
-      }
-      foreach end $ends {
-        lassign $end x y
-        set x [expr {min(max($x, [$box xMin] + $width * $dbu / 2), [$box xMax] - $width * $dbu / 2) / double($dbu)}]
-        set y [expr {min(max($y, [$box yMin] + $width * $dbu / 2), [$box yMax] - $width * $dbu / 2) / double($dbu)}]
-        puts $channel [format "%.3f,%.3f,%.3f,%.3f" $x $y $width [expr {$net_name eq "VDD" ? $supply_voltage : 0.0}]]
-        lappend feed_points [format "%.3f %.3f" $x $y]
-        incr count
-      }
-    }
-  }
-  close $channel
-  puts "final: $count feed points on [$pin_layer getName] for $net_name"
-
-  # Compare the feed points with the sources that sign-off is given
-  # The points follow the outline, so they must be written anew into the sign-off configuration when the outline changes.
-  set given {}
-  if {[regexp "sources\\.$net_name = \\\[(\[^\n\]*)\\\]\n" $signoff_text -> list_text]} {
-    foreach {-> x y} [regexp -all -inline {"[^"]+", ([-0-9.]+), ([-0-9.]+)} $list_text] {
-      lappend given [format "%.3f %.3f" $x $y]
-    }
-  }
-  if {[lsort $given] eq [lsort $feed_points]} {
-    puts "final: PASS the $net_name sources of $::env(FLOW_SIGNOFF) are the strap ends"
-  } else {
-    puts "final: FAIL the $net_name sources of $::env(FLOW_SIGNOFF) differ from the strap ends in $sources"
-  }
-  analyze_power_grid -net $net_name -corner slow -vsrc $sources -voltage_file $reports/${net_name}_voltage.csv
+  analyze_power_grid -net $net_name -corner slow -vsrc $reports/${net_name}_sources.csv \
+    -voltage_file $reports/${net_name}_voltage.csv
 
   # Find the worst drop
   set worst 0.0
