@@ -537,7 +537,7 @@ Both resets must be applied at power-up, each for at least its minimum length (8
 3. Poll ``STATUS`` until ``BUSY`` is clear.
 4. Pulse ``frame_start``. The set takes effect at this frame.
 
-Software must commit again after every core reset, because the core reset clears the pending and active sets. The results of a frame arrive on the result stream without any register access.
+Software must commit again after every core reset, because the core reset clears the pending and active sets. No register shows a core reset, so the chip's reset control must tell software of one. The results of a frame arrive on the result stream without any register access.
 
 Corners
 -------

@@ -134,7 +134,7 @@ Release 1.0.1 has no ``OUTER_LENGTH`` and always uses ``M = 64``. Release 1.1 re
 
 A frame starts in every cycle in which ``frame_start`` is high. The frame's first chip is chip 0 of period 0. If ``frame_start`` is high in cycle ``c``, the first two chips of the frame reach ``chip_data`` in cycle ``c + 5`` when the transmitter's delay is 0. This is the frame-start latency, and it never changes.
 
-Each transmitter has a delay ``d`` of 0 to 63 chips. ``chip_data`` for the transmitter in cycle ``n`` holds the chips that it would hold with delay 0 in chip time ``2n - d`` and ``2n + 1 - d``. The delay in force is that of the frame that owns the undelayed chips of cycle ``n``, so a new delay applies from the frame's first cycle at ``chip_data``. A shorter delay then repeats chips and a longer one skips chips of the old frame, which you avoid by not changing the delay within a transmission.
+Each transmitter has a delay ``d`` of 0 to 63 chips. ``chip_data`` for the transmitter in cycle ``n`` holds the chips that it would hold with delay 0 in chip time ``2n - d`` and ``2n + 1 - d``. The delay in force is that of the frame that owns the undelayed chips of cycle ``n``, so a new delay applies from the frame's first cycle at ``chip_data``. A shorter delay then skips chips of the old frame and a longer one repeats them, which you avoid by not changing the delay within a transmission.
 
 While the block is disabled, the generators emit chips of 0, and no outer-code bit is applied to them. After a core reset every earlier chip is 0, so ``chip_data`` is 0 until the first chips of an enabled frame arrive.
 
@@ -307,7 +307,7 @@ Using the bus error flag
 Configuration crossing
 ----------------------
 
-An accepted commit copies the staged registers into a snapshot register and raises a request towards the core. The core copies the snapshot into its pending set when the synchronized request arrives, and acknowledges. The fabric side lowers the request when the synchronized acknowledge arrives, and ``BUSY`` clears when the acknowledge has fallen again. With the clocks of either kit, the pending set is written at most 4 ``hclk`` cycles after the commit's data phase, and ``BUSY`` clears at most 8 ``hclk`` cycles after it.
+An accepted commit copies the staged registers into a snapshot register and raises a request towards the core. The core copies the snapshot into its pending set when the synchronized request arrives, and acknowledges. The fabric side lowers the request when the synchronized acknowledge arrives, and ``BUSY`` clears when the acknowledge has fallen again. With the clocks of either kit, the pending set is written at most 4 ``hclk`` cycles after the end of the commit's data phase, and a ``STATUS`` read whose data phase starts 8 ``hclk`` cycles or more after that end sees ``BUSY`` clear.
 
 The pending set becomes active at the next frame start. Staged writes during a commit are allowed, and apply at the next commit.
 
@@ -319,7 +319,7 @@ Races
 
    * - Requests
      - Outcome
-   * - A commit whose copy into the pending set falls on the edge at which a frame's set becomes active (the second ``core_clk`` edge after ``frame_start`` is sampled high)
+   * - A commit whose copy into the pending set falls on the edge at which a frame's set becomes active (edge ``c + 2`` when ``frame_start`` is high in cycle ``c``, the edge after the one that samples it)
      - The frame takes the old pending set, and the new set takes effect at the next frame start. A copy one edge earlier is taken by the frame. To have a set take effect at a given frame, wait until ``BUSY`` is clear before that frame starts.
    * - Two commits before one frame start
      - The frame takes the later one.
