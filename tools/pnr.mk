@@ -30,11 +30,11 @@ level_settings = $(or $($(1)_LEVEL_SETTINGS),$($(call level_constraints,$(1))_LE
 
 # Source of each level, and the settings by which a level differs from its kit. The 250 MHz grade is the patched copy
 # of release 1.1 with settings of its own.
-pmcw_asap7_RTL := rtl
-pmcw_ihp_RTL := rtl
+pmcw_asap7_RTL := build/fix/rtl
+pmcw_ihp_RTL := build/fix/rtl
 pmcw_ihp_250_RTL := build/eco1/rtl
-pmcw_asap7_SOURCE := $(wildcard rtl/*.sv)
-pmcw_ihp_SOURCE := $(wildcard rtl/*.sv)
+pmcw_asap7_SOURCE := build/fix/source.md5
+pmcw_ihp_SOURCE := build/fix/source.md5
 pmcw_ihp_250_SOURCE := build/eco1/source.md5
 pmcw_ihp_250_LEVEL_SETTINGS := flow/ihp/pmcw_ihp_250.tcl
 pmcw_ihp_250_MODES_SOURCED := constraints/pmcw_ihp_shift.sdc

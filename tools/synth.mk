@@ -30,7 +30,7 @@ pmcw_ihp_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 s
 synth-asap7: build/pmcw_asap7/synth/pmcw_top.v
 synth-ihp: build/pmcw_ihp/synth/pmcw_top.v
 
-build/%/synth/pmcw_top.v: designs/%.json constraints/%_func.sdc constraints/pmcw_block.sdc tools/synth.tcl $(wildcard rtl/*.sv rtl/*/*.sv)
+build/%/synth/pmcw_top.v: designs/%.json constraints/%_func.sdc constraints/pmcw_block.sdc tools/synth.tcl build/fix/source.md5
 	@echo "synthesis: $* from $(words $(call design_files,$*)) RTL files"
 	rm -rf $(@D)
 	mkdir -p $(@D)
