@@ -43,12 +43,12 @@ cat $(foreach level,$(1),build/$(level)/signoff_bench.log); \
 exit $$status
 endef
 
-bench:
+bench: fix-source
 	$(call bench_set,pmcw_asap7 pmcw_ihp)
 
 # Bench at other sizes
-params:
-	bash tests/run_params.sh
+params: fix-source
+	bash $(FIX_SOURCE)/tests/run_params.sh
 
 # Constraints and taps on the placed layout
 early-asap7:
@@ -115,7 +115,7 @@ lane-asap7-8bin-eco2:
 # with its log in build/ci, and wait-X counts it when it ends. The patched, eight-bin and ECO 2 copies are written
 # first, so that no two steps write them at once. The ECO 2 lane then starts, and the derivative's chain starts once
 # the release's ASAP7 placement has written the floorplan whose pin order it takes.
-CI_STEPS = eco-source eight-bin-source eco2-source start-lane-asap7-8bin-eco2 bench synth-asap7 synth-ihp place-asap7 \
+CI_STEPS = fix-source eco-source eight-bin-source eco2-source start-lane-asap7-8bin-eco2 bench synth-asap7 synth-ihp place-asap7 \
   start-chain-asap7-8bin place-ihp check-floorplan-asap7 check-floorplan-ihp equivalence-asap7 equivalence-ihp \
   early-asap7 early-ihp params bench-patched start-params-eco1 synth-asap7-eco1 synth-ihp-eco1 early-asap7-eco1 \
   early-ihp-eco1 synth-ihp-250 place-ihp-250 check-floorplan-ihp-250 equivalence-ihp-250 early-ihp-250 \
@@ -446,21 +446,42 @@ fault-view-unconstrained:
 	grep -q '^view parasitics: FAIL$$' $(FAULTS_DIR)/view_unconstrained/check.log
 	@echo "fault view_case_at_port: caught"
 
-# Release 1.1: the outer code length, as a functional ECO on the signed-off layouts. The release RTL, bench and model stay
-# as they are. Their patched copies live under build/eco1, where the patched case generator writes the cases again.
+# Release 1.5: the mended tap-change handover and reset order, patched into copies of the release RTL, bench and model,
+# which stay as they are. Every level builds from these copies under build/fix, where the patched case generator writes
+# the cases again. Their design descriptions point into the copy, so the copy takes them with the prefix removed.
+FIX_SOURCE := build/fix
+FIX_PATCHES := eco/fix_rtl.patch eco/fix_model.patch eco/fix_bench.patch
+
+.PHONY: fix-source
+fix-source: $(FIX_SOURCE)/source.md5
+$(FIX_SOURCE)/source.md5: $(FIX_PATCHES) $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv model/*.py tests/*.sh) designs/pmcw_asap7.json \
+  designs/pmcw_ihp.json
+	@echo "fix: patched copy in $(FIX_SOURCE)"
+	rm -rf $(FIX_SOURCE)/rtl $(FIX_SOURCE)/tb $(FIX_SOURCE)/model $(FIX_SOURCE)/tests $(FIX_SOURCE)/designs
+	mkdir -p $(FIX_SOURCE)/designs
+	cp -r rtl tb model tests $(FIX_SOURCE)/
+	for design in designs/pmcw_asap7.json designs/pmcw_ihp.json; do \
+	  sed 's#$(FIX_SOURCE)/##g' $$design > $(FIX_SOURCE)/$$design; \
+	done
+	for patch in $(FIX_PATCHES); do \
+	  echo "fix: apply $$patch"; \
+	  patch -p1 --no-backup-if-mismatch -d $(FIX_SOURCE) < $$patch; \
+	done
+	python3 $(FIX_SOURCE)/model/make_cases.py
+	md5sum $^ > $@
+
+# Release 1.1: the outer code length, as a functional ECO on the signed-off layouts. Its patches apply to the copies of
+# release 1.5 in build/fix, and the patched case generator writes the cases again in build/eco1.
 ECO_SOURCE := build/eco1
 ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
-ECO_COPIED := rtl tb model tests designs/pmcw_asap7.json designs/pmcw_ihp.json
 
 .PHONY: eco-source
 eco-source: $(ECO_SOURCE)/source.md5
-$(ECO_SOURCE)/source.md5: $(ECO_PATCHES) $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv model/*.py tests/*.sh) designs/pmcw_asap7.json \
-  designs/pmcw_ihp.json
+$(ECO_SOURCE)/source.md5: $(ECO_PATCHES) $(FIX_SOURCE)/source.md5
 	@echo "eco: patched copy in $(ECO_SOURCE)"
 	rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/model $(ECO_SOURCE)/tests $(ECO_SOURCE)/designs
-	mkdir -p $(ECO_SOURCE)/designs
-	cp -r rtl tb model tests $(ECO_SOURCE)/
-	cp designs/pmcw_asap7.json designs/pmcw_ihp.json $(ECO_SOURCE)/designs/
+	mkdir -p $(ECO_SOURCE)
+	cp -r $(FIX_SOURCE)/rtl $(FIX_SOURCE)/tb $(FIX_SOURCE)/model $(FIX_SOURCE)/tests $(FIX_SOURCE)/designs $(ECO_SOURCE)/
 	for patch in $(ECO_PATCHES); do \
 	  echo "eco: apply $$patch"; \
 	  patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch; \

@@ -81,7 +81,7 @@ set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 
 # Core to fabric crossings
-# Bound the acknowledge into its two-flop synchronizer in the fabric domain to one core period. It is the only path from the core to the fabric domain.
+# Bound the acknowledge into its two-flop synchronizer, and the core reset into the two fabric flops that it clears, to one core period. They are the only paths from the core to the fabric domain.
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk] $core_period
-# Check no hold on the acknowledge, because its synchronizer takes it at any time.
+# Check no hold or removal on them, because both flop pairs take them at any time.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]

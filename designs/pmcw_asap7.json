@@ -1,18 +1,18 @@
 {
   "top": "pmcw_top",
   "files": [
-    "rtl/asap7/pmcw_clock_gate.sv",
-    "rtl/pmcw_sync.sv",
-    "rtl/pmcw_ahb_regs.sv",
-    "rtl/pmcw_cfg_cdc.sv",
-    "rtl/pmcw_frame_ctrl.sv",
-    "rtl/pmcw_codegen.sv",
-    "rtl/pmcw_chip_history.sv",
-    "rtl/pmcw_sample_pipe.sv",
-    "rtl/pmcw_correlator.sv",
-    "rtl/pmcw_corr_band.sv",
-    "rtl/pmcw_readout.sv",
-    "rtl/pmcw_top.sv"
+    "build/fix/rtl/asap7/pmcw_clock_gate.sv",
+    "build/fix/rtl/pmcw_sync.sv",
+    "build/fix/rtl/pmcw_ahb_regs.sv",
+    "build/fix/rtl/pmcw_cfg_cdc.sv",
+    "build/fix/rtl/pmcw_frame_ctrl.sv",
+    "build/fix/rtl/pmcw_codegen.sv",
+    "build/fix/rtl/pmcw_chip_history.sv",
+    "build/fix/rtl/pmcw_sample_pipe.sv",
+    "build/fix/rtl/pmcw_correlator.sv",
+    "build/fix/rtl/pmcw_corr_band.sv",
+    "build/fix/rtl/pmcw_readout.sv",
+    "build/fix/rtl/pmcw_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -42,23 +42,23 @@
   "bench": {
     "top": "pmcw_tb",
     "files": [
-      "tb/pmcw_tb.sv"
+      "build/fix/tb/pmcw_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/fix/tests/cases"
     ],
     "seconds": 30,
     "plusargs": [
-      "+test=workload +hclk_ns=4",
-      "+test=echo +hclk_ns=4",
-      "+test=lengths +hclk_ns=4",
-      "+test=frames +hclk_ns=4",
-      "+test=disable +hclk_ns=4",
-      "+test=commit +hclk_ns=4",
-      "+test=ahb +hclk_ns=4",
-      "+test=resets +hclk_ns=4",
-      "+test=commit_reset +hclk_ns=4"
+      "+test=workload +hclk_ns=4 +case_dir=build/fix/tests/cases",
+      "+test=echo +hclk_ns=4 +case_dir=build/fix/tests/cases",
+      "+test=lengths +hclk_ns=4 +case_dir=build/fix/tests/cases",
+      "+test=frames +hclk_ns=4 +case_dir=build/fix/tests/cases",
+      "+test=disable +hclk_ns=4 +case_dir=build/fix/tests/cases",
+      "+test=commit +hclk_ns=4 +case_dir=build/fix/tests/cases",
+      "+test=ahb +hclk_ns=4 +case_dir=build/fix/tests/cases",
+      "+test=resets +hclk_ns=4 +case_dir=build/fix/tests/cases",
+      "+test=commit_reset +hclk_ns=4 +case_dir=build/fix/tests/cases"
     ],
     "timescale": "1ns/1ps"
   },

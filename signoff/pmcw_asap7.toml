@@ -48,7 +48,7 @@ from = ["u_ahb_regs.snapshot_*"]
 reason = "the snapshot stays stable from before the request rises until the acknowledge falls, and the pending set loads it only while the synchronized request is high"
 
 [power]
-workload = "test=workload,hclk_ns=4"
+workload = "+test=workload +hclk_ns=4 +case_dir=build/fix/tests/cases"
 # Feed points where the chip grid continues the top straps, at both ends of each strap
 sources.VDD = [["M9", 9.180, 1.871], ["M9", 9.180, 71.029], ["M9", 19.980, 1.871], ["M9", 19.980, 71.029], ["M9", 30.780, 1.871], ["M9", 30.780, 71.029], ["M9", 41.580, 1.871], ["M9", 41.580, 71.029], ["M9", 52.380, 1.871], ["M9", 52.380, 71.029], ["M9", 63.180, 1.871], ["M9", 63.180, 71.029], ["M9", 73.980, 1.871], ["M9", 73.980, 71.029], ["M9", 84.780, 1.871], ["M9", 84.780, 71.029], ["M9", 95.580, 1.871], ["M9", 95.580, 71.029], ["M9", 106.380, 1.871], ["M9", 106.380, 71.029]]
 sources.VSS = [["M9", 3.780, 1.840], ["M9", 3.780, 71.060], ["M9", 14.580, 1.840], ["M9", 14.580, 71.060], ["M9", 25.380, 1.840], ["M9", 25.380, 71.060], ["M9", 36.180, 1.840], ["M9", 36.180, 71.060], ["M9", 46.980, 1.840], ["M9", 46.980, 71.060], ["M9", 57.780, 1.840], ["M9", 57.780, 71.060], ["M9", 68.580, 1.840], ["M9", 68.580, 71.060], ["M9", 79.380, 1.840], ["M9", 79.380, 71.060], ["M9", 90.180, 1.840], ["M9", 90.180, 71.060], ["M9", 100.980, 1.840], ["M9", 100.980, 71.060], ["M9", 111.780, 1.840], ["M9", 111.780, 71.060]]
