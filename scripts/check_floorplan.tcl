@@ -129,17 +129,27 @@ judge supply_layers [expr {[llength $high_supply] == 0 && [dict exists $supply_l
   "grid on [lsort [dict keys $supply_layers]], limit $limit_supply_layer"
 
 # Check that every register is a scan flop
+# The fabric side's core-reset flops have an asynchronous reset. Where the kit has no scan twin for such a flop, they
+# alone may stay plain.
+set async_reset_registers {^u_ahb_regs\.core_ready}
 set plain {}
+set plain_allowed {}
 set registers 0
 foreach cell [all_registers -cells -edge_triggered] {
   set inst [sta::sta_to_db_inst $cell]
   if {[[$inst getMaster] findMTerm $scan_enable_pin] eq "NULL"} {
-    lappend plain [$inst getName]
+    if {$plain_flop_pattern ne "" && [regexp $plain_flop_pattern [[$inst getMaster] getName]] && \
+        [regexp $async_reset_registers [$inst getName]]} {
+      lappend plain_allowed [$inst getName]
+    } else {
+      lappend plain [$inst getName]
+    }
   }
   incr registers
 }
 judge scan_flops [expr {[llength $plain] == 0 && $registers > 0}] \
-  "[expr {$registers - [llength $plain]}] of $registers registers have a scan enable [lrange $plain 0 4]"
+  "[expr {$registers - [llength $plain] - [llength $plain_allowed]}] of $registers registers have a scan enable,\
+  [llength $plain_allowed] core-reset flops stay plain, others plain: [lrange $plain 0 4]"
 
 # Trace the scan enables to scan_en through buffers and inverter pairs
 set scan_net [[$block findBTerm scan_en] getNet]
@@ -197,6 +207,7 @@ judge scan_enables [expr {$open_enables == 0 && $inverted_enables == 0}] \
 if {$scan_reset_pin ne ""} {
   lassign $scan_tie_cell tie_master_name tie_pin
   set untied 0
+  set reset_kept {}
   set tie_loads [dict create]
   foreach cell [all_registers -cells -edge_triggered] {
     set net [[[sta::sta_to_db_inst $cell] findITerm $scan_reset_pin] getNet]
@@ -209,13 +220,16 @@ if {$scan_reset_pin ne ""} {
         }
       }
     }
-    if {!$tied} {
+    if {!$tied && $net ne "NULL" && [regexp $async_reset_registers [[sta::sta_to_db_inst $cell] getName]]} {
+      lappend reset_kept [[sta::sta_to_db_inst $cell] getName]
+    } elseif {!$tied} {
       incr untied
     }
   }
   set largest [tcl::mathfunc::max 0 {*}[dict values $tie_loads]]
   judge reset_ties [expr {$untied == 0 && $largest <= $scan_pins_per_tie}] \
-    "$untied reset pins untied, [dict size $tie_loads] ties with up to $largest pins each"
+    "$untied reset pins untied, [dict size $tie_loads] ties with up to $largest pins each,\
+    [llength $reset_kept] core-reset flops keep their asynchronous reset"
 }
 
 # Check the supply pins

@@ -99,6 +99,8 @@ set scan_twin_format {SDFH%s_ASAP7_75t_%s}
 set scan_data_pin SI
 set scan_enable_pin SE
 set scan_reset_pin {}
+# The kit's one flop with an asynchronous reset has no scan twin, so the fabric side's two core-reset flops stay plain.
+set plain_flop_pattern {^DFFASRHQN(x[0-9]+)_ASAP7_75t_(R|L|SL)$}
 set scan_tie_cell {}
 set scan_pins_per_tie 8
 set scan_band_rows 4

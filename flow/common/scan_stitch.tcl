@@ -97,9 +97,14 @@ proc flop_output {inst} {
 # Sort the scan flops by clock
 set flops {core_clk {} hclk {}}
 set second_stages {}
+set plain_count 0
 foreach cell [all_registers -cells -edge_triggered] {
   set inst [sta::sta_to_db_inst $cell]
   set name [$inst getName]
+  if {$plain_flop_pattern ne "" && [regexp $plain_flop_pattern [[$inst getMaster] getName]]} {
+    incr plain_count
+    continue
+  }
   if {[$inst findITerm $scan_data_pin] eq "NULL"} {
     error "scan stitch: $name is no scan flop"
   }
@@ -117,7 +122,7 @@ foreach cell [all_registers -cells -edge_triggered] {
   dict lappend flops $clock $item
 }
 puts "scan stitch: [llength [dict get $flops core_clk]] core flops, [llength [dict get $flops hclk]] fabric flops,\
-  [dict size $second_stages] synchronizer second stages"
+  [dict size $second_stages] synchronizer second stages, $plain_count plain flops with an asynchronous reset"
 
 # Put each synchronizer's second stage right behind its first, so that no chain ends on a first stage
 proc place_second_stages {order second_stages} {
@@ -146,7 +151,7 @@ lappend chains $fabric_chain hclk [place_second_stages $order $second_stages]
 
 # Check that every flop is in exactly one chain
 set stitched [concat {*}[lmap {chain clock order} $chains {set order}]]
-set register_count [llength [all_registers -cells -edge_triggered]]
+set register_count [expr {[llength [all_registers -cells -edge_triggered]] - $plain_count}]
 if {[llength $stitched] != $register_count || [llength [lsort -unique $stitched]] != $register_count} {
   error "scan stitch: [llength $stitched] flops in the chains, $register_count registers"
 }

@@ -6,9 +6,16 @@ set swap_counts [dict create]
 set reset_pins {}
 
 # Check every register for a scan twin
+# A flop of the kit's plain pattern has an asynchronous reset and no twin, so it stays out of the chains.
 set registers {}
+set plain_flops {}
 foreach cell [all_registers -cells -edge_triggered] {
-  lappend registers [[sta::sta_to_db_inst $cell] getName]
+  set inst [sta::sta_to_db_inst $cell]
+  if {$plain_flop_pattern ne "" && [regexp $plain_flop_pattern [[$inst getMaster] getName]]} {
+    lappend plain_flops [$inst getName]
+    continue
+  }
+  lappend registers [$inst getName]
 }
 set registers [lsort -dictionary $registers]
 foreach name $registers {
@@ -63,25 +70,38 @@ foreach name $registers {
 }
 
 # Tie the reset pins in groups
+# A reset pin that logic drives is the flop's asynchronous reset and keeps its net.
 if {$scan_reset_pin ne ""} {
   lassign $scan_tie_cell tie_master_name tie_pin
   set tie_master [$db findMaster $tie_master_name]
   set old_ties {}
+  set tied_pins {}
+  set reset_flops {}
   foreach iterm $reset_pins {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
       error "scan swap: [[$iterm getInst] getName] has an open reset pin"
     }
+    set tied 1
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [[$driver getInst] getMaster] ne $tie_master} {
+        set tied 0
+      }
+    }
+    if {!$tied} {
+      lappend reset_flops [[$iterm getInst] getName]
+      continue
+    }
     foreach driver [$net getITerms] {
       if {[$driver isOutputSignal]} {
-        if {[[$driver getInst] getMaster] ne $tie_master} {
-          error "scan swap: the reset pin of [[$iterm getInst] getName] is driven by logic"
-        }
         dict set old_ties [[$driver getInst] getName] $net
       }
     }
     $iterm disconnect
+    lappend tied_pins $iterm
   }
+  set reset_pins $tied_pins
+  puts "scan swap: [llength $reset_flops] scan flops keep their asynchronous reset: $reset_flops"
   dict for {tie_name net} $old_ties {
     if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
       odb::dbInst_destroy [$block findInst $tie_name]
@@ -106,3 +126,4 @@ dict for {swap count} $swap_counts {
   puts "scan swap: $count $swap"
 }
 puts "scan swap: [llength $registers] registers are scan flops"
+puts "scan swap: [llength $plain_flops] flops with an asynchronous reset stay plain: $plain_flops"
