@@ -1,0 +1,453 @@
+diff --git a/model/pmcw_model.py b/model/pmcw_model.py
+index c0a250c..989fb9a 100644
+--- a/model/pmcw_model.py
++++ b/model/pmcw_model.py
+@@ -172,6 +172,7 @@ class Frame:
+     tap_change: tuple
+     first_flag: tuple
+     next_index: int
++    boundary: bool = False
+ 
+     @property
+     def enable(self):
+@@ -281,7 +282,7 @@ class Model:
+ 
+             next_index = (2 * (end_word - first_word)) % pending.length if pending.enable else None
+             self.frames.append(
+-                Frame(f, start, first_word, end_word, pending, taps, tap_change, first_flag, next_index)
++                Frame(f, start, first_word, end_word, pending, taps, tap_change, first_flag, next_index, boundary)
+             )
+             previous_enable = pending.enable
+             previous_next_index = next_index
+@@ -293,7 +294,6 @@ class Model:
+         self.coded = [[0] * size for _ in range(TRANSMITTERS)]
+         self.flag = [[NO_FLAG] * size for _ in range(TRANSMITTERS)]
+         self.owner = [-1] * self.cycles
+-        self.clear_before = [[0] * self.cycles for _ in range(TRANSMITTERS)]
+ 
+         for frame in self.frames:
+             first = frame.first_word
+@@ -318,13 +318,59 @@ class Model:
+                     if index == 0 and j > 0:
+                         self.flag[t][m] = PERIOD_START
+ 
+-        # Clear old period-start flags from the first word of each tap change
++        self._build_handover()
++
++    def _build_handover(self):
++        # Walk the tap changes of each transmitter. A switch at cycle N gives the samples of cycles N and later the
++        # new offset and ignores the period-start flags of chips before 2N for them. An injected dump at chip time h
++        # acts on the sample of that time as a period-start flag of its replica chip.
++        self.switches = [[] for _ in range(TRANSMITTERS)]
++        self.injected = [set() for _ in range(TRANSMITTERS)]
+         for t in range(TRANSMITTERS):
+-            bound = 0
+-            changes = {f.first_word: 2 * f.first_word for f in self.frames if f.tap_change[t]}
+-            for n in range(self.cycles):
+-                bound = changes.get(n, bound)
+-                self.clear_before[t][n] = bound
++            switches = self.switches[t]
++            injected = self.injected[t]
++            select = RESET_CONFIG.delay[t] + RESET_CONFIG.gate
++            pending = None
++            for frame in self.frames:
++                if not frame.tap_change[t]:
++                    continue
++                first_word = frame.first_word
++                offset = sum(frame.taps[t])
++
++                # Finish a switch that came due before this frame
++                if pending is not None and pending[0] < first_word:
++                    cycle, select, dump = pending
++                    switches.append((cycle, select))
++                    if dump is not None:
++                        injected.add(dump)
++                    pending = None
++
++                # Replace a switch still waiting, keeping its dump only when it falls due in this very cycle
++                if pending is not None:
++                    if pending[0] == first_word and pending[2] is not None:
++                        injected.add(pending[2])
++                    pending = None
++                    switches.append((first_word, offset))
++                    select = offset
++                    continue
++
++                # Hold the old offset until the old period has met its last sample
++                later = offset >= select
++                wait = (select + 1) // 2 if later else offset // 2
++                dump = 2 * first_word + select if later and frame.boundary else None
++                if wait == 0:
++                    switches.append((first_word, offset))
++                    select = offset
++                    if dump is not None:
++                        injected.add(dump)
++                else:
++                    pending = (first_word + wait, offset, dump)
++
++            if pending is not None:
++                cycle, select, dump = pending
++                switches.append((cycle, select))
++                if dump is not None:
++                    injected.add(dump)
+ 
+     def taps_at(self, n):
+         owner = self.owner[n]
+@@ -353,15 +399,21 @@ class Model:
+         is_open = [False] * TRANSMITTERS
+         dumps = []
+ 
++        offsets = [RESET_CONFIG.delay[t] + RESET_CONFIG.gate for t in range(TRANSMITTERS)]
++        clears = [0] * TRANSMITTERS
++        upcoming = [list(reversed(self.switches[t])) for t in range(TRANSMITTERS)]
++
+         for n in range(self.cycles):
+-            taps = self.taps_at(n)
+             valid = rx_valid[n]
+             if valid:
+                 word = rx_data[n]
+                 samples = [[unpack_sample(word, r, s) for r in range(RECEIVERS)] for s in range(2)]
+             for t in range(TRANSMITTERS):
+-                offset = taps[t][0] + taps[t][1]
+-                clear = self.clear_before[t][n]
++                if upcoming[t] and upcoming[t][-1][0] == n:
++                    _, offsets[t] = upcoming[t].pop()
++                    clears[t] = 2 * n
++                offset = offsets[t]
++                clear = clears[t]
+                 code = self.code[t]
+                 total = sums[t]
+                 for s in range(2):
+@@ -370,6 +422,11 @@ class Model:
+                     if flag == PERIOD_START and replica < clear:
+                         flag = NO_FLAG
+ 
++                    # Dump the old period at a handover as a period start would, together with any flag of the chip
++                    # The dump is given the replica chip of its sample, which need not carry a flag.
++                    if 2 * n + s in self.injected[t]:
++                        flag = PERIOD_START
++
+                     # Act on the flag before the sample
+                     if flag == PERIOD_START:
+                         if is_open[t]:
+diff --git a/model/make_cases.py b/model/make_cases.py
+index 19c4b4f..916596d 100644
+--- a/model/make_cases.py
++++ b/model/make_cases.py
+@@ -381,6 +381,48 @@ def check_peaks(case, outcome, plans, label):
+     return checked
+ 
+ 
++def period_sums(case, valid, data, transmitter, first_chip, length, offset):
++    # Sum one period straight from the samples, each sample of chip time m taking code chip m - offset - b in bin b
++    code = case.model.code[transmitter]
++    sums = []
++    for r in range(pm.RECEIVERS):
++        row = []
++        for b in range(case.num_bins):
++            i_sum = q_sum = 0
++            for chip in range(first_chip, first_chip + length):
++                n, s = divmod(chip + offset, 2)
++                if not valid[n]:
++                    continue
++                i, q = pm.unpack_sample(data[n], r, s)
++                if chip - b >= 0 and code[chip - b]:
++                    i, q = -i, -q
++                i_sum += i
++                q_sum += q
++            row.append((i_sum, q_sum))
++        sums.append(row)
++    return sums
++
++
++def expect_period(case, outcome, valid, data, transmitter, first_chip, length, offset, label):
++    # The period must be dumped at the sample after its last one, with the sums of its own samples
++    time = (first_chip + length + offset + 1) // 2
++    dumps = [d for d in outcome.dumps if d.transmitter == transmitter and d.time == time]
++    if not dumps:
++        raise CaseError(f"{case.name}: {label}: no dump of tx{transmitter} at cycle {time}")
++    if dumps[0].sums != period_sums(case, valid, data, transmitter, first_chip, length, offset):
++        raise CaseError(f"{case.name}: {label}: the tx{transmitter} dump at cycle {time} has the wrong sums")
++    return dumps[0]
++
++
++def handover_keeps(old_offset, new_offset, ahead):
++    # Tell whether a period-start flag, ahead chips before a tap change, still acts under the old offset.
++    # A larger or equal offset holds the old window past the flag, and a smaller one switches after new_offset // 2
++    # cycles.
++    if new_offset >= old_offset:
++        return True
++    return (old_offset - ahead) // 2 < new_offset // 2
++
++
+ # Cases
+ 
+ def case_workload(num_bins):
+@@ -585,8 +627,8 @@ def case_frames(num_bins):
+     split_frames = [case.frame(65, split) for _ in range(6)]
+     case.frame(200, split)
+ 
+-    # Change the gate 20 chips after a period start
+-    gates = [0, 4, 8, 12, 16, 17, 18, 19, 20, 21, 22, 24, 28, 36, 44, 52, 60]
++    # Change the gate 20 chips after a period start, up and then down across the loss of that period
++    gates = [0, 4, 17, 36, 60, 41, 60, 40, 60, 39, 60, 38, 16, 37, 18, 0, 21]
+     gate_frames = []
+     for gate in gates:
+         config = replace(split, length=128, gate=gate, delay=(0, 3))
+@@ -634,10 +676,15 @@ def case_frames(num_bins):
+             if not dumped_at(f, t):
+                 raise CaseError(f"frames: the period before frame {f} is not dumped for tx{t}")
+     if dumped_at(moved_frame, 0) or not dumped_at(moved_frame, 1):
+-        raise CaseError("frames: the delay change of tx0 does not discard only its own period")
++        raise CaseError("frames: only tx1 may dump on the first chip of the frame that moves tx0")
++    first_chip = 2 * model.frames[moved_frame].first_word - even.length
++    for t in range(2):
++        offset = even.delay[t] + even.gate
++        expect_period(case, outcome, valid, data, t, first_chip, even.length, offset, "the period before the delay change")
+     case.notes.append(
+-        f"Frames {whole[0]} to {whole[-1]} hold whole periods. Frame {moved_frame} changes the delay"
+-        f" of tx0 alone at a period boundary, frames {burst[0]} to {burst[-1]} are one cycle long."
++        f"Frames {whole[0]} to {whole[-1]} hold whole periods. Frame {moved_frame} moves tx0 two chips later"
++        f" at a period boundary, so the old window of tx0 dumps its last period two chips after the boundary."
++        f" Frames {burst[0]} to {burst[-1]} are one cycle long."
+     )
+ 
+     # Check that each split word is followed by a restart
+@@ -650,24 +697,34 @@ def case_frames(num_bins):
+                 raise CaseError(f"frames: frame {f + 1} does not restart")
+     case.notes.append(f"Frames {split_frames[0]} to {split_frames[-1]} have L = 129 and end with a split word.")
+ 
+-    # Check which gate settings still dump the period before the tap change
++    # Check which gate changes still dump the period before them
+     lost = []
++    kept = []
+     for f, gate in zip(gate_frames, gates):
+         first_word, last_word = case.word_range(f)
++        following = model.frames[f + 1]
+         for t in range(2):
+             offset = gate + model.frames[f].taps[t][0]
+             chip = 2 * first_word + 128
+             seen = any(d.transmitter == t and d.flag_chip == chip for d in outcome.dumps)
+-            cleared = model.frames[f + 1].tap_change[t] and chip + offset >= 2 * last_word
+-            if seen == cleared:
+-                raise CaseError(f"frames: gate {gate} tx{t} dump does not follow the clearing rule")
++            keeps = True
++            if following.tap_change[t]:
++                keeps = handover_keeps(offset, sum(following.taps[t]), 2 * last_word - chip)
++            if seen != keeps:
++                raise CaseError(f"frames: gate {gate} tx{t} dump does not follow the handover rule")
++            change = f"{offset} to {sum(following.taps[t])}"
+             if not seen:
+-                lost.append((gate, t))
++                lost.append(f"tx{t} {change}")
++                continue
++            expect_period(case, outcome, valid, data, t, 2 * first_word, 128, offset, f"gate {gate}")
++            if following.tap_change[t] and sum(following.taps[t]) < offset:
++                kept.append(f"tx{t} {change}")
++    if not lost or not kept:
++        raise CaseError("frames: the gate changes must both lose and keep a period at a smaller offset")
+     case.notes.append(
+-        f"Frames {gate_frames[0]} to {gate_frames[-1]} change the gate 20 chips after a period start,"
+-        f" with gates {gates[0]} to {gates[-1]}. The period-start flag is cleared, and the period lost,"
+-        f" for tx0 from gate {min(g for g, t in lost if t == 0)} and for tx1 from gate"
+-        f" {min(g for g, t in lost if t == 1)}."
++        f"Frames {gate_frames[0]} to {gate_frames[-1]} change the gate 20 chips after a period start."
++        f" Every larger offset keeps the period before the change. Smaller offsets lose it at {', '.join(lost)}"
++        f" and keep it at {', '.join(kept)}."
+     )
+     return case, valid, data, outcome
+ 
+@@ -683,10 +740,52 @@ def case_disable(num_bins):
+     middle = case.frame(100, switched_off(first))
+     case.frame(258, second)
+     boundary.append(case.frame(400, switched_off(second)))
++
++    # Grow the gate by 4 at each boundary of one-period frames
++    growing = make_config(rng, 256, 0, (0, 0), outer=(0, 0))
++    steps = [case.frame(128, replace(growing, gate=4 * k)) for k in range(9)]
++    steps.append(case.frame(128, replace(growing, gate=32)))
++
++    # Disable on a period boundary, then enable with a smaller offset
++    # The enabling commit needs COMMIT_AFTER_FRAME + COMMIT_BEFORE_FRAME cycles after the disable.
++    wide = make_config(rng, 131, 40, (23, 23), outer=(0, 0))
++    narrow = replace(wide, delay=(0, 0))
++    held = case.frame(2 * 131, wide)
++    cut = case.frame(COMMIT_AFTER_FRAME + COMMIT_BEFORE_FRAME, switched_off(wide))
++    case.frame(131, narrow)
++    case.frame(400, switched_off(narrow))
+     model = case.build_model()
+     valid, data = random_stream(case, valid_fraction=0.85)
++    for n in range(case.frame_starts[steps[0]], case.frame_starts[held]):
++        valid[n] = int(rng.random() < 0.9)
+     outcome = model.correlate(valid, data)
+ 
++    # Check one dump per period of the growing gate, each with its own samples
++    expected = []
++    for k, f in enumerate(steps):
++        gate = model.frames[f].config.gate
++        for t in range(2):
++            dump = expect_period(case, outcome, valid, data, t, 2 * model.frames[f].first_word, 256, gate, f"gate {gate}")
++            expected.append((dump.time, t))
++    span = (expected[0][0], expected[-1][0])
++    found = [(d.time, d.transmitter) for d in outcome.dumps if span[0] <= d.time <= span[1]]
++    if sorted(found) != sorted(expected):
++        raise CaseError(f"disable: the growing gate gives {len(found)} dumps, expected {len(expected)}")
++
++    # Check the last period before the disable
++    first_chip = 2 * model.frames[cut].first_word - wide.length
++    for t in range(2):
++        expect_period(case, outcome, valid, data, t, first_chip, wide.length, 63, "the period before the disable")
++    case.notes.append(
++        f"Frames {steps[0]} to {steps[-1]} hold one period of L = 256 each with gates 0 to 32, growing by 4 at"
++        f" each boundary, and each of their {len(expected)} periods is dumped with its own samples."
++    )
++    case.notes.append(
++        f"Frame {cut} disables on a period boundary at offset 63, and an enabling frame at offset 40 starts"
++        f" {case.frame_starts[cut + 1] - case.frame_starts[cut]} cycles later, the least that leaves room for its"
++        f" commit. The last period of frame {held} is dumped."
++    )
++
+     # Check the last periods before each disable at a boundary
+     for f in boundary[1:]:
+         chip = 2 * model.frames[f].first_word
+diff --git a/model/test_model.py b/model/test_model.py
+index b1dbb58..513cca3 100644
+--- a/model/test_model.py
++++ b/model/test_model.py
+@@ -172,6 +172,127 @@ def test_split_word():
+         assert dumps[2].sums[r][0] == expected
+ 
+ 
++POLYS = (0xB400, 0xD008)
++SEEDS = (0x1234, 0x0F0F)
++
++
++def handover_case(frames, seed, cycles=1000):
++    # Frames of L = 128 given as (cycles, gate, delays), with a disabled frame behind them
++    starts = []
++    configs = []
++    cursor = 10
++    for f, (length, gate, delay) in enumerate(frames):
++        starts.append(cursor)
++        configs.append((f, pm.Config(True, 128, gate, POLYS, SEEDS, delay, (0, 0))))
++        cursor += length
++    starts.append(cursor)
++    configs.append((len(frames), pm.Config()))
++    model = pm.Model(4, cycles, starts, configs)
++    valid, data = random_samples(seed, cycles, 0.9)
++    return model, model.correlate(valid, data), valid, data
++
++
++def period_sums(model, valid, data, transmitter, first_chip, offset):
++    code = model.code[transmitter]
++
++    def code_at(time):
++        return code[time - offset] if time >= offset else 0
++
++    return [
++        [direct_sum(valid, data, code_at, first_chip + offset, 128, r, b) for b in range(4)]
++        for r in range(4)
++    ]
++
++
++def dumps_at(outcome, transmitter, time):
++    return [d for d in outcome.dumps if d.transmitter == transmitter and d.time == time]
++
++
++def check_old_period(model, outcome, valid, data, transmitter, first_word, offset, time):
++    # The period that ends at the tap change must be dumped at the given cycle with its own samples
++    found = dumps_at(outcome, transmitter, time)
++    assert len(found) == 1, f"tx{transmitter} has {len(found)} dumps at {time}"
++    expected = period_sums(model, valid, data, transmitter, 2 * first_word - 128, offset)
++    assert found[0].sums == expected, f"tx{transmitter} sums of the period before the change"
++
++
++def test_handover_equal_offset():
++    # Trade delay for gate, so that the offset stays 2 and 3 while the taps change
++    model, outcome, valid, data = handover_case([(128, 0, (2, 3)), (128, 2, (0, 1))], 11)
++    first = model.frames[1].first_word
++    assert model.frames[1].tap_change == (True, True)
++    assert model.switches[0][1:] == [(first + 1, 2)] and model.switches[1][1:] == [(first + 2, 3)]
++    assert model.injected[0] == {2 * first + 2} and model.injected[1] == {2 * first + 3}
++    check_old_period(model, outcome, valid, data, 0, first, 2, first + 1)
++    check_old_period(model, outcome, valid, data, 1, first, 3, first + 2)
++
++
++def test_handover_larger_offset():
++    # Move from offsets 4 and 5 to 10 and 11 at a boundary: the old window holds for two and three cycles
++    model, outcome, valid, data = handover_case([(128, 0, (4, 5)), (128, 6, (4, 5))], 12)
++    first = model.frames[1].first_word
++    assert model.switches[0][1:] == [(first + 2, 10)] and model.switches[1][1:] == [(first + 3, 11)]
++
++    # Check the even old offset dumping in slot 0 under the new offset, the odd one in slot 1 under the old
++    check_old_period(model, outcome, valid, data, 0, first, 4, first + 2)
++    check_old_period(model, outcome, valid, data, 1, first, 5, first + 3)
++    assert [d.flag_chip for d in dumps_at(outcome, 0, first + 2)] == [2 * first - 6]
++    assert [d.flag_chip for d in dumps_at(outcome, 1, first + 3)] == [2 * first]
++
++    # Check the first period under the new offsets
++    for t, offset in ((0, 10), (1, 11)):
++        time = (2 * first + 128 + offset + 1) // 2
++        found = dumps_at(outcome, t, time)
++        assert found and found[0].sums == period_sums(model, valid, data, t, 2 * first, offset), f"tx{t} new period"
++
++
++def test_handover_smaller_offset():
++    # Move from offsets 20 and 21 to 4 and 5 at a boundary: the switch comes after two cycles, before the old end
++    model, outcome, valid, data = handover_case([(128, 0, (20, 21)), (128, 0, (4, 5))], 13)
++    first = model.frames[1].first_word
++    assert model.switches[0][1:] == [(first + 2, 4)] and model.switches[1][1:] == [(first + 2, 5)]
++    assert model.injected == [set(), set()]
++    for t, offset in ((0, 4), (1, 5)):
++        dumps = [d.time for d in outcome.dumps if d.transmitter == t and first <= d.time < first + 64]
++        assert dumps == [], f"tx{t} dumps the lost period at {dumps}"
++        time = (2 * first + 128 + offset + 1) // 2
++        found = dumps_at(outcome, t, time)
++        assert found and found[0].sums == period_sums(model, valid, data, t, 2 * first, offset), f"tx{t} new period"
++
++
++def test_handover_pending_cancelled():
++    # A second change five cycles after the first replaces its switch and drops its dump
++    frames = [(128, 0, (20, 20)), (5, 20, (20, 20)), (128, 0, (30, 30))]
++    model, outcome, valid, data = handover_case(frames, 14)
++    first = model.frames[1].first_word
++    second = model.frames[2].first_word
++    assert model.switches[0][1:] == [(second, 30)]
++    assert model.injected[0] == set()
++    dumps = [d.time for d in outcome.dumps if d.transmitter == 0 and first <= d.time < second + 64]
++    assert dumps == [], f"the cancelled dump appears at {dumps}"
++
++
++def test_handover_pending_kept():
++    # A second change in the cycle of the pending switch keeps its dump, for an even and an odd old offset
++    for old, wait in ((20, 10), (21, 11)):
++        frames = [(128, 0, (old, old)), (wait, 30, (old, old)), (128, 0, (10, 10))]
++        model, outcome, valid, data = handover_case(frames, 15)
++        first = model.frames[1].first_word
++        second = model.frames[2].first_word
++        assert model.switches[0][1:] == [(second, 10)], f"old offset {old}"
++        assert model.injected[0] == {2 * first + old}, f"old offset {old}"
++        check_old_period(model, outcome, valid, data, 0, first, old, (2 * first + old + 1) // 2)
++
++
++HANDOVER_TESTS = [
++    test_handover_equal_offset,
++    test_handover_larger_offset,
++    test_handover_smaller_offset,
++    test_handover_pending_cancelled,
++    test_handover_pending_kept,
++]
++
++
+ def test_tap_change_clears_flags():
+     base = pm.Config(True, 128, 0, (0xB400, 0xB400), (0x0001, 0x8000), (0, 0), (0, 0))
+     wider = pm.Config(True, 128, 30, base.poly, base.seed, base.delay, base.outer)
+@@ -199,7 +320,7 @@ TESTS = [
+ 
+ def main():
+     passed = failed = 0
+-    for test in TESTS:
++    for test in TESTS + HANDOVER_TESTS:
+         try:
+             test()
+         except Exception:
