@@ -1,14 +1,15 @@
 --- a/rtl/pmcw_ahb_regs.sv
 +++ b/rtl/pmcw_ahb_regs.sv
-@@ -5,6 +5,7 @@
+@@ -5,6 +5,8 @@
  ) (
    input  logic         hclk,
    input  logic         hresetn,
-+  input  logic         core_reset_n,
++  input  logic         core_rst_n,
++  input  logic         core_rst_n_sync,
    input  logic         test_enable,
    input  logic         hsel,
    // Bit 0 of htrans only tells SEQ from NONSEQ and BUSY from IDLE, which this slave treats alike.
-@@ -48,6 +49,8 @@
+@@ -48,6 +50,8 @@
    localparam logic [5:0] TX1_OUTER_HI_INDEX = 6'h15;
  
    logic         fabric_reset;
@@ -17,18 +18,19 @@
  
    logic         enable;
    logic [12:0]  code_length;
-@@ -89,6 +92,19 @@
+@@ -89,6 +93,20 @@
  
    assign fabric_reset = ~hresetn;
  
 +  // Follow the core reset
-+  // The core reset clears these flops at once, also while hclk stands still, so that a request or commit left by
-+  // power-up never reaches the core. They let commits in again two hclk edges after the core has left its reset.
-+  always_ff @(posedge hclk or negedge core_reset_n) begin
-+    if (!core_reset_n) begin
++  // The core reset pin clears these flops at once, also while hclk stands still, so that a request or commit left by
++  // power-up never reaches the core. They take the core's synchronized reset through two stages, so that commits are
++  // let in again two hclk edges after the core has left its reset.
++  always_ff @(posedge hclk or negedge core_rst_n) begin
++    if (!core_rst_n) begin
 +      core_ready <= 2'b00;
 +    end else begin
-+      core_ready <= {core_ready[0], 1'b1};
++      core_ready <= {core_ready[0], core_rst_n_sync};
 +    end
 +  end
 +
@@ -37,7 +39,7 @@
    // Decode the address phase
    assign address_index = haddr[7:2];
    assign transfer = hsel & hready & htrans[1];
-@@ -159,7 +175,7 @@
+@@ -159,7 +177,7 @@
    // BUSY covers the commit's own data phase, so that a COMMIT right behind it is refused and an hclk reset there sets CUT.
    assign busy = commit_phase | request | acknowledge_sync;
    assign commit_write = transfer & hwrite & (address_index == COMMIT_INDEX);
@@ -46,7 +48,7 @@
    assign error_response = transfer & (~word_access | ~mapped | (hwrite & read_only) | (commit_write & ~commit_accepted));
  
    // Register the response
-@@ -215,8 +231,9 @@
+@@ -215,8 +233,9 @@
    end
  
    // Raise the request until acknowledged
@@ -200,15 +202,27 @@
          word_outer[2*t+1] = word_load & pending_outer_first[t];
 --- a/rtl/pmcw_top.sv
 +++ b/rtl/pmcw_top.sv
-@@ -108,6 +108,7 @@
+@@ -4,7 +4,10 @@
+   parameter int NUM_BINS = 6
+ ) (
+   input  logic         core_clk,
++  // The core reset pin feeds the core's reset synchronizer and also clears the fabric side's core-reset flops at once.
++  /* verilator lint_off SYNCASYNCNET */
+   input  logic         core_rst_n,
++  /* verilator lint_on SYNCASYNCNET */
+   input  logic         rx_valid,
+   input  logic [95:0]  rx_data,
+   input  logic         frame_start,
+@@ -108,6 +111,8 @@
    ) u_ahb_regs (
      .hclk                 (hclk),
      .hresetn              (hresetn),
-+    .core_reset_n         (core_rst_n_sync),
++    .core_rst_n           (core_rst_n),
++    .core_rst_n_sync      (core_rst_n_sync),
      .test_enable          (scan_en),
      .hsel                 (hsel),
      .htrans               (htrans),
-@@ -216,6 +217,8 @@
+@@ -216,6 +221,8 @@
      .word_restart_flags   (word_restart_flags),
      .word_outer           (word_outer),
      .tap_change           (tap_change),
