@@ -131,10 +131,85 @@ index c0a250c..989fb9a 100644
                      if flag == PERIOD_START:
                          if is_open[t]:
 diff --git a/model/make_cases.py b/model/make_cases.py
-index 19c4b4f..916596d 100644
+index 19c4b4f..2cc19ff 100644
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
-@@ -381,6 +381,48 @@ def check_peaks(case, outcome, plans, label):
+@@ -2,6 +2,7 @@
+ # Test case generator
+ 
+ import argparse
++import math
+ import random
+ import sys
+ from dataclasses import dataclass, replace
+@@ -26,6 +27,23 @@ RESULT_LATENCY = 8
+ TAIL_CYCLES = 200
+ CYCLE_BUDGET = 12000
+ 
++# A late commit goes in behind the start of the frame before its own, which must not take its set. The copy into the
++# pending set is bounded for the clock settings of the runs that take these cases (core and hclk periods in ns of
++# ASAP7, IHP and the IHP 250 MHz grade). A frame starting in cycle S takes the pending set as it stands before core
++# edge S + 2, counted as the bench counts them from cycle 0.
++CLOCK_SETTINGS = [(1.0, 4.0), (6.024, 20.0), (4.0, 20.0)]
++ACTIVATION_EDGE = 2
++COPY_MARGIN = 2
++
++# Bound the copy in core edges after the cycle of COMMIT. The bench starts the address phase at the first hclk edge
++# from a quarter hclk before that cycle's edge on. The request rises at the end of the data phase and the copy
++# follows its second synchronizer flop by one edge, while the interface guide bounds the copy at 4 hclk after the
++# data phase.
++COPY_EARLIEST = min(math.floor(1.75 * hclk / core + 2) + 1 for core, hclk in CLOCK_SETTINGS)
++COPY_LATEST = max(math.ceil(6.75 * hclk / core) - 1 for core, hclk in CLOCK_SETTINGS)
++LATE_COMMIT_CYCLE = ACTIVATION_EDGE + COPY_MARGIN - COPY_EARLIEST
++LATE_FRAME_SPACING = LATE_COMMIT_CYCLE + COPY_LATEST - ACTIVATION_EDGE + 1 + COPY_MARGIN
++
+ # The frames case at eight bins walks its frame starts through two readouts of 32 results at L = 156.
+ EIGHT_BIN_FRAMES_BUDGET = 13000
+ 
+@@ -121,9 +139,16 @@ class Case:
+         self.current = None
+         self.notes = []
+         self.cycles = None
++        self.late_commits = set()
+ 
+-    def frame(self, length, config=None, actions=None):
++    def frame(self, length, config=None, actions=None, late_commit=False):
+         index = len(self.frame_starts)
++
++        # Commit the set of a late frame behind the start of the frame before
++        if late_commit:
++            if actions is not None or config is None or config == self.current or index == 0:
++                raise CaseError(f"{self.name}: late frame {index} needs a new set and no actions of its own")
++            self.late_commits.add(index)
+         self.frame_starts.append(self.cursor)
+         self.cursor += length
+         if actions is None and config is not None and config != self.current:
+@@ -161,13 +186,14 @@ class Case:
+             return pm.Config.from_registers(staged)
+ 
+         def commit_cycle(low):
+-            earliest = low
++            earliest = late if late is not None else low
+             if bus.last_commit is not None:
+                 earliest = max(earliest, bus.last_commit + COMMIT_SPACING)
+             return earliest
+ 
+         for f in sorted(self.plans):
+             low = self.frame_starts[f - 1] + COMMIT_AFTER_FRAME if f > 0 else 0
++            late = self.frame_starts[f - 1] + LATE_COMMIT_CYCLE if f in self.late_commits else None
+             high = self.frame_starts[f] - COMMIT_BEFORE_FRAME
+             for action in self.plans[f]:
+                 if isinstance(action, (Commit, Refuse)):
+@@ -195,6 +221,8 @@ class Case:
+                     start = bus.access(kind, cycle, pm.COMMIT, 1)
+ 
+                     # Check the window and the legality
++                    if late is not None:
++                        high = self.frame_starts[f] + ACTIVATION_EDGE - 1 - COPY_MARGIN - COPY_LATEST
+                     if start > high:
+                         raise CaseError(f"{self.name}: commit for frame {f} may start at {start}, after {high}")
+                     legal = staged_config().legal()
+@@ -381,6 +409,48 @@ def check_peaks(case, outcome, plans, label):
      return checked
  
  
@@ -183,7 +258,7 @@ index 19c4b4f..916596d 100644
  # Cases
  
  def case_workload(num_bins):
-@@ -585,8 +627,8 @@ def case_frames(num_bins):
+@@ -585,8 +655,8 @@ def case_frames(num_bins):
      split_frames = [case.frame(65, split) for _ in range(6)]
      case.frame(200, split)
  
@@ -194,7 +269,7 @@ index 19c4b4f..916596d 100644
      gate_frames = []
      for gate in gates:
          config = replace(split, length=128, gate=gate, delay=(0, 3))
-@@ -634,10 +676,15 @@ def case_frames(num_bins):
+@@ -634,10 +704,15 @@ def case_frames(num_bins):
              if not dumped_at(f, t):
                  raise CaseError(f"frames: the period before frame {f} is not dumped for tx{t}")
      if dumped_at(moved_frame, 0) or not dumped_at(moved_frame, 1):
@@ -213,7 +288,7 @@ index 19c4b4f..916596d 100644
      )
  
      # Check that each split word is followed by a restart
-@@ -650,24 +697,34 @@ def case_frames(num_bins):
+@@ -650,24 +725,34 @@ def case_frames(num_bins):
                  raise CaseError(f"frames: frame {f + 1} does not restart")
      case.notes.append(f"Frames {split_frames[0]} to {split_frames[-1]} have L = 129 and end with a split word.")
  
@@ -257,7 +332,7 @@ index 19c4b4f..916596d 100644
      )
      return case, valid, data, outcome
  
-@@ -683,10 +740,52 @@ def case_disable(num_bins):
+@@ -683,10 +768,83 @@ def case_disable(num_bins):
      middle = case.frame(100, switched_off(first))
      case.frame(258, second)
      boundary.append(case.frame(400, switched_off(second)))
@@ -267,14 +342,26 @@ index 19c4b4f..916596d 100644
 +    steps = [case.frame(128, replace(growing, gate=4 * k)) for k in range(9)]
 +    steps.append(case.frame(128, replace(growing, gate=32)))
 +
-+    # Disable on a period boundary, then enable with a smaller offset
-+    # The enabling commit needs COMMIT_AFTER_FRAME + COMMIT_BEFORE_FRAME cycles after the disable.
++    # Disable on a period boundary, then enable with a smaller offset soon enough to lose the period without the
++    # handover
 +    wide = make_config(rng, 131, 40, (23, 23), outer=(0, 0))
 +    narrow = replace(wide, delay=(0, 0))
 +    held = case.frame(2 * 131, wide)
-+    cut = case.frame(COMMIT_AFTER_FRAME + COMMIT_BEFORE_FRAME, switched_off(wide))
-+    case.frame(131, narrow)
-+    case.frame(400, switched_off(narrow))
++    cut = case.frame(LATE_FRAME_SPACING, switched_off(wide))
++    case.frame(131, narrow, late_commit=True)
++    gap = LATE_FRAME_SPACING
++    if not 20 <= gap <= 30:
++        raise CaseError(f"disable: the enabling frame starts {gap} cycles after the disable, outside 20 to 30")
++
++    # Change the taps of both transmitters to later offsets on a boundary, then again before the switch of tx0 and
++    # in the cycle of the switch of tx1
++    slow = make_config(rng, 128, 40, (2 * gap + 1 - 40, 2 * gap - 40), outer=(0, 0))
++    slower = replace(slow, gate=42)
++    fast = replace(slow, gate=10, delay=(5, 7))
++    case.frame(128, slow)
++    changed = case.frame(gap, slower)
++    replaced = case.frame(128, fast, late_commit=True)
++    case.frame(400, switched_off(fast))
      model = case.build_model()
      valid, data = random_stream(case, valid_fraction=0.85)
 +    for n in range(case.frame_starts[steps[0]], case.frame_starts[held]):
@@ -303,8 +390,27 @@ index 19c4b4f..916596d 100644
 +    )
 +    case.notes.append(
 +        f"Frame {cut} disables on a period boundary at offset 63, and an enabling frame at offset 40 starts"
-+        f" {case.frame_starts[cut + 1] - case.frame_starts[cut]} cycles later, the least that leaves room for its"
-+        f" commit. The last period of frame {held} is dumped."
++        f" {case.frame_starts[cut + 1] - case.frame_starts[cut]} cycles later, with its commit behind the disable."
++        f" The last period of frame {held} is dumped."
++    )
++
++    # Check that the second change drops the dump of tx0 and keeps that of tx1
++    first_word = model.frames[changed].first_word
++    second_word = model.frames[replaced].first_word
++    waits = [(sum(model.frames[changed - 1].taps[t]) + 1) // 2 for t in range(2)]
++    if waits[0] <= second_word - first_word or waits[1] != second_word - first_word:
++        raise CaseError(f"disable: switches {waits} cycles after frame {changed} miss the second change")
++    offset = slow.delay[1] + slow.gate
++    dump = expect_period(case, outcome, valid, data, 1, 2 * first_word - 128, 128, offset, "the kept period")
++    if dump.time != second_word:
++        raise CaseError(f"disable: the kept period of tx1 is dumped at {dump.time}, not at {second_word}")
++    lost = [d.time for d in outcome.dumps if d.transmitter == 0 and first_word <= d.time < second_word + 64]
++    if lost:
++        raise CaseError(f"disable: tx0 dumps at {lost} after its pending switch was replaced")
++    case.notes.append(
++        f"Frame {changed} delays both transmitters on a boundary, and frame {replaced} changes the taps again"
++        f" {second_word - first_word} cycles later. That replaces the switch of tx0, due after {waits[0]} cycles,"
++        f" with its dump, and meets the switch of tx1 in its cycle, whose dump is kept."
 +    )
 +
      # Check the last periods before each disable at a boundary
