@@ -287,6 +287,8 @@ proc block_stubs {stubs} {
 }
 set stub_blockages {}
 set stub_total 0
+set routed_stubs {}
+set routed_stub_nets {}
 for {set round 1} {1} {incr round} {
   lassign [find_crossed_stubs] stubs stub_nets
   puts "eco: round $round finds [dict size $stubs] stubs crossed on [dict size $stub_nets] nets"
@@ -298,6 +300,8 @@ for {set round 1} {1} {incr round} {
     exit 1
   }
   incr stub_total [dict size $stubs]
+  set routed_stubs [dict merge $routed_stubs $stubs]
+  set routed_stub_nets [dict merge $routed_stub_nets $stub_nets]
   lappend stub_blockages {*}[block_stubs $stubs]
   global_route -start_incremental
   dict for {name net} $stub_nets {
@@ -320,13 +324,20 @@ global_connect
 # Route again the signal nets around each violation that the check still finds
 # A stub blockage can leave a net with a short on the stub layer that the router does not clear, and that net alone
 # then finds no free track beside its pins. Without the blockages, the signal nets of every cell within a few rows of
-# each violation are routed anew, and a net that then crosses a stub again stops the stage.
+# each violation are routed anew, and a net that then crosses a stub again stops the stage. A net that was routed past
+# a stub keeps its wires unless a violation names it, and is then routed again with its stubs blocked, because a cell
+# pin beside the stub can leave it no other way than back across the stub.
 set window [expr {round(1.5 * $dbu)}]
 for {set round 1} {1} {incr round} {
   detailed_route -check_only -output_drc $reports/eco_check_drc.rpt
   set channel [open $reports/eco_check_drc.rpt]
-  set boxes [regexp -all -inline {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} [read $channel]]
+  set report_text [read $channel]
   close $channel
+  set boxes [regexp -all -inline {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $report_text]
+  set named {}
+  foreach {-> name} [regexp -all -inline {net:([^ \n]+)} $report_text] {
+    dict set named $name 1
+  }
   set nearby {}
   foreach {-> x1 y1 x2 y2} $boxes {
     set x_min [expr {round($x1 * $dbu) - $window}]
@@ -352,6 +363,24 @@ for {set round 1} {1} {incr round} {
     puts "eco: FAIL violations are left after three rounds"
     exit 1
   }
+  set kept 0
+  set guarded {}
+  dict for {key stub} $routed_stubs {
+    set inst [$block findInst [lindex $key 0]]
+    foreach net [signal_nets $inst] {
+      set name [$net getName]
+      if {[dict exists $routed_stub_nets $name] && [dict exists $nearby $name]} {
+        if {[dict exists $named $name]} {
+          dict set guarded $key $stub
+        } else {
+          dict unset nearby $name
+          incr kept
+        }
+      }
+    }
+  }
+  puts "eco: check round $round keeps $kept nets routed past stubs, blocks [dict size $guarded] stubs"
+  set blockages [block_stubs $guarded]
   global_route -start_incremental
   dict for {name net} $nearby {
     if {[$net getWire] ne "NULL"} {
@@ -360,6 +389,9 @@ for {set round 1} {1} {incr round} {
   }
   global_route -end_incremental
   route_changes $reports/eco_check_drc.rpt
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
 
   # Route the nets of stubs that the round crossed again, with those stubs blocked for the time of it
   lassign [find_crossed_stubs] stubs stub_nets
