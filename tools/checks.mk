@@ -66,7 +66,7 @@ endef
 
 # The metal-only ECO changes no scan connection, so its chains are the derivative's
 pmcw_asap7_8bin_eco2_SCAN_DIR := build/pmcw_asap7_8bin/place
-$(foreach level,pmcw_asap7 pmcw_ihp pmcw_ihp_250 pmcw_asap7_8bin pmcw_asap7_8bin_eco2,$(eval $(call own_checks,$(level))))
+$(foreach level,pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1 pmcw_ihp_250 pmcw_asap7_8bin pmcw_asap7_8bin_eco2,$(eval $(call own_checks,$(level))))
 
 # SLVT share of a signed-off ASAP7 layout
 define vt_share_check
@@ -78,7 +78,7 @@ check-vt-share-$($(1)_NAME):
 	  $(PNR_EXE) -exit scripts/check_vt_share.tcl 2>&1 | tee $$($(1)_CHECKS)/vt_share.rpt
 	grep -q '^check_vt_share: PASS' $$($(1)_CHECKS)/vt_share.rpt
 endef
-$(foreach level,pmcw_asap7 pmcw_asap7_8bin pmcw_asap7_8bin_eco2,$(eval $(call vt_share_check,$(level))))
+$(foreach level,pmcw_asap7 pmcw_asap7_eco1 pmcw_asap7_8bin pmcw_asap7_8bin_eco2,$(eval $(call vt_share_check,$(level))))
 
 OWN_CHECKS = check-scan-asap7 check-scan-ihp check-reset-asap7 check-reset-ihp check-utilization-asap7 check-utilization-ihp \
   check-vt-share-asap7 check-slice-asap7 check-slice-ihp

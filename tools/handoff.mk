@@ -165,15 +165,15 @@ handoff-views-$($(1)_NAME): $$($(1)_HANDOFF)/spares.tsv
 endif
 endef
 
-# The release 1.1 views come from the ECO databases, with the release's slot script and the chain files after the ECO
+# Slot script and chain files of each level's views, from its own placement
 pmcw_asap7_HANDOFF_PLACE := build/pmcw_asap7/place
 pmcw_ihp_HANDOFF_PLACE := build/pmcw_ihp/place
-pmcw_asap7_eco1_HANDOFF_PLACE := build/pmcw_asap7/place
-pmcw_ihp_eco1_HANDOFF_PLACE := build/pmcw_ihp/place
+pmcw_asap7_eco1_HANDOFF_PLACE := build/pmcw_asap7_eco1/place
+pmcw_ihp_eco1_HANDOFF_PLACE := build/pmcw_ihp_eco1/place
 pmcw_asap7_HANDOFF_SCAN := build/pmcw_asap7/place
 pmcw_ihp_HANDOFF_SCAN := build/pmcw_ihp/place
-pmcw_asap7_eco1_HANDOFF_SCAN := build/pmcw_asap7_eco1/eco/scan
-pmcw_ihp_eco1_HANDOFF_SCAN := build/pmcw_ihp_eco1/eco/scan
+pmcw_asap7_eco1_HANDOFF_SCAN := build/pmcw_asap7_eco1/place
+pmcw_ihp_eco1_HANDOFF_SCAN := build/pmcw_ihp_eco1/place
 pmcw_ihp_250_HANDOFF_PLACE := build/pmcw_ihp_250/place
 pmcw_ihp_250_HANDOFF_SCAN := build/pmcw_ihp_250/place
 pmcw_asap7_8bin_HANDOFF_PLACE := build/pmcw_asap7_8bin/place
@@ -184,8 +184,4 @@ pmcw_asap7_8bin_eco2_HANDOFF_SCAN := build/pmcw_asap7_8bin/place
 pmcw_asap7_8bin_eco2_SPARES = $(pmcw_asap7_8bin_SPARES)
 # Its spare list marks the spares that ECO 2 took, whose inputs have left their ties
 pmcw_asap7_8bin_eco2_SPARE_USES := build/pmcw_asap7_8bin_eco2/eco/reports/eco2_spares.tsv
-pmcw_asap7_eco1_MODES = $(pmcw_asap7_MODES)
-pmcw_ihp_eco1_MODES = $(pmcw_ihp_MODES)
-pmcw_asap7_eco1_SETUP = $(pmcw_asap7_SETUP)
-pmcw_ihp_eco1_SETUP = $(pmcw_ihp_SETUP)
 $(foreach level,pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1 pmcw_ihp_250 pmcw_asap7_8bin pmcw_asap7_8bin_eco2,$(eval $(call handoff_level,$(level))))

@@ -15,7 +15,7 @@ pmcw_ihp_250_KIT := ihp
 pmcw_asap7_8bin_KIT := asap7
 pmcw_asap7_8bin_eco2_KIT := asap7
 
-# Target suffix, constraints and placement files of each level; a release 1.1 ECO level keeps its release level's
+# Target suffix, constraints and placement files of each level; a release 1.1 level takes its release level's
 pmcw_asap7_NAME := asap7
 pmcw_ihp_NAME := ihp
 pmcw_asap7_eco1_NAME := asap7-eco1
@@ -28,13 +28,17 @@ pmcw_asap7_8bin_eco2_CONSTRAINTS := pmcw_asap7
 level_constraints = $(or $($(1)_CONSTRAINTS),$(patsubst %_eco1,%,$(1)))
 level_settings = $(or $($(1)_LEVEL_SETTINGS),$($(call level_constraints,$(1))_LEVEL_SETTINGS))
 
-# Source of each level, and the settings by which a level differs from its kit. The 250 MHz grade is the patched copy
-# of release 1.1 with settings of its own.
+# Source of each level, and the settings by which a level differs from its kit. The release 1.1 levels are the patched
+# copy with their release level's settings, and the 250 MHz grade is that copy with settings of its own.
 pmcw_asap7_RTL := build/fix/rtl
 pmcw_ihp_RTL := build/fix/rtl
+pmcw_asap7_eco1_RTL := build/eco1/rtl
+pmcw_ihp_eco1_RTL := build/eco1/rtl
 pmcw_ihp_250_RTL := build/eco1/rtl
 pmcw_asap7_SOURCE := build/fix/source.md5
 pmcw_ihp_SOURCE := build/fix/source.md5
+pmcw_asap7_eco1_SOURCE := build/eco1/source.md5
+pmcw_ihp_eco1_SOURCE := build/eco1/source.md5
 pmcw_ihp_250_SOURCE := build/eco1/source.md5
 pmcw_ihp_250_LEVEL_SETTINGS := flow/ihp/pmcw_ihp_250.tcl
 pmcw_ihp_250_MODES_SOURCED := constraints/pmcw_ihp_shift.sdc
@@ -49,8 +53,14 @@ pmcw_asap7_8bin_SLOT_OPTIONS := --south-strip 0.13 --north-strip 0.06
 # Levels that carry spare cells, placed by their settings on the region bounds of the slot generator
 pmcw_asap7_8bin_SPARES := yes
 
-# Pins that a level keeps from another layout: the grade drops in where the release stands
+# Pins that a level keeps from another layout: release 1.1 and the grade drop in where the release stands
+pmcw_asap7_eco1_PIN_DEF := build/pmcw_asap7/place/1_floorplan.def
+pmcw_ihp_eco1_PIN_DEF := build/pmcw_ihp/place/1_floorplan.def
 pmcw_ihp_250_PIN_DEF := build/pmcw_ihp/place/1_floorplan.def
+
+# Routing limits of a level that shares its release level's
+pmcw_asap7_eco1_LIMITS := signoff/pmcw_asap7.limits.toml
+pmcw_ihp_eco1_LIMITS := signoff/pmcw_ihp.limits.toml
 
 # Pins that a level spreads along its own edges, in the edge and order of another layout
 pmcw_asap7_8bin_PIN_ORDER_DEF := build/pmcw_asap7/place/1_floorplan.def
@@ -167,7 +177,7 @@ runs/$(1)_placed.png: $$($(1)_PLACE)/pmcw_top.def scripts/layout_image.tcl
 # Floorplan and scan targets on the placed layout
 .PHONY: check-floorplan-$($(1)_NAME)
 check-floorplan-$($(1)_NAME): $$($(1)_PLACE)/5_detail_place.odb
-	$(call pnr_env,$(1)) FLOW_INPUT_DB=$$($(1)_PLACE)/5_detail_place.odb FLOW_LIMITS=signoff/$(1).limits.toml \
+	$(call pnr_env,$(1)) FLOW_INPUT_DB=$$($(1)_PLACE)/5_detail_place.odb FLOW_LIMITS=$(or $($(1)_LIMITS),signoff/$(1).limits.toml) \
 	  $(PNR_EXE) -exit scripts/check_floorplan.tcl 2>&1 | tee $$($(1)_PLACE)/reports/check_floorplan.rpt
 
 # Clock trees, then setup and hold repair at both corners
@@ -242,7 +252,7 @@ final-$($(1)_NAME): $$($(1)_FINAL)/pmcw_top.def $$($(1)_FINAL)/pmcw_top.gds runs
 
 endef
 
-$(foreach level,pmcw_asap7 pmcw_ihp pmcw_ihp_250 pmcw_asap7_8bin,$(eval $(call layout_level,$(level))))
+$(foreach level,pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1 pmcw_ihp_250 pmcw_asap7_8bin,$(eval $(call layout_level,$(level))))
 
 # Placed timing of the grade and the derivative by path group, with the depth of one accumulator by bit
 define path_groups
@@ -260,7 +270,7 @@ $(foreach level,pmcw_ihp_250 pmcw_asap7_8bin,$(eval $(call path_groups,$(level))
 pmcw_asap7_SIGNED := build/pmcw_asap7/eco
 pmcw_ihp_SIGNED := build/pmcw_ihp/final
 pmcw_asap7_eco1_SIGNED := build/pmcw_asap7_eco1/eco
-pmcw_ihp_eco1_SIGNED := build/pmcw_ihp_eco1/eco
+pmcw_ihp_eco1_SIGNED := build/pmcw_ihp_eco1/final
 pmcw_ihp_250_SIGNED := build/pmcw_ihp_250/final
 pmcw_asap7_8bin_SIGNED := build/pmcw_asap7_8bin/eco
 pmcw_asap7_8bin_eco2_SIGNED := build/pmcw_asap7_8bin_eco2/eco
@@ -317,7 +327,7 @@ $$($(1)_ECO)/pmcw_top.gds: $$($(1)_ECO)/pmcw_top.def scripts/merge_gds.py
 eco-$($(1)_NAME): $$($(1)_ECO)/pmcw_top.def $$($(1)_ECO)/pmcw_top.v $$($(1)_ECO)/pmcw_top.gds \
   $$($(1)_ECO)/parasitics/pmcw_top.spef $$($(1)_ECO)/reports/timing.rpt
 endef
-$(foreach level,pmcw_asap7 pmcw_asap7_8bin,$(eval $(call asap7_eco,$(level))))
+$(foreach level,pmcw_asap7 pmcw_asap7_eco1 pmcw_asap7_8bin,$(eval $(call asap7_eco,$(level))))
 
 # Placement density by region and unit, with the strip shares of the level's slot script
 pmcw_asap7_8bin_REGION_SHARES := REGION_SOUTH=0.13 REGION_NORTH=0.06
@@ -328,4 +338,4 @@ density-$($(1)_NAME): $$($(1)_PLACE)/5_detail_place.odb scripts/region_density.t
 	FLOW_INPUT_DB=$$($(1)_PLACE)/5_detail_place.odb REGION_OUT=$$($(1)_PLACE)/reports/density.txt $($(1)_REGION_SHARES) \
 	  $(PNR_EXE) -exit scripts/region_density.tcl
 endef
-$(foreach level,pmcw_asap7 pmcw_ihp pmcw_ihp_250 pmcw_asap7_8bin,$(eval $(call region_density,$(level))))
+$(foreach level,pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1 pmcw_ihp_250 pmcw_asap7_8bin,$(eval $(call region_density,$(level))))

@@ -45,6 +45,8 @@ EQUIVALENCE_STAGE ?= synth
 PLACED_NETLIST_pmcw_asap7 ?= build/pmcw_asap7/place/pmcw_top.v
 PLACED_NETLIST_pmcw_ihp ?= build/pmcw_ihp/place/pmcw_top.v
 PLACED_NETLIST_pmcw_ihp_250 ?= build/pmcw_ihp_250/place/pmcw_top.v
+PLACED_NETLIST_pmcw_asap7_eco1 ?= build/pmcw_asap7_eco1/place/pmcw_top.v
+PLACED_NETLIST_pmcw_ihp_eco1 ?= build/pmcw_ihp_eco1/place/pmcw_top.v
 equivalence_netlist = $(if $(filter place,$(EQUIVALENCE_STAGE)),$(PLACED_NETLIST_$(1)),$(if $(filter final,$(EQUIVALENCE_STAGE)),$($(1)_SIGNED),build/$(1)/synth)/pmcw_top.v)
 yaml_list = $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(1)))
 
@@ -63,12 +65,16 @@ sed -e 's#@STAGE@#$(EQUIVALENCE_STAGE)#g' -e "s#@LIBERTY@#$(call yaml_list,$($(1
 cd "$$(realpath build/$(1))" && eqcheck --config eqcheck/$(EQUIVALENCE_STAGE)/job.yaml
 endef
 
-.PHONY: equivalence-asap7 equivalence-ihp equivalence-ihp-250
+.PHONY: equivalence-asap7 equivalence-ihp equivalence-asap7-eco1 equivalence-ihp-eco1 equivalence-ihp-250
 .SECONDEXPANSION:
 equivalence-asap7: $$(call equivalence_netlist,pmcw_asap7)
 	$(call equivalence_recipe,pmcw_asap7)
 equivalence-ihp: $$(call equivalence_netlist,pmcw_ihp)
 	$(call equivalence_recipe,pmcw_ihp)
+equivalence-asap7-eco1: $$(call equivalence_netlist,pmcw_asap7_eco1)
+	$(call equivalence_recipe,pmcw_asap7_eco1)
+equivalence-ihp-eco1: $$(call equivalence_netlist,pmcw_ihp_eco1)
+	$(call equivalence_recipe,pmcw_ihp_eco1)
 equivalence-ihp-250: $$(call equivalence_netlist,pmcw_ihp_250)
 	$(call equivalence_recipe,pmcw_ihp_250)
 
