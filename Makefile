@@ -16,7 +16,6 @@ include tools/view_timing.mk
 include tools/view_abstract.mk
 include tools/checks.mk
 include tools/records.mk
-include tools/eco1.mk
 include tools/eco2.mk
 
 # Placed layouts for the early sign-off runs
@@ -156,12 +155,13 @@ SIGNOFF_ARGS ?=
 # Own checks run four at a time, each with its log in build/own_checks
 CHECK_LANES ?= 4
 
-# Layout of each level, with the DRC ECO on the routed ASAP7 database, then the release 1.1 ECO on the signed-off one
+# Layout of each level, with the routing ECO on the final ASAP7 database. The release 1.1 levels are laid out from the
+# patched copy in the release outline, after the release level whose floorplan gives them their pins.
 .PHONY: layout-asap7 layout-ihp layout-asap7-eco1 layout-ihp-eco1
 layout-asap7: final-asap7 eco-asap7 handoff-views-asap7
 layout-ihp: final-ihp handoff-views-ihp
-layout-asap7-eco1: eco-source synth-asap7-eco1 eco1-asap7 handoff-views-asap7-eco1
-layout-ihp-eco1: eco-source synth-ihp-eco1 eco1-ihp handoff-views-ihp-eco1
+layout-asap7-eco1: eco-source synth-asap7-eco1 final-asap7-eco1 eco-asap7-eco1 handoff-views-asap7-eco1
+layout-ihp-eco1: eco-source synth-ihp-eco1 final-ihp-eco1 handoff-views-ihp-eco1
 
 # The 250 MHz grade, built after the IHP release, whose floorplan gives it its pins
 .PHONY: layout-ihp-250
@@ -185,7 +185,7 @@ check-topmetal2-ihp:
 	$(PYTHON_EXE) scripts/check_topmetal2.py build/pmcw_ihp/final/pmcw_top.gds
 .PHONY: check-topmetal2-ihp-eco1
 check-topmetal2-ihp-eco1:
-	$(PYTHON_EXE) scripts/check_topmetal2.py build/pmcw_ihp_eco1/eco/pmcw_top.gds
+	$(PYTHON_EXE) scripts/check_topmetal2.py build/pmcw_ihp_eco1/final/pmcw_top.gds
 .PHONY: check-topmetal2-ihp-250
 check-topmetal2-ihp-250:
 	$(PYTHON_EXE) scripts/check_topmetal2.py build/pmcw_ihp_250/final/pmcw_top.gds
@@ -201,8 +201,9 @@ OWN_CHECKS += check-scan-asap7-8bin check-reset-asap7-8bin check-utilization-asa
 OWN_CHECKS += check-scan-asap7-8bin-eco2 check-reset-asap7-8bin-eco2 check-utilization-asap7-8bin-eco2 \
   check-slice-asap7-8bin-eco2 check-vt-share-asap7-8bin-eco2
 
-# Own checks of the release 1.1 ECO levels
-OWN_CHECKS += $(ECO1_CHECKS)
+# Own checks of the release 1.1 levels
+OWN_CHECKS += $(foreach level,asap7-eco1 ihp-eco1,check-scan-$(level) check-reset-$(level) check-utilization-$(level) \
+  check-slice-$(level)) check-vt-share-asap7-eco1 check-topmetal2-ihp-eco1
 
 # Hand-off of a level: the views of its signed-off database, then every check of the views, each run to the end
 VIEW_CHECKS = view-parasitics view-timing view-abstract view-geometry view-openroad view-grid
@@ -470,8 +471,9 @@ $(FIX_SOURCE)/source.md5: $(FIX_PATCHES) $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv 
 	python3 $(FIX_SOURCE)/model/make_cases.py
 	md5sum $^ > $@
 
-# Release 1.1: the outer code length, as a functional ECO on the signed-off layouts. Its patches apply to the copies of
-# release 1.5 in build/fix, and the patched case generator writes the cases again in build/eco1.
+# Release 1.1: the outer code length, patched into copies of the release 1.5 RTL, bench and model in build/fix. The
+# release 1.1 levels, the grade and the derivative build from this copy in build/eco1, where the patched case generator
+# writes the cases again.
 ECO_SOURCE := build/eco1
 ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
 
@@ -626,18 +628,6 @@ fault-eco2-net-complement: eco2-source eight-bin-source
 	  echo "fault eco2_net_complement: missed"; exit 1; fi
 	grep -q '^eco2 derive: FAIL the base net .* is not the function that .* read' $(FAULTS_DIR)/eco2_net_complement/check.log
 	@echo "fault eco2_net_complement: caught"
-
-# Pictures of the ECO layouts, with the ECO's logic, repair cells and new flops marked
-ECO1_MARKED = eco1_[0-9]* eco1_tie_* eco1_repair_* u_ahb_regs.outer_length* u_ahb_regs.snapshot_outer_last* \
-  u_cfg_cdc.pending_outer_last* u_cfg_cdc.active_outer_last* u_frame_ctrl.period_next*
-define eco1_picture
-runs/$(1)_eco1_cells.png: build/$(1)_eco1/eco/pmcw_top.def scripts/eco_image.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) FLOW_KIT=$($(1)_KIT) FLOW_DEF=build/$(1)_eco1/eco/pmcw_top.def \
-	  FLOW_ECO_CELLS='$(subst [,\[,$(subst ],\],$(ECO1_MARKED)))' FLOW_IMAGE=$$(abspath $$@) FLOW_IMAGE_WIDTH=$(IMAGE_WIDTH) \
-	  $(IMAGE_EXE) -gui -no_init scripts/eco_image.tcl
-	$(GDS_EXE) -zz -r scripts/index_image.py -rd picture=$$@
-endef
-$(foreach level,pmcw_asap7 pmcw_ihp,$(eval $(call eco1_picture,$(level))))
 
 # Pictures of the derivative's spare groups and of ECO 2, with the spares in use and the wires routed again marked
 runs/pmcw_asap7_8bin_spares.png: build/pmcw_asap7_8bin/eco/pmcw_top.def scripts/eco_image.tcl

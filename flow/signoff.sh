@@ -40,7 +40,7 @@ build_level() {
 # earlier one. The levels after it have no status file and are recorded as failed.
 builds=()
 for kit in $SIGNOFF_KITS; do
-  echo "signoff: build pmcw_$kit and its release 1.1 ECO to GDS, logs in build/pmcw_$kit/layout.log and build/pmcw_${kit}_eco1/layout.log"
+  echo "signoff: build pmcw_$kit to GDS, log in build/pmcw_$kit/layout.log"
   for level in ${kit_levels[$kit]}; do
     mkdir -p build/$level
     rm -f build/$level/layout.status
@@ -48,7 +48,7 @@ for kit in $SIGNOFF_KITS; do
   {
     for level in ${kit_levels[$kit]}; do
       case $level in
-        pmcw_${kit} | *_eco1) ;;
+        pmcw_${kit}) ;;
         *_eco2) echo "signoff: build $level by the ECO 2 stage, log in build/$level/layout.log" ;;
         *) echo "signoff: build $level to GDS, log in build/$level/layout.log" ;;
       esac
@@ -69,7 +69,6 @@ for kit in $SIGNOFF_KITS; do
       tail -20 build/$level/layout.log
     fi
     case $level in
-      *_eco1) record "build $level to GDS by the ECO stage" "$status" ;;
       *_eco2) record "build $level to GDS by the ECO 2 stage" "$status" ;;
       *) record "build $level to GDS" "$status" ;;
     esac

@@ -52,9 +52,9 @@ The test command is `bash .ci/run`, which installs what is missing and runs `mak
 
 `make eco-source` applies the release 1.1 patches in `eco/` (RTL, model, bench) to a copy of the release files in `build/eco1/` and writes the cases again with the patched generator. `make eight-bin-source` copies the patched RTL into `build/8bin/rtl` with the default of `NUM_BINS` set to 8, stops if the copy differs in anything else, and writes the eight-bin cases. `make eco2-source` applies the ECO 2 patches (`eco/eco2_rtl.patch` to the derivative's RTL and `eco/eco2_bench.patch` to the release 1.1 bench) to a copy in `build/eco2/`.
 
-`make signoff` runs `flow/signoff.sh`, which rebuilds all seven levels from a clean checkout to GDS: each release level with the ASAP7 routing ECO, then on its signed-off database the release 1.1 ECO stage (`make eco1-asap7`, `make eco1-ihp`), after the IHP levels the 250 MHz grade (`make layout-ihp-250`), and after the ASAP7 levels the eight-bin derivative with its spare cells (`make layout-asap7-8bin`) and then ECO 2 on its signed layout (`make layout-asap7-8bin-eco2`). It builds the hand-off views, runs the sign-off command whole on each level in three lanes side by side, and then the project's own checks, four at a time: the scan shift simulation through every chain, the four-state reset check, utilization, SLVT share, the slice report, the TopMetal2 spacing on IHP, the six checks of the hand-off views, the views of the IHP levels and the derivative against those of release 1.4, and of the other ASAP7 levels but for their shift files, which must differ (`make check-release-views`, tables in `runs/release_views/`), the grade's abstract against release 1.1's, the derivative's abstract against release 1.3's, the ECO level's against the derivative's, and the equivalence proof of the ECO 2 netlist. Flat timing across a hierarchy does not apply, because every level is a flat block. `make signoff SIGNOFF_ARGS=--record` also records the figures in `runs/signoff.csv`. It took 119 minutes for six levels in run K9, 122 minutes for seven in run K10 and 101 minutes in run K11.
+`make signoff` runs `flow/signoff.sh`, which rebuilds all seven levels from a clean checkout to GDS: each release level with the ASAP7 routing ECO, then the release 1.1 levels from the patched copy in the release outline with the release pins (`make layout-asap7-eco1`, `make layout-ihp-eco1`), after the IHP levels the 250 MHz grade (`make layout-ihp-250`), and after the ASAP7 levels the eight-bin derivative with its spare cells (`make layout-asap7-8bin`) and then ECO 2 on its signed layout (`make layout-asap7-8bin-eco2`). It builds the hand-off views, runs the sign-off command whole on each level in three lanes side by side, and then the project's own checks, four at a time: the scan shift simulation through every chain, the four-state reset check, utilization, SLVT share, the slice report, the TopMetal2 spacing on IHP, the six checks of the hand-off views, the views of the IHP levels and the derivative against those of release 1.4, and of the other ASAP7 levels but for their shift files, which must differ (`make check-release-views`, tables in `runs/release_views/`), the grade's abstract against release 1.1's, the derivative's abstract against release 1.3's, the ECO level's against the derivative's, and the equivalence proof of the ECO 2 netlist. Flat timing across a hierarchy does not apply, because every level is a flat block. `make signoff SIGNOFF_ARGS=--record` also records the figures in `runs/signoff.csv`. It took 119 minutes for six levels in run K9, 122 minutes for seven in run K10 and 101 minutes in run K11.
 
-`make handoff` writes the views for chip integration of the release 1.1 ECO levels, the grade, the derivative and the ECO 2 level, each from its signed database into `build/<level>/handoff/`: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF of each RC corner, stand-alone SDC for each mode and corner, the slot script and the scan chain files, the spare-cell list of the derivative and the ECO 2 level, and a manifest. `make handoff-asap7` and `make handoff-ihp` write those of release 1.0.1. Each then checks the views as a chip flow reads them: the netlist, SPEF and SDC against the sign-off figures (`make view-parasitics-<level>`), the Liberty models against flat timing and in synthesis (`make view-timing-<level>`), the LEF's cut-outs against the kit's spacing (`make view-geometry-<level>`), the LEF in a harness die routed by the project's router with the pins of every view compared (`make view-abstract-<level>`), the same harness routed by OpenROAD's router (`make view-openroad-<level>`), and a harness that joins a chip grid to every strap, routed by both (`make view-grid-<level>`), where the level is `asap7`, `ihp`, `asap7-eco1`, `ihp-eco1`, `ihp-250`, `asap7-8bin` or `asap7-8bin-eco2`. `make check-faults` shows each own check failing on a damaged input, the ECO 2 bench on the unpatched RTL and on RTL whose commit clears the bit, the parasitics check on shift files that hold `scan_en` at the port, and the proof of the ECO 2 base nets on a wrong record included. In the clone of run K11 it caught all 19 faults. The [integration notes](doc/integration.rst) describe the views and what each release changes in them.
+`make handoff` writes the views for chip integration of the release 1.1 levels, the grade, the derivative and the ECO 2 level, each from its signed database into `build/<level>/handoff/`: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF of each RC corner, stand-alone SDC for each mode and corner, the slot script and the scan chain files, the spare-cell list of the derivative and the ECO 2 level, and a manifest. `make handoff-asap7` and `make handoff-ihp` write those of release 1.0.1. Each then checks the views as a chip flow reads them: the netlist, SPEF and SDC against the sign-off figures (`make view-parasitics-<level>`), the Liberty models against flat timing and in synthesis (`make view-timing-<level>`), the LEF's cut-outs against the kit's spacing (`make view-geometry-<level>`), the LEF in a harness die routed by the project's router with the pins of every view compared (`make view-abstract-<level>`), the same harness routed by OpenROAD's router (`make view-openroad-<level>`), and a harness that joins a chip grid to every strap, routed by both (`make view-grid-<level>`), where the level is `asap7`, `ihp`, `asap7-eco1`, `ihp-eco1`, `ihp-250`, `asap7-8bin` or `asap7-8bin-eco2`. `make check-faults` shows each own check failing on a damaged input, the ECO 2 bench on the unpatched RTL and on RTL whose commit clears the bit, the parasitics check on shift files that hold `scan_en` at the port, and the proof of the ECO 2 base nets on a wrong record included. In the clone of run K11 it caught all 19 faults. The [integration notes](doc/integration.rst) describe the views and what each release changes in them.
 
 The project needs the installed `signoff` command, which is its sign-off. Only its verdict SIGNOFF PASS signs a level off. The synthesis, layout, simulation and equivalence tools, their versions and the step that each runs are described in [tools/README.rst](tools/README.rst).
 
