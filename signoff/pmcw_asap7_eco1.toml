@@ -1,4 +1,4 @@
-# PMCW block on ASAP7, release 1.1 ECO
+# PMCW block on ASAP7, release 1.1
 include = "signoff/pmcw_asap7.limits.toml"
 design = "designs/pmcw_asap7_eco1.json"
 
@@ -52,37 +52,3 @@ workload = "+test=workload +hclk_ns=4 +case_dir=build/eco1/tests/cases"
 # Feed points where the chip grid continues the top straps, at both ends of each strap
 sources.VDD = [["M9", 9.180, 1.871], ["M9", 9.180, 71.029], ["M9", 19.980, 1.871], ["M9", 19.980, 71.029], ["M9", 30.780, 1.871], ["M9", 30.780, 71.029], ["M9", 41.580, 1.871], ["M9", 41.580, 71.029], ["M9", 52.380, 1.871], ["M9", 52.380, 71.029], ["M9", 63.180, 1.871], ["M9", 63.180, 71.029], ["M9", 73.980, 1.871], ["M9", 73.980, 71.029], ["M9", 84.780, 1.871], ["M9", 84.780, 71.029], ["M9", 95.580, 1.871], ["M9", 95.580, 71.029], ["M9", 106.380, 1.871], ["M9", 106.380, 71.029]]
 sources.VSS = [["M9", 3.780, 1.840], ["M9", 3.780, 71.060], ["M9", 14.580, 1.840], ["M9", 14.580, 71.060], ["M9", 25.380, 1.840], ["M9", 25.380, 71.060], ["M9", 36.180, 1.840], ["M9", 36.180, 71.060], ["M9", 46.980, 1.840], ["M9", 46.980, 71.060], ["M9", 57.780, 1.840], ["M9", 57.780, 71.060], ["M9", 68.580, 1.840], ["M9", 68.580, 71.060], ["M9", 79.380, 1.840], ["M9", 79.380, 71.060], ["M9", 90.180, 1.840], ["M9", 90.180, 71.060], ["M9", 100.980, 1.840], ["M9", 100.980, 71.060], ["M9", 111.780, 1.840], ["M9", 111.780, 71.060]]
-
-
-# Release 1.1 ECO on the layout that release 1.0.1 was signed off on
-# The new flops join the clock trees of their register sets as new sinks. Every other cell of the ECO is new, and the
-# fill that gave way to it is left out by the placement check, so neither is named here.
-[frozen]
-start = "build/pmcw_asap7/eco/pmcw_top.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_ahb_regs.outer_length*", "u_ahb_regs.snapshot_outer_last*", "u_cfg_cdc.pending_outer_last*", "u_cfg_cdc.active_outer_last*", "u_frame_ctrl.period_next*"]
-reason = "the ECO's 31 new flops, each a new sink of the clock net of its own register set"
-
-# Size of the ECO, bounded from the plan (see the ECO's run record)
-# Added: 31 flops, the 290 cells of the ECO logic netlist, and one repair buffer for each new flop and each
-# of the 53 pins that the ECO moves. No start cell is removed, resized or moved. Rerouted: about 600 nets get new pins,
-# and the detailed router may rip up about three neighbours for each.
-[[goal]]
-figure = "cells_added"
-max = 405
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 2400

@@ -55,6 +55,6 @@ sources.VSS = [["TopMetal1", 22.680, 11.810], ["TopMetal1", 22.680, 1027.280], [
 
 # The grade drops into the chip floorplan of release 1.1, so it keeps that layout's outline, pins and pin order
 [frozen]
-start = "build/pmcw_ihp_eco1/eco/pmcw_top.def"
+start = "build/pmcw_ihp_eco1/final/pmcw_top.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the transceiver's floorplan places the grade where the release 1.1 block stands, with the same outline, pins and pin order, so only the cells, the clock tree and the wires are new"

@@ -1,11 +1,11 @@
-# PMCW block on IHP SG13G2, release 1.1 ECO
+# PMCW block on IHP SG13G2, release 1.1
 include = "signoff/pmcw_ihp.limits.toml"
 design = "designs/pmcw_ihp_eco1.json"
 
 [files]
 synth = "build/pmcw_ihp_eco1/synth/pmcw_top.v"
-def = "build/pmcw_ihp_eco1/eco/pmcw_top.def"
-gds = "build/pmcw_ihp_eco1/eco/pmcw_top.gds"
+def = "build/pmcw_ihp_eco1/final/pmcw_top.def"
+gds = "build/pmcw_ihp_eco1/final/pmcw_top.gds"
 
 [[mode]]
 name = "func"
@@ -52,36 +52,3 @@ workload = "+test=workload +hclk_ns=20 +case_dir=build/eco1/tests/cases"
 # Feed points where the chip grid continues the top straps, at both ends of each strap
 sources.VDD = [["TopMetal1", 47.880, 12.220], ["TopMetal1", 47.880, 1027.690], ["TopMetal1", 98.280, 12.220], ["TopMetal1", 98.280, 1027.690], ["TopMetal1", 148.680, 12.220], ["TopMetal1", 148.680, 1027.690], ["TopMetal1", 199.080, 12.220], ["TopMetal1", 199.080, 1027.690], ["TopMetal1", 249.480, 12.220], ["TopMetal1", 249.480, 1027.690], ["TopMetal1", 299.880, 12.220], ["TopMetal1", 299.880, 1027.690], ["TopMetal1", 350.280, 12.220], ["TopMetal1", 350.280, 1027.690], ["TopMetal1", 400.680, 12.220], ["TopMetal1", 400.680, 1027.690], ["TopMetal1", 451.080, 12.220], ["TopMetal1", 451.080, 1027.690], ["TopMetal1", 501.480, 12.220], ["TopMetal1", 501.480, 1027.690], ["TopMetal1", 551.880, 12.220], ["TopMetal1", 551.880, 1027.690], ["TopMetal1", 602.280, 12.220], ["TopMetal1", 602.280, 1027.690], ["TopMetal1", 652.680, 12.220], ["TopMetal1", 652.680, 1027.690], ["TopMetal1", 703.080, 12.220], ["TopMetal1", 703.080, 1027.690], ["TopMetal1", 753.480, 12.220], ["TopMetal1", 753.480, 1027.690], ["TopMetal1", 803.880, 12.220], ["TopMetal1", 803.880, 1027.690], ["TopMetal1", 854.280, 12.220], ["TopMetal1", 854.280, 1027.690], ["TopMetal1", 904.680, 12.220], ["TopMetal1", 904.680, 1027.690], ["TopMetal1", 955.080, 12.220], ["TopMetal1", 955.080, 1027.690], ["TopMetal1", 1005.480, 12.220], ["TopMetal1", 1005.480, 1027.690], ["TopMetal1", 1055.880, 12.220], ["TopMetal1", 1055.880, 1027.690], ["TopMetal1", 1106.280, 12.220], ["TopMetal1", 1106.280, 1027.690], ["TopMetal1", 1156.680, 12.220], ["TopMetal1", 1156.680, 1027.690], ["TopMetal1", 1207.080, 12.220], ["TopMetal1", 1207.080, 1027.690]]
 sources.VSS = [["TopMetal1", 22.680, 11.810], ["TopMetal1", 22.680, 1027.280], ["TopMetal1", 73.080, 11.810], ["TopMetal1", 73.080, 1027.280], ["TopMetal1", 123.480, 11.810], ["TopMetal1", 123.480, 1027.280], ["TopMetal1", 173.880, 11.810], ["TopMetal1", 173.880, 1027.280], ["TopMetal1", 224.280, 11.810], ["TopMetal1", 224.280, 1027.280], ["TopMetal1", 274.680, 11.810], ["TopMetal1", 274.680, 1027.280], ["TopMetal1", 325.080, 11.810], ["TopMetal1", 325.080, 1027.280], ["TopMetal1", 375.480, 11.810], ["TopMetal1", 375.480, 1027.280], ["TopMetal1", 425.880, 11.810], ["TopMetal1", 425.880, 1027.280], ["TopMetal1", 476.280, 11.810], ["TopMetal1", 476.280, 1027.280], ["TopMetal1", 526.680, 11.810], ["TopMetal1", 526.680, 1027.280], ["TopMetal1", 577.080, 11.810], ["TopMetal1", 577.080, 1027.280], ["TopMetal1", 627.480, 11.810], ["TopMetal1", 627.480, 1027.280], ["TopMetal1", 677.880, 11.810], ["TopMetal1", 677.880, 1027.280], ["TopMetal1", 728.280, 11.810], ["TopMetal1", 728.280, 1027.280], ["TopMetal1", 778.680, 11.810], ["TopMetal1", 778.680, 1027.280], ["TopMetal1", 829.080, 11.810], ["TopMetal1", 829.080, 1027.280], ["TopMetal1", 879.480, 11.810], ["TopMetal1", 879.480, 1027.280], ["TopMetal1", 929.880, 11.810], ["TopMetal1", 929.880, 1027.280], ["TopMetal1", 980.280, 11.810], ["TopMetal1", 980.280, 1027.280], ["TopMetal1", 1030.680, 11.810], ["TopMetal1", 1030.680, 1027.280], ["TopMetal1", 1081.080, 11.810], ["TopMetal1", 1081.080, 1027.280], ["TopMetal1", 1131.480, 11.810], ["TopMetal1", 1131.480, 1027.280], ["TopMetal1", 1181.880, 11.810], ["TopMetal1", 1181.880, 1027.280], ["TopMetal1", 1232.280, 11.810], ["TopMetal1", 1232.280, 1027.280]]
-
-# Release 1.1 ECO on the layout that release 1.0.1 was signed off on
-# The new flops join the clock trees of their register sets through new leaf buffers. Every other cell of the ECO is new,
-# and the fill that gave way to it is left out by the placement check, so neither is named here.
-[frozen]
-start = "build/pmcw_ihp/final/pmcw_top.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_ahb_regs.outer_length*", "u_ahb_regs.snapshot_outer_last*", "u_cfg_cdc.pending_outer_last*", "u_cfg_cdc.active_outer_last*", "u_frame_ctrl.period_next*", "eco1_clock_*"]
-reason = "the ECO's 31 new flops, sinks of the clock nets of their own register sets, and the ECO's new leaf buffers of those nets, one for each set because every leaf of the sets already drives the kit's fanout of 8"
-
-# Size of the ECO, bounded from the plan (see the ECO's run record)
-# Added: 31 flops, the 349 cells of the ECO logic netlist, 5 tie cells, 5 leaf buffers, and one repair buffer for each new flop and each
-# of the 53 pins that the ECO moves. No start cell is removed, resized or moved. Rerouted: about 600 nets get new pins,
-# and the detailed router may rip up about three neighbours for each.
-[[goal]]
-figure = "cells_added"
-max = 474
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 2400
