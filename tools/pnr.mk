@@ -177,6 +177,7 @@ runs/$(1)_placed.png: $$($(1)_PLACE)/pmcw_top.def scripts/layout_image.tcl
 # Floorplan and scan targets on the placed layout
 .PHONY: check-floorplan-$($(1)_NAME)
 check-floorplan-$($(1)_NAME): $$($(1)_PLACE)/5_detail_place.odb
+	@mkdir -p $$($(1)_PLACE)/reports
 	$(call pnr_env,$(1)) FLOW_INPUT_DB=$$($(1)_PLACE)/5_detail_place.odb FLOW_LIMITS=$(or $($(1)_LIMITS),signoff/$(1).limits.toml) \
 	  $(PNR_EXE) -exit scripts/check_floorplan.tcl 2>&1 | tee $$($(1)_PLACE)/reports/check_floorplan.rpt
 
