@@ -33,6 +33,12 @@ modes = ["func"]
 reason = "the core reset is asserted asynchronously and reaches the core only through the two-flop synchronizer u_core_reset_sync"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.q"]
+modes = ["func"]
+reason = "the synchronized core reset clears the two-flop chain u_ahb_regs.core_ready at once, and its release reaches the fabric side only through that chain, whose first stage loads a constant one"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_regs.request*"]
 reason = "the commit request enters the core through the two-flop synchronizer u_cfg_cdc.u_request_sync"
