@@ -117,7 +117,8 @@ lane-asap7-8bin-eco2:
 CI_STEPS = fix-source eco-source eight-bin-source eco2-source start-lane-asap7-8bin-eco2 bench synth-asap7 synth-ihp place-asap7 \
   start-chain-asap7-8bin place-ihp check-floorplan-asap7 check-floorplan-ihp equivalence-asap7 equivalence-ihp \
   early-asap7 early-ihp params bench-patched start-params-eco1 synth-asap7-eco1 synth-ihp-eco1 early-asap7-eco1 \
-  early-ihp-eco1 synth-ihp-250 place-ihp-250 check-floorplan-ihp-250 equivalence-ihp-250 early-ihp-250 \
+  early-ihp-eco1 place-asap7-eco1 check-floorplan-asap7-eco1 equivalence-asap7-eco1 place-ihp-eco1 check-floorplan-ihp-eco1 \
+  equivalence-ihp-eco1 synth-ihp-250 place-ihp-250 check-floorplan-ihp-250 equivalence-ihp-250 early-ihp-250 \
   wait-chain-asap7-8bin wait-params-eco1 wait-lane-asap7-8bin-eco2
 ci:
 	@passed=0; failed=0; declare -A background; mkdir -p build/ci; \
