@@ -68,7 +68,7 @@ early-ihp-eco1: synth-ihp-eco1
 params-eco1: eco-source
 	bash $(ECO_SOURCE)/tests/run_params.sh
 
-# 250 MHz grade: bench, coverage and mutants on the patched copy at the grade's clocks, alone or beside the ECO levels,
+# 250 MHz grade: bench, coverage and mutants on the patched copy at the grade's clocks, alone or beside the release 1.1 levels,
 # and the early run on its placed layout
 PLACED_DEF_pmcw_ihp_250 ?= build/pmcw_ihp_250/place/pmcw_top.def
 .PHONY: bench-250 bench-patched early-ihp-250
@@ -329,7 +329,7 @@ fault-feed-points:
 # Parasitics of the hand-off views, read with the netlist and the stand-alone constraints in the timer that sign-off
 # runs, each mode and corner in a session of its own. Every loaded net must have parasitics, and the worst slacks must
 # equal the figures of the level's sign-off run (runs/signoff_timing.csv for release 1.0, runs/signoff_timing_eco1.csv
-# for the ECO levels of release 1.1, runs/signoff_timing_250.csv for the 250 MHz grade). The tolerance is 1 ps on both kits, where
+# for the release 1.1 levels, runs/signoff_timing_250.csv for the 250 MHz grade). The tolerance is 1 ps on both kits, where
 # sign-off prints to 1 fs and the same reference registers give the same slacks. It is a thirtieth of the setup
 # uncertainty of ASAP7 and far below any change of a port budget.
 TIMER_EXE ?= sta
