@@ -33,6 +33,12 @@ modes = ["func"]
 reason = "the core reset is asserted asynchronously and reaches the core only through the two-flop synchronizer u_core_reset_sync"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.q"]
+modes = ["func"]
+reason = "the synchronized core reset clears the two-flop chain u_ahb_regs.core_ready at once, and its release reaches the fabric side only through that chain, whose first stage loads a constant one"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_regs.request*"]
 reason = "the commit request enters the core through the two-flop synchronizer u_cfg_cdc.u_request_sync"
@@ -55,6 +61,6 @@ sources.VSS = [["TopMetal1", 22.680, 11.810], ["TopMetal1", 22.680, 1027.280], [
 
 # The grade drops into the chip floorplan of release 1.1, so it keeps that layout's outline, pins and pin order
 [frozen]
-start = "build/pmcw_ihp_eco1/eco/pmcw_top.def"
+start = "build/pmcw_ihp_eco1/final/pmcw_top.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the transceiver's floorplan places the grade where the release 1.1 block stands, with the same outline, pins and pin order, so only the cells, the clock tree and the wires are new"
