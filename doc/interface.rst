@@ -143,7 +143,7 @@ Correlation
 
 A sample pair that reaches ``rx_data`` in cycle ``n`` holds the samples of chip times ``2n`` and ``2n + 1``. The correlator of transmitter ``t``, receiver ``r`` and bin ``b`` multiplies the sample of chip time ``m`` by the code chip (without outer code) of chip time ``m - g - d_t - b``, where ``g`` is the range gate (``RANGE_GATE``). A chip of 0 adds the sample and a chip of 1 subtracts it, in I and Q alike. A sample word with ``rx_valid`` low adds nothing. An echo that returns ``R`` chips after its chip left ``chip_data`` is seen in bin ``R - g``.
 
-The delay and gate in force for a sample word are those in force at ``chip_data`` in the same cycle.
+The offset ``g + d_t`` in force for a sample is that of the frame whose chips the sample meets. When a frame start changes the delay or the gate, the old offset stays in force until the old frame's last chips have met their samples, and the new one takes over at the switch given in Tap changes below, at most 32 cycles after the new frame's first chips have reached ``chip_data``.
 
 Code periods and dumps
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -164,7 +164,21 @@ The correlators of a transmitter handle the samples of a cycle in chip-time orde
 
 After a core reset no sums are open. A result is therefore always the sum over exactly ``L`` consecutive chip times.
 
-When the delay or the gate of a transmitter changes at a frame start, the period-start flags of all chips generated before that frame are cleared for that transmitter. A dump that was already due is not lost, but no old flag can dump sums that mix the two settings.
+Tap changes
+~~~~~~~~~~~
+
+A frame start changes the taps of transmitter ``t`` when it makes an enabled set active whose delay ``d_t`` or gate differs from those of the active set. A disabling frame keeps the taps. Let the frame's first chip be chip time ``2W``, where ``W`` is the cycle in which it reaches ``chip_data`` at delay 0 (5 cycles after ``frame_start`` is high), ``o`` the old offset ``g + d_t`` and ``o'`` the new one. The correlators of the transmitter take the samples of the cycles before the switch cycle ``N`` with offset ``o`` and those from cycle ``N`` on with ``o'``:
+
+* ``N = W + ceil(o / 2)`` when ``o'`` is at least ``o``. The last chip of the old frame, chip time ``2W - 1``, meets its sample with the old offset.
+* ``N = W + floor(o' / 2)`` when ``o'`` is smaller than ``o``. The first chip of the new frame meets its sample, of chip time ``2W + o'``, with the new offset.
+
+Until the switch, the period-start flags of the old frame's chips act as before. From the switch on, the period-start flags of every chip before chip time ``2N`` are ignored for the transmitter, so no flag dumps sums that mix two offsets. The first chip of the new frame carries restart, which opens the new frame's first sums.
+
+When the previous frame was enabled and its last chip was chip ``L - 1`` of its period, and ``o'`` is at least ``o``, the completed period is dumped at the sample of chip time ``2W + o``, the first after its last sample, exactly as a period start of the next chip would dump it. Its results are the sums over its own ``L`` samples with the old offset.
+
+When ``o'`` is smaller than ``o``, the new frame's window opens while the old period still has ``o - o'`` samples to take. Each correlator has one accumulator, so the completed period is lost, and so is any period of the old frame whose dump would fall at or after chip time ``2N``. This misses the requirement that each correlator be dumped at each code-period end without losing a sample.
+
+A frame start that changes the taps of the transmitter again before the switch of the previous change, in a cycle ``W2`` no later than its ``N``, switches to its own offset at once, in cycle ``W2``. The dump of the period before the previous change is then made only if ``W2`` equals that ``N``, and is lost otherwise, which happens only when the frame between the two changes holds fewer than 32 cycles.
 
 Result stream
 ~~~~~~~~~~~~~
@@ -181,6 +195,8 @@ Disabling and enabling
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A frame start that makes a disabled configuration active stops the generators. The delay and gate of the previous frame stay in force, the history drains to ``chip_data``, and the last complete period of each transmitter is dumped and read out. The clocks of the correlator bank then stop. An enabling frame start restarts them, and its first chip carries restart.
+
+An enabling frame start with a new delay or gate is a tap change (Tap changes above). The last complete period before the disabling frame is dumped with its own offset, because its dump falls before the switch, unless the enabling frame start follows the disabling one so closely that the dump, at chip time ``2D + o`` for a disabling frame whose first chip is chip time ``2D``, falls at or after chip time ``2N`` of the enabling frame.
 
 Registers
 ---------
@@ -325,14 +341,20 @@ Races
      - The frame takes the later one.
    * - ``COMMIT`` while ``BUSY``
      - ERROR, nothing changes, ``REFUSED`` is set.
+   * - ``COMMIT`` while the core is in reset, or in its first two ``hclk`` cycles after (Resets)
+     - ERROR, nothing changes, ``REFUSED`` is set. ``BUSY`` does not show the core reset.
    * - A staged write followed at once by ``COMMIT``
      - The commit is judged on, and copies, the value just written.
    * - A frame start during a readout
      - The readout continues unchanged.
    * - A frame start on a period boundary with unchanged delay and gate
      - The completed period is dumped.
-   * - A frame start on a period boundary with a new delay or gate
-     - The completed period is discarded, and no old period-start flag dumps later.
+   * - A frame start on a period boundary with a new delay or gate, where the transmitter's new offset ``g + d_t`` is at least the old one
+     - The completed period is dumped with the old offset, at the sample after its last (Tap changes).
+   * - A frame start on a period boundary with a new delay or gate, where the transmitter's new offset is smaller than the old one
+     - The completed period is lost, because its last samples are also the first samples of the new frame's window (Tap changes).
+   * - A frame start with a new delay or gate before the switch of the previous tap change
+     - The window switches to the new offset at once, and the period before the previous change is dumped only if the frame start's cycle ``W2`` equals the previous switch cycle ``N``.
    * - A frame start in the cycle after a word whose second chip started a period
      - The period that ended with the first chip of that word is dumped. The chip after it starts a period that the frame start discards.
    * - ``frame_start`` high in consecutive cycles
@@ -371,8 +393,8 @@ Resets
      - At the first ``hclk`` edge at which it is sampled low
      - The first transfer whose address phase is sampled with ``hresetn`` high is served
 
-A core reset alone clears the pending and active configuration (disabled, with ``M`` of 64), the chip history, every flag, the frame control and the readout. ``chip_data`` is 0 and ``res_valid`` is low from the third edge of the reset until an enabled frame produces chips or results. Sums that were open are discarded. The staged registers, the snapshot and the fabric side keep running. A commit in flight when the core reset arrives may or may not take effect, so software commits again after every core reset.
+A core reset alone clears the pending and active configuration (disabled, with ``M`` of 64), the chip history, every flag, the frame control and the readout. ``chip_data`` is 0 and ``res_valid`` is low from the third edge of the reset until an enabled frame produces chips or results. Sums that were open are discarded. The staged registers and the snapshot keep their values, and the fabric side keeps serving transfers. It drops its request towards the core as soon as the core reset acts, and it refuses every ``COMMIT`` (ERROR, ``REFUSED`` set) from then until the second ``hclk`` edge after the core has left its reset, so that no commit is accepted that the core cannot take. A commit in flight when the core reset arrives may or may not take effect, so software commits again after every core reset.
 
 An hclk reset alone returns the staged registers to their reset values (``OUTER_LENGTH`` to 64), clears ``REFUSED`` and ``BUS_ERROR`` and lowers the request. A ``STATUS`` read in the first transfer after the reset returns ``BUS_ERROR`` at 0. A core reset leaves ``BUS_ERROR`` as it is. The core keeps running on its active and pending configuration. A commit that the reset cuts off takes effect whole or not at all, because the snapshot is not written while ``hresetn`` is low, and ``CUT`` is set. ``hreadyout`` is high and ``hresp`` is OKAY during the reset.
 
-Both resets may be asserted in any order and at any time, including every cycle of a commit. The block needs both at power-up.
+Both resets may be asserted in any order and at any time, including every cycle of a commit. The block needs both at power-up. In every order of the two, and whether or not ``hclk`` runs during the core reset, the pending set after power-up is the core reset's disabled set until software commits an enabled set: the core reset clears the fabric side's hold on commits at once, without a clock edge, and the core never copies a request that is already high when its reset ends. ``chip_data`` stays 0 and no result appears until then.
