@@ -55,7 +55,7 @@ Units
      - Contents
    * - ``pmcw_ahb_regs``
      - hclk
-     - AHB-Lite slave, staged registers, legality check, commit snapshot, status
+     - AHB-Lite slave, staged registers, legality check, commit snapshot, status, the two flops that hold commits off during a core reset
    * - ``pmcw_cfg_cdc``
      - both
      - Four-phase request and acknowledge, pending and active configuration
@@ -67,7 +67,7 @@ Units
      - LFSR state, two chips per cycle, rollover to the seed
    * - ``pmcw_chip_history``
      - core
-     - 72-chip history per transmitter with flags, chip bus select and output register, replica window select and its copies
+     - 72-chip history per transmitter with flags, chip bus select and output register, replica window select and its copies, the window's offset in force and the handover at a tap change
    * - ``pmcw_sample_pipe``
      - core
      - Receive input register, valid masking, a copy of each receiver's samples for each half of its band
@@ -174,13 +174,34 @@ Release 1.1 counts the period index modulo ``M``, the active outer code length, 
 Chip history
 ------------
 
-For each transmitter one shift register, advanced by two chips per cycle, holds the last code chips with their period-start and restart flags (position 0 is the newest chip). A second plane holds the outer-coded chips at positions 0 to 64. The chip bus reads positions ``d + 1`` (chip 0) and ``d`` (chip 1) of the outer-coded plane. The replica window reads positions ``off`` to ``off + NUM_BINS`` of the code plane, where ``off = d + g``, and the flags at positions ``off + 1`` (sample 0) and ``off`` (sample 1). Bin ``b`` uses position ``off + b + 1`` for sample 0 and ``off + b`` for sample 1.
+For each transmitter one shift register, advanced by two chips per cycle, holds the last code chips with their period-start and restart flags (position 0 is the newest chip). A second plane holds the outer-coded chips at positions 0 to 64. The chip bus reads positions ``d + 1`` (chip 0) and ``d`` (chip 1) of the outer-coded plane. The replica window reads positions ``off`` to ``off + NUM_BINS`` of the code plane, where ``off`` is the transmitter's offset in force, and the flags at positions ``off + 1`` (sample 0) and ``off`` (sample 1). Bin ``b`` uses position ``off + b + 1`` for sample 0 and ``off + b`` for sample 1.
 
 With ``off`` at most 63 and ``NUM_BINS`` at most 8, the deepest position read is 71, so 72 chips suffice. The code plane is therefore ``64 + NUM_BINS`` chips deep, 72 at the largest bin count and 70 at the planned six. The flags are read only at positions ``off`` and ``off + 1``, so the period-start plane holds positions 0 to 64. A restart can only stand on the first chip of a word, which always sits at an odd position, so the restart plane keeps the odd positions alone. The outer-coded plane needs positions up to ``d + 1 = 64``.
 
-Both selects are 64-way and change only at a frame start. Each is built as two registered 8-way stages: the first stage picks the slice that starts at position ``8 * off[5:3]``, and the second picks the window inside it with ``off[2:0]``.
+Both selects are 64-way. The chip bus select changes only at a frame start, and the window select only at a frame start or at the switch of a tap change (below). Each is built as two registered 8-way stages: the first stage picks the slice that starts at position ``8 * off[5:3]``, and the second picks the window inside it with ``off[2:0]``.
 
-The history is cleared by the core reset only. It is a delay line, so the chips of one frame drain out of it while those of the next enter. When the taps of a transmitter change at a frame start, its period-start flags at positions 2 to 71 are cleared on the edge at which the frame's first word enters, so that no old flag can dump sums that mix two settings. Flags that have already left the history through the window select go on and act normally.
+The history is cleared by the core reset only. It is a delay line, so the chips of one frame drain out of it while those of the next enter.
+
+Tap changes
+~~~~~~~~~~~
+
+The offset in force ``off`` is a register of each transmitter. It equals the active ``d + g`` except just after a tap change, because the old frame's last chips still have samples to meet when the new frame's first word enters. A frame start changes the taps of a transmitter when it makes an enabled set active whose delay or gate differs from the active ones. On the edge at which such a frame's first word enters, a counter is loaded with the wait ``K``, with ``o`` the offset in force and ``o'`` the new offset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Wait ``K`` in cycles
+   * - ``o'`` at least ``o``
+     - ``ceil(o / 2)``, until the old frame's last chip has met its sample
+   * - ``o'`` smaller than ``o``
+     - ``floor(o' / 2)``, until the new frame's first chip meets its sample
+
+When the count ends, ``off`` takes the active offset, and on that edge the transmitter's period-start plane is cleared, so that no old flag can dump sums that mix two offsets. With ``K`` of 0, or when a second tap change arrives while a switch is still pending, the window switches at once, on the edge at which that frame's first word enters. Flags that have already left the history through the window select go on and act normally. The interface guide (Tap changes) gives the switch cycle at the pins and the dumps that follow from it.
+
+The first chip of a frame that starts on a period boundary carries the period-start flag even when the frame changes the taps (Frames, enable and drain). The history keeps that flag out of its period-start plane, so the new frame's first sums are opened by restart alone. When ``o'`` is at least ``o``, the flag arms a dump of the old period instead. The dump is ORed into the window's start flags for the sample of chip time ``2W + o`` (sample ``o mod 2`` of its word), where chip time ``2W`` is the new frame's first chip. That sample falls in the cycle before the switch when ``o`` is odd and in the switch cycle when ``o`` is even. The dump passes one register stage, so that it lines up with the flags of the window select's second stage. The correlators and the readout take it as a period start, and neither is changed by the handover. When ``o'`` is smaller than ``o`` the completed period is lost, because its last samples are also the first samples of the new frame's window.
+
+The handover takes 17 flops per transmitter: 6 for ``off``, 6 for the counter and 5 for the dump.
 
 Correlators
 -----------
@@ -217,7 +238,7 @@ Each transmitter dumps at most once every 64 cycles (the shortest period is 128 
 Frames, enable and drain
 ------------------------
 
-The frame control decides the flag of each frame's first chip, per transmitter, from the registered state: whether the previous frame was enabled, whether its next chip index is 0, and, when the pending set is enabled, whether its delay and gate differ from the active ones. A frame start that disables the block keeps the active taps, so it never counts as a tap change, stops the generators and starts a drain counter. The correlator bank's clock gate stays open until the drain has covered the longest path from the history to the end of a readout (``off`` of 63 chips, the pipeline and two readouts), 128 cycles in all, and then closes. An enabling frame start opens it again before its first chip reaches the window.
+The frame control decides the flags of each frame's first chip, per transmitter, from the registered state: whether the previous frame was enabled, whether its next chip index is 0, and, when the pending set is enabled, whether its delay and gate differ from the active ones. The chip carries the period-start flag when the previous frame was enabled and ended on a period boundary, with or without a tap change. It carries restart unless it continues the period unchanged, which means that the previous frame was enabled, ended on a boundary and the taps stay. The chip history turns the period-start flag of a tap-changing frame into the dump of the old period (Chip history, Tap changes). A frame start that disables the block keeps the active taps, so it never counts as a tap change, stops the generators and starts a drain counter. The correlator bank's clock gate stays open until the drain has covered the longest path from the history to the end of a readout (``off`` of 63 chips, the pipeline and two readouts), 128 cycles in all, and then closes. An enabling frame start opens it again before its first chip reaches the window.
 
 Clocks and resets
 -----------------
@@ -231,6 +252,8 @@ Clocks and resets
      - Scheme
    * - ``core_rst_n`` into the core
      - Two-flop synchronizer, driving a synchronous reset
+   * - Core reset into the fabric side
+     - The synchronized core reset clears two ``hclk`` flops (``u_ahb_regs.core_ready``) asynchronously, and its release passes through both of them
    * - Commit request into the core
      - Two-flop synchronizer
    * - Acknowledge into the fabric domain
@@ -240,7 +263,9 @@ Clocks and resets
    * - ``INFO``
      - Static
 
-No flop has an asynchronous reset, because ASAP7's scan flops have none. Each domain's reset is ORed into every clock-gate enable of the domain, so that gated flops see the reset. The snapshot's gate is the exception: its enable is the accepted commit qualified by ``hresetn``, because the snapshot has no reset and must never load while the fabric side is in reset. Control state, valids, counters, configuration, the chip history and its flags are reset. The sample and addend data, accumulators and shadows are not, because every value that they pass on is qualified by a reset flag or valid.
+Apart from the two ``core_ready`` flops of the fabric side, no flop has an asynchronous reset, because ASAP7's scan flops have none. These two hold every commit off while the core is in reset, and the reset must reach them without an ``hclk`` edge, so that they are cleared even when ``hclk`` does not run during the core reset. Their reset is the output of the core reset synchronizer, and they let commits in again on the second ``hclk`` edge after the core has left its reset. While ``core_ready[1]`` is 0 the request towards the core is held low and ``COMMIT`` gets ERROR. The core's acknowledge follows the synchronized request through the core reset, so a request that is still high when the core reset ends is never copied into the pending set.
+
+Each domain's reset is ORed into every clock-gate enable of the domain, so that gated flops see the reset. The snapshot's gate is the exception: its enable is the accepted commit qualified by ``hresetn``, because the snapshot has no reset and must never load while the fabric side is in reset. Control state, valids, counters, configuration, the chip history and its flags are reset. The sample and addend data, accumulators and shadows are not, because every value that they pass on is qualified by a reset flag or valid.
 
 Clock gates serve the shadows of each band and transmitter (enable: dump or shift), the configuration registers, and the correlator bank (enable: running or draining). ``scan_en`` drives every gate's test enable.
 
@@ -264,7 +289,7 @@ The pins stand on their edges: ``rx_*`` west, ``res_*`` east, ``chip_data``, ``f
 Outline
 ~~~~~~~
 
-The RTL and the outline are frozen from commit 18cfb8f on, and the outline never grows. A later change to the design is made as an ECO on the routed database. The core is sized so that the final layout, after the scan swap, the clock trees, repair and hold buffers, holds 62% of its area in cells and taps. The first pass to GDS gave the final cell areas, and the ratio sets the rows and sites.
+The RTL and the outline are frozen from commit 18cfb8f on, and the outline never grows. Until release 1.4.1 a change to the design was made as an ECO on the routed database. Release 1.5 patches the frozen RTL of every level in a copy and lays every level out again in its frozen outline, with its frozen pins and straps. The core is sized so that the final layout, after the scan swap, the clock trees, repair and hold buffers, holds 62% of its area in cells and taps. The first pass to GDS gave the final cell areas, and the ratio sets the rows and sites.
 
 .. list-table::
    :header-rows: 1
@@ -335,7 +360,7 @@ Clocks
 Scan
 ----
 
-Every flop is a scan flop. There are eight chains, stitched by location after the first global placement. The fabric-clock flops form one chain and the core flops the other seven, so no chain mixes clocks and no lockup latch is needed. The shift mode holds ``scan_en`` at 1 and the functional mode holds it at 0.
+Every flop is a scan flop, apart from the two ``core_ready`` flops on ASAP7. Their asynchronous reset needs the kit's one asynchronous flop (``DFFASRHQNx1``), which has no scan twin, so they stay plain and out of the chains, and the ASAP7 chains hold two flops fewer than the block has registers. On IHP their scan twins keep the reset net. There are eight chains, stitched by location after the first global placement. The fabric-clock flops form one chain and the core flops the other seven, so no chain mixes clocks and no lockup latch is needed. The shift mode holds ``scan_en`` at 1 and the functional mode holds it at 0.
 
 250 MHz grade
 -------------
@@ -365,6 +390,8 @@ The functional constraints (``constraints/pmcw_ihp_250_func.sdc``) differ from t
 The accumulate loop has about 3.1 ns between the clock-to-output of ``start`` or ``acc`` and the setup of ``acc``. Synthesis at the grade's period builds a parallel-prefix carry over the sign-extended bits and keeps a ripple over the low bits, which have time. A full parallel-prefix network over all 19 bits costs 1.3 points of utilization and would end above the utilization check's 63.5% in this outline, so the grade keeps the adder that the period asks for. The core reset's bound of one period leaves its path 0.33 ns at sign-off, because the tree's latency counts against it.
 
 The outline is that of ``pmcw_ihp`` (1,248.96 x 1,039.50 um). The scan-swapped netlist at 4.000 ns takes 744,274 um2, 59.57% of the core, against 58.88% for the release. The layout of the grade adds 5.7% to it, against 5.3% for the release, so the grade's floorplan stage stops a netlist above 0.63 / 1.057 = 59.6% of the core, and the final layout must hold at most 63.5% by the utilization check, whose target stays 62% +/- 1.5 points. The layout repairs setup at placement as well, to zero slack, and after the clock tree with a margin of 0.15 ns. Those are the grade's only settings beside the kit's (``flow/ihp/pmcw_ihp_250.tcl``).
+
+Release 1.5 adds 3,856 um2 to the grade's netlist in the frozen outline, and the final layout ends at about 63.7%, above the utilization check's 63.5%. This is a known miss of release 1.5 (integration notes, Release 1.5).
 
 Eight-bin derivative
 --------------------
