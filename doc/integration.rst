@@ -1,7 +1,39 @@
 Integration notes
 =================
 
-The block is delivered as a hard macro for each kit, placed flat from the same RTL. This page tells you what the surrounding chip must provide and what it gets back. The figures of the sections after Release 1.1 come from run K3, the clean-checkout ``make signoff`` of commit 340b38a (release 1.0.1), which builds the views, signs both levels off and then checks the views. Those of release 1.1 come from runs F2 and K6, those of the abstract of release 1.1.1 from runs V2 and K7, those of release 1.2 from trial A5 and run K8, those of release 1.3 from trial N3 and run K9, those of release 1.4 from trials R2 and M2 and run K10, and those of release 1.4.1 from runs H2, M3 and K11.
+The block is delivered as a hard macro for each kit, placed flat from the same RTL. This page tells you what the surrounding chip must provide and what it gets back. The figures of the sections after Release 1.1 come from run K3, the clean-checkout ``make signoff`` of commit 340b38a (release 1.0.1), which builds the views, signs both levels off and then checks the views. Those of release 1.1 come from runs F2 and K6, those of the abstract of release 1.1.1 from runs V2 and K7, those of release 1.2 from trial A5 and run K8, those of release 1.3 from trial N3 and run K9, those of release 1.4 from trials R2 and M2 and run K10, those of release 1.4.1 from runs H2, M3 and K11, and those of release 1.5 come from the run record of release 1.5.
+
+Release 1.5: mended tap changes and reset order
+-----------------------------------------------
+
+Release 1.5 mends the function at tap changes and at power-up on every level, and lays every level out again from the mended RTL. The registers and ports are those of each level's previous release, and the function changes only as follows (interface guide, Tap changes, Races and Resets):
+
+* A frame start that changes a transmitter's delay or gate keeps the old offset in force until the old frame's last chips have met their samples, and switches to the new one at most 32 cycles after the new frame's first chips reach ``chip_data``. When the new offset is at least the old one, a period that ended on the frame boundary is now dumped and read out, with the old offset. Release 1.4.1 discarded it.
+* The pending set after power-up is the core reset's disabled set, in every order of the two resets and whether or not ``hclk`` runs during the core reset, until software commits. A request left by power-up or cut by a core reset is never copied into the pending set.
+* Every ``COMMIT`` gets ERROR and sets ``REFUSED`` while the core is in reset and until the second ``hclk`` edge after the core has left it. ``BUSY`` does not show this.
+
+Every level is laid out again, so every view of every level changes, the chain files and the timing models included. The outline, every pin, the pin order and the supply straps stay those of the previous release, and sign-off's frozen check holds them. The abstract is checked for equality with that of the previous release. Take every view of the level again, and time the block again with the new models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - How release 1.5 makes it
+   * - ``pmcw_asap7``, ``pmcw_ihp``
+     - The release RTL with the mending patch, laid out again
+   * - ``pmcw_asap7_eco1``, ``pmcw_ihp_eco1``
+     - The release 1.1 RTL, patched after the mending patch, laid out afresh in the release outline with the release pins, as the 250 MHz grade is. They are no longer made by the functional ECO on the release layouts.
+   * - ``pmcw_ihp_250``, ``pmcw_asap7_8bin``
+     - Their own RTL on top of the mending patch, laid out again
+   * - ``pmcw_asap7_8bin_eco2``
+     - ECO 2 made again by its stage on the new derivative's spares
+
+The final stage of every layout now stops when the feed points of the sign-off configuration differ from the strap ends, so the static drop of every level is analysed with the feed points of Power. On ASAP7 the two new flops of the fabric side stay outside the scan chains (Scan).
+
+Release 1.5 has these known misses:
+
+* When a tap change makes the new offset smaller than the old one, the period that ended on the frame boundary is lost, because its last samples are also the first samples of the new frame's window. This misses the requirement that each correlator be dumped at each code-period end.
+* ``pmcw_ihp_250`` ends at about 63.7% utilization, above the check's 63.5%, because the change adds 3,856 um2 to its netlist in the frozen outline.
 
 Release 1.4.1: shift files and ECO 2 made again
 -----------------------------------------------
@@ -492,34 +524,24 @@ Scan
 
 The block has eight chains. The functional mode holds ``scan_en`` at 0, and the shift mode at 1. ``scan_chains.txt`` gives each chain's clock, length and whether its ``scan_out`` returns the pattern inverted, and ``scan_order.txt`` lists every flop of every chain in shift order with its parity. A parity of 1 marks a flop that holds its ``scan_in`` bit inverted. The ASAP7 scan flops have an inverting output, and the IHP ones do not.
 
-.. list-table:: Chains of the signed-off layouts, run K3 (the same as K2)
+The chains are the same on every level, and their lengths change with every layout:
+
+.. list-table::
    :header-rows: 1
 
    * - Chain
      - Clock
-     - Length
-     - ``scan_out`` on ASAP7
-     - ``scan_out`` on IHP
-   * - 0, 2, 4
+     - Flops
+   * - 0 to 6
      - ``core_clk``
-     - 1,005
-     - inverted
-     - true
-   * - 1, 3
-     - ``core_clk``
-     - 1,006
-     - true
-     - true
-   * - 5, 6
-     - ``core_clk``
-     - 1,007
-     - inverted
-     - true
+     - The core flops, cut west to east into strips of nearly equal count
    * - 7
      - ``hclk``
-     - 463
-     - inverted
-     - true
+     - The fabric flops, apart from the two ``core_ready`` flops on ASAP7
+
+Take each chain's length and the inversion of its ``scan_out`` from ``scan_chains.txt`` of the same hand-off. The figures of earlier releases do not hold for a new layout. On ASAP7 the registers hold two flops more than the chains.
+
+The two flops outside the ASAP7 chains are ``u_ahb_regs.core_ready[0]`` and ``[1]``. They are plain flops with an asynchronous reset, which no pattern sets and no chain reads. The core reset clears them, and the first two ``hclk`` edges after the core has left its reset set them in turn. On both kits their reset is the output of the core reset synchronizer, which is a scan flop of a core chain, so a 0 shifted into that flop clears them during shift and capture too. Model them in your test program as non-scan flops that ``core_rst_n`` resets through the synchronizer. While ``core_ready[1]`` is 0 the fabric side holds its request to the core low and refuses ``COMMIT``.
 
 No chain mixes the clocks, so no lockup latch is needed. The chains are stitched by location, so a new layout gives a new order, and you take the order from the files of the same hand-off.
 
@@ -530,10 +552,10 @@ The committed constraints, which sign-off reads, hold ``scan_en`` at its port. S
 Resets and start-up
 -------------------
 
-Both resets must be applied at power-up, each for at least its minimum length (8 ``core_clk`` cycles and 4 ``hclk`` cycles). ``hresetn`` must be asserted and released synchronously to ``hclk``, as AHB-Lite requires. The interface guide (Interface, Resets) gives what each reset does alone. After both are released, software configures the block:
+Both resets must be applied at power-up, each for at least its minimum length (8 ``core_clk`` cycles and 4 ``hclk`` cycles). They may be applied and released in any order, and ``hclk`` need not run during the core reset. ``hresetn`` must be asserted and released synchronously to ``hclk``, as AHB-Lite requires. Until software commits an enabled set, the pending set is the core reset's disabled set, ``chip_data`` stays 0 and no result appears. The interface guide (Interface, Resets) gives what each reset does alone. After both are released, software configures the block:
 
 1. Write the staged registers (polynomials, seeds, delays, outer codes, code length, range gate, ``CTRL.ENABLE``).
-2. Write ``COMMIT`` and check that the response is OKAY.
+2. Write ``COMMIT`` and check that the response is OKAY. The fabric side refuses every ``COMMIT`` (ERROR, ``REFUSED`` set) until the second ``hclk`` edge after the core has left its reset, and ``BUSY`` does not show it, so write ``COMMIT`` again if it is refused then.
 3. Poll ``STATUS`` until ``BUSY`` is clear.
 4. Pulse ``frame_start``. The set takes effect at this frame.
 
