@@ -30,13 +30,12 @@ reason = "htrans[1] alone tells a transfer from IDLE or BUSY, and the slave serv
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
-reason = "the core reset is asserted asynchronously and reaches the core only through the two-flop synchronizer u_core_reset_sync"
+reason = "the core reset is asserted asynchronously, reaches the core only through the two-flop synchronizer u_core_reset_sync and clears the fabric side's two-flop synchronizer u_ahb_regs.core_ready at once"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_core_reset_sync.q"]
-modes = ["func"]
-reason = "the synchronized core reset clears the two-flop chain u_ahb_regs.core_ready at once, and its release reaches the fabric side only through that chain, whose first stage loads a constant one"
+scheme = "synchroniser"
+from = ["u_core_reset_sync.q*"]
+reason = "the core's synchronized reset enters the fabric side through the two-flop synchronizer u_ahb_regs.core_ready, which the core reset pin also clears at once"
 
 [[crossing]]
 scheme = "synchroniser"
