@@ -541,7 +541,7 @@ The chains are the same on every level, and their lengths change with every layo
 
 Take each chain's length and the inversion of its ``scan_out`` from ``scan_chains.txt`` of the same hand-off. The figures of earlier releases do not hold for a new layout. On ASAP7 the registers hold two flops more than the chains.
 
-The two flops outside the ASAP7 chains are ``u_ahb_regs.core_ready[0]`` and ``[1]``. They are plain flops with an asynchronous reset, which no pattern sets and no chain reads. The core reset clears them, and the first two ``hclk`` edges after the core has left its reset set them in turn. On both kits their reset is the output of the core reset synchronizer, which is a scan flop of a core chain, so a 0 shifted into that flop clears them during shift and capture too. Model them in your test program as non-scan flops that ``core_rst_n`` resets through the synchronizer. While ``core_ready[1]`` is 0 the fabric side holds its request to the core low and refuses ``COMMIT``.
+The two flops outside the ASAP7 chains are ``u_ahb_regs.core_ready[0]`` and ``[1]``. They are plain flops with an asynchronous reset, which no pattern sets and no chain reads. The ``core_rst_n`` pin clears them, and the first two ``hclk`` edges after the core has left its reset set them in turn. On both kits their reset is the pin itself, so hold ``core_rst_n`` high during shift and capture, as for the rest of the core. Model them in your test program as non-scan flops that ``core_rst_n`` resets. While ``core_ready[1]`` is 0 the fabric side holds its request to the core low and refuses ``COMMIT``.
 
 No chain mixes the clocks, so no lockup latch is needed. The chains are stitched by location, so a new layout gives a new order, and you take the order from the files of the same hand-off.
 

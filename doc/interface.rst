@@ -397,4 +397,4 @@ A core reset alone clears the pending and active configuration (disabled, with `
 
 An hclk reset alone returns the staged registers to their reset values (``OUTER_LENGTH`` to 64), clears ``REFUSED`` and ``BUS_ERROR`` and lowers the request. A ``STATUS`` read in the first transfer after the reset returns ``BUS_ERROR`` at 0. A core reset leaves ``BUS_ERROR`` as it is. The core keeps running on its active and pending configuration. A commit that the reset cuts off takes effect whole or not at all, because the snapshot is not written while ``hresetn`` is low, and ``CUT`` is set. ``hreadyout`` is high and ``hresp`` is OKAY during the reset.
 
-Both resets may be asserted in any order and at any time, including every cycle of a commit. The block needs both at power-up. In every order of the two, and whether or not ``hclk`` runs during the core reset, the pending set after power-up is the core reset's disabled set until software commits an enabled set: the core reset clears the fabric side's hold on commits at once, without a clock edge, and the core never copies a request that is already high when its reset ends. ``chip_data`` stays 0 and no result appears until then.
+Both resets may be asserted in any order and at any time, including every cycle of a commit. The block needs both at power-up. In every order of the two, and whether or not ``hclk`` runs during the core reset, the pending set after power-up is the core reset's disabled set until software commits an enabled set: the core reset pin sets the fabric side's hold on commits at once, with no ``hclk`` edge needed, and the core never copies a request that is already high when its reset ends. ``chip_data`` stays 0 and no result appears until then.

@@ -253,7 +253,7 @@ Clocks and resets
    * - ``core_rst_n`` into the core
      - Two-flop synchronizer, driving a synchronous reset
    * - Core reset into the fabric side
-     - The synchronized core reset clears two ``hclk`` flops (``u_ahb_regs.core_ready``) asynchronously, and its release passes through both of them
+     - Two-flop synchronizer (``u_ahb_regs.core_ready``) of the synchronized core reset, which ``core_rst_n`` also clears asynchronously
    * - Commit request into the core
      - Two-flop synchronizer
    * - Acknowledge into the fabric domain
@@ -263,7 +263,7 @@ Clocks and resets
    * - ``INFO``
      - Static
 
-Apart from the two ``core_ready`` flops of the fabric side, no flop has an asynchronous reset, because ASAP7's scan flops have none. These two hold every commit off while the core is in reset, and the reset must reach them without an ``hclk`` edge, so that they are cleared even when ``hclk`` does not run during the core reset. Their reset is the output of the core reset synchronizer, and they let commits in again on the second ``hclk`` edge after the core has left its reset. While ``core_ready[1]`` is 0 the request towards the core is held low and ``COMMIT`` gets ERROR. The core's acknowledge follows the synchronized request through the core reset, so a request that is still high when the core reset ends is never copied into the pending set.
+Apart from the two ``core_ready`` flops of the fabric side, no flop has an asynchronous reset, because ASAP7's scan flops have none. These two hold every commit off while the core is in reset, and the reset must reach them without an ``hclk`` edge, so that they are cleared even when ``hclk`` does not run during the core reset. The ``core_rst_n`` pin clears them asynchronously, and they take the core's synchronized reset as a two-flop synchronizer, so that they let commits in again on the second ``hclk`` edge after the core has left its reset. The clear comes from the pin, not from the synchronizer, because a simulator clears such a flop on the edge alone, and the synchronizer may start at 0 and give none. While ``core_ready[1]`` is 0 the request towards the core is held low and ``COMMIT`` gets ERROR. The core's acknowledge follows the synchronized request through the core reset, so a request that is still high when the core reset ends is never copied into the pending set.
 
 Each domain's reset is ORed into every clock-gate enable of the domain, so that gated flops see the reset. The snapshot's gate is the exception: its enable is the accepted commit qualified by ``hresetn``, because the snapshot has no reset and must never load while the fabric side is in reset. Control state, valids, counters, configuration, the chip history and its flags are reset. The sample and addend data, accumulators and shadows are not, because every value that they pass on is qualified by a reset flag or valid.
 
