@@ -322,7 +322,7 @@ Port budgets
      - north
      - 50% of the shift period, and in functional mode 40% (inputs) and 45% (outputs) of the chain's clock
 
-``core_rst_n`` is asynchronous. It enters through a two-flop synchronizer, and the constraints bound its path to one core period and check no hold on it.
+``core_rst_n`` is asynchronous. It enters the core through a two-flop synchronizer and clears the fabric side's two core-reset flops directly, and the constraints bound its paths to one core period and check no hold or removal on them.
 
 Stand-alone constraints
 ~~~~~~~~~~~~~~~~~~~~~~~
