@@ -231,11 +231,11 @@ check-faults: fault-view-parasitics fault-view-timing fault-view-abstract fault-
   fault-release-views fault-lef-compare fault-case-slack fault-eco2-unpatched fault-eco2-commit-clears \
   fault-view-unconstrained fault-eco2-net-complement fault-feed-points
 
-# Views of the released levels, which must equal those of release 1.4 but for the dates in the GDS and SPEF
-# Since release 1.4.1 the ASAP7 shift files place the scan_en constant on its loads short of the clock gates, so those
-# two files must differ on every ASAP7 level.
-RELEASED_LEVELS := pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1 pmcw_ihp_250 pmcw_asap7_8bin
-RELEASE_CHANGED_asap7 := pmcw_top_shift_slow.sdc pmcw_top_shift_fast.sdc
+# Views of every level, which must equal those of release 1.5 but for the dates in the GDS and SPEF
+# Release 1.5 lays every level out again, so its tables come from its own development run (U3), and a clean checkout
+# must build the same views.
+RELEASED_LEVELS := pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1 pmcw_ihp_250 pmcw_asap7_8bin pmcw_asap7_8bin_eco2
+RELEASE_CHANGED_asap7 :=
 RELEASE_CHANGED_ihp :=
 OWN_CHECKS += check-release-views
 .PHONY: check-release-views

@@ -69,8 +69,18 @@ class Model:
                     self.drivers[bit] = ("input", bit_name)
                 else:
                     self.outputs[bit_name] = bit
+        public = {}
+        for net_name, net in module["netnames"].items():
+            if net.get("hide_name"):
+                continue
+            for index, bit in enumerate(net["bits"]):
+                public.setdefault(bit, net_name if len(net["bits"]) == 1 else f"{net_name}[{index}]")
         for cell_name, cell in module["cells"].items():
             connections = cell["connections"]
+            # A flop that the cut keeps, such as one with an asynchronous reset, takes the name of the net on its
+            # output, because its own name is numbered anew in each copy.
+            if cell_name.startswith("$") and connections.get("Q", [None])[0] in public:
+                cell_name = public[connections["Q"][0]]
             if cell["type"] == "$_AND_":
                 self.drivers[connections["Y"][0]] = ("and", connections["A"][0], connections["B"][0])
             elif cell["type"] == "$_NOT_":
@@ -196,7 +206,8 @@ def changed_endpoints(old_module, new_module, design, args):
     status = os.path.join(args.output, "equiv_status.txt")
     commands = [f"read_json {os.path.join(args.output, 'base_equiv.json')}",
                 f"read_json {os.path.join(args.output, 'eco_equiv.json')}",
-                "equiv_make base eco equiv", "hierarchy -top equiv", "equiv_simple", f"tee -q -o {status} equiv_status"]
+                "equiv_make base eco equiv", "hierarchy -top equiv", "async2sync", "equiv_simple",
+                f"tee -q -o {status} equiv_status"]
     run_yosys(commands, os.path.join(args.output, "equiv.log"))
     with open(status) as channel:
         text = channel.read()
