@@ -35,6 +35,12 @@ build_level() {
   return $status
 }
 
+# Write the patched copies once, before the kits build side by side and both read them
+echo "signoff: patched copies of the RTL, bench and model, log in build/source.log"
+mkdir -p build
+"$MAKE" --no-print-directory fix-source eco-source eight-bin-source eco2-source > build/source.log 2>&1
+record "patched copies of the RTL, bench and model" $?
+
 # Build the kits side by side
 # A failed build ends the builds of its kit, because every later level takes its database or its pins from an
 # earlier one. The levels after it have no status file and are recorded as failed.
