@@ -232,6 +232,21 @@ if {$scan_reset_pin ne ""} {
     [llength $reset_kept] core-reset flops keep their asynchronous reset"
 }
 
+# Check that the core-reset flops keep their asynchronous reset, plain or as scan flops
+set core_reset_flops 0
+foreach cell [all_registers -cells -edge_triggered] {
+  if {[regexp $async_reset_registers [[sta::sta_to_db_inst $cell] getName]]} {
+    incr core_reset_flops
+  }
+}
+if {$scan_reset_pin ne ""} {
+  judge core_reset_flops [expr {$core_reset_flops == 2 && [llength $reset_kept] == 2}] \
+    "[llength $reset_kept] of $core_reset_flops core-reset flops keep their asynchronous reset, 2 expected"
+} else {
+  judge core_reset_flops [expr {$core_reset_flops == 2 && [llength $plain_allowed] == 2}] \
+    "[llength $plain_allowed] of $core_reset_flops core-reset flops stay plain with their asynchronous reset, 2 expected"
+}
+
 # Check the supply pins
 set open_supplies 0
 foreach inst [$block getInsts] {

@@ -82,12 +82,17 @@ if {$scan_reset_pin ne ""} {
     if {$net eq "NULL"} {
       error "scan swap: [[$iterm getInst] getName] has an open reset pin"
     }
-    set tied 1
+    set tied [expr {[llength [$net getBTerms]] == 0}]
+    set driven 0
     foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal] && [[$driver getInst] getMaster] ne $tie_master} {
-        set tied 0
+      if {[$driver isOutputSignal]} {
+        set driven 1
+        if {[[$driver getInst] getMaster] ne $tie_master} {
+          set tied 0
+        }
       }
     }
+    set tied [expr {$tied && $driven}]
     if {!$tied} {
       lappend reset_flops [[$iterm getInst] getName]
       continue
