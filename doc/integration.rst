@@ -139,7 +139,7 @@ Release 1.1
 
 Release 1.1 adds the outer code length register ``OUTER_LENGTH`` at 0x18 (interface guide, Registers). A driver written for release 1.0.1 never writes it, and the block then behaves exactly as release 1.0.1 did, apart from an access to 0x18, which now gets OKAY instead of ERROR. The block was changed by a functional ECO on the signed-off layouts of release 1.0.1 (the run record of the release 1.1 ECO), so the outline, the pins, the grid, the placement of every release cell and the clock trees are those of release 1.1's predecessor.
 
-The views of release 1.1 come from the ECO databases, ``build/pmcw_asap7_eco1/eco/`` and ``build/pmcw_ihp_eco1/eco/``. ``make handoff`` builds and checks them into ``build/pmcw_asap7_eco1/handoff/`` and ``build/pmcw_ihp_eco1/handoff/``, and the manifest names the level. ``make handoff-asap7`` and ``make handoff-ihp`` still write the views of release 1.0.1. For the chip, the views change as follows (runs F2 and K6).
+Until release 1.5 the views of release 1.1 came from the ECO databases. Since release 1.5 the two levels are laid out afresh (Release 1.5), and ``make handoff`` builds and checks their views into ``build/pmcw_asap7_eco1/handoff/`` and ``build/pmcw_ihp_eco1/handoff/``, and the manifest names the level. ``make handoff-asap7`` and ``make handoff-ihp`` still write the views of release 1.0.1. For the chip, the views change as follows (runs F2 and K6).
 
 .. list-table::
    :header-rows: 1
