@@ -54,6 +54,9 @@ pmcw_asap7_8bin_SLOT_OPTIONS := --south-strip 0.13 --north-strip 0.06
 pmcw_asap7_8bin_SPARES := yes
 
 # Pins that a level keeps from another layout: release 1.1 and the grade drop in where the release stands
+# The release levels keep the pins of release 1.4.1, since the pin placer would move them on a changed netlist.
+pmcw_asap7_PIN_DEF := flow/asap7/pins_release.def
+pmcw_ihp_PIN_DEF := flow/ihp/pins_release.def
 pmcw_asap7_eco1_PIN_DEF := build/pmcw_asap7/place/1_floorplan.def
 pmcw_ihp_eco1_PIN_DEF := build/pmcw_ihp/place/1_floorplan.def
 pmcw_ihp_250_PIN_DEF := build/pmcw_ihp/place/1_floorplan.def
