@@ -284,7 +284,7 @@ The array follows the data flow. Samples enter at the west, results leave at the
 
 The strips and columns are not fenced. They fix the slots and the pins, and the placer puts the rest of the logic where its nets pull it. Global placement aims at a density of 62%, the utilization target. The locked slots take about a quarter of each band, and the placer fills the rest of every bin up to that density, so the bands end near 71% after global routing, with room for the repeaters of the sample and replica fan-out and for the hold buffers.
 
-The pins stand on their edges: ``rx_*`` west, ``res_*`` east, ``chip_data``, ``frame_start``, ``core_clk`` (at the middle) and ``core_rst_n`` south, and the AHB-Lite ports, ``hclk``, ``hresetn`` and the scan ports north. Signals route on M2 to M7 (ASAP7) and Metal2 to Metal5 (IHP), with M1 and Metal1 left to the rails and the cells' pins.
+The pins stand on their edges: ``rx_*`` west, ``res_*`` east, ``chip_data``, ``frame_start``, ``core_clk`` (at the middle) and ``core_rst_n`` south, and the AHB-Lite ports, ``hclk``, ``hresetn`` and the scan ports north. The pin placer set their places along each edge for release 1.0, and since release 1.5 the release levels read them from the pin tables of release 1.4.1 (``flow/asap7/pins_release.def``, ``flow/ihp/pins_release.def``), because the placer moves them when the netlist changes. Signals route on M2 to M7 (ASAP7) and Metal2 to Metal5 (IHP), with M1 and Metal1 left to the rails and the cells' pins.
 
 Outline
 ~~~~~~~
