@@ -12,7 +12,7 @@ Release 1.5 mends the function at tap changes and at power-up on every level, an
 * The pending set after power-up is the core reset's disabled set, in every order of the two resets and whether or not ``hclk`` runs during the core reset, until software commits. A request left by power-up or cut by a core reset is never copied into the pending set.
 * Every ``COMMIT`` gets ERROR and sets ``REFUSED`` while the core is in reset and until the second ``hclk`` edge after the core has left it. ``BUSY`` does not show this.
 
-Every level is laid out again, so every view of every level changes, the chain files and the timing models included. The outline, every pin, the pin order and the supply straps stay those of the previous release, and sign-off's frozen check holds them. The abstract is checked for equality with that of the previous release. Take every view of the level again, and time the block again with the new models.
+Every level is laid out again, so every view of every level changes, the chain files and the timing models included, but for the abstract. The outline, every pin, the pin order and the supply straps stay those of release 1.4.1: the release levels keep release 1.4.1's pins from pin tables, and every other level takes its pins from them as before. The ASAP7 abstracts, the derivative's and the ECO 2 level's included, are byte-identical to release 1.4.1's, and the IHP abstracts equal it but for the antenna figures of their pins, which follow the routing (run record of release 1.5). Take every other view of the level again, and time the block again with the new models.
 
 .. list-table::
    :header-rows: 1
