@@ -13,10 +13,13 @@ VIEW_CORNERS := slow fast
 # (interpolation 2.24 ps between the loads of 2.88 and 11.52 fF, and 0.73 ps from a clock slew 1.9 ps lower at the
 # model's pin), and the inputs need at most 0.96 ps. On IHP it is 6.7 ps, at the same arcs (interpolation 5.5 ps at the
 # 25 fF load, slew 1.2 ps, with the SPEF of the slow RC corner). A bound above the tolerance fails the check too, so a
-# change of the views that widens the error of the tables asks for the tolerance to be derived again.
-VIEW_TOLERANCE_asap7 := 3.0
+# change of the views that widens the error of the tables asks for the tolerance to be derived again. Release 1.5 lays
+# every level out again, and its largest bounds are 3.36 ps on pmcw_asap7 (interpolation 2.26 ps, slew 1.10 ps) and
+# 7.2 ps on pmcw_ihp_eco1, both at the late chip_data arcs of the slow model, with differences of at most 1.4 ps and
+# 3 ps there (run K13), so the tolerances are 3.4 ps and 7.5 ps.
+VIEW_TOLERANCE_asap7 := 3.4
 VIEW_UNIT_asap7 := ps
-VIEW_TOLERANCE_ihp := 0.007
+VIEW_TOLERANCE_ihp := 0.0075
 VIEW_UNIT_ihp := ns
 # The eight-bin derivative's views were derived again on the models of its layout with spare cells (trial R2). Their
 # largest bound is 3.28 ps, at the same late chip_data arcs of the slow model (interpolation 2.10 ps, and 1.18 ps from
