@@ -101,8 +101,9 @@ fault-scan:
 fault-reset:
 	rm -rf $(FAULTS_DIR)/reset
 	mkdir -p $(FAULTS_DIR)/reset
-	cp -r rtl $(FAULTS_DIR)/reset/rtl
-	cd $(FAULTS_DIR)/reset && patch -p1 < $(CURDIR)/tests/faults/active_gate_reset.patch
+	mkdir -p $(FAULTS_DIR)/reset/$(FIX_SOURCE)
+	cp -r $(FIX_SOURCE)/rtl $(FAULTS_DIR)/reset/$(FIX_SOURCE)/rtl
+	cd $(FAULTS_DIR)/reset/$(FIX_SOURCE) && patch -p1 < $(CURDIR)/tests/faults/active_gate_reset.patch
 	tclsh scripts/reset_xcheck/kit_models.tcl asap7 $(FAULTS_DIR)/reset
 	if $(SIM_EXE) sim -f $(FAULTS_DIR)/reset/models.f $(addprefix $(FAULTS_DIR)/reset/,$(call design_files,pmcw_asap7)) \
 	  scripts/reset_xcheck/reset_xcheck_tb.sv --top reset_xcheck_tb --seed 1 --threads $(CHECK_THREADS) -nospecify \
