@@ -33,7 +33,7 @@ The final stage of every layout now stops when the feed points of the sign-off c
 Release 1.5 has these known misses:
 
 * When a tap change makes the new offset smaller than the old one, the period that ended on the frame boundary is lost, because its last samples are also the first samples of the new frame's window. This misses the requirement that each correlator be dumped at each code-period end.
-* ``pmcw_ihp_250`` ends at about 63.7% utilization, above the check's 63.5%, because the change adds 3,856 um2 to its netlist in the frozen outline.
+* ``pmcw_ihp_250`` ends at 64.24% utilization in run K13, above the check's 63.5%, because the change adds 3,856 um2 to its netlist in the frozen outline and repair grows it further.
 
 Release 1.4.1: shift files and ECO 2 made again
 -----------------------------------------------

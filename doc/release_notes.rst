@@ -1,6 +1,20 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 is commit 4a9b684. Later commits change documents and run records only. It mends the loss of completed code periods at tap changes and the pending set that one order of the resets at power-up could fill with a set never committed, and it makes the final stage of the layout stop when the sign-off configuration's feed points are not the strap ends. Every level is laid out again. The pins, pin order, outline and straps of every level are those of release 1.4.1.
+
+* At a frame start that changes a transmitter's delay or the gate, the correlators keep the old offset until the old frame's last chip has met its sample. A period that ends on the frame start is dumped with its own offset when the new offset is at least the old one, and lost when it is smaller, which the interface guide (Tap changes) states as a miss of the requirements. An enabling frame with new taps after a disabling one keeps the disabling frame's dump of the last period, unless it comes so soon after it that the dump falls after its switch (interface guide, Disabling and enabling).
+* Two fabric flops, cleared by ``core_rst_n`` at once, hold the request to the core low and refuse every ``COMMIT`` (ERROR, ``REFUSED`` set) from the core reset until the second ``hclk`` edge after the core has left it, and the core never copies a request that is high when its reset ends. The pending set after power-up is the core reset's disabled set in every order of the resets. A ``COMMIT`` during a core reset, which release 1.4.1 accepted and carried out after the reset, is now refused. On ASAP7 the two flops stay out of the scan chains.
+* The final stage stops before it writes the layout when the feed points of the sign-off configuration differ from the strap ends, are missing or cannot be read (``make fault-feed-points``).
+* The release 1.1 levels are laid out afresh from the patched release 1.1 RTL in the release outline with the release pins, and no longer by the functional ECO on the release layouts. ECO 2 is made again on the new derivative.
+* The interface guide corrects four statements: a shorter delay skips chips of the old frame and a longer one repeats them, the activation edge is ``c + 2`` for ``frame_start`` high in cycle ``c``, the bounds of the configuration crossing count from the end of the commit's data phase, and the integration notes say that the chip's reset control must tell software of a core reset.
+* In the clean-checkout ``make signoff`` of run K13 (commit 2bc46d4) all seven levels gave SIGNOFF PASS in 92 minutes. The own checks that compare with tables of release 1.4.1 failed there, and passed in K13's clone once b65e2de had written the tables from K13, and the grade's utilization check fails (64.24 %). ``make check-faults`` caught all 20 faults in K13's clone at 4a9b684, which moves the reset fault into the patched copy. Every abstract equals release 1.4.1's, byte for byte on ASAP7 and but for antenna figures on IHP.
+
+Known limits of release 1.5: the period lost when a tap change lowers the offset, the grade's utilization of 64.24 % against the check's 63.5 %, and the items listed in the README.
+
 Release 1.4.1
 -------------
 

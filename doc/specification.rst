@@ -391,7 +391,7 @@ The accumulate loop has about 3.1 ns between the clock-to-output of ``start`` or
 
 The outline is that of ``pmcw_ihp`` (1,248.96 x 1,039.50 um). The scan-swapped netlist at 4.000 ns takes 744,274 um2, 59.57% of the core, against 58.88% for the release. The layout of the grade adds 5.7% to it, against 5.3% for the release, so the grade's floorplan stage stops a netlist above 0.63 / 1.057 = 59.6% of the core, and the final layout must hold at most 63.5% by the utilization check, whose target stays 62% +/- 1.5 points. The layout repairs setup at placement as well, to zero slack, and after the clock tree with a margin of 0.15 ns. Those are the grade's only settings beside the kit's (``flow/ihp/pmcw_ihp_250.tcl``).
 
-Release 1.5 adds 3,856 um2 to the grade's netlist in the frozen outline, and the final layout ends at about 63.7%, above the utilization check's 63.5%. This is a known miss of release 1.5 (integration notes, Release 1.5).
+Release 1.5 adds 3,856 um2 to the grade's netlist in the frozen outline, and the final layout ends at 64.24% in run K13, above the utilization check's 63.5%. This is a known miss of release 1.5 (integration notes, Release 1.5).
 
 Eight-bin derivative
 --------------------

@@ -578,3 +578,69 @@ Each run that decided something has a record beside this table. Setup is the wor
      - as K10
      - as K10
      - ``shift_views.rst``
+   * - J1
+     - both
+     - development runs of the bench on the patched copies of release 1.5, before and after the mending patch: the tap-change cases and the power-up orders fail on the unmended RTL and pass on the mended one at every clock setting, bin count and start state tried
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release_15.rst``
+   * - J2
+     - all seven
+     - sign-off's bench, coverage and mutant checks on the patched copies of 5c9e7fc: PASS on every level, one equivalent surviving mutant each
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release_15.rst``
+   * - U1
+     - all seven
+     - first layouts of release 1.5: the ASAP7 routing ECO out of rounds on one stub, the release 1.1 ECO on the new IHP layout 98 ps short of setup, the grade's netlist above its floorplan stop
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release_15.rst``
+   * - U2
+     - IHP 250 MHz
+     - the grade with the stop at 60 %: 63.66 % utilization; with a buf_2 scan enable tree 63.77 %; with a setup margin of 0.12 ns 63.67 %
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release_15.rst``
+   * - K12
+     - all seven
+     - clean-checkout make signoff of 792b683, stopped in its own checks: the release levels' pins had moved from release 1.4.1's; ``pmcw_asap7`` gave SIGNOFF PASS, and gatesim passed on ``pmcw_ihp``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release_15.rst``
+   * - K13
+     - all seven
+     - clean-checkout make signoff of 2bc46d4 (release 1.5, tables in b65e2de): SIGNOFF PASS on all seven levels in 92 minutes; the twelve own checks that compare with tables or a tolerance pass at b65e2de, the grade's utilization check fails (64.24 %); check-faults catches all 20 faults at 4a9b684
+     - +68.4 ps and +0.852 ns (release), +63.8 ps and +0.919 ns (release 1.1), +0.097 ns (grade), +55.1 ps (derivative, ECO 2)
+     - 0
+     - +10.1 ps, +56.4 ps, +10.2 ps, +72.8 ps, +43.9 ps, +9.7 ps, +9.7 ps
+     - 0
+     - 0
+     - 
+     - 28,028, 38,857, 28,102, 39,169, 40,441, 36,715, 36,715
+     - ``release_15.rst``
