@@ -143,7 +143,7 @@ Correlation
 
 A sample pair that reaches ``rx_data`` in cycle ``n`` holds the samples of chip times ``2n`` and ``2n + 1``. The correlator of transmitter ``t``, receiver ``r`` and bin ``b`` multiplies the sample of chip time ``m`` by the code chip (without outer code) of chip time ``m - g - d_t - b``, where ``g`` is the range gate (``RANGE_GATE``). A chip of 0 adds the sample and a chip of 1 subtracts it, in I and Q alike. A sample word with ``rx_valid`` low adds nothing. An echo that returns ``R`` chips after its chip left ``chip_data`` is seen in bin ``R - g``.
 
-The offset ``g + d_t`` in force for a sample is that of the frame whose chips the sample meets. When a frame start changes the delay or the gate, the old offset stays in force until the old frame's last chips have met their samples, and the new one takes over at the switch given in Tap changes below, at most 32 cycles after the new frame's first chips have reached ``chip_data``.
+The offset ``g + d_t`` in force for a sample is that of the frame whose chips the sample meets. When a frame start changes the delay or the gate, the old offset stays in force until the switch given in Tap changes below, at most 32 cycles after the new frame's first chips have reached ``chip_data``.
 
 Code periods and dumps
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -282,7 +282,7 @@ Software writes the staged registers and then writes ``COMMIT``. A legal commit 
      - Meaning
    * - 0
      - ``BUSY``
-     - A commit is in flight: from the cycle after an accepted ``COMMIT`` until the core has taken it and the handshake has returned. After an ``hclk`` reset it stays set until the core has lowered an acknowledge that was still high.
+     - A commit is in flight: from the cycle after an accepted ``COMMIT`` until the core has taken it and the handshake has returned. A core reset may end it before the core has taken the commit (Resets). After an ``hclk`` reset it stays set until the core has lowered an acknowledge that was still high.
    * - 1
      - ``REFUSED``
      - The last write within the ``COMMIT`` word (byte addresses 0x0C to 0x0F) got ERROR. Cleared by an accepted commit and by ``hresetn``.
@@ -302,6 +302,7 @@ Every transfer completes with no wait state. The slave answers with the two-cycl
 * a read or write of an address that the table does not list;
 * a write to ``INFO``, and before release 1.4 a write to ``STATUS``;
 * a write to ``COMMIT`` while ``BUSY`` is set;
+* a write to ``COMMIT`` while the core is in reset, and until the second ``hclk`` edge after it has left its reset (Resets);
 * a write to ``COMMIT`` when the staged registers hold an illegal set: ``L`` below 128 or above 4096, ``M`` of 0 or above 64, or ``TXn_DELAY + RANGE_GATE`` above 63 for either transmitter.
 
 In release 1.0.1, address 0x18 is not listed and gets ERROR like any other unlisted address.
@@ -393,7 +394,7 @@ Resets
      - At the first ``hclk`` edge at which it is sampled low
      - The first transfer whose address phase is sampled with ``hresetn`` high is served
 
-A core reset alone clears the pending and active configuration (disabled, with ``M`` of 64), the chip history, every flag, the frame control and the readout. ``chip_data`` is 0 and ``res_valid`` is low from the third edge of the reset until an enabled frame produces chips or results. Sums that were open are discarded. The staged registers and the snapshot keep their values, and the fabric side keeps serving transfers. It drops its request towards the core as soon as the core reset acts, and it refuses every ``COMMIT`` (ERROR, ``REFUSED`` set) from then until the second ``hclk`` edge after the core has left its reset, so that no commit is accepted that the core cannot take. A commit in flight when the core reset arrives may or may not take effect, so software commits again after every core reset.
+A core reset alone clears the pending and active configuration (disabled, with ``M`` of 64), the chip history, every flag, the frame control and the readout. ``chip_data`` is 0 and ``res_valid`` is low from the third edge of the reset until an enabled frame produces chips or results. Sums that were open are discarded. The staged registers and the snapshot keep their values, and the fabric side keeps serving transfers. It drops its request towards the core as soon as ``core_rst_n`` falls, and it refuses every ``COMMIT`` (ERROR, ``REFUSED`` set) from then until the second ``hclk`` edge after the core has left its reset, so that no commit is accepted that the core cannot take. A commit in flight when the core reset arrives may or may not take effect, so software commits again after every core reset.
 
 An hclk reset alone returns the staged registers to their reset values (``OUTER_LENGTH`` to 64), clears ``REFUSED`` and ``BUS_ERROR`` and lowers the request. A ``STATUS`` read in the first transfer after the reset returns ``BUS_ERROR`` at 0. A core reset leaves ``BUS_ERROR`` as it is. The core keeps running on its active and pending configuration. A commit that the reset cuts off takes effect whole or not at all, because the snapshot is not written while ``hresetn`` is low, and ``CUT`` is set. ``hreadyout`` is high and ``hresp`` is OKAY during the reset.
 
