@@ -178,7 +178,7 @@ When the previous frame was enabled and its last chip was chip ``L - 1`` of its 
 
 When ``o'`` is smaller than ``o``, the new frame's window opens while the old period still has ``o - o'`` samples to take. Each correlator has one accumulator, so the completed period is lost, and so is any period of the old frame whose dump would fall at or after chip time ``2N``. This misses the requirement that each correlator be dumped at each code-period end without losing a sample.
 
-A frame start that changes the taps of the transmitter again before the switch of the previous change, in a cycle ``W2`` no later than its ``N``, switches to its own offset at once, in cycle ``W2``. The dump of the period before the previous change is then made only if ``W2`` equals that ``N``, and is lost otherwise, which happens only when the frame between the two changes holds fewer than 32 cycles.
+A frame start that changes the taps of the transmitter again before the switch of the previous change, in a cycle ``W2`` no later than that switch's cycle ``N``, is judged against the offset ``o`` still in force. Let ``N2`` be the switch cycle that the rules above give for a single change from ``o`` to the new frame's offset ``o''`` at ``W2``. When ``N`` is no later than ``N2``, the window keeps the switch at ``N`` and takes ``o''`` there, and the period before the previous change is dumped at the sample after its last, as after a single change. This is always so when ``o''`` is at least ``o``. Otherwise the window switches at ``N2``, and that period is lost, because its dump would come after chip time ``2 N2``, when the new offset is already in force. That happens only when ``o''`` is smaller than ``o`` and the frame between the two changes holds fewer than 32 cycles.
 
 Result stream
 ~~~~~~~~~~~~~
@@ -355,7 +355,7 @@ Races
    * - A frame start on a period boundary with a new delay or gate, where the transmitter's new offset is smaller than the old one
      - The completed period is lost, because its last samples are also the first samples of the new frame's window (Tap changes).
    * - A frame start with a new delay or gate before the switch of the previous tap change
-     - The window switches to the new offset at once, and the period before the previous change is dumped only if the frame start's cycle ``W2`` equals the previous switch cycle ``N``.
+     - The period before the previous change is dumped unless the new offset is the smaller and that period's dump would come after the new frame's own switch (Tap changes).
    * - A frame start in the cycle after a word whose second chip started a period
      - The period that ended with the first chip of that word is dumped. The chip after it starts a period that the frame start discards.
    * - ``frame_start`` high in consecutive cycles

@@ -197,7 +197,7 @@ The offset in force ``off`` is a register of each transmitter. It equals the act
    * - ``o'`` smaller than ``o``
      - ``floor(o' / 2)``, until the new frame's first chip meets its sample
 
-When the count ends, ``off`` takes the active offset, and on that edge the transmitter's period-start plane is cleared, so that no old flag can dump sums that mix two offsets. With ``K`` of 0, or when a second tap change arrives while a switch is still pending, the window switches at once, on the edge at which that frame's first word enters. Flags that have already left the history through the window select go on and act normally. The interface guide (Tap changes) gives the switch cycle at the pins and the dumps that follow from it.
+When the count ends, ``off`` takes the active offset, and on that edge the transmitter's period-start plane is cleared, so that no old flag can dump sums that mix two offsets. With ``K`` of 0 the window switches at once, on the edge at which that frame's first word enters. A tap change that arrives while a switch is still pending takes its own ``K`` from the offset still in force. When the pending count, less one, is no more than that ``K``, the count runs on with its armed dump, and the window takes the new offset when it ends. Otherwise the armed dump is dropped and the count starts again from the new ``K``, or the window switches at once when that is 0. Flags that have already left the history through the window select go on and act normally. The interface guide (Tap changes) gives the switch cycle at the pins and the dumps that follow from it.
 
 The first chip of a frame that starts on a period boundary carries the period-start flag even when the frame changes the taps (Frames, enable and drain). The history keeps that flag out of its period-start plane, so the new frame's first sums are opened by restart alone. When ``o'`` is at least ``o``, the flag arms a dump of the old period instead. The dump is ORed into the window's start flags for the sample of chip time ``2W + o`` (sample ``o mod 2`` of its word), where chip time ``2W`` is the new frame's first chip. That sample falls in the cycle before the switch when ``o`` is odd and in the switch cycle when ``o`` is even. The dump passes one register stage, so that it lines up with the flags of the window select's second stage. The correlators and the readout take it as a period start, and neither is changed by the handover. When ``o'`` is smaller than ``o`` the completed period is lost, because its last samples are also the first samples of the new frame's window.
 
@@ -360,7 +360,7 @@ Clocks
 Scan
 ----
 
-Every flop is a scan flop, apart from the two ``core_ready`` flops on ASAP7. Their asynchronous reset needs the kit's one asynchronous flop (``DFFASRHQNx1``), which has no scan twin, so they stay plain and out of the chains, and the ASAP7 chains hold two flops fewer than the block has registers. On IHP their scan twins keep the reset net. There are eight chains, stitched by location after the first global placement. The fabric-clock flops form one chain and the core flops the other seven, so no chain mixes clocks and no lockup latch is needed. The shift mode holds ``scan_en`` at 1 and the functional mode holds it at 0.
+Every flop is a scan flop, apart from the two ``core_ready`` flops on ASAP7. Their asynchronous reset needs the kit's one asynchronous flop (``DFFASRHQNx1``), which has no scan twin, so they stay plain and out of the chains, and the ASAP7 chains hold two flops fewer than the block has registers. On ASAP7 this misses the requirement of full scan. On IHP their scan twins keep the reset net. There are eight chains, stitched by location after the first global placement. The fabric-clock flops form one chain and the core flops the other seven, so no chain mixes clocks and no lockup latch is needed. The shift mode holds ``scan_en`` at 1 and the functional mode holds it at 0.
 
 250 MHz grade
 -------------

@@ -1,8 +1,6 @@
-diff --git a/model/pmcw_model.py b/model/pmcw_model.py
-index c0a250c..989fb9a 100644
 --- a/model/pmcw_model.py
 +++ b/model/pmcw_model.py
-@@ -172,6 +172,7 @@ class Frame:
+@@ -172,6 +172,7 @@
      tap_change: tuple
      first_flag: tuple
      next_index: int
@@ -10,7 +8,7 @@ index c0a250c..989fb9a 100644
  
      @property
      def enable(self):
-@@ -281,7 +282,7 @@ class Model:
+@@ -281,7 +282,7 @@
  
              next_index = (2 * (end_word - first_word)) % pending.length if pending.enable else None
              self.frames.append(
@@ -19,7 +17,7 @@ index c0a250c..989fb9a 100644
              )
              previous_enable = pending.enable
              previous_next_index = next_index
-@@ -293,7 +294,6 @@ class Model:
+@@ -293,7 +294,6 @@
          self.coded = [[0] * size for _ in range(TRANSMITTERS)]
          self.flag = [[NO_FLAG] * size for _ in range(TRANSMITTERS)]
          self.owner = [-1] * self.cycles
@@ -27,7 +25,7 @@ index c0a250c..989fb9a 100644
  
          for frame in self.frames:
              first = frame.first_word
-@@ -318,13 +318,59 @@ class Model:
+@@ -318,13 +318,58 @@
                      if index == 0 and j > 0:
                          self.flag[t][m] = PERIOD_START
  
@@ -64,19 +62,18 @@ index c0a250c..989fb9a 100644
 +                        injected.add(dump)
 +                    pending = None
 +
-+                # Replace a switch still waiting, keeping its dump only when it falls due in this very cycle
-+                if pending is not None:
-+                    if pending[0] == first_word and pending[2] is not None:
-+                        injected.add(pending[2])
-+                    pending = None
-+                    switches.append((first_word, offset))
-+                    select = offset
-+                    continue
-+
 +                # Hold the old offset until the old period has met its last sample
 +                later = offset >= select
 +                wait = (select + 1) // 2 if later else offset // 2
 +                dump = 2 * first_word + select if later and frame.boundary else None
++
++                # Keep a switch still waiting, and its dump, when it comes no later than this change's own
++                if pending is not None:
++                    if pending[0] <= first_word + wait:
++                        pending = (pending[0], offset, pending[2])
++                        continue
++                    pending = None
++
 +                if wait == 0:
 +                    switches.append((first_word, offset))
 +                    select = offset
@@ -93,7 +90,7 @@ index c0a250c..989fb9a 100644
  
      def taps_at(self, n):
          owner = self.owner[n]
-@@ -353,15 +399,21 @@ class Model:
+@@ -353,15 +398,21 @@
          is_open = [False] * TRANSMITTERS
          dumps = []
  
@@ -118,7 +115,7 @@ index c0a250c..989fb9a 100644
                  code = self.code[t]
                  total = sums[t]
                  for s in range(2):
-@@ -370,6 +422,11 @@ class Model:
+@@ -370,6 +421,11 @@
                      if flag == PERIOD_START and replica < clear:
                          flag = NO_FLAG
  
@@ -130,8 +127,6 @@ index c0a250c..989fb9a 100644
                      # Act on the flag before the sample
                      if flag == PERIOD_START:
                          if is_open[t]:
-diff --git a/model/make_cases.py b/model/make_cases.py
-index 19c4b4f..2cc19ff 100644
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
 @@ -2,6 +2,7 @@
@@ -142,7 +137,7 @@ index 19c4b4f..2cc19ff 100644
  import random
  import sys
  from dataclasses import dataclass, replace
-@@ -26,6 +27,23 @@ RESULT_LATENCY = 8
+@@ -26,6 +27,23 @@
  TAIL_CYCLES = 200
  CYCLE_BUDGET = 12000
  
@@ -166,7 +161,7 @@ index 19c4b4f..2cc19ff 100644
  # The frames case at eight bins walks its frame starts through two readouts of 32 results at L = 156.
  EIGHT_BIN_FRAMES_BUDGET = 13000
  
-@@ -121,9 +139,16 @@ class Case:
+@@ -121,9 +139,16 @@
          self.current = None
          self.notes = []
          self.cycles = None
@@ -184,7 +179,7 @@ index 19c4b4f..2cc19ff 100644
          self.frame_starts.append(self.cursor)
          self.cursor += length
          if actions is None and config is not None and config != self.current:
-@@ -161,13 +186,14 @@ class Case:
+@@ -161,13 +186,14 @@
              return pm.Config.from_registers(staged)
  
          def commit_cycle(low):
@@ -200,7 +195,7 @@ index 19c4b4f..2cc19ff 100644
              high = self.frame_starts[f] - COMMIT_BEFORE_FRAME
              for action in self.plans[f]:
                  if isinstance(action, (Commit, Refuse)):
-@@ -195,6 +221,8 @@ class Case:
+@@ -195,6 +221,8 @@
                      start = bus.access(kind, cycle, pm.COMMIT, 1)
  
                      # Check the window and the legality
@@ -209,7 +204,7 @@ index 19c4b4f..2cc19ff 100644
                      if start > high:
                          raise CaseError(f"{self.name}: commit for frame {f} may start at {start}, after {high}")
                      legal = staged_config().legal()
-@@ -381,6 +409,48 @@ def check_peaks(case, outcome, plans, label):
+@@ -381,6 +409,48 @@
      return checked
  
  
@@ -258,7 +253,7 @@ index 19c4b4f..2cc19ff 100644
  # Cases
  
  def case_workload(num_bins):
-@@ -585,8 +655,8 @@ def case_frames(num_bins):
+@@ -585,8 +655,8 @@
      split_frames = [case.frame(65, split) for _ in range(6)]
      case.frame(200, split)
  
@@ -269,7 +264,7 @@ index 19c4b4f..2cc19ff 100644
      gate_frames = []
      for gate in gates:
          config = replace(split, length=128, gate=gate, delay=(0, 3))
-@@ -634,10 +704,15 @@ def case_frames(num_bins):
+@@ -634,10 +704,15 @@
              if not dumped_at(f, t):
                  raise CaseError(f"frames: the period before frame {f} is not dumped for tx{t}")
      if dumped_at(moved_frame, 0) or not dumped_at(moved_frame, 1):
@@ -288,7 +283,7 @@ index 19c4b4f..2cc19ff 100644
      )
  
      # Check that each split word is followed by a restart
-@@ -650,24 +725,34 @@ def case_frames(num_bins):
+@@ -650,24 +725,34 @@
                  raise CaseError(f"frames: frame {f + 1} does not restart")
      case.notes.append(f"Frames {split_frames[0]} to {split_frames[-1]} have L = 129 and end with a split word.")
  
@@ -332,7 +327,7 @@ index 19c4b4f..2cc19ff 100644
      )
      return case, valid, data, outcome
  
-@@ -683,10 +768,83 @@ def case_disable(num_bins):
+@@ -683,10 +768,122 @@
      middle = case.frame(100, switched_off(first))
      case.frame(258, second)
      boundary.append(case.frame(400, switched_off(second)))
@@ -362,6 +357,18 @@ index 19c4b4f..2cc19ff 100644
 +    changed = case.frame(gap, slower)
 +    replaced = case.frame(128, fast, late_commit=True)
 +    case.frame(400, switched_off(fast))
++
++    # Raise the gate by one on a boundary and lower it again before the switch, then lower both offsets to 0 and 2
++    # before the switch, which loses the period where the new window opens first and keeps it where both meet
++    base = make_config(rng, 133, 40, (22, 22), outer=(0, 0))
++    raised = replace(base, gate=41)
++    low = replace(base, gate=0, delay=(0, 2))
++    case.frame(133, base)
++    restored = case.frame(gap, raised)
++    case.frame(133, base, late_commit=True)
++    lowered = case.frame(gap, raised)
++    case.frame(133, low, late_commit=True)
++    case.frame(400, switched_off(low))
      model = case.build_model()
      valid, data = random_stream(case, valid_fraction=0.85)
 +    for n in range(case.frame_starts[steps[0]], case.frame_starts[held]):
@@ -394,33 +401,58 @@ index 19c4b4f..2cc19ff 100644
 +        f" The last period of frame {held} is dumped."
 +    )
 +
-+    # Check that the second change drops the dump of tx0 and keeps that of tx1
-+    first_word = model.frames[changed].first_word
-+    second_word = model.frames[replaced].first_word
-+    waits = [(sum(model.frames[changed - 1].taps[t]) + 1) // 2 for t in range(2)]
-+    if waits[0] <= second_word - first_word or waits[1] != second_word - first_word:
-+        raise CaseError(f"disable: switches {waits} cycles after frame {changed} miss the second change")
-+    offset = slow.delay[1] + slow.gate
-+    dump = expect_period(case, outcome, valid, data, 1, 2 * first_word - 128, 128, offset, "the kept period")
-+    if dump.time != second_word:
-+        raise CaseError(f"disable: the kept period of tx1 is dumped at {dump.time}, not at {second_word}")
-+    lost = [d.time for d in outcome.dumps if d.transmitter == 0 and first_word <= d.time < second_word + 64]
-+    if lost:
-+        raise CaseError(f"disable: tx0 dumps at {lost} after its pending switch was replaced")
++    # Check that a second change before the switch keeps the period before the first
++    def second_change(first, second, label):
++        first_word = model.frames[first].first_word
++        second_word = model.frames[second].first_word
++        kept = []
++        for t in range(2):
++            offset = sum(model.frames[first - 1].taps[t])
++            new_offset = sum(model.frames[second].taps[t])
++            later = new_offset >= offset
++            switch = first_word + (offset + 1) // 2
++            own = second_word + ((offset + 1) // 2 if later else new_offset // 2)
++            if not first_word < second_word <= switch:
++                raise CaseError(f"disable: {label}: frame {second} starts after the switch of tx{t}")
++            chip = 2 * first_word - model.frames[first - 1].config.length
++            length = model.frames[first - 1].config.length
++            if switch <= own:
++                dump = expect_period(case, outcome, valid, data, t, chip, length, offset, label)
++                if dump.time != (2 * first_word + offset + 1) // 2:
++                    raise CaseError(f"disable: {label}: tx{t} dumps at {dump.time}, not after the period's last sample")
++                kept.append(t)
++            elif any(d.transmitter == t and first_word <= d.time < switch for d in outcome.dumps):
++                raise CaseError(f"disable: {label}: tx{t} dumps a period whose last samples the new window takes")
++        return second_word - first_word, kept
++
++    spacing, kept = second_change(changed, replaced, "the period before two changes")
++    if kept != [0, 1]:
++        raise CaseError(f"disable: the period before frame {changed} is kept for {kept}, not for both transmitters")
 +    case.notes.append(
-+        f"Frame {changed} delays both transmitters on a boundary, and frame {replaced} changes the taps again"
-+        f" {second_word - first_word} cycles later. That replaces the switch of tx0, due after {waits[0]} cycles,"
-+        f" with its dump, and meets the switch of tx1 in its cycle, whose dump is kept."
++        f"Frame {changed} delays both transmitters on a boundary, and frame {replaced} lowers their offsets"
++        f" {spacing} cycles later, before the switch of tx0 and in the cycle of the switch of tx1. Both keep"
++        f" the period before frame {changed}, since its dump comes before the window of frame {replaced} opens."
++    )
++    spacing, kept = second_change(restored, restored + 1, "the gate raised and restored")
++    if kept != [0, 1]:
++        raise CaseError(f"disable: the period before frame {restored} is kept for {kept}, not for both transmitters")
++    spacing, kept = second_change(lowered, lowered + 1, "the offsets lowered to 0 and 2")
++    if kept != [1]:
++        raise CaseError(f"disable: the period before frame {lowered} is kept for {kept}, not for tx1 alone")
++    case.notes.append(
++        f"At L = 133 with both delays 22, frame {restored} raises the gate from 40 to 41 on a boundary and frame"
++        f" {restored + 1} sets it back {spacing} cycles later, and both transmitters keep the period before frame"
++        f" {restored}. Frame {lowered + 1} lowers the offsets from 63 to 0 and 2 instead, so tx0 loses the period"
++        f" before frame {lowered}, whose last samples open its new window, and tx1 dumps it on its new window's"
++        f" first sample."
 +    )
 +
      # Check the last periods before each disable at a boundary
      for f in boundary[1:]:
          chip = 2 * model.frames[f].first_word
-diff --git a/model/test_model.py b/model/test_model.py
-index b1dbb58..513cca3 100644
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -172,6 +172,127 @@ def test_split_word():
+@@ -172,6 +172,138 @@
          assert dumps[2].sums[r][0] == expected
  
  
@@ -512,13 +544,23 @@ index b1dbb58..513cca3 100644
 +        assert found and found[0].sums == period_sums(model, valid, data, t, 2 * first, offset), f"tx{t} new period"
 +
 +
-+def test_handover_pending_cancelled():
-+    # A second change five cycles after the first replaces its switch and drops its dump
++def test_handover_pending_held():
++    # A second change five cycles after the first, to a larger offset than the old, keeps its switch and its dump
 +    frames = [(128, 0, (20, 20)), (5, 20, (20, 20)), (128, 0, (30, 30))]
 +    model, outcome, valid, data = handover_case(frames, 14)
 +    first = model.frames[1].first_word
++    assert model.switches[0][1:] == [(first + 10, 30)]
++    assert model.injected[0] == {2 * first + 20}
++    check_old_period(model, outcome, valid, data, 0, first, 20, (2 * first + 20 + 1) // 2)
++
++
++def test_handover_pending_cancelled():
++    # A second change whose own window opens before the pending switch replaces that switch and drops its dump
++    frames = [(128, 0, (20, 20)), (5, 20, (20, 20)), (128, 0, (1, 1))]
++    model, outcome, valid, data = handover_case(frames, 14)
++    first = model.frames[1].first_word
 +    second = model.frames[2].first_word
-+    assert model.switches[0][1:] == [(second, 30)]
++    assert model.switches[0][1:] == [(second, 1)]
 +    assert model.injected[0] == set()
 +    dumps = [d.time for d in outcome.dumps if d.transmitter == 0 and first <= d.time < second + 64]
 +    assert dumps == [], f"the cancelled dump appears at {dumps}"
@@ -540,6 +582,7 @@ index b1dbb58..513cca3 100644
 +    test_handover_equal_offset,
 +    test_handover_larger_offset,
 +    test_handover_smaller_offset,
++    test_handover_pending_held,
 +    test_handover_pending_cancelled,
 +    test_handover_pending_kept,
 +]
@@ -548,7 +591,7 @@ index b1dbb58..513cca3 100644
  def test_tap_change_clears_flags():
      base = pm.Config(True, 128, 0, (0xB400, 0xB400), (0x0001, 0x8000), (0, 0), (0, 0))
      wider = pm.Config(True, 128, 30, base.poly, base.seed, base.delay, base.outer)
-@@ -199,7 +320,7 @@ TESTS = [
+@@ -199,7 +331,7 @@
  
  def main():
      passed = failed = 0
