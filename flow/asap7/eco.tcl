@@ -10,6 +10,9 @@ set eco_dont_use $dont_use_cells
 set eco_setup_margin 10
 set eco_hold_margin 8
 
+# Setup repair options after the tree
+set eco_setup_options {}
+
 # Hold margin of the repair on the routed wires in ps
 # The new buffers' wires are only estimated until they are routed, so the repair aims 2 ps above the margin that the
 # routed layout must keep.

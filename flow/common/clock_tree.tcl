@@ -21,7 +21,7 @@ estimate_parasitics -placement
 
 # Repair setup and hold in the functional mode
 set_dont_use $eco_dont_use
-repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_options
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 

@@ -11,5 +11,8 @@ set eco_dont_use $dont_use_cells
 set eco_setup_margin 0.1
 set eco_hold_margin 0.06
 
+# Setup repair options after the tree
+set eco_setup_options {}
+
 # Slew kept in hand on routed wires, in percent of each limit
 set eco_slew_margin 10
