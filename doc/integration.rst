@@ -537,11 +537,11 @@ The chains are the same on every level, and their lengths change with every layo
      - The core flops, cut west to east into strips of nearly equal count
    * - 7
      - ``hclk``
-     - The fabric flops, apart from the two ``core_ready`` flops on ASAP7
+     - The fabric flops
 
-Take each chain's length and the inversion of its ``scan_out`` from ``scan_chains.txt`` of the same hand-off. The figures of earlier releases do not hold for a new layout. On ASAP7 the registers hold two flops more than the chains.
+Take each chain's length and the inversion of its ``scan_out`` from ``scan_chains.txt`` of the same hand-off. The figures of earlier releases do not hold for a new layout.
 
-The two flops outside the ASAP7 chains are ``u_ahb_regs.core_ready[0]`` and ``[1]``. They are plain flops with an asynchronous reset, which no pattern sets and no chain reads. The ``core_rst_n`` pin clears them, and the first two ``hclk`` edges after the core has left its reset set them in turn. On both kits their reset is the pin itself, so hold ``core_rst_n`` high during shift and capture, as for the rest of the core. Model them in your test program as non-scan flops that ``core_rst_n`` resets. While ``core_ready[1]`` is 0 the fabric side holds its request to the core low and refuses ``COMMIT``.
+The fabric side's two core-reset flops, ``u_ahb_regs.core_ready[0]`` and ``[1]``, have an asynchronous reset, which is the ``core_rst_n`` pin itself on both kits, so hold ``core_rst_n`` high during shift and capture, as for the rest of the core. On ASAP7 each is a plain flop that takes its chain through a scan mux of three cells in front of ``D`` (``scan_mux_0_*`` and ``scan_mux_1_*``), because the kit has no scan flop with an asynchronous reset. The chain files list them like any other flop. While ``core_ready[1]`` is 0 the fabric side holds its request to the core low and refuses ``COMMIT``.
 
 No chain mixes the clocks, so no lockup latch is needed. The chains are stitched by location, so a new layout gives a new order, and you take the order from the files of the same hand-off.
 

@@ -360,7 +360,7 @@ Clocks
 Scan
 ----
 
-Every flop is a scan flop, apart from the two ``core_ready`` flops on ASAP7. Their asynchronous reset needs the kit's one asynchronous flop (``DFFASRHQNx1``), which has no scan twin, so they stay plain and out of the chains, and the ASAP7 chains hold two flops fewer than the block has registers. On ASAP7 this misses the requirement of full scan. On IHP their scan twins keep the reset net. There are eight chains, stitched by location after the first global placement. The fabric-clock flops form one chain and the core flops the other seven, so no chain mixes clocks and no lockup latch is needed. The shift mode holds ``scan_en`` at 1 and the functional mode holds it at 0.
+Every flop is in a scan chain. On ASAP7 the asynchronous reset of the two ``core_ready`` flops needs the kit's one asynchronous flop (``DFFASRHQNx1``), which has no scan twin, so each takes the chain through a scan mux of three cells in front of ``D``: a NOR2 of ``scan_en`` and the inverted data, and an AO21 that adds ``scan_en`` and the chain input to it. ``scan_en`` thus drives plain gate inputs alone, as on the scan flops, and the layout flow keeps the mux cells from repair. On IHP their scan twins keep the reset net. There are eight chains, stitched by location after the first global placement. The fabric-clock flops form one chain and the core flops the other seven, so no chain mixes clocks and no lockup latch is needed. The shift mode holds ``scan_en`` at 1 and the functional mode holds it at 0.
 
 250 MHz grade
 -------------

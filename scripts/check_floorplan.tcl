@@ -128,39 +128,85 @@ set high_supply [dict keys [dict filter $supply_layers script {name level} {expr
 judge supply_layers [expr {[llength $high_supply] == 0 && [dict exists $supply_layers $rail_layer]}] \
   "grid on [lsort [dict keys $supply_layers]], limit $limit_supply_layer"
 
-# Check that every register is a scan flop
-# The fabric side's core-reset flops have an asynchronous reset. Where the kit has no scan twin for such a flop, they
-# alone may stay plain.
+# Check that every register is a scan flop, or a flop of the kit's mux pattern behind a whole scan mux
+# A scan mux gives D the data while scan_en is 0 and the chain while it is 1. Its two scan_en inputs are traced below
+# with the scan enables of the scan flops.
+proc scan_mux_enables {inst} {
+  global mux_flop_pattern scan_mux_cells
+  if {$mux_flop_pattern eq "" || ![regexp $mux_flop_pattern [[$inst getMaster] getName]]} {
+    return {}
+  }
+  set select [driver_inst [[$inst findITerm D] getNet]]
+  if {$select eq "NULL" || [[$select getMaster] getName] ne [dict get $scan_mux_cells select]} {
+    return {}
+  }
+  set hold [driver_inst [[$select findITerm B] getNet]]
+  if {$hold eq "NULL" || [[$hold getMaster] getName] ne [dict get $scan_mux_cells hold]} {
+    return {}
+  }
+  set inverter [driver_inst [[$hold findITerm B] getNet]]
+  if {$inverter eq "NULL" || [[$inverter getMaster] getName] ne [dict get $scan_mux_cells inverter]} {
+    return {}
+  }
+  return [list [$select findITerm A1] [$hold findITerm A]]
+}
+proc driver_inst {net} {
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal]} {
+      return [$candidate getInst]
+    }
+  }
+  return NULL
+}
+proc port_behind_buffers {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [driver_inst $net]
+    if {$driver eq "NULL" || ![get_property [lindex [get_lib_cells */[[$driver getMaster] getName]] 0] is_buffer]} {
+      return ""
+    }
+    set net NULL
+    foreach candidate [$driver getITerms] {
+      if {[$candidate isInputSignal]} {
+        set net [$candidate getNet]
+      }
+    }
+  }
+  return ""
+}
 set async_reset_registers {^u_ahb_regs\.core_ready}
 set plain {}
-set plain_allowed {}
+set muxed {}
+set enable_iterms {}
 set registers 0
 foreach cell [all_registers -cells -edge_triggered] {
   set inst [sta::sta_to_db_inst $cell]
-  if {[[$inst getMaster] findMTerm $scan_enable_pin] eq "NULL"} {
-    if {$plain_flop_pattern ne "" && [regexp $plain_flop_pattern [[$inst getMaster] getName]] && \
-        [regexp $async_reset_registers [$inst getName]]} {
-      lappend plain_allowed [$inst getName]
-    } else {
-      lappend plain [$inst getName]
-    }
+  set iterm [$inst findITerm $scan_enable_pin]
+  if {$iterm ne "NULL"} {
+    lappend enable_iterms $iterm
+  } elseif {[llength [set mux_enables [scan_mux_enables $inst]]] == 2} {
+    lappend muxed [$inst getName]
+    lappend enable_iterms {*}$mux_enables
+  } else {
+    lappend plain [$inst getName]
   }
   incr registers
 }
 judge scan_flops [expr {[llength $plain] == 0 && $registers > 0}] \
-  "[expr {$registers - [llength $plain] - [llength $plain_allowed]}] of $registers registers have a scan enable,\
-  [llength $plain_allowed] core-reset flops stay plain, others plain: [lrange $plain 0 4]"
+  "[expr {$registers - [llength $plain] - [llength $muxed]}] of $registers registers are scan flops,\
+  [llength $muxed] take a scan mux, plain: [lrange $plain 0 4]"
 
 # Trace the scan enables to scan_en through buffers and inverter pairs
 set scan_net [[$block findBTerm scan_en] getNet]
 set inversions_from_port [dict create [$scan_net getName] 0]
 set open_enables 0
 set inverted_enables 0
-foreach cell [all_registers -cells -edge_triggered] {
-  set iterm [[sta::sta_to_db_inst $cell] findITerm $scan_enable_pin]
-  if {$iterm eq "NULL"} {
-    continue
-  }
+foreach iterm $enable_iterms {
   set net [$iterm getNet]
   set path {}
   set inversions 0
@@ -243,8 +289,14 @@ if {$scan_reset_pin ne ""} {
   judge core_reset_flops [expr {$core_reset_flops == 2 && [llength $reset_kept] == 2}] \
     "[llength $reset_kept] of $core_reset_flops core-reset flops keep their asynchronous reset, 2 expected"
 } else {
-  judge core_reset_flops [expr {$core_reset_flops == 2 && [llength $plain_allowed] == 2}] \
-    "[llength $plain_allowed] of $core_reset_flops core-reset flops stay plain with their asynchronous reset, 2 expected"
+  set reset_kept {}
+  foreach name $muxed {
+    if {[regexp $async_reset_registers $name] && [port_behind_buffers [[[$block findInst $name] findITerm RESETN] getNet]] eq "core_rst_n"} {
+      lappend reset_kept $name
+    }
+  }
+  judge core_reset_flops [expr {$core_reset_flops == 2 && [llength $reset_kept] == 2}] \
+    "[llength $reset_kept] of $core_reset_flops core-reset flops take a scan mux and keep core_rst_n on their reset, 2 expected"
 }
 
 # Check the supply pins

@@ -99,8 +99,12 @@ set scan_twin_format {SDFH%s_ASAP7_75t_%s}
 set scan_data_pin SI
 set scan_enable_pin SE
 set scan_reset_pin {}
-# The kit's one flop with an asynchronous reset has no scan twin, so the fabric side's two core-reset flops stay plain.
-set plain_flop_pattern {^DFFASRHQN(x[0-9]+)_ASAP7_75t_(R|L|SL)$}
+# Scan mux of the flops with an asynchronous reset
+# The kit's one flop with an asynchronous reset (DFFASRHQNx1, for the fabric side's two core-reset flops) has no scan
+# twin, so it takes the chain through cells in front of D: AO21 (scan_en and the chain, or the held data) behind a
+# NOR2 of scan_en and the inverted data. scan_en then drives plain gate inputs alone, and no inverter joins its tree.
+set mux_flop_pattern {^DFFASRHQN(x[0-9]+)_ASAP7_75t_(R|L|SL)$}
+set scan_mux_cells {inverter INVx1_ASAP7_75t_R hold NOR2x1_ASAP7_75t_R select AO21x1_ASAP7_75t_R}
 set scan_tie_cell {}
 set scan_pins_per_tie 8
 set scan_band_rows 4

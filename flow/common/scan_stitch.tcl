@@ -94,20 +94,40 @@ proc flop_output {inst} {
   return $found
 }
 
+# Find a flop's scan data input, on the flop or on its scan mux
+proc scan_data_input {inst} {
+  global scan_data_pin mux_flop_pattern scan_mux_cells
+  set iterm [$inst findITerm $scan_data_pin]
+  if {$iterm ne "NULL"} {
+    return $iterm
+  }
+  if {$mux_flop_pattern ne "" && [regexp $mux_flop_pattern [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm D] getNet]
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal] && [[[$candidate getInst] getMaster] getName] eq [dict get $scan_mux_cells select]} {
+        return [[$candidate getInst] findITerm A2]
+      }
+    }
+  }
+  error "scan stitch: [$inst getName] is no scan flop and has no scan mux"
+}
+
+# Free the scan muxes while the chains and the scan enable tree are joined to them
+set mux_cells {}
+foreach inst [$block getInsts] {
+  if {[string match scan_mux_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+    lappend mux_cells $inst
+  }
+}
+
 # Sort the scan flops by clock
 set flops {core_clk {} hclk {}}
 set second_stages {}
-set plain_count 0
 foreach cell [all_registers -cells -edge_triggered] {
   set inst [sta::sta_to_db_inst $cell]
   set name [$inst getName]
-  if {$plain_flop_pattern ne "" && [regexp $plain_flop_pattern [[$inst getMaster] getName]]} {
-    incr plain_count
-    continue
-  }
-  if {[$inst findITerm $scan_data_pin] eq "NULL"} {
-    error "scan stitch: $name is no scan flop"
-  }
+  scan_data_input $inst
   set clock [clock_source [$inst findITerm CLK]]
   if {![dict exists $flops $clock]} {
     error "scan stitch: $name is clocked from '$clock'"
@@ -122,7 +142,7 @@ foreach cell [all_registers -cells -edge_triggered] {
   dict lappend flops $clock $item
 }
 puts "scan stitch: [llength [dict get $flops core_clk]] core flops, [llength [dict get $flops hclk]] fabric flops,\
-  [dict size $second_stages] synchronizer second stages, $plain_count plain flops with an asynchronous reset"
+  [dict size $second_stages] synchronizer second stages"
 
 # Put each synchronizer's second stage right behind its first, so that no chain ends on a first stage
 proc place_second_stages {order second_stages} {
@@ -151,7 +171,7 @@ lappend chains $fabric_chain hclk [place_second_stages $order $second_stages]
 
 # Check that every flop is in exactly one chain
 set stitched [concat {*}[lmap {chain clock order} $chains {set order}]]
-set register_count [expr {[llength [all_registers -cells -edge_triggered]] - $plain_count}]
+set register_count [llength [all_registers -cells -edge_triggered]]
 if {[llength $stitched] != $register_count || [llength [lsort -unique $stitched]] != $register_count} {
   error "scan stitch: [llength $stitched] flops in the chains, $register_count registers"
 }
@@ -184,7 +204,7 @@ foreach {chain clock order} $chains {
   set place 0
   foreach name $order {
     set inst [$block findInst $name]
-    set data_input [$inst findITerm $scan_data_pin]
+    set data_input [scan_data_input $inst]
     $data_input disconnect
     $data_input connect $previous
     puts $order_file [format "%-5d %6d %6d  %s" $chain $place $parity [string map {\\ {}} $name]]
@@ -345,6 +365,10 @@ while {$level == 0 || [llength $level_items] > 1} {
 }
 [lindex $level_items 0 0] connect $scan_enable_net
 puts "scan stitch: $buffer_count $scan_enable_buffer cells drive [llength $loads] scan enables, [llength $old_buffers] old buffers removed"
+
+foreach inst $mux_cells {
+  $inst setDoNotTouch 1
+}
 
 # Buffer the ports
 buffer_ports -inputs -outputs

@@ -6,13 +6,13 @@ set swap_counts [dict create]
 set reset_pins {}
 
 # Check every register for a scan twin
-# A flop of the kit's plain pattern has an asynchronous reset and no twin, so it stays out of the chains.
+# A flop of the kit's mux pattern has an asynchronous reset and no twin, so it takes a scan mux instead.
 set registers {}
-set plain_flops {}
+set mux_flops {}
 foreach cell [all_registers -cells -edge_triggered] {
   set inst [sta::sta_to_db_inst $cell]
-  if {$plain_flop_pattern ne "" && [regexp $plain_flop_pattern [[$inst getMaster] getName]]} {
-    lappend plain_flops [$inst getName]
+  if {$mux_flop_pattern ne "" && [regexp $mux_flop_pattern [[$inst getMaster] getName]]} {
+    lappend mux_flops [$inst getName]
     continue
   }
   lappend registers [$inst getName]
@@ -67,6 +67,52 @@ foreach name $registers {
     lappend reset_pins [$scan_inst findITerm $scan_reset_pin]
   }
   dict incr swap_counts "$master_name -> [$twin getName]"
+}
+
+# Put a scan mux in front of each flop of the mux pattern
+# The mux is select = scan_en & chain | hold, with hold = ~(scan_en | ~data), so that D takes the data while scan_en
+# is 0 and the chain while it is 1. Its chain input loops back from the flop's own output until the chains are stitched.
+# Repair keeps its cells as they are, so that the floorplan check finds the mux whole.
+set mux_index 0
+foreach name [lsort -dictionary $mux_flops] {
+  set inst [$block findInst $name]
+  set data_iterm [$inst findITerm D]
+  set data_net [$data_iterm getNet]
+  set output_net NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set output_net [$iterm getNet]
+    }
+  }
+  if {$data_net eq "NULL" || $output_net eq "NULL"} {
+    error "scan swap: $name has an open data input or output"
+  }
+  set cells {}
+  dict for {role master_name} $scan_mux_cells {
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+      error "scan swap: the scan mux cell $master_name is not in the libraries"
+    }
+    dict set cells $role [odb::dbInst_create $block $master scan_mux_${mux_index}_$role]
+  }
+  set inverted_net [odb::dbNet_create $block scan_mux_${mux_index}_data_n]
+  set hold_net [odb::dbNet_create $block scan_mux_${mux_index}_data_gated]
+  set select_net [odb::dbNet_create $block scan_mux_${mux_index}_data_scan]
+  [[dict get $cells inverter] findITerm A] connect $data_net
+  [[dict get $cells inverter] findITerm Y] connect $inverted_net
+  [[dict get $cells hold] findITerm A] connect $scan_enable_net
+  [[dict get $cells hold] findITerm B] connect $inverted_net
+  [[dict get $cells hold] findITerm Y] connect $hold_net
+  [[dict get $cells select] findITerm A1] connect $scan_enable_net
+  [[dict get $cells select] findITerm A2] connect $output_net
+  [[dict get $cells select] findITerm B] connect $hold_net
+  [[dict get $cells select] findITerm Y] connect $select_net
+  $data_iterm disconnect
+  $data_iterm connect $select_net
+  dict for {role cell} $cells {
+    $cell setDoNotTouch 1
+  }
+  incr mux_index
 }
 
 # Tie the reset pins in groups
@@ -131,4 +177,4 @@ dict for {swap count} $swap_counts {
   puts "scan swap: $count $swap"
 }
 puts "scan swap: [llength $registers] registers are scan flops"
-puts "scan swap: [llength $plain_flops] flops with an asynchronous reset stay plain: $plain_flops"
+puts "scan swap: [llength $mux_flops] flops with an asynchronous reset take a scan mux: $mux_flops"

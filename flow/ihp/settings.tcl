@@ -76,7 +76,7 @@ set scan_twin_format {sg13g2_sdfrbp%s_%s}
 set scan_data_pin SCD
 set scan_enable_pin SCE
 set scan_reset_pin RESET_B
-set plain_flop_pattern {}
+set mux_flop_pattern {}
 set scan_tie_cell {sg13g2_tiehi L_HI}
 set scan_pins_per_tie 8
 set scan_band_rows 4
