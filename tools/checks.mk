@@ -86,8 +86,8 @@ OWN_CHECKS = check-scan-asap7 check-scan-ihp check-reset-asap7 check-reset-ihp c
 # Deliberate bad inputs, each of which one check must fail on with its own message
 FAULTS_DIR = $(CHECKS_ROOT)/faults
 
-.PHONY: check-faults fault-scan fault-reset fault-utilization fault-vt-share
-check-faults: fault-scan fault-reset fault-utilization fault-vt-share
+.PHONY: check-faults fault-scan fault-reset fault-utilization fault-vt-share fault-scan-mux
+check-faults: fault-scan fault-reset fault-utilization fault-vt-share fault-scan-mux
 
 fault-scan:
 	rm -rf $(FAULTS_DIR)/scan
@@ -97,6 +97,18 @@ fault-scan:
 	  $(FAULTS_DIR)/scan/run 2>&1 | tee $(FAULTS_DIR)/scan/check.log; then echo "fault scan_cut_chain: missed"; exit 1; fi
 	grep -q '^scan shift: chain 5 .*FAIL$$' $(FAULTS_DIR)/scan/check.log
 	@echo "fault scan_cut_chain: caught"
+
+fault-scan-mux:
+	rm -rf $(FAULTS_DIR)/scan_mux
+	mkdir -p $(FAULTS_DIR)/scan_mux
+	FLOW_INPUT_DB=build/pmcw_asap7/place/5_detail_place.odb FLOW_OUTPUT_DB=$(FAULTS_DIR)/scan_mux/5_detail_place.odb \
+	  $(PNR_EXE) -exit tests/faults/scan_mux_removed.tcl
+	if $(call pnr_env,pmcw_asap7) FLOW_INPUT_DB=$(FAULTS_DIR)/scan_mux/5_detail_place.odb FLOW_LIMITS=signoff/pmcw_asap7.limits.toml \
+	  $(PNR_EXE) -exit scripts/check_floorplan.tcl 2>&1 | tee $(FAULTS_DIR)/scan_mux/check.log; then \
+	  echo "fault scan_mux_removed: missed"; exit 1; fi
+	grep -q '^check_floorplan: FAIL scan_flops: [0-9]* of [0-9]* registers are scan flops, 1 take a scan mux, plain: .*core_ready' $(FAULTS_DIR)/scan_mux/check.log
+	grep -q '^check_floorplan: FAIL core_reset_flops' $(FAULTS_DIR)/scan_mux/check.log
+	@echo "fault scan_mux_removed: caught"
 
 fault-reset:
 	rm -rf $(FAULTS_DIR)/reset
