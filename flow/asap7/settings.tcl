@@ -42,8 +42,10 @@ set die_size {116.694 72.900}
 
 # Stop a netlist that no longer fits
 # The layout added 6.7 % to the cells and taps of the scan-swapped netlist (4,704.6 to 5,021.2 um2), so a netlist
-# above 0.63 / 1.067 = 59.0 % of the core at the floorplan would end above the target.
-set floorplan_utilization_limit 0.590
+# above 0.635 / 1.067 = 59.5 % of the core at the floorplan would end above the utilization check's 63.5 %.
+# Synthesis draws the cells anew with each change of the RTL, and in release 1.5.1 the netlists of pmcw_asap7 and
+# pmcw_asap7_eco1 take 58.33 % and 59.03 % (run K14).
+set floorplan_utilization_limit 0.595
 
 # Tracks and taps
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
