@@ -29,8 +29,9 @@ puts $table "side\tport\tdirection\tquantity\tvalue"
 view_port_rows $table reference
 
 # Read the early and late clock arrival at each reference register
+# A pin name of plain characters stands without braces, so it takes them here before the match.
 set channel [open $constraints]
-set text [read $channel]
+set text [regsub -all {\[get_pins ([^\{\s\]]+)\]} [read $channel] {[get_pins {\1}]}]
 close $channel
 set pattern {^(set_(input|output)_delay) -clock (\S+) -(max|min) -reference_pin \[get_pins \{([^\}]+)\}\] (\S+) (.*)$}
 set arrivals {}
