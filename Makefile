@@ -231,8 +231,8 @@ check-faults: fault-view-parasitics fault-view-timing fault-view-abstract fault-
   fault-release-views fault-lef-compare fault-case-slack fault-eco2-unpatched fault-eco2-commit-clears \
   fault-view-unconstrained fault-eco2-net-complement fault-feed-points
 
-# Views of every level, which must equal those of release 1.5 but for the dates in the GDS and SPEF
-# Release 1.5 lays every level out again, so its tables come from its own development run (U3), and a clean checkout
+# Views of every level, which must equal those of release 1.5.1 but for the dates in the GDS and SPEF
+# Release 1.5.1 lays every level out again, so its tables come from its clean-checkout run (K15), and a clean checkout
 # must build the same views.
 RELEASED_LEVELS := pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1 pmcw_ihp_250 pmcw_asap7_8bin pmcw_asap7_8bin_eco2
 RELEASE_CHANGED_asap7 :=
@@ -448,9 +448,9 @@ fault-view-unconstrained:
 	grep -q '^view parasitics: FAIL$$' $(FAULTS_DIR)/view_unconstrained/check.log
 	@echo "fault view_case_at_port: caught"
 
-# Release 1.5: the mended tap-change handover and reset order, patched into copies of the release RTL, bench and model,
-# which stay as they are. Every level builds from these copies under build/fix, where the patched case generator writes
-# the cases again. Their design descriptions point into the copy, so the copy takes them with the prefix removed.
+# Releases 1.5 and 1.5.1: the mended tap changes and reset order, patched into copies of the release RTL, bench and
+# model, which stay as they are. Every level builds from these copies under build/fix, where the patched case generator
+# writes the cases again. Their design descriptions point into the copy, so the copy takes them with the prefix removed.
 FIX_SOURCE := build/fix
 FIX_PATCHES := eco/fix_rtl.patch eco/fix_model.patch eco/fix_bench.patch
 

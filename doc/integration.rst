@@ -1,7 +1,19 @@
 Integration notes
 =================
 
-The block is delivered as a hard macro for each kit, placed flat from the same RTL. This page tells you what the surrounding chip must provide and what it gets back. The figures of the sections after Release 1.1 come from run K3, the clean-checkout ``make signoff`` of commit 340b38a (release 1.0.1), which builds the views, signs both levels off and then checks the views. Those of release 1.1 come from runs F2 and K6, those of the abstract of release 1.1.1 from runs V2 and K7, those of release 1.2 from trial A5 and run K8, those of release 1.3 from trial N3 and run K9, those of release 1.4 from trials R2 and M2 and run K10, those of release 1.4.1 from runs H2, M3 and K11, and those of release 1.5 come from the run record of release 1.5.
+The block is delivered as a hard macro for each kit, placed flat from the same RTL. This page tells you what the surrounding chip must provide and what it gets back. The figures of the sections after Release 1.1 come from run K3, the clean-checkout ``make signoff`` of commit 340b38a (release 1.0.1), which builds the views, signs both levels off and then checks the views. Those of release 1.1 come from runs F2 and K6, those of the abstract of release 1.1.1 from runs V2 and K7, those of release 1.2 from trial A5 and run K8, those of release 1.3 from trial N3 and run K9, those of release 1.4 from trials R2 and M2 and run K10, those of release 1.4.1 from runs H2, M3 and K11, those of release 1.5 from the run record of release 1.5, and those of release 1.5.1 from the run record of release 1.5.1.
+
+Release 1.5.1: second tap changes, the grade's area and full scan
+-----------------------------------------------------------------
+
+Release 1.5.1 lays every level out again. The registers, ports, outline, pins, pin order and straps are those of release 1.5, and the function changes in one case alone (interface guide, Tap changes and Races): a frame start that changes a transmitter's delay or gate before the switch of the previous tap change now keeps the period before that change and dumps it with its own sums, unless the new offset is the smaller and that period's dump would come after the new frame's own switch. Release 1.5 switched at once and lost the period whenever a second change came within 32 cycles.
+
+On ASAP7 the fabric side's two core-reset flops are now in the scan chains, each behind a scan mux of three cells (Scan), so chain 7 of every ASAP7 level is two flops longer. Take the chain files of the new hand-off. The 250 MHz grade builds its clock tree with smaller leaf buffers and its scan flops at drive 1, and ends within the utilization check. Every view of every level changes but for the abstract, so take the views again and time the block again with the new models. The ASAP7 abstracts are byte-identical to release 1.5's, and the IHP abstracts differ only in the antenna figures of one scan output each.
+
+Release 1.5.1 has these known misses:
+
+* When a tap change makes the new offset smaller than the old one, the period that ended on the frame boundary is lost (interface guide, Tap changes).
+* The slow model of ``pmcw_ihp_250`` gives the late arcs to ``hrdata[3]`` and ``hrdata[4]`` 9.6 and 9.4 ps later than flat timing of the views, against the check's tolerance of 7.5 ps. The model is pessimistic there, and both paths have at least 4.9 ns of slack.
 
 Release 1.5: mended tap changes and reset order
 -----------------------------------------------

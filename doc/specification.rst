@@ -389,9 +389,9 @@ The functional constraints (``constraints/pmcw_ihp_250_func.sdc``) differ from t
 
 The accumulate loop has about 3.1 ns between the clock-to-output of ``start`` or ``acc`` and the setup of ``acc``. Synthesis at the grade's period builds a parallel-prefix carry over the sign-extended bits and keeps a ripple over the low bits, which have time. A full parallel-prefix network over all 19 bits costs 1.3 points of utilization and would end above the utilization check's 63.5% in this outline, so the grade keeps the adder that the period asks for. The core reset's bound of one period leaves its path 0.33 ns at sign-off, because the tree's latency counts against it.
 
-The outline is that of ``pmcw_ihp`` (1,248.96 x 1,039.50 um). The scan-swapped netlist at 4.000 ns takes 744,274 um2, 59.57% of the core, against 58.88% for the release. The layout of the grade adds 5.7% to it, against 5.3% for the release, so the grade's floorplan stage stops a netlist above 0.63 / 1.057 = 59.6% of the core, and the final layout must hold at most 63.5% by the utilization check, whose target stays 62% +/- 1.5 points. The layout repairs setup at placement as well, to zero slack, and after the clock tree with a margin of 0.15 ns. Those are the grade's only settings beside the kit's (``flow/ihp/pmcw_ihp_250.tcl``).
+The outline is that of ``pmcw_ihp`` (1,248.96 x 1,039.50 um). The scan-swapped netlist at 4.000 ns takes 744,274 um2, 59.57% of the core, against 58.88% for the release. The layout of the grade adds 5.7% to it, against 5.3% for the release, so the grade's floorplan stage stops a netlist above 0.63 / 1.057 = 59.6% of the core, and the final layout must hold at most 63.5% by the utilization check, whose target stays 62% +/- 1.5 points. The layout repairs setup at placement as well, to zero slack, and after the clock tree with a margin of 0.15 ns.
 
-Release 1.5 adds 3,856 um2 to the grade's netlist in the frozen outline, and the final layout ends at 64.24% in run K13, above the utilization check's 63.5%. This is a known miss of release 1.5 (integration notes, Release 1.5).
+Release 1.5 adds 3,856 um2 to the grade's netlist in the frozen outline, which then takes 59.94% of the core at the floorplan, so the grade's stop stands at 60%. With the settings above alone its layout ended at 64.24% (run K13). The grade therefore allows ``sg13g2_buf_2`` at the leaves of its clock tree, repairs setup after the tree and on the global routes without pin swaps or rebuilt cones of logic, and swaps every flop for the scan twin of drive 1, which repair sizes up where a path needs it. Its final layout ends at 63.39% (run K15). These are the grade's settings beside the kit's (``flow/ihp/pmcw_ihp_250.tcl``).
 
 Eight-bin derivative
 --------------------

@@ -644,3 +644,234 @@ Each run that decided something has a record beside this table. Setup is the wor
      - 
      - 28,028, 38,857, 28,102, 39,169, 40,441, 36,715, 36,715
      - ``release_15.rst``
+   * - C1
+     - ASAP7 clocks
+     - testbench on the patched copy: the chip history of release 1.5 fails the disable case (first result out of step at core cycle 4,131), the mended one passes all nine runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release_151.rst``
+   * - C2
+     - six levels
+     - sign-off's bench, coverage and mutants on the patched copies of the release, release 1.1, grade and derivative levels: all pass, one surviving mutant each
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release_151.rst``
+   * - X1
+     - IHP 250 MHz
+     - clock tree and global route on K13's placement: setup repair limited to steps that change few cells
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 791,719
+     - 
+     - ``release_151.rst``
+   * - X2
+     - IHP 250 MHz
+     - clock tree and global route on K13's placement: setup repair without pin swaps and cone rebuilds
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 799,392
+     - 
+     - ``release_151.rst``
+   * - X3
+     - IHP 250 MHz
+     - clock tree and global route on K13's placement: ``sg13g2_buf_2`` in the clock tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 793,579
+     - 
+     - ``release_151.rst``
+   * - X4
+     - IHP 250 MHz
+     - clock tree and global route on K13's placement: X2 and X3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 792,294
+     - 
+     - ``release_151.rst``
+   * - X5
+     - IHP 250 MHz
+     - clock tree and global route on K13's placement: the bank gate 1.2 ns early during placement repair
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 819,808
+     - 
+     - ``release_151.rst``
+   * - X6
+     - IHP 250 MHz
+     - clock tree and global route on K13's placement: X4, setup margin 0.10 ns
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 791,967
+     - 
+     - ``release_151.rst``
+   * - X7
+     - IHP 250 MHz
+     - clock tree and global route on K13's placement: X4, buffering pass ahead of repair
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 797,135
+     - 
+     - ``release_151.rst``
+   * - X8
+     - IHP 250 MHz
+     - clock tree and global route on K13's placement: X4, clock slew 0.16 ns
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 794,535
+     - 
+     - ``release_151.rst``
+   * - Y1
+     - IHP 250 MHz
+     - floorplan to global route: X4's settings on the mended netlist
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 793,907
+     - 
+     - ``release_151.rst``
+   * - Y2
+     - IHP 250 MHz
+     - floorplan to global route: Y1 without placement repair
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 795,602
+     - 
+     - ``release_151.rst``
+   * - Y3
+     - IHP 250 MHz
+     - floorplan to global route: Y1 with scan twins at drive 1 (taken)
+     - +0.21 ns
+     - 
+     - 
+     - 
+     - 
+     - 792,075
+     - 
+     - ``release_151.rst``
+   * - Y4
+     - IHP 250 MHz
+     - floorplan to global route: Y3 with placement that does not weigh timing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 810,267
+     - 
+     - ``release_151.rst``
+   * - Y5
+     - IHP 250 MHz
+     - floorplan to global route: Y3, setup margin 0.12 ns
+     - +0.20 ns
+     - 
+     - 
+     - 
+     - 
+     - 793,961
+     - 
+     - ``release_151.rst``
+   * - Y6
+     - IHP 250 MHz
+     - floorplan to global route: Y3, placement repair without pin swaps
+     - +0.25 ns
+     - 
+     - 
+     - 
+     - 
+     - 797,195
+     - 
+     - ``release_151.rst``
+   * - Y7
+     - IHP 250 MHz
+     - floorplan to global route: Y3 on a netlist synthesized for area
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 792,450
+     - 
+     - ``release_151.rst``
+   * - Z1
+     - ASAP7
+     - ``pmcw_asap7`` with the scan mux, stopped in the hand-off: mux nets named as their instances
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release_151.rst``
+   * - Z2
+     - ASAP7
+     - ``pmcw_asap7`` with the scan mux: floorplan check, scan shift and sign-off pass but for the record (922 excepted endpoints against 924)
+     - +58.8 ps
+     - 0
+     - +10.4 ps
+     - 0
+     - 0
+     - 
+     - 
+     - ``release_151.rst``
+   * - K14
+     - all seven
+     - clean-checkout make signoff of da05d0e, stopped: the floorplan stop (59.0 %) halted ``pmcw_asap7_eco1`` at 59.03 %; ``pmcw_asap7`` gave SIGNOFF PASS
+     - +58.8 ps
+     - 0
+     - +10.4 ps
+     - 
+     - 
+     - 
+     - 
+     - ``release_151.rst``
+   * - K15
+     - all seven
+     - clean-checkout make signoff of f1a3966 (release 1.5.1, tables in 6204b7f): SIGNOFF PASS on all seven levels in 98 minutes; the nine own checks that compare with tables or read bare reference pins pass at 6204b7f, the grade's timing-model check fails (9.6 ps against 7.5 ps); In the clone of run K15 it caught all 21 faults, at commit 6204b7f.ROW
+     - +58.8 ps and +1.138 ns (release), +53.2 ps and +1.036 ns (release 1.1), +0.042 ns (grade), +48.5 ps (derivative, ECO 2)
+     - 0
+     - +10.4 ps, +57.0 ps, +10.2 ps, +51.5 ps, +61.4 ps, +10.1 ps, +10.1 ps
+     - 0
+     - 0
+     - 
+     - 27,888, 38,668, 28,368, 39,008, 40,448, 36,586, 36,586
+     - ``release_151.rst``
