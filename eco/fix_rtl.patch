@@ -89,7 +89,7 @@
    input  logic [11:0]                 active_delay,
    input  logic [11:0]                 active_offset,
    output logic [3:0]                  chip_data,
-@@ -59,6 +61,22 @@
+@@ -59,6 +61,25 @@
  
      logic [2:0]        delay_high;
      logic [2:0]        offset_high;
@@ -100,6 +100,9 @@
 +    logic [5:0]        wait_cycles;
 +    logic              switch_now;
 +    logic              switch_kept;
++    logic              switch_held;
++    logic [5:0]        held_count;
++    logic              dump_held;
 +    logic [5:0]        switch_count;
 +    logic              switch_pending;
 +    logic              switch_last;
@@ -112,7 +115,7 @@
      logic [8:0]        bus_slices [8];
      logic [1:0]        bus_pairs [8];
      logic [SLICE-1:0]  window_slices [8];
-@@ -69,7 +87,57 @@
+@@ -69,7 +90,74 @@
      logic [1:0]        restart_pairs [8];
  
      assign delay_high = active_delay[6*t+3 +: 3];
@@ -123,34 +126,51 @@
 +    // The window keeps the old offset until the old period has met its last sample, so that its dump is not lost.
 +    // When the new offset is the smaller, the new frame's window opens first, and the old period gives way to it.
 +    // A further change keeps a switch still waiting, and its dump, when that switch comes no later than its own would.
++    // A further change before the switch of a smaller offset taken on a period boundary dumps the period before it as a
++    // single change from the old offset would, when that dump comes no later than its own switch. In the cycle of a tap
++    // change the active offset is still the pending one, so the count moves by ceil(old / 2) - floor(active / 2).
 +    assign new_offset = pending_delay[6*t +: 6] + pending_gate;
 +    assign later = new_offset >= select_offset;
 +    assign wait_cycles = later ? 6'({1'b0, select_offset[5:1]} + 6'(select_offset[0])) : {1'b0, new_offset[5:1]};
 +    assign switch_pending = switch_count != 6'd0;
 +    assign switch_last = switch_count == 6'd1;
++    assign held_count = switch_count - 6'd1 + 6'({1'b0, select_offset[5:1]} + 6'(select_offset[0]))
++                        - {1'b0, active_offset[6*t+1 +: 5]};
++    assign switch_held = dump_held & (held_count <= wait_cycles);
 +    assign switch_kept = switch_pending & (switch_count - 6'd1 <= wait_cycles);
-+    assign switch_now = tap_change[t] & ~switch_kept & (wait_cycles == 6'd0);
-+    assign clear_starts = switch_now | switch_last;
++    assign switch_now = tap_change[t] & ~switch_held & ~switch_kept & (wait_cycles == 6'd0);
++    assign clear_starts = switch_now | (switch_last & ~(tap_change[t] & switch_held));
 +
 +    always_ff @(posedge clk) begin
 +      if (reset) begin
 +        select_offset <= 6'd0;
 +        switch_count <= 6'd0;
 +        dump_armed <= 1'b0;
++        dump_held <= 1'b0;
 +        dump_odd <= 1'b0;
 +      end else if (switch_now) begin
 +        select_offset <= new_offset;
 +        switch_count <= 6'd0;
 +        dump_armed <= 1'b0;
++        dump_held <= 1'b0;
++      end else if (tap_change[t] & switch_held) begin
++        switch_count <= held_count;
++        dump_armed <= 1'b1;
++        dump_held <= 1'b0;
 +      end else if (tap_change[t] & ~switch_kept) begin
 +        switch_count <= wait_cycles;
 +        dump_armed <= word_start_flags[2*t] & later;
++        dump_held <= word_start_flags[2*t] & ~later;
 +        dump_odd <= select_offset[0];
 +      end else if (switch_pending) begin
 +        switch_count <= switch_count - 6'd1;
++        if (tap_change[t]) begin
++          dump_held <= 1'b0;
++        end
 +        if (switch_last) begin
 +          select_offset <= tap_change[t] ? new_offset : active_offset[6*t +: 6];
 +          dump_armed <= 1'b0;
++          dump_held <= 1'b0;
 +        end
 +      end
 +    end
@@ -171,7 +191,7 @@
  
      // Shift the word in
      // Chip 0 is the earlier chip, so it takes position 1 and chip 1 takes position 0.
-@@ -82,7 +150,7 @@
+@@ -82,7 +170,7 @@
          outer_chips <= 65'd0;
        end else begin
          code_chips <= {code_chips[DEPTH-3:0], word_chips[2*t], word_chips[2*t+1]};
@@ -180,7 +200,7 @@
          restart_history <= {restart_history[30:0], word_restart_flags[t]};
          outer_chips <= {outer_chips[62:0], word_chips[2*t] ^ word_outer[2*t], word_chips[2*t+1] ^ word_outer[2*t+1]};
        end
-@@ -133,8 +201,8 @@
+@@ -133,8 +221,8 @@
        end else begin
          start_slice <= start_slices[offset_high];
          restart_slice <= restart_slices[offset_high];
