@@ -11,7 +11,7 @@ Release 1.5.1 is commit 6204b7f. Later commits change documents, run records and
 * On ASAP7 the fabric side's two core-reset flops take the scan chain through a scan mux of three cells in front of ``D``, since the kit has no scan flop with an asynchronous reset. Every register is in a chain on every level, and the floorplan check counts every register again (``make fault-scan-mux``).
 * The ASAP7 floorplan stop derives from the utilization check's bound (59.5 % of the core) instead of the aim of 63 % (59.0 %), since synthesis drew the release 1.1 netlist at 59.03 %.
 * The interface guide lists the ``COMMIT`` refused around a core reset among the ERROR responses, starts the hold on commits at the fall of ``core_rst_n``, lets a core reset end ``BUSY`` before the core has taken the commit, and bounds the old offset at a tap change by the switch.
-* In the clean-checkout ``make signoff`` of run K15 (commit f1a3966) all seven levels gave SIGNOFF PASS in 98 minutes. The own checks that compare with tables of release 1.5 passed in K15's clone once 6204b7f had written the tables from K15, the derivative's timing-model check passed once 1c71099 had mended its reading of bare reference pins, and the grade's timing-model check fails (two ``hrdata`` arcs of the slow model 9.6 and 9.4 ps above flat timing, against 7.5 ps). K14, the run before, stopped at the floorplan of ``pmcw_asap7_eco1``, whose netlist exceeded the ASAP7 stop by 0.03 points. In the clone of run K15 it caught all 21 faults, at commit 6204b7f.NOTE
+* In the clean-checkout ``make signoff`` of run K15 (commit f1a3966) all seven levels gave SIGNOFF PASS in 98 minutes. The own checks that compare with tables of release 1.5 passed in K15's clone once 6204b7f had written the tables from K15, the derivative's timing-model check passed once 1c71099 had mended its reading of bare reference pins, and the grade's timing-model check fails (two ``hrdata`` arcs of the slow model 9.6 and 9.4 ps above flat timing, against 7.5 ps). K14, the run before, stopped at the floorplan of ``pmcw_asap7_eco1``, whose netlist exceeded the ASAP7 stop by 0.03 points. ``make check-faults`` caught all 21 faults in the clone of run K15, at commit 6204b7f.
 
 Known limits of release 1.5.1: the period lost when a tap change lowers the offset, the grade's timing model at two ``hrdata`` outputs, and the items listed in the README.
 

@@ -866,7 +866,7 @@ Each run that decided something has a record beside this table. Setup is the wor
      - ``release_151.rst``
    * - K15
      - all seven
-     - clean-checkout make signoff of f1a3966 (release 1.5.1, tables in 6204b7f): SIGNOFF PASS on all seven levels in 98 minutes; the nine own checks that compare with tables or read bare reference pins pass at 6204b7f, the grade's timing-model check fails (9.6 ps against 7.5 ps); In the clone of run K15 it caught all 21 faults, at commit 6204b7f.ROW
+     - clean-checkout make signoff of f1a3966 (release 1.5.1, tables in 6204b7f): SIGNOFF PASS on all seven levels in 98 minutes; the nine own checks that compare with tables or read bare reference pins pass at 6204b7f, the grade's timing-model check fails (9.6 ps against 7.5 ps); ``make check-faults`` in its clone caught all 21 faults at 6204b7f
      - +58.8 ps and +1.138 ns (release), +53.2 ps and +1.036 ns (release 1.1), +0.042 ns (grade), +48.5 ps (derivative, ECO 2)
      - 0
      - +10.4 ps, +57.0 ps, +10.2 ps, +51.5 ps, +61.4 ps, +10.1 ps, +10.1 ps
