@@ -176,9 +176,9 @@ Until the switch, the period-start flags of the old frame's chips act as before.
 
 When the previous frame was enabled and its last chip was chip ``L - 1`` of its period, and ``o'`` is at least ``o``, the completed period is dumped at the sample of chip time ``2W + o``, the first after its last sample, exactly as a period start of the next chip would dump it. Its results are the sums over its own ``L`` samples with the old offset.
 
-When ``o'`` is smaller than ``o``, the new frame's window opens while the old period still has ``o - o'`` samples to take. Each correlator has one accumulator, so the completed period is lost, and so is any period of the old frame whose dump would fall at or after chip time ``2N``. This misses the requirement that each correlator be dumped at each code-period end without losing a sample.
+When ``o'`` is smaller than ``o``, the new frame's window opens while the old period still has ``o - o'`` samples to take. Each correlator has one accumulator, so the completed period is lost, and so is any period of the old frame whose dump would fall at or after chip time ``2N``, unless a further tap change comes before the switch (below). This misses the requirement that each correlator be dumped at each code-period end without losing a sample.
 
-A frame start that changes the taps of the transmitter again before the switch of the previous change, in a cycle ``W2`` no later than that switch's cycle ``N``, is judged against the offset ``o`` still in force. Let ``N2`` be the switch cycle that the rules above give for a single change from ``o`` to the new frame's offset ``o''`` at ``W2``. When ``N`` is no later than ``N2``, the window keeps the switch at ``N`` and takes ``o''`` there, and the period before the previous change is dumped at the sample after its last, as after a single change. This is always so when ``o''`` is at least ``o``. Otherwise the window switches at ``N2``, and that period is lost, because its dump would come after chip time ``2 N2``, when the new offset is already in force. That happens only when ``o''`` is smaller than ``o`` and the frame between the two changes holds fewer than 32 cycles.
+A frame start that changes the taps of the transmitter again before the switch of the previous change, in a cycle ``W2`` no later than that switch's cycle ``N``, is judged against the offset ``o`` still in force. Let ``N2`` be the switch cycle that the rules above give for a single change from ``o`` to the new frame's offset ``o''`` at ``W2``, and let ``S = W + ceil(o / 2)`` be the switch that the period before the previous change needs, where chip time ``2W`` is the previous frame's first chip. When that period ended on the previous frame start and ``S`` is no later than ``N2``, the window keeps ``o`` until the period's last sample, dumps the period at the sample of chip time ``2W + o``, the first after its last, and takes ``o''`` at ``S``, as after a single change from ``o`` to ``o''``. This is always so when ``o''`` is at least ``o``, and it holds whether the previous change raised or lowered the offset. Otherwise the window takes ``o''`` at ``N`` when ``N`` is no later than ``N2``, or else at ``N2``, and a period that ended on the previous frame start is lost, because its dump would come after chip time ``2 N2``, when the new offset is already in force. That happens only when ``o''`` is smaller than ``o`` and the frame between the two changes holds fewer than 32 cycles.
 
 Result stream
 ~~~~~~~~~~~~~
@@ -353,9 +353,9 @@ Races
    * - A frame start on a period boundary with a new delay or gate, where the transmitter's new offset ``g + d_t`` is at least the old one
      - The completed period is dumped with the old offset, at the sample after its last (Tap changes).
    * - A frame start on a period boundary with a new delay or gate, where the transmitter's new offset is smaller than the old one
-     - The completed period is lost, because its last samples are also the first samples of the new frame's window (Tap changes).
+     - The completed period is lost, because its last samples are also the first samples of the new frame's window, unless a further tap change comes before the switch (Tap changes).
    * - A frame start with a new delay or gate before the switch of the previous tap change
-     - The period before the previous change is dumped unless the new offset is the smaller and that period's dump would come after the new frame's own switch (Tap changes).
+     - The period before the previous change is dumped, whether that change raised or lowered the offset, unless the new offset is the smaller and that period's dump would come after the new frame's own switch (Tap changes).
    * - A frame start in the cycle after a word whose second chip started a period
      - The period that ended with the first chip of that word is dumped. The chip after it starts a period that the frame start discards.
    * - ``frame_start`` high in consecutive cycles
