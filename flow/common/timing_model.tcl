@@ -41,8 +41,9 @@ puts "handoff: $corner corner"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# Write the model
+# Write the model, then its clock-to-output tables again from the timer
 write_timing_model -library_name pmcw_top_$corner -cell_name pmcw_top $model
+source [file join [file dirname [info script]] timing_model_retime.tcl]
 
 # Scale the delay tables by the derates
 # The writer applies the derates to the setup, hold and pulse checks but writes the clock to output and clock tree
