@@ -124,7 +124,8 @@ $$($(1)_HANDOFF_WORK)/compare.txt: $$($(1)_HANDOFF_WORK)/compare.md5
 	mv $$@.new $$@
 
 # Timing models of the functional mode, each corner in a session of its own
-$$($(1)_HANDOFF_WORK)/models.md5: $$($(1)_HANDOFF_SDC) $$($(1)_SETUP) flow/common/timing_model.tcl FORCE
+$$($(1)_HANDOFF_WORK)/models.md5: $$($(1)_HANDOFF_SDC) $$($(1)_SETUP) flow/common/timing_model.tcl \
+  flow/common/timing_model_retime.tcl FORCE
 	$$(content_stamp)
 $$($(1)_HANDOFF)/pmcw_top_slow.lib $$($(1)_HANDOFF)/pmcw_top_fast.lib &: $$($(1)_HANDOFF_WORK)/models.md5
 	for corner in $(HANDOFF_CORNERS); do \
