@@ -178,7 +178,7 @@ When the previous frame was enabled and its last chip was chip ``L - 1`` of its 
 
 When ``o'`` is smaller than ``o``, the new frame's window opens while the old period still has ``o - o'`` samples to take. Each correlator has one accumulator, so the completed period is lost, and so is any period of the old frame whose dump would fall at or after chip time ``2N``, unless a further tap change comes before the switch (below). This misses the requirement that each correlator be dumped at each code-period end without losing a sample.
 
-A frame start that changes the taps of the transmitter again before the switch of the previous change, in a cycle ``W2`` no later than that switch's cycle ``N``, is judged against the offset ``o`` still in force. Let ``N2`` be the switch cycle that the rules above give for a single change from ``o`` to the new frame's offset ``o''`` at ``W2``, and let ``S = W + ceil(o / 2)`` be the switch that the period before the previous change needs, where chip time ``2W`` is the previous frame's first chip. When that period ended on the previous frame start and ``S`` is no later than ``N2``, the window keeps ``o`` until the period's last sample, dumps the period at the sample of chip time ``2W + o``, the first after its last, and takes ``o''`` at ``S``, as after a single change from ``o`` to ``o''``. This is always so when ``o''`` is at least ``o``, and it holds whether the previous change raised or lowered the offset. Otherwise the window takes ``o''`` at ``N`` when ``N`` is no later than ``N2``, or else at ``N2``, and a period that ended on the previous frame start is lost, because its dump would come after chip time ``2 N2``, when the new offset is already in force. That happens only when ``o''`` is smaller than ``o`` and the frame between the two changes holds fewer than 32 cycles.
+A frame start that changes the taps of the transmitter again before the switch of the previous change, in a cycle ``W2`` no later than that switch's cycle ``N``, is judged against the offset ``o`` still in force. Let ``N2`` be the switch cycle that the rules above give for a single change from ``o`` to the new frame's offset ``o''`` at ``W2``, and let ``S = W + ceil(o / 2)`` be the switch that the period before the previous change needs, where chip time ``2W`` is the previous frame's first chip. When that period ended on the previous frame start and ``S`` is no later than ``N2``, the window keeps ``o`` until the period's last sample, dumps the period at the sample of chip time ``2W + o``, the first after its last, and takes ``o''`` at ``S``, as after a single change from ``o`` to ``o''``. This is always so when ``o''`` is at least ``o``, and it holds whether the previous change raised or lowered the offset. Otherwise the window takes ``o''`` at ``N`` when ``N`` is no later than ``N2``, or else at ``N2``, and a period that ended on the previous frame start is lost, because its dump would come after chip time ``2 N2``, when the new offset is already in force. That happens only when ``o''`` is smaller than ``o`` and the frame between the two changes holds fewer than 32 cycles. A further change before the switch that is then pending is judged against that switch alone: the window keeps it, with the dump that it carries, when it comes no later than the new change's own switch, and otherwise takes the new change's switch, and the dump is lost.
 
 Result stream
 ~~~~~~~~~~~~~

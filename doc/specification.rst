@@ -197,7 +197,7 @@ The offset in force ``off`` is a register of each transmitter. It equals the act
    * - ``o'`` smaller than ``o``
      - ``floor(o' / 2)``, until the new frame's first chip meets its sample
 
-When the count ends, ``off`` takes the active offset, and on that edge the transmitter's period-start plane is cleared, so that no old flag can dump sums that mix two offsets. With ``K`` of 0 the window switches at once, on the edge at which that frame's first word enters. A tap change that arrives while a switch is still pending takes its own ``K`` from the offset still in force. When the pending change made the offset smaller on a period boundary, the old period is held: the counter is loaded with the cycles that remain until ``ceil(o / 2)`` cycles after that boundary (the pending count less one, plus ``ceil(o / 2)``, less ``floor(o' / 2)``, with ``o'`` read from the active offset, which changes only at the end of the cycle), and the dump is armed, when that is no more than the new ``K``. Otherwise, when the pending count, less one, is no more than that ``K``, the count runs on with its armed dump, and the window takes the new offset when it ends. Otherwise the armed dump is dropped and the count starts again from the new ``K``, or the window switches at once when that is 0. The period-start plane is not cleared at a switch that a held period moves later. Flags that have already left the history through the window select go on and act normally. The interface guide (Tap changes) gives the switch cycle at the pins and the dumps that follow from it.
+When the count ends, ``off`` takes the active offset, and on that edge the transmitter's period-start plane is cleared, so that no old flag can dump sums that mix two offsets. With ``K`` of 0 the window switches at once, on the edge at which that frame's first word enters. A tap change that arrives while a switch is still pending takes its own ``K`` from the offset still in force. When the pending change made the offset smaller on a period boundary, the old period is held: the counter is loaded with the cycles that remain until ``ceil(o / 2)`` cycles after that boundary (the pending count less one, plus ``ceil(o / 2)``, less ``floor(o' / 2)``, with ``o'`` read from the active offset, which changes only at the end of the cycle), and the dump is armed, when that is no more than the new ``K``. Otherwise, when the pending count, less one, is no more than that ``K``, the count runs on with its armed dump, and the window takes the new offset when it ends. Otherwise the armed dump is dropped and the count starts again from the new ``K``, or the window switches at once when that is 0. The held mark is cleared at that reload, so a further change is judged by the pending count alone. The period-start plane is not cleared at a switch that a held period moves later. Flags that have already left the history through the window select go on and act normally. The interface guide (Tap changes) gives the switch cycle at the pins and the dumps that follow from it.
 
 The first chip of a frame that starts on a period boundary carries the period-start flag even when the frame changes the taps (Frames, enable and drain). The history keeps that flag out of its period-start plane, so the new frame's first sums are opened by restart alone. When ``o'`` is at least ``o``, the flag arms a dump of the old period instead. The dump is ORed into the window's start flags for the sample of chip time ``2W + o`` (sample ``o mod 2`` of its word), where chip time ``2W`` is the new frame's first chip. That sample falls in the cycle before the switch when ``o`` is odd and in the switch cycle when ``o`` is even. The dump passes one register stage, so that it lines up with the flags of the window select's second stage. The correlators and the readout take it as a period start, and neither is changed by the handover. When ``o'`` is smaller than ``o``, the flag marks the old period as held, and the period is lost, because its last samples are also the first samples of the new frame's window, unless a further tap change comes before the switch (above).
 
