@@ -13,6 +13,9 @@ set eco_hold_margin 8
 # Setup repair options after the tree
 set eco_setup_options {}
 
+# Share of the paths with slack whose cells are sized down after setup repair on routed wires, in percent
+set eco_recover_power 0
+
 # Hold margin of the repair on the routed wires in ps
 # The new buffers' wires are only estimated until they are routed, so the repair aims 2 ps above the margin that the
 # routed layout must keep.

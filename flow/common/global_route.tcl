@@ -26,6 +26,9 @@ repair_design -slew_margin $eco_slew_margin
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_options
+if {$eco_recover_power > 0} {
+  repair_timing -recover_power $eco_recover_power -setup_margin $eco_setup_margin
+}
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt

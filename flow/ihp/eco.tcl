@@ -14,5 +14,8 @@ set eco_hold_margin 0.06
 # Setup repair options after the tree
 set eco_setup_options {}
 
+# Share of the paths with slack whose cells are sized down after setup repair on routed wires, in percent
+set eco_recover_power 0
+
 # Slew kept in hand on routed wires, in percent of each limit
 set eco_slew_margin 10
