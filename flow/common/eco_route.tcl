@@ -99,27 +99,31 @@ puts "eco: [llength $changed] cells added or resized for hold, [dict size $hold_
 # Keep signal vias off the cuts of the grid's via stacks
 # The kit's deck asks more room between cuts that meet at a corner than the technology LEF does, as in the detailed
 # route stage, so each grid cut on these layers is blocked again while the nets are routed.
-set grid_blockages {}
-foreach {layer_name corner_spacing} $grid_cut_corner_spacing {
-  set layer [$tech findLayer $layer_name]
-  set corner_grow [expr {round($corner_spacing * $dbu) - [$layer getSpacing]}]
-  foreach net_name {VDD VSS} {
-    foreach swire [[$block findNet $net_name] getSWires] {
-      foreach box [$swire getWires] {
-        if {![$box isVia] || [$box getBlockVia] eq "NULL"} {
-          continue
-        }
-        lassign [$box getViaXY] x y
-        foreach cut [[$box getBlockVia] getBoxes] {
-          if {[$cut getTechLayer] eq $layer} {
-            lappend grid_blockages [odb::dbObstruction_create $block $layer [expr {$x + [$cut xMin] - $corner_grow}] \
-              [expr {$y + [$cut yMin] - $corner_grow}] [expr {$x + [$cut xMax] + $corner_grow}] [expr {$y + [$cut yMax] + $corner_grow}]]
+proc block_grid_cuts {} {
+  set blockages {}
+  foreach {layer_name corner_spacing} $::grid_cut_corner_spacing {
+    set layer [$::tech findLayer $layer_name]
+    set corner_grow [expr {round($corner_spacing * $::dbu) - [$layer getSpacing]}]
+    foreach net_name {VDD VSS} {
+      foreach swire [[$::block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+          if {![$box isVia] || [$box getBlockVia] eq "NULL"} {
+            continue
+          }
+          lassign [$box getViaXY] x y
+          foreach cut [[$box getBlockVia] getBoxes] {
+            if {[$cut getTechLayer] eq $layer} {
+              lappend blockages [odb::dbObstruction_create $::block $layer [expr {$x + [$cut xMin] - $corner_grow}] \
+                [expr {$y + [$cut yMin] - $corner_grow}] [expr {$x + [$cut xMax] + $corner_grow}] [expr {$y + [$cut yMax] + $corner_grow}]]
+            }
           }
         }
       }
     }
   }
+  return $blockages
 }
+set grid_blockages [block_grid_cuts]
 puts "eco: [llength $grid_blockages] blockages over grid cuts"
 
 # Route in detail, and again without the wires of the nets that the router names
@@ -323,10 +327,10 @@ global_connect
 
 # Route again the signal nets around each violation that the check still finds
 # A stub blockage can leave a net with a short on the stub layer that the router does not clear, and that net alone
-# then finds no free track beside its pins. Without the blockages, the signal nets of every cell within a few rows of
-# each violation are routed anew, and a net that then crosses a stub again stops the stage. A net that was routed past
-# a stub keeps its wires unless a violation names it, and is then routed again with its stubs blocked, because a cell
-# pin beside the stub can leave it no other way than back across the stub.
+# then finds no free track beside its pins. Without the stub blockages, the signal nets of every cell within a few
+# rows of each violation are routed anew, with the grid cuts blocked again, and a net that then crosses a stub again
+# stops the stage. A net that was routed past a stub keeps its wires unless a violation names it, and is then routed
+# again with its stubs blocked, because a cell pin beside the stub can leave it no other way than back across the stub.
 set window [expr {round(1.5 * $dbu)}]
 for {set round 1} {1} {incr round} {
   detailed_route -check_only -output_drc $reports/eco_check_drc.rpt
@@ -380,7 +384,7 @@ for {set round 1} {1} {incr round} {
     }
   }
   puts "eco: check round $round keeps $kept nets routed past stubs, blocks [dict size $guarded] stubs"
-  set blockages [block_stubs $guarded]
+  set blockages [concat [block_stubs $guarded] [block_grid_cuts]]
   global_route -start_incremental
   dict for {name net} $nearby {
     if {[$net getWire] ne "NULL"} {
@@ -397,7 +401,7 @@ for {set round 1} {1} {incr round} {
   lassign [find_crossed_stubs] stubs stub_nets
   if {[dict size $stubs] > 0} {
     puts "eco: check round $round crosses [dict size $stubs] stubs again on [dict size $stub_nets] nets"
-    set blockages [block_stubs $stubs]
+    set blockages [concat [block_stubs $stubs] [block_grid_cuts]]
     global_route -start_incremental
     dict for {name net} $stub_nets {
       odb::dbWire_destroy [$net getWire]
