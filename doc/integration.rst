@@ -1,7 +1,20 @@
 Integration notes
 =================
 
-The block is delivered as a hard macro for each kit, placed flat from the same RTL. This page tells you what the surrounding chip must provide and what it gets back. The figures of the sections after Release 1.1 come from run K3, the clean-checkout ``make signoff`` of commit 340b38a (release 1.0.1), which builds the views, signs both levels off and then checks the views. Those of release 1.1 come from runs F2 and K6, those of the abstract of release 1.1.1 from runs V2 and K7, those of release 1.2 from trial A5 and run K8, those of release 1.3 from trial N3 and run K9, those of release 1.4 from trials R2 and M2 and run K10, those of release 1.4.1 from runs H2, M3 and K11, those of release 1.5 from the run record of release 1.5, and those of release 1.5.1 from the run record of release 1.5.1.
+The block is delivered as a hard macro for each kit, placed flat from the same RTL. This page tells you what the surrounding chip must provide and what it gets back. The figures of the sections after Release 1.1 come from run K3, the clean-checkout ``make signoff`` of commit 340b38a (release 1.0.1), which builds the views, signs both levels off and then checks the views. Those of release 1.1 come from runs F2 and K6, those of the abstract of release 1.1.1 from runs V2 and K7, those of release 1.2 from trial A5 and run K8, those of release 1.3 from trial N3 and run K9, those of release 1.4 from trials R2 and M2 and run K10, those of release 1.4.1 from runs H2, M3 and K11, those of release 1.5 from the run record of release 1.5, those of release 1.5.1 from the run record of release 1.5.1, and those of release 1.5.2 from the run record of release 1.5.2.
+
+Release 1.5.2: the period before a lowered offset, and the timing models
+------------------------------------------------------------------------
+
+Release 1.5.2 lays every level out again. The ports, outline, pins, pin order and straps are those of release 1.5.1, each transmitter's handover has one flop more, and the function changes in one case alone (interface guide, Tap changes and Races): a frame start that changes a transmitter's delay or gate before the switch of a previous change that lowered the offset on a period boundary now keeps the period before that change and dumps it with its own sums, unless the new offset is the smaller and that period's dump would come after the new frame's own switch. Release 1.5.1 lost it.
+
+The clock-to-output tables of the timing models now come from the timer at every index point. The model writer had moved each table by the interpolation error at the points it dropped, so that late arcs read up to 9.3 ps (the grade), 4.4 ps (IHP) and 0.7 ps (ASAP7) later than the block's timing, and early arcs up to 1.1 ps earlier. Every view of every level changes, so take the views again and time the block again with the new models.
+
+Release 1.5.2 has these known misses:
+
+* When a single tap change makes the new offset smaller than the old one, the period that ended on the frame boundary is lost (interface guide, Tap changes).
+* ``pmcw_asap7_eco1`` is not signed off: sign-off's DRC found one V1 corner-to-corner spacing of 27 nm against 30 nm at (36.11, 38.90). The routing ECO that drew it is mended at a later commit, which no clean-checkout run has built yet.
+* ``pmcw_ihp_250`` ends at 63.56 % of its core, 0.06 points above the utilization check.
 
 Release 1.5.1: second tap changes, the grade's area and full scan
 -----------------------------------------------------------------

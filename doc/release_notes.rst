@@ -1,6 +1,18 @@
 Release notes
 =============
 
+Release 1.5.2
+-------------
+
+Release 1.5.2 is commit 205f33b. It keeps the period before a tap change that lowered the offset when a second change comes before that change's switch, and writes the clock-to-output tables of the timing models from the timer. Every level is laid out again. The pins, pin order, outline and straps of every level are those of release 1.5.1.
+
+* A frame start that changes a transmitter's delay or the gate before the switch of a previous change that lowered the offset on a period boundary now holds the old offset until the period's last sample, dumps it and switches after it, as a single change from the old offset would, when that switch comes no later than the new change's own (interface guide, Tap changes). The disable case holds the seen failure (``L = 128``, delays 22, gate 40 to 39 on a boundary and back in the cycle of the switch) and an edge of the rule, and fails on the chip history of release 1.5.1.
+* The hand-off writes the models' clock-to-output tables again from the timer at every index point of the writer's grid, since the writer moved each table by the interpolation error at the points it dropped. The grade's timing-model check passes with its tolerance unchanged.
+* The grade sizes cells down on paths with slack after the setup repair on routed wires, and its floorplan stop stands at 60.5 %.
+* In the clean-checkout ``make signoff`` of run K17 (commit 328beca) six levels gave SIGNOFF PASS. ``pmcw_asap7_eco1`` failed sign-off's DRC on one V1 corner spacing drawn by the routing ECO, which commit 0152b75 mends without a clean-checkout run. The grade ended at 63.56 % against the utilization check's 63.5 %. The own checks that compare with tables passed in K17's clone once 205f33b had written the tables from K17. ``make check-faults`` was not run for this release.
+
+Known limits of release 1.5.2: the period lost when a single tap change lowers the offset, ``pmcw_asap7_eco1`` not signed off, the grade's utilization, the second surviving mutant, and the items listed in the README.
+
 Release 1.5.1
 -------------
 

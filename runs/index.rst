@@ -875,3 +875,80 @@ Each run that decided something has a record beside this table. Setup is the wor
      - 
      - 27,888, 38,668, 28,368, 39,008, 40,448, 36,586, 36,586
      - ``release_151.rst``
+   * - C3
+     - both kits' clocks
+     - testbench on the patched copy: the release 1.5.1 chip history fails the disable case (core cycles 5,699 and 5,692), the mended one passes all nine runs at both
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release_152.rst``
+   * - C4
+     - six levels
+     - sign-off's bench, coverage and mutants on the patched copies: all pass, survivors 22 and 109 on each
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release_152.rst``
+   * - I1
+     - IHP 250 MHz, IHP, ASAP7
+     - timing models of K15 against the timer at their table points: the writer moves each clock-to-output table by the error at its dropped points (up to +9.3 ps); tables written again pass the timing-model check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release_152.rst``
+   * - G1 to G9
+     - IHP 250 MHz
+     - layout trials of the mended netlist (60.30 % at the floorplan): 63.56 % to 64.56 % at global route, G7 (sizing down after the routed repair) the least
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 794,183 to 806,635 (cell area at global route)
+     - 
+     - ``release_152.rst``
+   * - K16
+     - all seven
+     - clean-checkout make signoff of aa00eb1, stopped: the grade's floorplan stop (60.0 %) halted it at 60.30 %
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release_152.rst``
+   * - K17
+     - all seven
+     - clean-checkout make signoff of 328beca (release 1.5.2, tables in 205f33b): SIGNOFF PASS on six levels, pmcw_asap7_eco1 fails one DRC marker (V1.S.3); the grade's utilization check fails (63.56 %); every timing-model check passes
+     - +84.2 ps and +0.782 ns (release), +67.2 ps and +1.099 ns (release 1.1), +0.035 ns (grade), +44.6 ps (derivative, ECO 2)
+     - 
+     - +10.0 ps, +69.8 ps, +10.1 ps, +73.3 ps, +62.9 ps, +10.1 ps, +10.1 ps
+     - 
+     - 1 (pmcw_asap7_eco1), 0 elsewhere
+     - 
+     - 28,288, 39,263, 28,316, 40,226, 40,231, 36,686, 36,686
+     - ``release_152.rst``
+   * - E3
+     - ASAP7
+     - routing ECO of pmcw_asap7_eco1 again on K17's database with the grid cuts blocked in the check rounds: the rounds end clean and the V1 beside the grid cut is gone; the deck was not run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release_152.rst``
