@@ -1,11 +1,9 @@
 # IHP SG13G2 settings of the 250 MHz grade
 
 # Stop a netlist that no longer fits
-# The layout adds 5.4 % to the cells and taps of the floorplan (753,419 to 794,110 um2 in trial G7), so the check's
-# 63.5 % holds a netlist of up to about 60.2 % of the core. The netlist of release 1.5.2 takes 60.30 % and ends 0.06
-# points above the check, which stays open. The stop stands at 60.5 %, so that the grade is built and signed off, and
-# still halts a netlist that grows further.
-set floorplan_utilization_limit 0.605
+# The layout adds 5.1 % to the cells of the floorplan (753,419 to 792,022 um2 in trial G10), so the check's 63.5 %
+# holds a netlist of up to 0.635 / 1.051 = 60.4 % of the core. The scan-swapped netlist takes 60.30 %.
+set floorplan_utilization_limit 0.604
 
 # Repair setup at placement as well
 # At 4 ns single small cells of the outer select and of the replica flags drive wires across the core, and the placed
@@ -27,9 +25,13 @@ set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set eco_setup_options {-skip_pin_swap}
 set scan_twin_format {sg13g2_sdfrbp%s_1}
 
+# Let the leaves of the tree reach 180 ps
+# At the kit's 120 ps the tree sizes 674 of its 972 leaves to sg13g2_buf_4 or larger, and takes 19,485 um2. A leaf of
+# sg13g2_buf_2 drives its eight registers within 180 ps at the slow corner, which a 4 ns period affords, and the tree
+# then takes 16,143 um2 with 1,125 of its 1,384 cells at drive 2 (trial G10).
+set clock_max_slew 0.18
+
 # Size cells down again on paths with slack
-# Synthesis draws the cells anew with each change of the RTL, and the netlist of release 1.5.2 came out 4,505 um2
-# larger than release 1.5.1's. After setup repair on the routed wires, the cells of paths with slack beyond the margin
-# are sized down, which took 3,700 um2 off at global route and left the worst slack at +0.10 ns after detailed routing
-# (trials G1 and G7).
+# After setup repair on the routed wires, the cells of paths with slack beyond the margin are sized down, which takes
+# about 3,700 um2 off at global route and leaves the worst slack at +0.10 ns after detailed routing (trials G1 and G7).
 set eco_recover_power 100
