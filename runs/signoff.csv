@@ -45,11 +45,11 @@ pmcw_asap7_8bin_eco2,exceptions,7
 pmcw_asap7_8bin_eco2,hold_slack_ns,0.010068
 pmcw_asap7_8bin_eco2,max_delays_ns,11
 pmcw_asap7_8bin_eco2,period_ns,1
-pmcw_asap7_8bin_eco2,power_mw,18.7272
+pmcw_asap7_8bin_eco2,power_mw,18.7271
 pmcw_asap7_8bin_eco2,setup_slack_ns,0.04462
 pmcw_asap7_8bin_eco2,synth_cells,32016
 pmcw_asap7_8bin_eco2,timed_endpoints,37950
-pmcw_asap7_8bin_eco2,wire_length_um,172749
+pmcw_asap7_8bin_eco2,wire_length_um,172748
 pmcw_asap7_eco1,bench_cycles,6591
 pmcw_asap7_eco1,bench_frame_to_chip_cycles,5
 pmcw_asap7_eco1,bench_results_per_period,1
@@ -88,19 +88,19 @@ pmcw_ihp_250,bench_cycles,6620
 pmcw_ihp_250,bench_frame_to_chip_cycles,5
 pmcw_ihp_250,bench_results_per_period,1
 pmcw_ihp_250,bench_samples_per_cycle,2
-pmcw_ihp_250,cell_area_um2,794183
+pmcw_ihp_250,cell_area_um2,792022
 pmcw_ihp_250,core_area_um2,1.24947e+06
 pmcw_ihp_250,die_area_um2,1.29829e+06
 pmcw_ihp_250,excepted_endpoints,948
 pmcw_ihp_250,exceptions,7
-pmcw_ihp_250,hold_slack_ns,0.062909
+pmcw_ihp_250,hold_slack_ns,0.043915
 pmcw_ihp_250,max_delays_ns,44
 pmcw_ihp_250,period_ns,4
-pmcw_ihp_250,power_mw,99.8196
-pmcw_ihp_250,setup_slack_ns,0.035214
+pmcw_ihp_250,power_mw,97.8939
+pmcw_ihp_250,setup_slack_ns,0.040359
 pmcw_ihp_250,synth_cells,35079
 pmcw_ihp_250,timed_endpoints,30502
-pmcw_ihp_250,wire_length_um,2.10342e+06
+pmcw_ihp_250,wire_length_um,2.09e+06
 pmcw_ihp_eco1,bench_cycles,6566
 pmcw_ihp_eco1,bench_frame_to_chip_cycles,5
 pmcw_ihp_eco1,bench_results_per_period,1

@@ -1,10 +1,10 @@
-# Worst slacks of sign-off run K17, written by scripts/signoff_timing.py from its reports
+# Worst slacks of sign-off run K19, written by scripts/signoff_timing.py from its reports
 level,mode,corner,signoff_corner,check,slack_ns
-pmcw_ihp_250,func,fast,fast_1p32V_m40C,hold,0.062909
-pmcw_ihp_250,func,slow,slow_1p08V_125C,hold,0.248654
-pmcw_ihp_250,shift,fast,fast_1p32V_m40C,hold,0.062918
-pmcw_ihp_250,shift,slow,slow_1p08V_125C,hold,0.248654
-pmcw_ihp_250,func,fast,fast_1p32V_m40C,setup,1.518100
-pmcw_ihp_250,func,slow,slow_1p08V_125C,setup,0.035214
-pmcw_ihp_250,shift,fast,fast_1p32V_m40C,setup,17.125132
-pmcw_ihp_250,shift,slow,slow_1p08V_125C,setup,14.209832
+pmcw_ihp_250,func,fast,fast_1p32V_m40C,hold,0.043915
+pmcw_ihp_250,func,slow,slow_1p08V_125C,hold,0.270508
+pmcw_ihp_250,shift,fast,fast_1p32V_m40C,hold,0.043924
+pmcw_ihp_250,shift,slow,slow_1p08V_125C,hold,0.270546
+pmcw_ihp_250,func,fast,fast_1p32V_m40C,setup,1.479939
+pmcw_ihp_250,func,slow,slow_1p08V_125C,setup,0.040359
+pmcw_ihp_250,shift,fast,fast_1p32V_m40C,setup,17.111585
+pmcw_ihp_250,shift,slow,slow_1p08V_125C,setup,14.188290

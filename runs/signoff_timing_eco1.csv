@@ -1,4 +1,4 @@
-# Worst slacks of sign-off run K17, written by scripts/signoff_timing.py from its reports
+# Worst slacks of sign-off run K19, written by scripts/signoff_timing.py from its reports
 level,mode,corner,signoff_corner,check,slack_ns
 pmcw_asap7_eco1,func,fast,FF,hold,0.010108
 pmcw_asap7_eco1,func,slow,SS,hold,0.029940
