@@ -231,9 +231,8 @@ check-faults: fault-view-parasitics fault-view-timing fault-view-abstract fault-
   fault-release-views fault-lef-compare fault-case-slack fault-eco2-unpatched fault-eco2-commit-clears \
   fault-view-unconstrained fault-eco2-net-complement fault-feed-points
 
-# Views of every level, which must equal those of release 1.5.1 but for the dates in the GDS and SPEF
-# Release 1.5.1 lays every level out again, so its tables come from its clean-checkout run (K15), and a clean checkout
-# must build the same views.
+# Views of every level, which must equal the tables but for the dates in the GDS and SPEF
+# The tables come from the clean-checkout run of the release (K19), and a clean checkout must build the same views.
 RELEASED_LEVELS := pmcw_asap7 pmcw_ihp pmcw_asap7_eco1 pmcw_ihp_eco1 pmcw_ihp_250 pmcw_asap7_8bin pmcw_asap7_8bin_eco2
 RELEASE_CHANGED_asap7 :=
 RELEASE_CHANGED_ihp :=
@@ -448,7 +447,7 @@ fault-view-unconstrained:
 	grep -q '^view parasitics: FAIL$$' $(FAULTS_DIR)/view_unconstrained/check.log
 	@echo "fault view_case_at_port: caught"
 
-# Releases 1.5 and 1.5.1: the mended tap changes and reset order, patched into copies of the release RTL, bench and
+# Releases 1.5 to 1.5.2: the mended tap changes and reset order, patched into copies of the release RTL, bench and
 # model, which stay as they are. Every level builds from these copies under build/fix, where the patched case generator
 # writes the cases again. Their design descriptions point into the copy, so the copy takes them with the prefix removed.
 FIX_SOURCE := build/fix

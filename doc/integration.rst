@@ -1,7 +1,17 @@
 Integration notes
 =================
 
-The block is delivered as a hard macro for each kit, placed flat from the same RTL. This page tells you what the surrounding chip must provide and what it gets back. The figures of the sections after Release 1.1 come from run K3, the clean-checkout ``make signoff`` of commit 340b38a (release 1.0.1), which builds the views, signs both levels off and then checks the views. Those of release 1.1 come from runs F2 and K6, those of the abstract of release 1.1.1 from runs V2 and K7, those of release 1.2 from trial A5 and run K8, those of release 1.3 from trial N3 and run K9, those of release 1.4 from trials R2 and M2 and run K10, those of release 1.4.1 from runs H2, M3 and K11, those of release 1.5 from the run record of release 1.5, those of release 1.5.1 from the run record of release 1.5.1, and those of release 1.5.2 from the run record of release 1.5.2.
+The block is delivered as a hard macro for each kit, placed flat from the same RTL. This page tells you what the surrounding chip must provide and what it gets back. The figures of the sections after Release 1.1 come from run K3, the clean-checkout ``make signoff`` of commit 340b38a (release 1.0.1), which builds the views, signs both levels off and then checks the views. Those of release 1.1 come from runs F2 and K6, those of the abstract of release 1.1.1 from runs V2 and K7, those of release 1.2 from trial A5 and run K8, those of release 1.3 from trial N3 and run K9, those of release 1.4 from trials R2 and M2 and run K10, those of release 1.4.1 from runs H2, M3 and K11, those of release 1.5 from the run record of release 1.5, those of release 1.5.1 from the run record of release 1.5.1, those of release 1.5.2 from the run record of release 1.5.2, and those of release 1.5.3 from the run record of release 1.5.3.
+
+Release 1.5.3: every level signed off
+-------------------------------------
+
+Release 1.5.3 keeps the function, ports, outline, pins, pin order and straps of release 1.5.2. ``pmcw_asap7``, ``pmcw_asap7_eco1`` and the derivative are routed again by the mended routing ECO, ECO 2 is made again on the derivative, and the grade is laid out again with a smaller clock tree. Take the GDS, SPEF, Liberty models and stand-alone SDC of those five levels again, and the grade's netlist and abstract too. The netlists and abstracts of the ASAP7 levels are those of release 1.5.2, the grade's abstract differs from release 1.5.2's in antenna figures only, and the views of ``pmcw_ihp`` and ``pmcw_ihp_eco1`` are those of release 1.5.2 but for the dates in the GDS and SPEF.
+
+* ``pmcw_asap7_eco1`` passes sign-off's DRC with no violation, and every level gives SIGNOFF PASS.
+* ``pmcw_ihp_250`` ends at 63.39 % of its core, within the utilization check. Its clock tree reaches the registers with a slew of up to 0.18 ns at the slow corner instead of 0.12 ns, and its worst slacks are +0.040 ns (setup, slow) and +43.9 ps (hold, fast). The mean arrival of ``core_clk`` at its registers is 1.644 ns at the slow corner (early 1.561, late 1.726 ns) and that of ``hclk`` 1.070 ns, as its stand-alone SDC files state. Balance the chip's tree to these figures.
+
+Release 1.5.3 has this known miss: when a single tap change makes the new offset smaller than the old one, the period that ended on the frame boundary is lost (interface guide, Tap changes).
 
 Release 1.5.2: the period before a lowered offset, and the timing models
 ------------------------------------------------------------------------

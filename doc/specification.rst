@@ -355,7 +355,7 @@ On ASAP7 the cells' M1 rails are joined by via stacks to straps on M9, 1.6 um wi
 Clocks
 ~~~~~~
 
-``core_clk`` enters at the middle of the south edge and ``hclk`` at the north edge. Each tree is built for the clock-slew limit at the slow corner (45 ps at SS on ASAP7 for the limit of 60 ps at the typical corner, 0.12 ns on IHP, whose Liberty limits every net to a fanout of 8). The port budgets are counted from the mean arrival at the registers, so the constraints are read again once the trees stand.
+``core_clk`` enters at the middle of the south edge and ``hclk`` at the north edge. Each tree is built for the clock-slew limit at the slow corner (45 ps at SS on ASAP7 for the limit of 60 ps at the typical corner, 0.12 ns on IHP, whose Liberty limits every net to a fanout of 8, and 0.18 ns on the 250 MHz grade). The port budgets are counted from the mean arrival at the registers, so the constraints are read again once the trees stand.
 
 Scan
 ----
@@ -387,11 +387,11 @@ The functional constraints (``constraints/pmcw_ihp_250_func.sdc``) differ from t
    * - Crossings in both directions and ``core_rst_n`` into its synchronizer
      - 4.000 ns, one core period
 
-The accumulate loop has about 3.1 ns between the clock-to-output of ``start`` or ``acc`` and the setup of ``acc``. Synthesis at the grade's period builds a parallel-prefix carry over the sign-extended bits and keeps a ripple over the low bits, which have time. A full parallel-prefix network over all 19 bits costs 1.3 points of utilization and would end above the utilization check's 63.5% in this outline, so the grade keeps the adder that the period asks for. The core reset's bound of one period leaves its path 0.33 ns at sign-off, because the tree's latency counts against it.
+The accumulate loop has about 3.1 ns between the clock-to-output of ``start`` or ``acc`` and the setup of ``acc``. Synthesis at the grade's period builds a parallel-prefix carry over the sign-extended bits and keeps a ripple over the low bits, which have time. A full parallel-prefix network over all 19 bits costs 1.3 points of utilization and would end above the utilization check's 63.5% in this outline, so the grade keeps the adder that the period asks for. The core reset's bound of one period leaves its path 0.21 ns at sign-off (run K19), because the tree's latency counts against it.
 
-The outline is that of ``pmcw_ihp`` (1,248.96 x 1,039.50 um). The scan-swapped netlist at 4.000 ns takes 744,274 um2, 59.57% of the core, against 58.88% for the release. The layout of the grade adds 5.7% to it, against 5.3% for the release, so the grade's floorplan stage stops a netlist above 0.63 / 1.057 = 59.6% of the core, and the final layout must hold at most 63.5% by the utilization check, whose target stays 62% +/- 1.5 points. The layout repairs setup at placement as well, to zero slack, and after the clock tree with a margin of 0.15 ns.
+The outline is that of ``pmcw_ihp`` (1,248.96 x 1,039.50 um). The scan-swapped netlist at 4.000 ns takes 753,419 um2, 60.30% of the core. The grade's layout adds 5.1% to it, so the grade's floorplan stage stops a netlist above 0.635 / 1.051 = 60.4% of the core, and the final layout must hold at most 63.5% by the utilization check, whose target stays 62% +/- 1.5 points.
 
-Release 1.5 adds 3,856 um2 to the grade's netlist in the frozen outline, which then takes 59.94% of the core at the floorplan, so the grade's stop stands at 60%. With the settings above alone its layout ended at 64.24% (run K13). The grade therefore allows ``sg13g2_buf_2`` at the leaves of its clock tree, repairs setup after the tree and on the global routes without pin swaps or rebuilt cones of logic, and swaps every flop for the scan twin of drive 1, which repair sizes up where a path needs it. Its final layout ends at 63.39% (run K15). These are the grade's settings beside the kit's (``flow/ihp/pmcw_ihp_250.tcl``).
+The grade keeps its repair and its clock tree small to fit that bound. It repairs setup at placement to zero slack, after the clock tree with a margin of 0.15 ns and again on the global routes, without pin swaps or rebuilt cones of logic, and then sizes cells down on paths with slack beyond the margin. Every flop is swapped for the scan twin of drive 1, which repair sizes up where a path needs it. The clock tree may use ``sg13g2_buf_2`` and lets its leaves reach 0.18 ns at the slow corner, so that most leaves are of drive 2. The final layout holds 63.39% of the core (run K19). These are the grade's settings beside the kit's (``flow/ihp/pmcw_ihp_250.tcl``).
 
 Eight-bin derivative
 --------------------

@@ -952,3 +952,47 @@ Each run that decided something has a record beside this table. Setup is the wor
      - 
      - 
      - ``release_152.rst``
+   * - K18
+     - all seven
+     - clean-checkout make signoff of 0c8dd9a, stopped after 30 minutes of building, once the grade's clock tree had changed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release_153.rst``
+   * - G10
+     - IHP 250 MHz
+     - layout of 0c8dd9a's grade netlist with a leaf slew of 180 ps in the clock tree: 63.39 %, the tree 16,143 um2 against 19,485 um2; sign-off in the trial clone passes every check but the frozen table, whose release 1.1 level the clone did not build
+     - +0.040 ns
+     - 
+     - +43.9 ps
+     - 
+     - 0
+     - 792,022
+     - 40,461
+     - ``release_153.rst``
+   * - G11
+     - IHP 250 MHz
+     - G10 with a scan enable span of 160 um: 63.51 %, not taken
+     - 0.000 ns (flow, extracted)
+     - 
+     - 
+     - 
+     - 
+     - 793,597
+     - 
+     - ``release_153.rst``
+   * - K19
+     - all seven
+     - clean-checkout make signoff of 06b0c54 (release 1.5.3, tables in fca6f05): SIGNOFF PASS on all seven levels; the three checks that compared with K17's tables fail, and pass at fca6f05
+     - +84.2 ps and +0.782 ns (release), +67.2 ps and +1.099 ns (release 1.1), +0.040 ns (grade), +44.6 ps (derivative, ECO 2)
+     - 
+     - +10.0 ps, +69.8 ps, +10.1 ps, +73.3 ps, +43.9 ps, +10.1 ps, +10.1 ps
+     - 
+     - 0
+     - 
+     - 28,288, 39,263, 28,316, 40,226, 40,461, 36,686, 36,686
+     - ``release_153.rst``
