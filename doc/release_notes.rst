@@ -4,7 +4,7 @@ Release notes
 Release 1.5.3
 -------------
 
-Release 1.5.3 is commit fca6f05. Later commits change documents and run records only. It signs off every level, ``pmcw_asap7_eco1`` and the 250 MHz grade included, and holds the tables of the checks that compare with committed figures from its own clean-checkout run. The function, pins, pin order, outline and straps of every level are those of release 1.5.2.
+Release 1.5.3 is commit fca6f05. Later commits change documents, run records and comments of the Makefile only. It signs off every level, ``pmcw_asap7_eco1`` and the 250 MHz grade included, and holds the tables of the checks that compare with committed figures from its own clean-checkout run. The function, pins, pin order, outline and straps of every level are those of release 1.5.2.
 
 * The routing ECO blocks the grid cuts around each routing of its check rounds as well, so its signal vias keep the kit deck's corner spacing to the grid's via stacks. ``pmcw_asap7``, ``pmcw_asap7_eco1`` and the derivative are routed again by it, and ECO 2 is made again on the derivative. Their netlists and abstracts are those of release 1.5.2.
 * The grade's clock tree lets its leaves reach 0.18 ns at the slow corner, so that most leaves are ``sg13g2_buf_2``. The grade ends at 63.39 % of its core, within the utilization check, with setup +0.040 ns and hold +43.9 ps. Its floorplan stop stands at 60.4 %.

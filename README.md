@@ -91,7 +91,7 @@ Closed:
 - The pending set after power-up is the core reset's disabled set in every order of the two resets, and a `COMMIT` during a core reset and in the two `hclk` cycles after it is refused (release 1.5, J1). The interface guide lists that refusal among the bus responses, starts the hold on commits when `core_rst_n` falls, and says that a core reset may end `BUSY` before the core has taken the commit.
 - The final stage stops before it writes the layout when the sign-off configuration's feed points are not the strap ends (`make fault-feed-points`).
 - Every level keeps the pins, pin order, outline and straps of release 1.5.1, placed from the same pin tables. In K19 every abstract equals release 1.5.2's (K17) but the grade's, which differs in antenna figures only, its pins being those of `pmcw_ihp_eco1`.
-- CI: a clean-clone rehearsal of commit 06b0c54 with an empty HOME passed all 35 steps in 18 minutes. Later commits change run records and documents only.
+- CI: a clean-clone rehearsal of commit 06b0c54 with an empty HOME passed all 35 steps in 18 minutes. Later commits change run records, documents and comments of the Makefile only.
 - Releases 1.0 to 1.5 remain as their rows in the release table give them. The release 1.1 ECO stage and its files (`tools/eco1.mk`, `flow/common/eco1_*.tcl`, `flow/*/eco1.tcl`, `eco/pmcw_eco1_logic.sv`, `tools/eco1_logic.tcl`, `scripts/eco_logic_cells.py`, `scripts/eco_scan_files.py`) stay in the tree outside the build and CI, and run at commit 1477f88 (release 1.4.1).
 
 Open:
